@@ -1,0 +1,69 @@
+# mullein-hil tile: limits of the specification
+
+kind = "block"
+kit  = "ihp-sg13g2"
+cells = 62000                 # ceiling: twice the planned 31,000
+
+[limits]
+ir_drop_pct = 1.6             # 2% at 1.25 x workload power; static drop scales with current
+
+[routing]
+top_layer        = "TopMetal1"   # TopMetal2 belongs to the chip
+top_supply_layer = "TopMetal1"
+
+# ---------------------------------------------------------------- clocks
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 40.0         # scan shift, 25 MHz
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name           = "aclk"
+modes          = ["func", "solver_off"]
+period_ns      = 17.39        # register port, 57.5 MHz
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["func", "solver_off"]
+period_ns      = 8.695        # core, 115 MHz
+uncertainty_ns = [0.05, 0.26]
+
+# ---------------------------------------------------------------- ports
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name       = "hub_*"
+modes      = ["func", "solver_off"]
+input_pct  = [0.0, 65.0]      # 5.65 ns at 115 MHz
+output_pct = [0.0, 65.0]
+
+[[timing.port]]
+name       = "ring_*"
+modes      = ["func", "solver_off"]
+input_pct  = [0.0, 45.0]      # 3.9 ns at 115 MHz
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name       = "s_axi_*"
+modes      = ["func", "solver_off"]
+input_pct  = [0.0, 50.0]      # 8.7 ns at 57.5 MHz
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 20
+
+# ---------------------------------------------------------------- goals
+
+[[goal]]
+figure = "bench_step_cycles"  # FIGURE step_cycles from the workload run
+max    = 113                  # 24 * ceil(24 / 6) + 17 at six lanes
