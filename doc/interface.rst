@@ -1,0 +1,214 @@
+==========================================
+mullein-hil interface
+==========================================
+
+1 Ports
+=======
+
+The tile has one clock and reset pair per domain, two hub interfaces, one AXI4-Lite register port, the coupling ring and the
+test pins. All ports are on the north edge except the ring, whose input is on the west edge and output on the east edge,
+both within the always-on strip. The ports of ``mullein_hil`` are given in the following table.
+
+==================  =====  =====  =========  ===================================================================
+Port                Dir    Width  Clock      Function
+==================  =====  =====  =========  ===================================================================
+``clk``             in     1                 core clock, 8.695 ns
+``aclk``            in     1                 register port clock, 17.39 ns, ``clk`` divided by 2
+``rst_n``           in     1      clk        core reset, active low
+``aresetn``         in     1      aclk       register port reset, active low
+``hub_in_valid``    in     1      clk        step input valid
+``hub_in_ready``    out    1      clk        step input ready, from a register
+``hub_in_data``     in     128    clk        step input word (section 4)
+``hub_out_valid``   out    1      clk        probe word valid
+``hub_out_ready``   in     1      clk        probe word ready
+``hub_out_data``    out    144    clk        probe word (section 4)
+``s_axi_awaddr``    in     16     aclk       write address
+``s_axi_awvalid``   in     1      aclk
+``s_axi_awready``   out    1      aclk       equal to ``s_axi_wready``
+``s_axi_wdata``     in     32     aclk
+``s_axi_wstrb``     in     4      aclk       any bit clear: not performed, SLVERR
+``s_axi_wvalid``    in     1      aclk
+``s_axi_wready``    out    1      aclk
+``s_axi_bresp``     out    2      aclk       OKAY (00) or SLVERR (10)
+``s_axi_bvalid``    out    1      aclk
+``s_axi_bready``    in     1      aclk
+``s_axi_araddr``    in     16     aclk       read address
+``s_axi_arvalid``   in     1      aclk
+``s_axi_arready``   out    1      aclk
+``s_axi_rdata``     out    32     aclk
+``s_axi_rresp``     out    2      aclk       OKAY (00) or SLVERR (10)
+``s_axi_rvalid``    out    1      aclk
+``s_axi_rready``    in     1      aclk
+``ring_in_valid``   in     1      clk        west
+``ring_in_data``    in     64     clk        west, ring word (section 5)
+``ring_out_valid``  out    1      clk        east
+``ring_out_data``   out    64     clk        east
+``test_mode``       in     1                 0 in functional use
+``scan_en``         in     1                 unread in the RTL
+``scan_in``         in     12                unread in the RTL
+``scan_out``        out    12                tied low in the RTL, bits 0 to 8 pass the clamps
+==================  =====  =====  =========  ===================================================================
+
+The register port has no protection signals. AW and W are accepted together (``s_axi_awready`` = ``s_axi_wready``, high only
+when both valids are high and no write response is pending). At most one write and one read are outstanding. While the
+``aclk`` domain is in reset every ready and valid output of the register port is 0. ``hub_in_ready`` is 0 unless
+``solver_run`` = 1, ``iso_en`` = 0, ``solver_clk_en`` = 1, ``solver_rst`` = 0 and both the core and solver domains are out of
+reset. ``hub_out_valid`` and ``ring_out_valid`` are 0 while the core domain is in reset.
+
+2 Registers
+===========
+
+Registers are 32-bit words at aligned byte addresses. Writes to read-only or unmapped addresses and writes with a strobe bit
+clear answer SLVERR and change nothing. Reads of unmapped addresses answer SLVERR with data 0. Unlisted bits read 0 and
+ignore writes. The registers are given in the following table.
+
+================  ==============  ======  ========================================================================
+Offset            Name            Access  Fields (reset value)
+================  ==============  ======  ========================================================================
+0x0000            ID              RO      32'h4D48_4C01
+0x0004            CONTROL         RW      [0] ``solver_run`` (0), [1] ``trace_enable`` (0)
+0x0008            POWER           RW      [0] ``iso_en`` (1), [1] ``solver_clk_en`` (0), [2] ``solver_rst`` (1)
+0x000C            STATUS          RO      [0] ``solver_idle``, [1] ``core_reset``, [2] ``solver_reset``,
+                                          [3] ``mbist_busy``, [4] ``config_ready``
+0x0010            EVENTS          RW1C    [0] ``ring_overflow`` (0), [1] ``ring_late`` (0)
+0x0014            RING            RW      [1:0] ``tile_id`` (0), [4] ``ring_enable`` (0), [11:8] ``couple_mask`` (0),
+                                          [13:12] ``u4_source`` (0), [15:14] ``u5_source`` (0),
+                                          [18:16] ``ring_probe0`` (0), [22:20] ``ring_probe1`` (1)
+0x0018            TRACE_POINTER   RO      [8:0] next trace entry to be written (0)
+0x0020            MBIST_CONTROL   WO      [0] test the banks, [1] test the trace buffers (both: banks first),
+                                          reads 0 with OKAY
+0x0024            MBIST_STATUS    RO      [0] busy, [1] done, [2] refused, [15:8] ``bank_pass`` (one bit a lane),
+                                          [21:16] ``trace_pass``
+0x0040            CFG_ADDR        RW      [15:0] configuration address (0)
+0x0044            CFG_DATA        RW      [15:0] indirect access at CFG_ADDR, [31:16] read 0
+0x4000 - 0x6FFC   TRACE           RO      probe k, entry i at 0x4000 + 0x800 k + 4 i (section 6)
+================  ==============  ======  ========================================================================
+
+The status fields are defined in the following table.
+
+====================  ========================================================================================
+Field                 Meaning
+====================  ========================================================================================
+``solver_idle``       no step in flight and the last probe row of the last step delivered, 0 while clamped
+``core_reset``        the core (``clk``) domain is in reset
+``solver_reset``      the solver domain is in reset
+``mbist_busy``        a memory test runs
+``config_ready``      an indirect access would be accepted now (conditions of section 3)
+``bank_pass``         active high, 0 while clamped or unpowered, LANES bits from bit 8
+``ring_overflow``     an own ring word was dropped (sticky)
+``ring_late``         a step waited only for its coupling words (sticky)
+====================  ========================================================================================
+
+EVENTS bits are set in the ``clk`` domain and cleared by ``rst_n``, or by a write of 1 to the bit. A bit set in the same
+cycle as its clearing write stays set.
+
+3 Configuration address space
+=============================
+
+CFG_DATA reaches the solver configuration through one indirect bus. An access answers SLVERR at once, never waiting on the
+solver, unless all of these hold: ``iso_en`` = 0, ``solver_rst`` = 0, ``solver_clk_en`` = 1, core and solver domains out of
+reset, ``solver_run`` = 0, ``solver_idle`` = 1 and no bank test running. Otherwise it performs one transfer and answers OKAY.
+The address space, with K = ceil(24 / LANES), is given in the following table.
+
+==================================  ===========================================================================
+Address                             Contents
+==================================  ===========================================================================
+0x0000 + 0x100 lane + K row + slot  coefficient A[row][slot LANES + lane], 16 bits, row 0 to 23, slot 0 to K - 1
+0x0800 + row                        row scale of row 0 to 23, [4:0]
+0x0C00 + 8 e + 0                    element e (0 to 17) alpha, switch off
+0x0C00 + 8 e + 1                    beta, switch off
+0x0C00 + 8 e + 2                    shift, switch off, [4:0]
+0x0C00 + 8 e + 4                    alpha, switch on
+0x0C00 + 8 e + 5                    beta, switch on
+0x0C00 + 8 e + 6                    shift, switch on, [4:0]
+any other                           writes ignored, reads 0, OKAY
+==================================  ===========================================================================
+
+Lanes of LANES or more and bank words of K x 24 or more are "any other". A bank word whose column slot LANES + lane is 24 or
+more (LANES = 5 or 7) is stored and read back, and its source is 0. Row scales and shifts read back zero-extended. Switch
+state bit 1 selects the "on" set. The solver reset clears row scales and element tables, and the banks keep their words.
+
+4 Hub words
+===========
+
+The step input word and the probe word are given in the following table.
+
+=================  ==========  ============================================================
+Word               Bits        Contents
+=================  ==========  ============================================================
+``hub_in_data``    [23:0]      u0
+                   [47:24]     u1
+                   [71:48]     u2
+                   [95:72]     u3
+                   [113:96]    switch state of element 0 (bit 96) to 17, 1 = on
+                   [127:114]   step tag
+``hub_out_data``   [24k+23:    probe k, k = 0 to 5
+                   24k]
+=================  ==========  ============================================================
+
+Samples and probes are 24-bit two's complement. One probe word leaves per accepted step input, in order. ``hub_out_data``
+is stable while ``hub_out_valid`` is high and ``hub_out_ready`` low.
+
+5 Ring word
+===========
+
+The ring word is given in the following table.
+
+=========  ===========  ===============================================================
+Bits       Field        Contents
+=========  ===========  ===============================================================
+[63:62]    type         01 coupling word, other types are forwarded and never captured
+[61:60]    source       tile number of the producer
+[59:48]    stamp        tag[11:0] of the step that produced the word
+[47:24]    value1       probe selected by ``ring_probe1``
+[23:0]     value0       probe selected by ``ring_probe0``
+=========  ===========  ===============================================================
+
+A forwarded word leaves on ``ring_out_data`` two cycles after its input register took it, unchanged. Removal, injection and
+capture follow the specification, section 6.
+
+6 Trace entry
+=============
+
+Each probe has its own 512-entry buffer. While ``trace_enable`` = 1, every step writes probe k into entry TRACE_POINTER of
+buffer k, and the pointer advances after probe row 5, wrapping at 512. The entry read at 0x4000 + 0x800 k + 4 i is given in
+the following table.
+
+=========  ===============================
+Bits       Contents
+=========  ===============================
+[31:24]    tag[7:0] of the step
+[23:0]     probe k, two's complement
+=========  ===============================
+
+Trace reads work with the solver off and answer SLVERR while a trace buffer test runs.
+
+7 Requests that meet
+====================
+
+Where two requests meet on one address or resource, the outcome is given in the following table.
+
+==========================================  =======================================================================
+Case                                        Outcome
+==========================================  =======================================================================
+Trace read of the entry being written       the read returns the new value (address compare and bypass)
+in the same edge
+AXI write and read of one register          the read returns the state before the write
+accepted in the same ``aclk`` cycle
+Indirect configuration access during a      SLVERR at once, nothing performed, the step is not disturbed
+step (``solver_idle`` = 0)
+Indirect access or bank test start with     SLVERR or refused, nothing performed
+``solver_run`` = 1
+Functional access during a memory test      indirect access SLVERR, trace window read SLVERR during a trace test,
+                                            steps held until a bank test ends
+Bank test start while a step runs           refused (MBIST_STATUS.refused = 1), probes unchanged
+Ring injection against forwarding           forwarding first and one own word waits. A second own word ready before the
+                                            first left is dropped and sets ``ring_overflow``
+Own word against removal                    a word from ``tile_id`` arriving while the tile injects is removed, and
+                                            the injected word takes the freed cycle
+Hub word held across a power cycle          untaken input entries are kept and run after ``solver_run`` is set again,
+                                            a complete probe word in the output register is kept, a partial probe
+                                            word is discarded when ``iso_en`` is set or the solver enters reset
+EVENTS bit set and cleared in one cycle     the bit stays set
+CFG_ADDR written while CFG_DATA is read     the access uses CFG_ADDR before the write (register rule above)
+==========================================  =======================================================================
