@@ -1,0 +1,115 @@
+// ============================================================================
+// trace_buffers.sv
+// Six probe trace buffers with shared write pointer
+// ============================================================================
+
+module trace_buffers (
+  input  logic        clk,
+  input  logic        aclk,
+  input  logic        rst_n,
+
+  // Probe rows
+  input  logic        trace_enable,
+  input  logic        probe_valid,
+  input  logic [2:0]  probe_row,
+  input  logic [23:0] probe_data,
+  input  logic [7:0]  probe_stamp,
+  output logic [8:0]  write_pointer,
+
+  // Register port reads
+  input  logic        read_enable,
+  input  logic [2:0]  read_index,
+  input  logic [8:0]  read_address,
+  output logic [31:0] read_data,
+
+  // Memory test
+  input  logic        bist_hold,
+  input  logic        bist_en,
+  input  logic        bist_cmd_valid,
+  input  logic        bist_cmd_write,
+  input  logic [8:0]  bist_cmd_addr,
+  input  logic        bist_cmd_data,
+  input  logic        bist_cmd_port,
+  input  logic        bist_clear,
+  output logic [5:0]  bist_fail
+);
+
+  localparam int BUFFERS = 6;
+
+  // --------------------------------------------------------------------------
+  // Write stage
+  // --------------------------------------------------------------------------
+
+  logic        write_valid;
+  logic [2:0]  write_row;
+  logic [31:0] write_word;
+  logic [31:0] bypass_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_row <= '0;
+      write_word <= '0;
+      bypass_word <= '0;
+      write_pointer <= '0;
+    end else begin
+      write_valid <= probe_valid & trace_enable;
+      write_row <= probe_row;
+      write_word <= {probe_stamp, probe_data};
+      bypass_word <= write_word;
+      if (write_valid && write_row == 3'd5) begin
+        write_pointer <= write_pointer + 9'd1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Buffers
+  // --------------------------------------------------------------------------
+
+  logic [31:0] buffer_data [BUFFERS];
+
+  for (genvar k = 0; k < BUFFERS; k++) begin : g_buffer
+    logic write_select;
+    logic read_select;
+
+    // Writes stop while the memory test holds the macros
+    assign write_select = write_valid & (write_row == 3'(k)) & ~bist_hold;
+    assign read_select = read_enable & (read_index == 3'(k));
+
+    sram_trace u_buffer (
+      .clk            (clk),
+      .aclk           (aclk),
+      .rst_n          (rst_n),
+      .write_enable   (write_select),
+      .write_address  (write_pointer),
+      .write_data     (write_word),
+      .read_enable    (read_select),
+      .read_address   (read_address),
+      .bypass_data    (bypass_word),
+      .read_data      (buffer_data[k]),
+      .bist_en        (bist_en),
+      .bist_cmd_valid (bist_cmd_valid),
+      .bist_cmd_write (bist_cmd_write),
+      .bist_cmd_addr  (bist_cmd_addr),
+      .bist_cmd_data  (bist_cmd_data),
+      .bist_cmd_port  (bist_cmd_port),
+      .bist_clear     (bist_clear),
+      .bist_fail      (bist_fail[k])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Read select
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    read_data = '0;
+    for (int k = 0; k < BUFFERS; k++) begin
+      if (read_index == 3'(k)) begin
+        read_data = buffer_data[k];
+      end
+    end
+  end
+
+endmodule
