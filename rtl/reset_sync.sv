@@ -21,7 +21,14 @@ module reset_sync (
     stage_second <= stage_first;
   end
 
-  // Scan shift must never reset a chain, so test mode takes the pin
-  assign reset_out_n = test_mode ? test_reset_n : stage_second;
+  // Scan shift must never reset a chain, so test mode takes the pin. The mux
+  // is a kit cell because a mux built from gates keeps a consensus term that
+  // lets the pin reach the domain reset with test_mode low.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage_second),
+    .A1 (test_reset_n),
+    .S  (test_mode),
+    .X  (reset_out_n)
+  );
 
 endmodule
