@@ -1,0 +1,91 @@
+# ------------------------------------------------------------------------------
+# Makefile : synthesis and layout of the tile
+# ------------------------------------------------------------------------------
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_BUILD := build/flow
+TOP        := mullein_hil
+
+include tools/tools.mk
+
+# ------------------------------------------------------------------ inputs
+
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := $(if $(wildcard constraints/$(TOP)_func.sdc),constraints/$(TOP)_func.sdc,$(FLOW_BUILD)/placeholder.sdc)
+SDC_SOURCES := $(SDC) $(filter-out $(SDC),$(wildcard constraints/*.sdc))
+FLOORPLAN_SOURCES := flow/config.mk $(addprefix flow/,outline.tcl floorplan.tcl scan_swap.tcl pins.tcl \
+                     tracks.tcl fastroute.tcl pdn.tcl domains.tcl bank_straps.tcl)
+PLACE_SOURCES     := flow/config.mk $(addprefix flow/,scan_stitch.tcl domains.tcl fastroute.tcl \
+                     place_report.tcl picture.tcl)
+
+NETLIST := $(FLOW_BUILD)/synth/$(TOP).v
+RESULTS := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/$(TOP)/base
+FLOORPLAN_DB := $(RESULTS)/2_floorplan.odb
+PLACE_DB     := $(RESULTS)/3_place.odb
+
+# A stage runs again when the checksums of its inputs change. Each stamp
+# is rewritten only when its contents differ, so dates alone never start
+# a stage.
+define checksum
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all synth floorplan place clean FORCE
+all: place
+
+# ------------------------------------------------------------------ constraints
+# Until the functional constraints exist, the clocks alone stand in.
+
+$(FLOW_BUILD)/placeholder.sdc:
+	@mkdir -p $(dir $@)
+	printf 'create_clock -name clk -period 8.695 [get_ports clk]\ncreate_clock -name aclk -period 17.39 [get_ports aclk]\n' > $@
+
+# ------------------------------------------------------------------ synthesis
+
+$(FLOW_BUILD)/synth.sha256: $(SDC) FORCE
+	$(call checksum,$(RTL) tools/synth.tcl tools/tools.mk $(SDC_SOURCES),LANES=$(LANES))
+
+$(NETLIST): $(FLOW_BUILD)/synth.sha256
+	@mkdir -p $(dir $@)
+	/usr/bin/time -f 'synth: %e s' env PROJECT_ROOT=$(CURDIR) SYNTH_OUT=$(CURDIR)/$(dir $@) \
+	  DESIGN_NAME=$(TOP) SYNTH_SDC=$(CURDIR)/$(SDC) LANES=$(LANES) \
+	  SYNTH_RTL="$(if $(filter command line,$(origin RTL)),$(abspath $(RTL)))" \
+	  $(SYNTHESIZE) 2>&1 | tee $(dir $@)synth.log
+
+synth: $(NETLIST)
+
+# ------------------------------------------------------------------ floorplan
+
+$(FLOW_BUILD)/floorplan.sha256: $(NETLIST) FORCE
+	$(call checksum,$(NETLIST) $(SDC_SOURCES) $(FLOORPLAN_SOURCES) tools/tools.mk,)
+
+$(FLOORPLAN_DB): $(FLOW_BUILD)/floorplan.sha256
+	rm -rf $(RESULTS)/[1-9]_* $(FLOW_BUILD)/orfs/logs $(FLOW_BUILD)/orfs/reports
+	/usr/bin/time -f 'floorplan: %e s' $(FLOW_MAKE) do-yosys do-1_synth do-floorplan
+
+floorplan: $(FLOORPLAN_DB)
+
+# ------------------------------------------------------------------ placement
+
+$(FLOW_BUILD)/place.sha256: $(FLOORPLAN_DB) FORCE
+	$(call checksum,$(FLOORPLAN_DB) $(PLACE_SOURCES) tools/tools.mk,)
+
+$(PLACE_DB): $(FLOW_BUILD)/place.sha256
+	rm -f $(RESULTS)/3_*
+	/usr/bin/time -f 'place: %e s' $(FLOW_MAKE) do-place
+	/usr/bin/time -f 'place report: %e s' $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl \
+	  RUN_LOG_NAME_STEM=3_place_report PLACE_REPORT_DIR=$(CURDIR)/$(FLOW_BUILD)
+	PICTURE_DEF=$(CURDIR)/$(FLOW_BUILD)/3_place.def PICTURE_FILE=$(CURDIR)/$(FLOW_BUILD)/place.png \
+	  $(PICTURE) flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
+
+place: $(PLACE_DB)
+
+# ------------------------------------------------------------------ housekeeping
+
+clean:
+	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/orfs $(FLOW_BUILD)/*.sha256

@@ -1,0 +1,76 @@
+# ------------------------------------------------------------------------------
+# config.mk : layout settings of the tile
+# ------------------------------------------------------------------------------
+
+FLOW_DIR     := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_ROOT := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+SRAM_DIR      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# ------------------------------------------------------------------ design
+
+export DESIGN_NAME     = mullein_hil
+export DESIGN_NICKNAME = mullein_hil
+export PLATFORM        = ihp-sg13g2
+export SDC_FILE       ?= $(PROJECT_ROOT)/constraints/mullein_hil_func.sdc
+
+# ------------------------------------------------------------------ macros
+
+BANK  = RM_IHPSG13_1P_256x16_c2_bm_bist
+TRACE = RM_IHPSG13_2P_512x32_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(BANK).lef \
+                         $(SRAM_DIR)/lef/$(TRACE).lef
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(BANK)_typ_1p20V_25C.lib \
+                         $(SRAM_DIR)/lib/$(TRACE)_typ_1p20V_25C.lib
+export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(BANK).gds \
+                         $(SRAM_DIR)/gds/$(TRACE).gds
+
+# ------------------------------------------------------------------ corners
+# The slow corner comes first, so it is the one that repair and the
+# reports of each stage take for setup.
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(TRACE)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(BANK)_fast_1p32V_m55C.lib \
+                        $(SRAM_DIR)/lib/$(TRACE)_fast_1p32V_m55C.lib
+
+# ------------------------------------------------------------------ run
+
+export NUM_CORES = 8
+export OR_SEED   = 17
+
+# The pad ring's views are left out, because the tile has no pads.
+export LOAD_ADDITIONAL_FILES = 0
+
+# ------------------------------------------------------------------ floorplan
+
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL      = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS     = $(FLOW_DIR)/pins.tcl
+export MAKE_TRACKS        = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl
+export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL       = $(FLOW_DIR)/bank_straps.tcl
+
+export TARGET_UTILIZATION = 53
+export MACRO_PLACE_HALO   = 10 10
+export TIE_SEPARATION     = 10
+export REMOVE_ABC_BUFFERS = 1
+
+# ------------------------------------------------------------------ place
+
+export PLACE_DENSITY            = 0.60
+export GPL_TIMING_DRIVEN        = 1
+export GPL_ROUTABILITY_DRIVEN   = 1
+export POST_GLOBAL_PLACE_TCL    = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL     = $(FLOW_DIR)/domains.tcl
+export DONT_BUFFER_PORTS        = 0
+
+# ------------------------------------------------------------------ route
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
