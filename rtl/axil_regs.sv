@@ -4,7 +4,7 @@
 // ============================================================================
 
 module axil_regs #(
-  parameter int LANES = 6
+  parameter int LANES = mullein_pkg::DEFAULT_LANES
 ) (
   input  logic             aclk,
   input  logic             rst_n,

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module mbist_ctrl #(
-  parameter int LANES = 6
+  parameter int LANES = mullein_pkg::DEFAULT_LANES
 ) (
   input  logic             clk,
   input  logic             rst_n,

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module mullein_hil #(
-  parameter int LANES = 6
+  parameter int LANES = mullein_pkg::DEFAULT_LANES
 ) (
   // Clocks and resets
   input  logic         clk,

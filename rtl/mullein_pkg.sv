@@ -9,7 +9,7 @@ package mullein_pkg;
   // Sizes
   // --------------------------------------------------------------------------
 
-  localparam int DEFAULT_LANES = 6;
+  localparam int DEFAULT_LANES = 4;
   localparam int ROWS          = 24;
   localparam int ELEMENTS      = 18;
 
