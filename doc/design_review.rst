@@ -10,7 +10,7 @@ below gives the failing case, its severity, the fix, the test or run that covers
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 22 5
+   :widths: 5 28 8 28 18 13
 
    * - Id
      - Failing case
@@ -25,76 +25,76 @@ below gives the failing case, its severity, the fix, the test or run that covers
      - ``solver_run`` (reset 0) gates step start and ``hub_in_ready``. Power-up loads the configuration unclamped and idle,
        then sets ``solver_run``. SLVERR also while ``solver_clk_en`` = 0 or the core domain is in reset.
      - testbench ``power``
-     - planned
+     - written, results pending
    * - R2
      - With ``hub_out_ready`` low for three steps, step n+3 overwrote probe word n+2 in the hub.
      - high
      - A step starts only with room in the hub for a whole probe word.
      - testbench ``backpressure``
-     - planned
+     - written, results pending
    * - R3
      - A registered ``hub_out_ready`` duplicated or dropped words.
      - medium
      - ``hub_out_ready`` and ``hub_in_valid`` are same-cycle load enables with buffer trees under the pins. Only
        ``hub_in_ready`` is registered.
      - protocol assertions in the testbench, slow-corner timing from both pins
-     - planned
+     - assertions written, results pending, timing not run
    * - R4
      - Capture ignored the stamp, so a phase of 40 to 70 cycles between tiles gave no lag or a two-step lag.
      - medium
      - Words carry the step stamp, and a step loads u4 and u5 only from words stamped one step earlier and waits for them.
      - testbench ``ring``, offsets -100 to +100 cycles
-     - planned
+     - written, results pending
    * - R5
      - Shifting through scanned reset synchronizers and ``solver_rst`` reset whole chains mid-shift.
      - high
      - With ``test_mode`` set every internal reset comes from its pin through a multiplexer.
      - scan shift simulation, 0011 flush through all twelve chains
-     - planned
+     - in flow, flush simulation pending
    * - R6
      - A bank test with the solver off read clamped fail bits as pass, and a test started mid-step broke the BIST_EN rule
        and overwrote the matrix.
      - medium
      - Bank test refused unless powered, unclamped and idle. Quiet cycle around BIST_EN changes. Active-high pass bits.
      - testbench ``mbist``, memory test on the final netlist, one faulty memory model
-     - planned
+     - written, results pending
    * - R7
      - Eight chains of at most 800 flops could not hold about 6,400 flops.
      - medium
      - Twelve chains, nine solver, two always-on ``clk`` and one ``aclk``, at most 800 flops each.
      - floorplan and scan check after stitching
-     - planned
+     - in flow, flush simulation pending
    * - R8
      - An element table of three entries a lane left elements 12 and 16 without a table at LANES = 4 or 5.
      - medium
      - Table depth ceil(18 / LANES), indexed by slot.
      - testbench ``workload`` and the model at LANES = 4 to 8
-     - planned
+     - written, results pending
    * - R9
      - A trace read of the entry written in the same cycle returned undefined data.
      - medium
      - Address compare in ``u_trace``, the read returns the new value.
      - testbench ``trace``, assertion in the trace wrapper
-     - planned
+     - written, results pending
    * - R10
      - About 400 to 580 nets cross the always-on strip against about 500 vertical tracks in two channels.
      - high
      - Wide buses on TopMetal1 over the trace rows, row 2 multiplexer and test expansion in the south band, compact memory
        test commands.
      - global route overflow per layer, count of crossing nets
-     - planned
+     - 30 tracks of overflow at placement (run p3), routing pending
    * - R11
      - Abutted trace rows put Metal2 0.06 um apart (rule 0.21 um) and NWell 0.01 um apart (rule 0.62 um).
      - high
      - At least one row height (3.78 um) between the rows under a hard placement blockage.
      - DRC on the first GDS, floorplan check
-     - planned
+     - pending, no GDS yet
    * - R12
      - The cell estimate of 29,500 was too low for three 16 x 24 multipliers a lane without a full-adder cell.
      - medium
      - Shared history multiplier, estimate about 34,000, LANES set from the first synthesis.
      - first synthesis at LANES = 4 to 8
-     - planned
+     - decided by run s1-lanes, LANES = 4
 
 2 Second review cases
 =====================
@@ -103,7 +103,7 @@ Six cases were settled after the fixes above, each as a rule of the specificatio
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 30 17 5
+   :widths: 5 30 8 28 16 13
 
    * - Id
      - Case
@@ -116,13 +116,13 @@ Six cases were settled after the fixes above, each as a rule of the specificatio
      - medium
      - Two entries a source tile, selected by stamp bit 0, and ``couple_mask`` symmetric so the lead is one step at most.
      - testbench ``ring``, model
-     - settled in the model, testbench planned
+     - settled in the model, testbench written, results pending
    * - S2
      - A bank test after loading destroyed the matrix.
      - medium
      - The bank test runs before the configuration is loaded.
      - testbench ``power`` and ``mbist``
-     - planned
+     - written, results pending
    * - S3
      - An asynchronous assertion of ``aresetn`` changed ``clk`` inputs between edges, and a partial probe word outlived
        isolation.
@@ -130,20 +130,20 @@ Six cases were settled after the fixes above, each as a rule of the specificatio
      - Resets asserted and released at their own clock edges. A partial probe word is discarded when ``iso_en`` is set or
        the solver enters reset.
      - testbench ``reset_axi`` and ``reset_both``
-     - planned
+     - written, results pending
    * - S4
      - An indirect access during a step or a bank test could disturb it.
      - medium
      - SLVERR unless ``solver_run`` = 0, ``solver_idle`` = 1, no bank test and the power conditions hold. Steps do not
        start during a bank test.
      - testbench ``registers`` and ``mbist``
-     - planned
+     - written, results pending
    * - S5
      - A tile never configured removed words of tile 0.
      - medium
      - Removal and injection only while ``ring_enable`` = 1, which resets to 0.
      - testbench ``ring``, model
-     - settled in the model, testbench planned
+     - settled in the model, testbench written, results pending
    * - S6
      - The history update truncated while the row scale rounded.
      - low

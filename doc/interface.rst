@@ -49,18 +49,45 @@ Port                Dir    Width  Clock      Function
 ``scan_out``        out    12                tied low in the RTL, bits 0 to 8 pass the clamps
 ==================  =====  =====  =========  ===================================================================
 
-The register port has no protection signals. AW and W are accepted together (``s_axi_awready`` = ``s_axi_wready``, high only
-when both valids are high and no write response is pending). At most one write and one read are outstanding. While the
-``aclk`` domain is in reset every ready and valid output of the register port is 0. ``hub_in_ready`` is 0 unless
+The register port has no protection signals. AW and W are accepted together. ``s_axi_awready`` and ``s_axi_wready`` are
+one register, high for exactly one cycle, in the cycle after both valids are seen while no write response and no indirect
+write is pending, so a master holds both valids until then. ``s_axi_arready`` is high while no read is outstanding. It falls
+after the AR handshake and rises again in the cycle after the R handshake. At most one write and one read are outstanding.
+While the ``aclk`` domain is in reset every ready and valid output of the register port is 0. ``hub_in_ready`` is 0 unless
 ``solver_run`` = 1, ``iso_en`` = 0, ``solver_clk_en`` = 1, ``solver_rst`` = 0 and both the core and solver domains are out of
 reset. ``hub_out_valid`` and ``ring_out_valid`` are 0 while the core domain is in reset.
+
+The latencies at the ports are given in the following table, in cycles of the port's clock. They count from the
+handshake cycle, in which valid and ready are both high, to the first cycle of the result.
+
+=========================================  ==============================================  ============================
+From                                       To                                              Cycles
+=========================================  ==============================================  ============================
+word at ``ring_in_*``                      the same word at ``ring_out_*``                 3 ``clk``
+``hub_in`` handshake                       step offered to the solver                      2 ``clk``, head entry free
+``hub_in`` handshake                       ``hub_out_valid`` of its probe word             6 K + 15 ``clk`` (51 at four
+                                                                                           lanes), every start
+                                                                                           condition met
+last probe row at the clamps               ``hub_out_valid``                               2 ``clk``, output register
+                                                                                           free
+both ``s_axi_awvalid``, ``s_axi_wvalid``   ``s_axi_awready`` = ``s_axi_wready``            1 ``aclk``
+AW and W handshake, register               ``s_axi_bvalid``                                1 ``aclk``
+AW and W handshake, CFG_DATA               ``s_axi_bvalid``                                6 ``aclk``, solver idle
+AR handshake, register                     ``s_axi_rvalid``                                1 ``aclk``
+AR handshake, trace window                 ``s_axi_rvalid``                                3 ``aclk``
+AR handshake, CFG_DATA                     ``s_axi_rvalid``                                6 ``aclk``, solver idle
+=========================================  ==============================================  ============================
+
+A step input waits in the hub while a start condition of the specification, section 3.1, is missing, and an indirect access
+waits while the solver drains a step or serves an earlier access, so these two latencies are least values.
 
 2 Registers
 ===========
 
-Registers are 32-bit words at aligned byte addresses. Writes to read-only or unmapped addresses and writes with a strobe bit
-clear answer SLVERR and change nothing. Reads of unmapped addresses answer SLVERR with data 0. Unlisted bits read 0 and
-ignore writes. The registers are given in the following table.
+Registers are 32-bit words at aligned byte addresses. Writes to read-only, unmapped or unaligned addresses and writes with a
+strobe bit clear answer SLVERR and change nothing. Reads of unmapped or unaligned addresses answer SLVERR with data 0.
+Unlisted bits read 0 and ignore writes. After reset POWER reads 0x0000_0005, RING reads 0x0010_0000 and every other
+read-write register reads 0. The registers are given in the following table.
 
 ================  ==============  ======  ========================================================================
 Offset            Name            Access  Fields (reset value)
@@ -77,8 +104,8 @@ Offset            Name            Access  Fields (reset value)
 0x0018            TRACE_POINTER   RO      [8:0] next trace entry to be written (0)
 0x0020            MBIST_CONTROL   WO      [0] test the banks, [1] test the trace buffers (both: banks first),
                                           reads 0 with OKAY
-0x0024            MBIST_STATUS    RO      [0] busy, [1] done, [2] refused, [15:8] ``bank_pass`` (one bit a lane),
-                                          [21:16] ``trace_pass``
+0x0024            MBIST_STATUS    RO      [0] busy, [1] done, [2] refused, [LANES + 7:8] ``bank_pass`` (one bit a
+                                          lane, [11:8] at four lanes), [21:16] ``trace_pass``
 0x0040            CFG_ADDR        RW      [15:0] configuration address (0)
 0x0044            CFG_DATA        RW      [15:0] indirect access at CFG_ADDR, [31:16] read 0
 0x4000 - 0x6FFC   TRACE           RO      probe k, entry i at 0x4000 + 0x800 k + 4 i (section 6)
@@ -94,7 +121,7 @@ Field                 Meaning
 ``solver_reset``      the solver domain is in reset
 ``mbist_busy``        a memory test runs
 ``config_ready``      an indirect access would be accepted now (conditions of section 3)
-``bank_pass``         active high, 0 while clamped or unpowered, LANES bits from bit 8
+``bank_pass``         active high, 0 while clamped or unpowered, LANES bits from bit 8, bits above read 0
 ``ring_overflow``     an own ring word was dropped (sticky)
 ``ring_late``         a step waited only for its coupling words (sticky)
 ====================  ========================================================================================
@@ -128,6 +155,10 @@ Lanes of LANES or more and bank words of K x 24 or more are "any other". A bank 
 more (LANES = 5 or 7) is stored and read back, and its source is 0. Row scales and shifts read back zero-extended. Switch
 state bit 1 selects the "on" set. The solver reset clears row scales and element tables, and the banks keep their words.
 
+At LANES = 4, K is 6, so lanes 4 to 7 and bank words 0x90 and above are "any other", and every bank word holds a column.
+For example, the coefficient of row 5 for u4 (column 22, lane 2, slot 5) is at 0x0200 + 6 x 5 + 5 = 0x0223, and element 17
+keeps its table in lane 1, entry 4.
+
 4 Hub words
 ===========
 
@@ -141,7 +172,7 @@ Word               Bits        Contents
                    [71:48]     u2
                    [95:72]     u3
                    [113:96]    switch state of element 0 (bit 96) to 17, 1 = on
-                   [127:114]   step tag
+                   [127:114]   step tag, of which the tile uses bits [125:114]
 ``hub_out_data``   [24k+23:    probe k, k = 0 to 5
                    24k]
 =================  ==========  ============================================================
@@ -164,8 +195,8 @@ Bits       Field        Contents
 [23:0]     value0       probe selected by ``ring_probe0``
 =========  ===========  ===============================================================
 
-A forwarded word leaves on ``ring_out_data`` two cycles after its input register took it, unchanged. Removal, injection and
-capture follow the specification, section 6.
+A forwarded word leaves on ``ring_out_data`` unchanged, two cycles after its input register took it and three cycles after
+it was at ``ring_in_data``. Removal, injection and capture follow the specification, section 6.
 
 6 Trace entry
 =============
@@ -181,7 +212,10 @@ Bits       Contents
 [23:0]     probe k, two's complement
 =========  ===============================
 
-Trace reads work with the solver off and answer SLVERR while a trace buffer test runs.
+Trace reads work with the solver off. They answer SLVERR with data 0, one cycle after the AR handshake, while a trace
+buffer test runs or the core domain is in reset, and a read during which the core domain enters reset also answers SLVERR.
+While a trace buffer test runs, probe rows are not written and the pointer still advances. After the test every entry
+reads 0.
 
 7 Requests that meet
 ====================
@@ -202,6 +236,16 @@ Indirect access or bank test start with     SLVERR or refused, nothing performed
 Functional access during a memory test      indirect access SLVERR, trace window read SLVERR during a trace test,
                                             steps held until a bank test ends
 Bank test start while a step runs           refused (MBIST_STATUS.refused = 1), probes unchanged
+Bank test start while an indirect access    refused (MBIST_STATUS.refused = 1), the access completes
+is in flight
+MBIST_CONTROL written while a test runs     the write answers OKAY and is ignored, the test goes on
+``iso_en``, ``solver_rst``,                 the access ends with SLVERR, whether or not the solver performed it
+``solver_clk_en`` or a core reset
+changed during an indirect access
+CFG_DATA read and write accepted in the     the read is performed first and returns the word before the write
+same ``aclk`` cycle
+``u4_source`` or ``u5_source`` written      only words captured after the write carry values for the new tile, so
+while coupled words arrive                  the next steps can take u4 or u5 from the tile selected before
 Ring injection against forwarding           forwarding first and one own word waits. A second own word ready before the
                                             first left is dropped and sets ``ring_overflow``
 Own word against removal                    a word from ``tile_id`` arriving while the tile injects is removed, and
