@@ -1,0 +1,317 @@
+# ------------------------------------------------------------------------------
+# check_lib.tcl : layout reading, results and scan chain tracing
+# ------------------------------------------------------------------------------
+
+set ::check_failures 0
+set ::check_targets  0
+
+proc need_env {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "environment variable $name is not set"
+  }
+  return $::env($name)
+}
+
+proc need_file {path} {
+  if {![file readable $path]} {
+    error "cannot read $path"
+  }
+  return $path
+}
+
+proc read_views {} {
+  set platform [need_env FLOW_HOME]/platforms/ihp-sg13g2/lef
+  set sram [need_env PDK_ROOT]/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+  read_lef [need_file $platform/sg13g2_tech.lef]
+  read_lef [need_file $platform/sg13g2_stdcell.lef]
+  foreach macro {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+    read_lef [need_file $sram/$macro.lef]
+  }
+}
+
+proc read_layout {path} {
+  read_views
+  read_def [need_file $path]
+  set block [ord::get_db_block]
+  if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
+    error "$path holds no placed design"
+  }
+  return $block
+}
+
+proc read_netlist {path top} {
+  read_views
+  read_verilog [need_file $path]
+  link_design $top
+  return [ord::get_db_block]
+}
+
+# One line a target: name, measured value, limit, verdict.
+proc report_target {name measured limit pass} {
+  incr ::check_targets
+  if {$pass} {
+    set verdict PASS
+  } else {
+    set verdict FAIL
+    incr ::check_failures
+  }
+  puts [format "%-34s %-28s %-26s %s" $name $measured $limit $verdict]
+  return $pass
+}
+
+proc report_note {text} {
+  puts "  $text"
+}
+
+proc finish_check {title} {
+  if {$::check_targets == 0} {
+    puts "$title FAIL (no target was measured)"
+    exit 1
+  }
+  if {$::check_failures > 0} {
+    puts "$title FAIL ($::check_failures of $::check_targets targets missed)"
+    exit 1
+  }
+  puts "$title PASS ($::check_targets targets)"
+  exit 0
+}
+
+# Any error inside the body is a failed check, never a pass.
+proc run_check {title body} {
+  if {[catch {uplevel #0 $body} message]} {
+    puts "ERROR: $message"
+    puts "$title FAIL (the check could not run)"
+    exit 2
+  }
+  finish_check $title
+}
+
+proc plain_name {object} {
+  return [string map {\\ {}} [$object getName]]
+}
+
+proc is_solver_name {name} {
+  return [regexp {^u_solver[./]} $name]
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc inside_box {x y box} {
+  return [expr {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]}]
+}
+
+proc master_name {inst} {
+  return [[$inst getMaster] getName]
+}
+
+proc signal_pins {inst direction} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {$direction eq "input" && [$iterm isInputSignal]} {
+      lappend pins $iterm
+    } elseif {$direction eq "output" && [$iterm isOutputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# ------------------------------------------------------------------ cell kinds
+
+proc is_buffer_cell {inst} {
+  return [regexp {^sg13g2_(buf|dlygate|clkbuf)} [master_name $inst]]
+}
+
+proc is_inverter_cell {inst} {
+  return [regexp {^sg13g2_(inv|clkinv)} [master_name $inst]]
+}
+
+proc is_clock_gate_cell {inst} {
+  return [regexp {^sg13g2_s?lgcp} [master_name $inst]]
+}
+
+# Any drive of the AND2 counts here, so a resized clamp is still found and
+# the isolation check can report its master.
+proc is_clamp_cell {inst} {
+  return [expr {[regexp {^sg13g2_and2_\d+$} [master_name $inst]] && [regexp {^u_iso[./]} [plain_name $inst]]}]
+}
+
+proc is_scan_flop {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"}]
+}
+
+# Liberty may not be loaded, so a flop is also known by its pins.
+proc is_flop {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [is_clock_gate_cell $inst]} {
+    return 0
+  }
+  if {[$master isSequential]} {
+    return 1
+  }
+  return [expr {[$master findMTerm CLK] ne "NULL" && ([$master findMTerm Q] ne "NULL" || [$master findMTerm Q_N] ne "NULL")}]
+}
+
+# ------------------------------------------------------------------ tracing
+
+# The port or clock gate behind a pin, through buffers and inverters. A
+# clock gate is passed through its clock input, so a gated flop reports
+# the port that feeds the gate.
+proc source_port {iterm} {
+  set net [$iterm getNet]
+  set steps 0
+  while {$net ne "NULL" && $steps < 64} {
+    incr steps
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [plain_name $bterm]
+      }
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      return none
+    }
+    set cell [$driver getInst]
+    if {[is_clock_gate_cell $cell]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[is_buffer_cell $cell] || [is_inverter_cell $cell]} {
+      set net [[lindex [signal_pins $cell input] 0] getNet]
+    } else {
+      return "cell:[master_name $cell]"
+    }
+  }
+  return none
+}
+
+# Scan data reached from a net: scan inputs of scan flops and scan_out
+# ports, through buffers, inverters and the isolation clamps. Each entry
+# is {kind object parity}.
+proc scan_targets {net} {
+  set found {}
+  set pending [list [list $net 0]]
+  set seen {}
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] current parity
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen $current]} {
+      continue
+    }
+    dict set seen $current 1
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [regexp {^scan_out\[\d+\]$} [plain_name $bterm]]} {
+        lappend found [list port [plain_name $bterm] $parity]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set cell [$iterm getInst]
+      set pin  [[$iterm getMTerm] getName]
+      if {[is_scan_flop $cell]} {
+        if {$pin eq "SCD"} {
+          lappend found [list flop $cell $parity]
+        }
+        continue
+      }
+      set through [expr {[is_buffer_cell $cell] || [is_inverter_cell $cell] || ([is_clamp_cell $cell] && $pin eq "A")}]
+      if {!$through} {
+        continue
+      }
+      set next_parity [expr {$parity ^ [is_inverter_cell $cell]}]
+      foreach output [signal_pins $cell output] {
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [list [$output getNet] $next_parity]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Follows scan_in[index] flop by flop to its scan_out. Returns a dict
+# with flops, parity, end and error; error is empty for a whole chain.
+proc trace_chain {block index} {
+  set result [dict create flops {} parity 0 end none error ""]
+  set bterm [find_port $block "scan_in\[$index\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    dict set result error "scan_in\[$index\] is missing or unconnected"
+    return $result
+  }
+  set net [$bterm getNet]
+  set parity 0
+  set visited {}
+  while 1 {
+    set targets [scan_targets $net]
+    if {[llength $targets] != 1} {
+      set names [lmap target $targets {
+        expr {[lindex $target 0] eq "flop" ? [plain_name [lindex $target 1]] : [lindex $target 1]}
+      }]
+      dict set result error "after [llength [dict get $result flops]] flops the chain reaches [llength $targets] scan inputs or outputs ([lrange $names 0 3])"
+      return $result
+    }
+    lassign [lindex $targets 0] kind object step_parity
+    set parity [expr {$parity ^ $step_parity}]
+    if {$kind eq "port"} {
+      dict set result end $object
+      dict set result parity $parity
+      if {$object ne "scan_out\[$index\]"} {
+        dict set result error "the chain from scan_in\[$index\] ends at $object"
+      }
+      return $result
+    }
+    if {[dict exists $visited $object]} {
+      dict set result error "the chain loops at [plain_name $object]"
+      return $result
+    }
+    dict set visited $object 1
+    dict lappend result flops $object
+    set output [$object findITerm Q]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      dict set result error "[plain_name $object] has no connected Q"
+      return $result
+    }
+    set net [$output getNet]
+  }
+}
+
+proc find_port {block name} {
+  foreach bterm [$block getBTerms] {
+    if {[plain_name $bterm] eq $name} {
+      return $bterm
+    }
+  }
+  return NULL
+}
+
+proc inst_named {block name} {
+  foreach inst [$block getInsts] {
+    if {[plain_name $inst] eq $name} {
+      return $inst
+    }
+  }
+  error "no instance named $name"
+}
+
+proc scan_port_count {block} {
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[\d+\]$} [plain_name $bterm]]} {
+      incr count
+    }
+  }
+  return $count
+}

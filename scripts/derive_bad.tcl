@@ -1,0 +1,195 @@
+# ------------------------------------------------------------------------------
+# derive_bad.tcl : one deliberate fault written into a copy of a layout
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] check_lib.tcl]
+
+set kind [need_env BAD_KIND]
+if {[info exists ::env(CHECK_NETLIST)]} {
+  set block [read_netlist $::env(CHECK_NETLIST) mullein_hil]
+} else {
+  set block [read_layout [need_env CHECK_DEF]]
+  set dbu   [$block getDbUnitsPerMicron]
+  set die   [$block getDieArea]
+  set fence [lindex [[$block findRegion solver] getBoundaries] 0]
+}
+
+proc first_inst {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [plain_name $inst]]} {
+      return $inst
+    }
+  }
+  error "no instance matches $pattern"
+}
+
+proc tie_net {master pin} {
+  set block [ord::get_db_block]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] fault_tie]
+  set net [odb::dbNet_create $block fault_tie_net]
+  [$tie findITerm $pin] connect $net
+  return $net
+}
+
+# The register behind an output port, through buffers.
+proc driver_register {port} {
+  set net [[find_port [ord::get_db_block] $port] getNet]
+  while 1 {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "nothing drives $port"
+    }
+    if {[is_flop $driver]} {
+      return $driver
+    }
+    if {![is_buffer_cell $driver]} {
+      error "$port comes from [plain_name $driver], not from a register"
+    }
+    set net [[lindex [signal_pins $driver input] 0] getNet]
+  }
+}
+
+# The clamp behind an output port, through buffers.
+proc driver_clamp {port} {
+  set net [[find_port [ord::get_db_block] $port] getNet]
+  while 1 {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "NULL" && [is_clamp_cell $driver]} {
+      return $driver
+    }
+    if {$driver eq "NULL" || ![is_buffer_cell $driver]} {
+      error "no clamp drives $port"
+    }
+    set net [[lindex [signal_pins $driver input] 0] getNet]
+  }
+}
+
+proc move_port {name x y} {
+  set bpin [lindex [[find_port [ord::get_db_block] $name] getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  set layer [$box getTechLayer]
+  set width  [$box getDX]
+  set height [$box getDY]
+  odb::dbBox_destroy $box
+  odb::dbBox_create $bpin $layer $x $y [expr {$x + $width}] [expr {$y + $height}]
+}
+
+switch $kind {
+  pin_south {
+    set target hub_in_valid
+    move_port $target [expr {[$die xMin] + 200 * $dbu}] [$die yMin]
+  }
+  ring_low {
+    set target ring_in_data\[0\]
+    move_port $target [$die xMin] [expr {[$fence yMin] + 10 * $dbu}]
+  }
+  trace_flip {
+    set inst [first_inst {^u_trace\.g_buffer\[0\]\..*u_mem$}]
+    set target [plain_name $inst]
+    set box [$inst getBBox]
+    set orientation [expr {[$inst getOrient] eq "MX" ? "R0" : "MX"}]
+    set old_x [$box xMin]
+    set old_y [$box yMin]
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orientation
+    lassign [$inst getLocation] x y
+    set box [$inst getBBox]
+    $inst setLocation [expr {$x + $old_x - [$box xMin]}] [expr {$y + $old_y - [$box yMin]}]
+  }
+  clamp_bypass {
+    if {[info exists ::env(BAD_PORT)]} {
+      set clamp [driver_clamp $::env(BAD_PORT)]
+    } else {
+      set clamp [first_inst {^u_iso\..*u_clamp$}]
+    }
+    set target [plain_name $clamp]
+    set input  [[$clamp findITerm A] getNet]
+    set output [[$clamp findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $clamp} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    foreach bterm [$output getBTerms] {
+      $bterm disconnect
+      $bterm connect $input
+    }
+    odb::dbInst_destroy $clamp
+  }
+  clamp_inside {
+    set clamp [first_inst {^u_iso\..*u_clamp$}]
+    set target [plain_name $clamp]
+    $clamp setLocation [expr {[$fence xMin] + 20 * $dbu}] [expr {[$fence yMin] + 20 * $dbu}]
+  }
+  enable_direct {
+    set clamp [first_inst {^u_iso\..*u_clamp$}]
+    set target [plain_name $clamp]
+    set register [first_inst {(^|\.)iso_en(\$|$)}]
+    set enable [$clamp findITerm B]
+    $enable disconnect
+    $enable connect [[$register findITerm Q] getNet]
+  }
+  supply_swap {
+    set inst [first_inst {^u_solver\..*\$_DFF}]
+    set target [plain_name $inst]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "POWER"} {
+        $iterm disconnect
+        $iterm connect [$block findNet VDD_AON]
+      }
+    }
+  }
+  chain_cut {
+    set chain [trace_chain $block 0]
+    set inst [lindex [dict get $chain flops] 1]
+    set target [plain_name $inst]
+    set scan_input [$inst findITerm SCD]
+    $scan_input disconnect
+    $scan_input connect [[$inst findITerm Q] getNet]
+  }
+  scan_enable_lost {
+    # A flop whose functional input is its scan input would hide the fault.
+    set chain [trace_chain $block 0]
+    set inst NULL
+    foreach flop [dict get $chain flops] {
+      if {[[$flop findITerm D] getNet] ne [[$flop findITerm SCD] getNet]} {
+        set inst $flop
+      }
+    }
+    if {$inst eq "NULL"} {
+      error "every flop of chain 0 shifts its functional input"
+    }
+    set target [plain_name $inst]
+    [$inst findITerm SCE] disconnect
+    [$inst findITerm SCE] connect [tie_net sg13g2_tielo L_LO]
+  }
+  reset_lost {
+    set inst [driver_register s_axi_bvalid]
+    set target [plain_name $inst]
+    [$inst findITerm RESET_B] disconnect
+    [$inst findITerm RESET_B] connect [tie_net sg13g2_tiehi L_HI]
+  }
+  default {
+    error "unknown fault $kind"
+  }
+}
+
+puts "fault $kind written at $target"
+if {[info exists ::env(CHECK_NETLIST)]} {
+  file mkdir [file dirname [need_env BAD_NETLIST]]
+  write_verilog $::env(BAD_NETLIST)
+} else {
+  file mkdir [file dirname [need_env BAD_DEF]]
+  write_def $::env(BAD_DEF)
+}
