@@ -59,7 +59,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=ring",
+      "+test=backpressure",
+      "+test=power",
+      "+test=mbist",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both",
+      "+test=trace",
+      "+test=network"
     ]
   },
   "spec": "doc/specification.rst",
@@ -77,7 +87,7 @@
   },
   "goal": {
     "figure": "bench_step_cycles",
-    "claimed": 108
+    "claimed": 156
   },
   "lineage": {
     "kind": "own",

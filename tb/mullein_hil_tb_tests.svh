@@ -1,0 +1,1455 @@
+// ============================================================================
+// mullein_hil_tb_tests.svh
+// Sequences and runs of the testbench
+// ============================================================================
+
+// ----------------------------------------------------------------------------
+// Module-level state of the runs
+// ----------------------------------------------------------------------------
+
+// Register port reset mirror
+bit axi_reset_seen = 1'b0;
+
+always @(posedge aclk) begin
+  if (axi_in_reset() && !axi_reset_seen) begin
+    axi_reset_seen = 1'b1;
+    axi_reset_applied();
+  end
+  if (!axi_in_reset())
+    axi_reset_seen = 1'b0;
+end
+
+localparam int NETWORK_STEPS = 1200;
+
+logic [15:0]  network_coefficient[24 * 24 + 1];
+logic [7:0]   network_row_scale[24 + 1];
+logic [15:0]  network_element[18 * 8 + 1];
+logic [127:0] network_input[NETWORK_STEPS + 1];
+
+// ----------------------------------------------------------------------------
+// Runs
+// ----------------------------------------------------------------------------
+
+// The simulator expands module tasks at every call, while class methods
+// stay single functions, so the sequences are methods of one class.
+class bench_runs;
+
+  // ----------------------------------------------------------------------------
+  // Register helpers
+  // ----------------------------------------------------------------------------
+
+  task write_expect(input logic [15:0] address, input logic [31:0] data,
+                              input logic [1:0] expected, input string what = "");
+    int response;
+    bit permission = (address == REG_CONTROL || address == REG_POWER);
+
+    if (permission)
+      permission_changing = 1'b1;
+    axi_write_full(address, data, 4'hF, response);
+    axi_writes++;
+    if (permission) begin
+      permission_changing = 1'b0;
+      run_permitted_cycle = clk_cycle;
+    end
+    if (response == -1)
+      return;
+    if (response[1:0] != expected)
+      report_error($sformatf("write 0x%08h to 0x%04h %s: response %0d, expected %0d",
+                             data, address, what, response, expected));
+  endtask
+
+  task write_register(input logic [15:0] address, input logic [31:0] data);
+    write_expect(address, data, RESP_OKAY);
+  endtask
+
+  task read_expect(input logic [15:0] address, output logic [31:0] data,
+                             input logic [1:0] expected, input string what = "");
+    int response;
+
+    axi_read_full(address, data, response);
+    axi_reads++;
+    if (response == -1)
+      return;
+    if (response[1:0] != expected)
+      report_error($sformatf("read of 0x%04h %s: response %0d, expected %0d",
+                             address, what, response, expected));
+  endtask
+
+  task read_register(input logic [15:0] address, output logic [31:0] data);
+    read_expect(address, data, RESP_OKAY);
+  endtask
+
+  task check_register(input logic [15:0] address, input logic [31:0] expected,
+                                input logic [31:0] mask = 32'hFFFF_FFFF, input string what = "");
+    logic [31:0] data;
+
+    read_register(address, data);
+    if ((data & mask) !== (expected & mask))
+      report_error($sformatf("register 0x%04h %s: read 0x%08h, expected 0x%08h (mask 0x%08h)",
+                             address, what, data, expected, mask));
+  endtask
+
+  task set_control(input bit run, input bit trace);
+    write_register(REG_CONTROL, {30'h0, trace, run});
+  endtask
+
+  task set_power(input bit iso, input bit clock_enable, input bit solver_reset);
+    write_register(REG_POWER, {29'h0, solver_reset, clock_enable, iso});
+  endtask
+
+  task wait_status_bit(input int index, input bit value, input int limit, input string what);
+    logic [31:0] data;
+
+    for (int i = 0; i < limit; i++) begin
+      read_register(REG_STATUS, data);
+      if (data[index] == value)
+        return;
+    end
+    report_error($sformatf("STATUS bit %0d never became %0d (%s)", index, value, what));
+  endtask
+
+  // Indirect configuration access
+  task cfg_write(input logic [15:0] address, input logic [15:0] data);
+    if (cfg_addr_mirror != address)
+      write_register(REG_CFG_ADDR, {16'h0, address});
+    write_register(REG_CFG_DATA, {16'h0, data});
+  endtask
+
+  task cfg_check(input logic [15:0] address);
+    logic [31:0] data;
+    logic [15:0] expected;
+
+    if (cfg_addr_mirror != address)
+      write_register(REG_CFG_ADDR, {16'h0, address});
+    read_register(REG_CFG_DATA, data);
+    expected = model.cfg_read(address);
+    if (data !== {16'h0, expected})
+      report_error($sformatf("configuration 0x%04h read back 0x%08h, expected 0x%04h",
+                             address, data, expected));
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Common sequences
+  // ----------------------------------------------------------------------------
+
+  // The tile's outputs are judged only once the reset has reached every
+  // register, because netlist runs start from random register contents.
+  task bench_start();
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    repeat (4) @(posedge aclk);
+    checks_on = 1'b1;
+    repeat (2) @(posedge aclk);
+    rst_n <= 1'b1;
+    aresetn <= 1'b1;
+    repeat (4) @(posedge aclk);
+  endtask
+
+  function longint steps_of(int count);
+    return longint'(count) * STEP_BOUND + 1000;
+  endfunction
+
+  task wait_clk(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  // Power-up order: clock on with the solver reset held, release, unclamp
+  task power_up();
+    set_power(1'b1, 1'b1, 1'b1);
+    repeat (4) @(posedge aclk);
+    set_power(1'b1, 1'b1, 1'b0);
+    wait_status_bit(STATUS_SOLVER_RESET, 1'b0, 20, "solver reset release");
+    set_power(1'b0, 1'b1, 1'b0);
+  endtask
+
+  task wait_idle(string what);
+    wait_status_bit(STATUS_IDLE, 1'b1, 200, what);
+  endtask
+
+  // Power-down order: stop, wait idle, clamp, clock off, reset
+  task power_down();
+    set_control(1'b0, control_mirror[1]);
+    wait_idle("power-down");
+    set_power(1'b1, 1'b1, 1'b0);
+    set_power(1'b1, 1'b0, 1'b0);
+    set_power(1'b1, 1'b0, 1'b1);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Configuration
+  // ----------------------------------------------------------------------------
+
+  function logic [15:0] matrix_address(int lane, int row, int slot);
+    return 16'h0000 + 16'(lane * 16'h100) + 16'(K * row + slot);
+  endfunction
+
+  function logic [15:0] random_coefficient();
+    logic signed [15:0] value = $urandom();
+    return value >>> $urandom_range(0, 7);
+  endfunction
+
+  // Values keep most rows out of saturation, with a few extremes kept in
+  function logic [15:0] random_scale(int row);
+    int pick = $urandom_range(0, 15);
+    if (pick == 0)
+      return 16'd0;
+    if (pick == 1)
+      return 16'd31;
+    return 16'($urandom_range(14, 22));
+  endfunction
+
+  task load_element(int element);
+    for (int state = 0; state < 2; state++) begin
+      int shift = $urandom_range(10, 16);
+      logic signed [15:0] alpha = $urandom();
+      logic signed [15:0] beta = $urandom();
+      logic [15:0] base = 16'h0C00 + 16'(8 * element + 4 * state);
+
+      if ($urandom_range(0, 9) == 0)
+        shift = ($urandom_range(0, 1) == 0) ? 0 : 31;
+      alpha = alpha >>> $urandom_range(1, 4);
+      beta = beta >>> $urandom_range(2, 5);
+      cfg_write(base + 16'd0, alpha);
+      cfg_write(base + 16'd1, beta);
+      cfg_write(base + 16'd2, 16'(shift));
+    end
+  endtask
+
+  task load_random_config(bit read_back);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int row = 0; row < 24; row++)
+        for (int slot = 0; slot < K; slot++)
+          cfg_write(matrix_address(lane, row, slot), random_coefficient());
+    load_random_tables(1'b0);
+    if (read_back)
+      check_config();
+  endtask
+
+  // Row scales and element tables only, which a solver reset clears while
+  // the banks keep their words
+  task load_random_tables(bit read_back);
+    for (int row = 0; row < 24; row++)
+      cfg_write(16'h0800 + 16'(row), random_scale(row));
+    for (int element = 0; element < 18; element++)
+      load_element(element);
+    if (read_back) begin
+      for (int row = 0; row < 24; row++)
+        cfg_check(16'h0800 + 16'(row));
+      for (int element = 0; element < 18; element++)
+        for (int k = 0; k < 8; k++)
+          cfg_check(16'h0C00 + 16'(8 * element + k));
+      for (int i = 0; i < 16; i++)
+        cfg_check(matrix_address($urandom_range(0, LANES - 1), $urandom_range(0, 23), $urandom_range(0, K - 1)));
+    end
+  endtask
+
+  task check_config();
+    for (int lane = 0; lane < LANES; lane++)
+      for (int row = 0; row < 24; row++)
+        for (int slot = 0; slot < K; slot++)
+          cfg_check(matrix_address(lane, row, slot));
+    for (int row = 0; row < 24; row++)
+      cfg_check(16'h0800 + 16'(row));
+    for (int element = 0; element < 18; element++)
+      for (int k = 0; k < 8; k++)
+        cfg_check(16'h0C00 + 16'(8 * element + k));
+  endtask
+
+  // A passing bank test leaves every bank word at 0 (the last March C-
+  // element writes 0), which the model is told here.
+  function void model_banks_cleared();
+    for (int lane = 0; lane < LANES; lane++)
+      for (int row = 0; row < 24; row++)
+        for (int slot = 0; slot < K; slot++)
+          model.cfg_write(matrix_address(lane, row, slot), 16'h0);
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Ring set-up
+  // ----------------------------------------------------------------------------
+
+  task set_ring(int tile, bit enable, logic [3:0] mask, int u4_source, int u5_source,
+                          int probe0, int probe1);
+    logic [31:0] value = '0;
+    int saved_background;
+
+    value[1:0]   = tile[1:0];
+    value[4]     = enable;
+    value[11:8]  = mask;
+    value[13:12] = u4_source[1:0];
+    value[15:14] = u5_source[1:0];
+    value[18:16] = probe0[2:0];
+    value[22:20] = probe1[2:0];
+
+    // The cycle in which a new setting acts is not visible at the ports, so
+    // the background words pause around the write.
+    saved_background = ring_background_percent;
+    ring_background_percent = 0;
+    wait_clk(8);
+    write_register(REG_RING, value);
+    wait_clk(8);
+    ring_background_percent = saved_background;
+  endtask
+
+  task random_ring_probes(output int probe0, output int probe1);
+    probe0 = $urandom_range(0, 5);
+    probe1 = $urandom_range(0, 5);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Step traffic
+  // ----------------------------------------------------------------------------
+
+  task offer_steps(longint count, int gap_min, int gap_max);
+    hub_gap_min = gap_min;
+    hub_gap_max = gap_max;
+    hub_words_left += count;
+    hub_enable = 1'b1;
+  endtask
+
+  // Wait until every offered step input is accepted and delivered
+  task wait_delivered(longint limit_cycles, string what);
+    longint start = clk_cycle;
+
+    while (hub_words_left > 0 || hub_in_valid || pending.size() > 0) begin
+      @(posedge clk);
+      if (clk_cycle - start > limit_cycles) begin
+        report_error($sformatf("%s: %0d words left, %0d steps pending after %0d cycles",
+                               what, hub_words_left, pending.size(), limit_cycles));
+        return;
+      end
+    end
+    wait_clk(4);
+  endtask
+
+  task wait_accepted_count(longint target, longint limit_cycles, string what);
+    longint start = clk_cycle;
+
+    while (accepted_count < target) begin
+      @(posedge clk);
+      if (clk_cycle - start > limit_cycles) begin
+        report_error($sformatf("%s: %0d steps accepted, expected %0d", what, accepted_count, target));
+        return;
+      end
+    end
+  endtask
+
+  task wait_delivered_count(longint target, longint limit_cycles, string what);
+    longint start = clk_cycle;
+
+    while (delivered_count < target) begin
+      @(posedge clk);
+      if (clk_cycle - start > limit_cycles) begin
+        report_error($sformatf("%s: %0d probe words delivered, expected %0d", what, delivered_count, target));
+        return;
+      end
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Trace checks
+  // ----------------------------------------------------------------------------
+
+  function logic [15:0] trace_address(int probe, int entry);
+    return TRACE_BASE + 16'(probe * 16'h800) + 16'(4 * entry);
+  endfunction
+
+  task check_trace_entry(int probe, int entry);
+    logic [31:0] data;
+
+    if (!trace_shadow_valid[probe][entry])
+      return;
+    read_register(trace_address(probe, entry), data);
+    if (data !== trace_shadow[probe][entry])
+      report_error($sformatf("trace probe %0d entry %0d is 0x%08h, expected 0x%08h",
+                             probe, entry, data, trace_shadow[probe][entry]));
+  endtask
+
+  task check_trace_recent(int count);
+    int entry;
+
+    check_register(REG_TRACE_POINTER, trace_pointer_shadow, 32'h1FF, "trace pointer");
+    for (int back = 1; back <= count; back++) begin
+      entry = (trace_pointer_shadow - back + 512) % 512;
+      for (int probe = 0; probe < 6; probe++)
+        check_trace_entry(probe, entry);
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // End of run
+  // ----------------------------------------------------------------------------
+
+  function longint count_own_expected();
+    longint count = 0;
+
+    foreach (step_log[step_number])
+      if (step_number < computed_next && step_log[step_number].own_expected)
+        count++;
+    return count;
+  endfunction
+
+  task bench_end();
+    longint expected_own;
+
+    hub_enable = 1'b0;
+    wait_clk(20);
+    if (pending.size() > 0)
+      report_error($sformatf("%0d accepted steps never delivered", pending.size()));
+    expected_own = count_own_expected();
+    if (own_words_seen + own_words_dropped != expected_own)
+      report_error($sformatf("%0d own ring words seen and %0d dropped, expected %0d",
+                             own_words_seen, own_words_dropped, expected_own));
+    if (own_words_dropped > 0 && !overflow_expected)
+      report_error($sformatf("%0d own ring words dropped with room on the ring", own_words_dropped));
+    $display("NOTE steps accepted %0d delivered %0d, probe mismatches %0d",
+             accepted_count, delivered_count, probe_mismatches);
+    $display("NOTE own ring words seen %0d dropped %0d of %0d, forwarded %0d removed %0d captured %0d",
+             own_words_seen, own_words_dropped, expected_own, ring_forwarded, ring_removed, ring_captured);
+    $display("NOTE register port writes %0d reads %0d", axi_writes, axi_reads);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Shared set-up
+  // ----------------------------------------------------------------------------
+
+  // Coupled tiles follow the tile's own words. u4 and u5 come from the
+  // lowest and highest coupled tile.
+  task setup_coupling(int own_tile, logic [3:0] mask);
+    int probe0;
+    int probe1;
+    int u4_source = own_tile;
+    int u5_source = own_tile;
+
+    for (int tile = 3; tile >= 0; tile--)
+      if (mask[tile] && tile != own_tile)
+        u4_source = tile;
+    for (int tile = 0; tile < 4; tile++)
+      if (mask[tile] && tile != own_tile)
+        u5_source = tile;
+    for (int tile = 0; tile < 4; tile++)
+      tile_mode[tile] = (mask[tile] && tile != own_tile) ? TILE_FOLLOW : TILE_OFF;
+    random_ring_probes(probe0, probe1);
+    set_ring(own_tile, 1'b1, mask, u4_source, u5_source, probe0, probe1);
+  endtask
+
+  // Clear solver_run and let every started step leave the hub
+  task stop_steps(string what);
+    int saved_mode = hub_out_mode;
+
+    set_control(1'b0, control_mirror[1]);
+    hub_out_mode = 0;
+    wait_idle(what);
+    wait_clk(40);
+    hub_out_mode = saved_mode;
+  endtask
+
+  task check_events(logic [31:0] expected, string what);
+    check_register(REG_EVENTS, expected, 32'h3, what);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: workload
+  // ----------------------------------------------------------------------------
+
+  // The step start is taken as the hub input handshake. Inputs are always
+  // present, so once the two-entry buffer is full an entry frees, and the
+  // next input is taken, a fixed number of cycles after each step start.
+  task test_workload();
+    longint start_count;
+
+    watchdog_cycles = 200000;
+    power_up();
+    load_random_config(1'b1);
+    ring_background_percent = 8;
+    ring_background_own = 1'b1;
+    setup_coupling(1, 4'b0101);
+    hub_next_tag = 14'h3FA0;
+    hub_toggle_all = 1'b1;
+    set_control(1'b1, 1'b1);
+
+    start_count = accepted_count;
+    offer_steps(200, 0, 0);
+    wait_accepted_count(start_count + 4, steps_of(6), "workload start");
+    interval_enable = 1'b1;
+    wait_delivered(steps_of(240), "workload");
+    interval_enable = 1'b0;
+    $display("FIGURE step_cycles %0d", interval_max);
+    $display("NOTE step intervals measured %0d", interval_count);
+    if (interval_count < 150)
+      report_error($sformatf("only %0d step intervals measured", interval_count));
+    if (interval_max > STEP_BOUND)
+      report_error($sformatf("step_cycles %0d is above the bound of %0d", interval_max, STEP_BOUND));
+
+    check_trace_recent(8);
+    check_events(32'h0, "workload events");
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: registers
+  // ----------------------------------------------------------------------------
+
+  task write_strobe_expect(logic [15:0] address, logic [31:0] data, logic [3:0] strobe,
+                                     logic [1:0] expected);
+    int response;
+
+    axi_write_full(address, data, strobe, response);
+    axi_writes++;
+    if (response != expected)
+      report_error($sformatf("write to 0x%04h with strobe %b: response %0d, expected %0d",
+                             address, strobe, response, expected));
+  endtask
+
+  task cfg_refused(string what);
+    logic [31:0] data;
+
+    write_expect(REG_CFG_DATA, 32'h0000_5A5A, RESP_SLVERR, what);
+    read_expect(REG_CFG_DATA, data, RESP_SLVERR, what);
+    check_register(REG_STATUS, 32'h0, 32'h1 << STATUS_CONFIG_READY, {what, ", config_ready"});
+  endtask
+
+  task same_cycle_case(logic [15:0] address, logic [31:0] new_value, logic [31:0] mask,
+                       int read_offset, inout int same_count);
+    logic [31:0] old_value;
+    logic [31:0] data;
+    int write_response;
+    int read_response;
+    int saved_delay = axi_delay_max;
+
+    read_register(address, old_value);
+    axi_delay_max = 0;
+    fork
+      axi_write_full(address, new_value, 4'hF, write_response);
+      begin
+        repeat (read_offset) @(posedge aclk);
+        axi_read_full(address, data, read_response);
+      end
+    join
+    axi_delay_max = saved_delay;
+    if (write_response != RESP_OKAY || read_response != RESP_OKAY) begin
+      report_error($sformatf("same-cycle access to 0x%04h: responses %0d and %0d",
+                             address, write_response, read_response));
+      return;
+    end
+    if (aw_accept_cycle == ar_accept_cycle) begin
+      same_count++;
+      if ((data & mask) !== (old_value & mask))
+        report_error($sformatf("read of 0x%04h in the write's cycle gave 0x%08h, expected the old 0x%08h",
+                               address, data, old_value));
+    end
+    else if (ar_accept_cycle < aw_accept_cycle) begin
+      if ((data & mask) !== (old_value & mask))
+        report_error($sformatf("read of 0x%04h before the write gave 0x%08h, expected 0x%08h",
+                               address, data, old_value));
+    end
+    else if ((data & mask) !== (new_value & mask))
+      report_error($sformatf("read of 0x%04h after the write gave 0x%08h, expected 0x%08h",
+                             address, data, new_value));
+  endtask
+
+  // CFG_ADDR written while CFG_DATA is read: the access uses the address
+  // from before the write when both are taken in one cycle
+  task cfg_address_case(int read_offset, inout int same_count);
+    logic [15:0] old_address = matrix_address(0, read_offset, 0);
+    logic [15:0] new_address = matrix_address(LANES - 1, 23 - read_offset, K - 1);
+    logic [15:0] expected;
+    logic [31:0] data;
+    int write_response;
+    int read_response;
+    int saved_delay = axi_delay_max;
+
+    cfg_write(old_address, 16'hA000 + 16'(read_offset));
+    cfg_write(new_address, 16'h5000 + 16'(read_offset));
+    write_register(REG_CFG_ADDR, {16'h0, old_address});
+    axi_delay_max = 0;
+    fork
+      axi_write_full(REG_CFG_ADDR, {16'h0, new_address}, 4'hF, write_response);
+      begin
+        repeat (read_offset) @(posedge aclk);
+        axi_read_full(REG_CFG_DATA, data, read_response);
+      end
+    join
+    axi_delay_max = saved_delay;
+    if (write_response != RESP_OKAY || read_response != RESP_OKAY) begin
+      report_error($sformatf("CFG_ADDR write against CFG_DATA read: responses %0d and %0d",
+                             write_response, read_response));
+      return;
+    end
+    if (aw_accept_cycle == ar_accept_cycle)
+      same_count++;
+    expected = (ar_accept_cycle <= aw_accept_cycle) ? model.cfg_read(old_address) : model.cfg_read(new_address);
+    if (data !== {16'h0, expected})
+      report_error($sformatf("CFG_DATA read %0d aclk cycles from a CFG_ADDR write gave 0x%08h, expected 0x%04h",
+                             ar_accept_cycle - aw_accept_cycle, data, expected));
+  endtask
+
+  task test_registers();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [15:0] unmapped[$] = '{16'h001C, 16'h0028, 16'h002C, 16'h0030, 16'h003C, 16'h0048,
+                                 16'h004C, 16'h0100, 16'h1000, 16'h3FFC, 16'h7000, 16'h7FFC,
+                                 16'h8000, 16'hC000, 16'hFFFC};
+    logic [15:0] read_only[$] = '{REG_ID, REG_STATUS, REG_TRACE_POINTER, REG_MBIST_STATUS,
+                                  16'h4000, 16'h4804, 16'h6FFC};
+    int same_count = 0;
+    logic [15:0] probe_address = matrix_address(2, 5, 1);
+
+    watchdog_cycles = 60000;
+
+    // Reset values
+    check_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "reset value");
+    check_register(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "reset value");
+    check_register(REG_POWER, 32'h5, 32'hFFFF_FFFF, "reset value");
+    check_register(REG_STATUS, 32'h4, 32'hFFFF_FFFF, "reset value");
+    check_register(REG_EVENTS, 32'h0, 32'hFFFF_FFFF, "reset value");
+    check_register(REG_RING, 32'h0010_0000, 32'hFFFF_FFFF, "reset value");
+    check_register(REG_TRACE_POINTER, 32'h0, 32'hFFFF_FFFF, "reset value");
+    check_register(REG_MBIST_CONTROL, 32'h0, 32'hFFFF_FFFF, "reset value");
+    check_register(REG_MBIST_STATUS, 32'h0, 32'hFFFF_FFFF, "reset value");
+    check_register(REG_CFG_ADDR, 32'h0, 32'hFFFF_FFFF, "reset value");
+    read_expect(REG_CFG_DATA, data, RESP_SLVERR, "solver off");
+
+    // Read-write fields
+    for (int i = 0; i < 6; i++) begin
+      value = (i == 5) ? 32'hFFFF_FFFF : $urandom();
+      write_register(REG_CONTROL, value);
+      check_register(REG_CONTROL, value & 32'h3, 32'hFFFF_FFFF, "CONTROL read-back");
+    end
+    write_register(REG_CONTROL, 32'h0);
+    for (int i = 0; i < 8; i++) begin
+      write_register(REG_POWER, i);
+      check_register(REG_POWER, i, 32'hFFFF_FFFF, "POWER read-back");
+    end
+    write_register(REG_POWER, 32'hFFFF_FFFF);
+    check_register(REG_POWER, 32'h7, 32'hFFFF_FFFF, "POWER read-back");
+    write_register(REG_POWER, 32'h5);
+    for (int i = 0; i < 8; i++) begin
+      value = (i == 7) ? 32'hFFFF_FFFF : $urandom();
+      write_register(REG_RING, value);
+      check_register(REG_RING, value & RING_FIELDS, 32'hFFFF_FFFF, "RING read-back");
+    end
+    write_register(REG_RING, 32'h0010_0000);
+    for (int i = 0; i < 6; i++) begin
+      value = (i == 5) ? 32'hFFFF_FFFF : $urandom();
+      write_register(REG_CFG_ADDR, value);
+      check_register(REG_CFG_ADDR, value & 32'hFFFF, 32'hFFFF_FFFF, "CFG_ADDR read-back");
+    end
+    write_register(REG_EVENTS, 32'hFFFF_FFFF);
+    check_register(REG_EVENTS, 32'h0, 32'hFFFF_FFFF, "EVENTS after clear");
+    write_register(REG_MBIST_CONTROL, 32'h0);
+    check_register(REG_MBIST_CONTROL, 32'h0, 32'hFFFF_FFFF, "MBIST_CONTROL reads 0");
+    check_register(REG_MBIST_STATUS, 32'h0, 32'hFFFF_FFFF, "no test started by a write of 0");
+
+    // Read-only and unmapped addresses
+    foreach (read_only[i])
+      write_expect(read_only[i], 32'hFFFF_FFFF, RESP_SLVERR, "read-only");
+    check_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "after a write");
+    check_register(REG_STATUS, 32'h4, 32'hFFFF_FFFF, "after a write");
+    check_register(REG_TRACE_POINTER, 32'h0, 32'hFFFF_FFFF, "after a write");
+    check_register(REG_MBIST_STATUS, 32'h0, 32'hFFFF_FFFF, "after a write");
+    foreach (unmapped[i]) begin
+      read_expect(unmapped[i], data, RESP_SLVERR, "unmapped");
+      if (data !== 32'h0)
+        report_error($sformatf("unmapped read of 0x%04h returned 0x%08h", unmapped[i], data));
+      write_expect(unmapped[i], 32'hFFFF_FFFF, RESP_SLVERR, "unmapped");
+    end
+
+    // Strobes
+    write_strobe_expect(REG_CONTROL, 32'h2, 4'b0001, RESP_SLVERR);
+    write_strobe_expect(REG_RING, 32'h0000_0013, 4'b1110, RESP_SLVERR);
+    write_strobe_expect(REG_CFG_ADDR, 32'h0000_1234, 4'b0000, RESP_SLVERR);
+    write_strobe_expect(REG_CFG_ADDR, 32'h0000_1234, 4'b0011, RESP_SLVERR);
+    check_register(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "after partial strobes");
+    check_register(REG_RING, 32'h0010_0000, 32'hFFFF_FFFF, "after partial strobes");
+    check_register(REG_CFG_ADDR, {16'h0, cfg_addr_mirror}, 32'hFFFF_FFFF, "after partial strobes");
+
+    // Indirect access refused with the solver off
+    write_register(REG_CFG_ADDR, {16'h0, probe_address});
+    cfg_refused("solver off");
+
+    // Powered, idle and unclamped: accepted
+    power_up();
+    check_register(REG_STATUS, 32'h11, 32'h1F, "powered and idle");
+    cfg_write(probe_address, 16'h1357);
+    cfg_check(probe_address);
+    cfg_write(16'h0803, 16'h0011);
+    cfg_check(16'h0803);
+    cfg_check(16'h0830);
+    cfg_check(16'h0C03);
+    cfg_check(16'h0600);
+
+    // Each refusing condition alone
+    set_power(1'b1, 1'b1, 1'b0);
+    write_register(REG_CFG_ADDR, {16'h0, probe_address});
+    cfg_refused("iso_en");
+    set_power(1'b0, 1'b1, 1'b0);
+    cfg_check(probe_address);
+
+    set_power(1'b0, 1'b0, 1'b0);
+    cfg_refused("solver_clk_en = 0 alone");
+    set_power(1'b0, 1'b1, 1'b0);
+    cfg_check(probe_address);
+
+    set_power(1'b0, 1'b1, 1'b1);
+    cfg_refused("solver_rst");
+    check_register(REG_STATUS, 32'h4, 32'h4, "solver_reset while solver_rst");
+    set_power(1'b0, 1'b1, 1'b0);
+    wait_status_bit(STATUS_SOLVER_RESET, 1'b0, 20, "solver reset release");
+    cfg_check(probe_address);
+    cfg_check(16'h0803);
+
+    set_control(1'b1, 1'b0);
+    cfg_refused("solver_run");
+    set_control(1'b0, 1'b0);
+    cfg_check(probe_address);
+
+    // Core domain in reset
+    rst_n <= 1'b0;
+    repeat (3) @(posedge aclk);
+    check_register(REG_STATUS, 32'h6, 32'h6, "core_reset and solver_reset while rst_n is low");
+    cfg_refused("core domain in reset");
+    rst_n <= 1'b1;
+    wait_status_bit(STATUS_CORE_RESET, 1'b0, 20, "core reset release");
+    wait_status_bit(STATUS_SOLVER_RESET, 1'b0, 20, "solver reset release");
+    cfg_check(probe_address);
+
+    // Not idle: a step in flight after solver_run is cleared
+    load_random_config(1'b0);
+    setup_coupling(0, 4'b0000);
+    set_control(1'b1, 1'b0);
+    offer_steps(3, 0, 0);
+    wait_delivered_count(delivered_count + 1, steps_of(6), "first step");
+    set_control(1'b0, 1'b0);
+    cfg_refused("step in flight");
+    wait_idle("after the step");
+    cfg_check(probe_address);
+    set_control(1'b1, 1'b0);
+    wait_delivered(steps_of(6), "held steps");
+    set_control(1'b0, 1'b0);
+
+    // Same-cycle write and read of one register
+    for (int offset = 0; offset < 4; offset++) begin
+      same_cycle_case(REG_CFG_ADDR, $urandom() & 32'hFFFF, 32'hFFFF_FFFF, offset, same_count);
+      same_cycle_case(REG_RING, $urandom() & RING_FIELDS & ~32'h10, 32'hFFFF_FFFF, offset, same_count);
+      same_cycle_case(REG_CONTROL, {30'h0, offset[0], 1'b0}, 32'hFFFF_FFFF, offset, same_count);
+    end
+    $display("NOTE same-cycle write and read accepted together in %0d of 12 cases", same_count);
+    if (same_count == 0)
+      report_error("no read was accepted in the cycle of a write to the same register");
+    same_count = 0;
+    for (int offset = 0; offset < 4; offset++)
+      cfg_address_case(offset, same_count);
+    $display("NOTE CFG_ADDR write and CFG_DATA read accepted together in %0d of 4 cases", same_count);
+    if (same_count == 0)
+      report_error("no CFG_DATA read was accepted in the cycle of a CFG_ADDR write");
+    check_events(32'h0, "registers events");
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: ring
+  // ----------------------------------------------------------------------------
+
+  task test_ring();
+    int probe0;
+    int probe1;
+    longint dropped_before;
+
+    watchdog_cycles = 120000;
+    power_up();
+    load_random_config(1'b0);
+    hub_next_tag = 14'h0FE0;
+
+    // Phase sweep of the coupled tile, own words removed from the ring
+    random_ring_probes(probe0, probe1);
+    set_ring(2, 1'b1, 4'b1001, 0, 3, probe0, probe1);
+    tile_mode[0] = TILE_PHASED;
+    tile_mode[3] = TILE_FOLLOW;
+    tile_delay_min[3] = 1;
+    tile_delay_max[3] = 30;
+    tile_phase_min = -100;
+    tile_phase_max = 80;
+    tile_phase_sweep = 37;
+    ring_background_percent = 12;
+    ring_background_own = 1'b1;
+    set_control(1'b1, 1'b0);
+    offer_steps(70, 0, 0);
+    wait_delivered(steps_of(150), "phase sweep");
+    foreach (phase_histogram[bin])
+      $display("NOTE phase %4d to %4d cycles: %0d words", bin * 25, bin * 25 + 24, phase_histogram[bin]);
+    check_events(32'h0, "no late word up to +80 cycles");
+
+    // Late words set ring_late
+    stop_steps("late phase");
+    tile_phase_min = STEP_PERIOD + 10;
+    tile_phase_max = STEP_PERIOD + 40;
+    tile_phase_sweep = 0;
+    set_control(1'b1, 1'b0);
+    offer_steps(8, 0, 0);
+    wait_delivered(steps_of(40), "late words");
+    check_events(32'h2, "ring_late");
+    write_register(REG_EVENTS, 32'h2);
+    check_events(32'h0, "ring_late cleared");
+
+    // Removal only with ring_enable, forwarding with the solver off
+    stop_steps("removal");
+    tile_mode[0] = TILE_OFF;
+    tile_mode[3] = TILE_OFF;
+    ring_background_percent = 40;
+    set_ring(2, 1'b0, 4'b0000, 0, 0, probe0, probe1);
+    wait_clk(300);
+    set_ring(2, 1'b1, 4'b0000, 0, 0, probe0, probe1);
+    wait_clk(300);
+    power_down();
+    wait_clk(300);
+    set_ring(2, 1'b0, 4'b0000, 0, 0, probe0, probe1);
+    wait_clk(300);
+    set_ring(2, 1'b1, 4'b0000, 0, 0, probe0, probe1);
+    power_up();
+    load_random_config(1'b0);
+
+    // Overflow: a full ring leaves no slot for the own words
+    ring_background_percent = 5;
+    ring_background_own = 1'b0;
+    dropped_before = own_words_dropped;
+    set_control(1'b1, 1'b0);
+    offer_steps(10, 0, 0);
+    wait_delivered_count(delivered_count + 2, steps_of(6), "before overflow");
+    overflow_expected = 1'b1;
+    ring_background_percent = 100;
+    wait_clk(3 * STEP_PERIOD);
+    ring_background_percent = 5;
+    wait_delivered(steps_of(20), "overflow");
+    wait_clk(200);
+    if (own_words_dropped == dropped_before)
+      report_error("no own word was dropped while the ring was full");
+    check_events(32'h1, "ring_overflow");
+    write_register(REG_EVENTS, 32'h1);
+    check_events(32'h0, "ring_overflow cleared");
+    ring_background_percent = 0;
+
+    // Probe selects 6 and 7 put 0 into the own word
+    stop_steps("probe selects 6 and 7");
+    set_ring(2, 1'b1, 4'b0000, 0, 0, 6, 7);
+    set_control(1'b1, 1'b0);
+    offer_steps(3, 0, 0);
+    wait_delivered(steps_of(8), "probe selects 6 and 7");
+    set_ring(2, 1'b1, 4'b0000, 0, 0, 7, 3);
+    set_control(1'b1, 1'b0);
+    offer_steps(3, 0, 0);
+    wait_delivered(steps_of(8), "probe select 7");
+
+    // The own bit of couple_mask is ignored, so steps never wait for the
+    // tile's own words
+    stop_steps("own bit of couple_mask");
+    random_ring_probes(probe0, probe1);
+    set_ring(2, 1'b1, 4'b0101, 0, 2, probe0, probe1);
+    tile_mode[0] = TILE_FOLLOW;
+    tile_mode[3] = TILE_OFF;
+    set_control(1'b1, 1'b0);
+    offer_steps(6, 0, 0);
+    wait_delivered(steps_of(12), "own bit set in couple_mask");
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: backpressure
+  // ----------------------------------------------------------------------------
+
+  task test_backpressure();
+    longint delivered_before;
+    longint accepted_before;
+
+    watchdog_cycles = 120000;
+    power_up();
+    load_random_config(1'b0);
+    setup_coupling(1, 4'b1000);
+    set_control(1'b1, 1'b1);
+    hub_out_mode = 2;
+    hub_out_forced = 1'b1;
+
+    // hub_out_ready low for ten steps with inputs present
+    offer_steps(40, 0, 0);
+    wait_delivered_count(delivered_count + 3, steps_of(6), "before the stall");
+    hub_out_forced = 1'b0;
+    delivered_before = delivered_count;
+    accepted_before = accepted_count;
+    wait_clk(10 * STEP_PERIOD);
+    if (delivered_count != delivered_before)
+      report_error("probe word taken while hub_out_ready was low");
+    note($sformatf("during the stall %0d inputs were taken", accepted_count - accepted_before));
+    if (accepted_count - accepted_before > 4)
+      report_error($sformatf("%0d step inputs taken while no probe word could leave", accepted_count - accepted_before));
+    hub_out_forced = 1'b1;
+    wait_delivered(steps_of(40), "after the stall");
+
+    // Random ready with gaps on the input
+    hub_out_mode = 1;
+    hub_out_percent = 30;
+    offer_steps(30, 0, 150);
+    wait_delivered(steps_of(150), "random ready, gaps");
+    hub_out_percent = 85;
+    offer_steps(30, 0, 4);
+    wait_delivered(steps_of(150), "random ready, short gaps");
+
+    // Ready toggling around single steps
+    hub_out_mode = 2;
+    for (int i = 0; i < 6; i++) begin
+      hub_out_forced = 1'b0;
+      offer_steps(1 + i % 3, 0, 0);
+      wait_clk($urandom_range(50, 400));
+      hub_out_forced = 1'b1;
+      wait_delivered(steps_of(20), "single steps");
+    end
+    hub_out_mode = 0;
+    check_trace_recent(12);
+    check_events(32'h0, "backpressure events");
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: power
+  // ----------------------------------------------------------------------------
+
+  task test_power();
+    logic [31:0] data;
+    longint held;
+
+    watchdog_cycles = 200000;
+
+    // Inputs offered before the solver has power are not taken
+    hub_next_tag = $urandom();
+    offer_steps(70, 0, 0);
+    wait_clk(200);
+    if (accepted_count != 0)
+      report_error("hub input taken before solver_run was set");
+
+    power_up();
+    load_random_config(1'b1);
+    setup_coupling(0, 4'b0010);
+    wait_clk(100);
+    if (accepted_count != 0)
+      report_error("hub input taken before solver_run was set");
+    set_control(1'b1, 1'b1);
+    wait_delivered_count(20, steps_of(30), "first run");
+
+    // Power-down with hub_in_valid held high
+    power_down();
+    check_register(REG_STATUS, 32'h4, 32'h7, "solver off");
+    cfg_refused("solver off");
+    held = pending.size();
+    note($sformatf("%0d step inputs held across the power cycle", held));
+    if (held == 0)
+      report_error("no step input held in the buffer across the power cycle");
+    if (!hub_in_valid)
+      report_error("hub_in_valid not held high during the power cycle");
+    ring_background_percent = 30;
+    wait_clk(600);
+    ring_background_percent = 0;
+
+    // Power-up with the register step_number
+    set_power(1'b1, 1'b1, 1'b1);
+    repeat (4) @(posedge aclk);
+    set_power(1'b1, 1'b1, 1'b0);
+    wait_status_bit(STATUS_SOLVER_RESET, 1'b0, 20, "solver reset release");
+    set_power(1'b0, 1'b1, 1'b0);
+
+    // Only solver_clk_en clear
+    set_power(1'b0, 1'b0, 1'b0);
+    read_expect(REG_CFG_DATA, data, RESP_SLVERR, "solver_clk_en = 0 alone");
+    set_power(1'b0, 1'b1, 1'b0);
+
+    load_random_config(1'b1);
+    if (pending.size() != held)
+      report_error("hub input taken before solver_run was set again");
+    set_control(1'b1, 1'b1);
+    wait_delivered(steps_of(120), "after power-up");
+    check_trace_recent(12);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: mbist
+  // ----------------------------------------------------------------------------
+
+  task wait_mbist_done(int limit, string what, output logic [31:0] status);
+    for (int i = 0; i < limit; i++) begin
+      read_register(REG_MBIST_STATUS, status);
+      if (!status[0] && status[1])
+        return;
+      wait_clk(200);
+    end
+    report_error($sformatf("memory test %s not done", what));
+  endtask
+
+  task check_trace_refused(int count);
+    logic [31:0] data;
+
+    for (int i = 0; i < count; i++)
+      read_expect(trace_address($urandom_range(0, 5), $urandom_range(0, 511)), data, RESP_SLVERR,
+                  "trace read during the trace test");
+  endtask
+
+  task test_mbist();
+    logic [31:0] status;
+    longint delivered_before;
+
+    watchdog_cycles = 200000;
+
+    // Refused while isolated, never a pass
+    write_register(REG_MBIST_CONTROL, 32'h1);
+    for (int i = 0; i < 6; i++) begin
+      read_register(REG_MBIST_STATUS, status);
+      if (status[0] || status[1] || status[15:8] != 0)
+        report_error($sformatf("bank test with iso_en = 1 ran or passed, MBIST_STATUS 0x%08h", status));
+    end
+    if (!status[2])
+      report_error("bank test with iso_en = 1 not flagged as refused");
+
+    // Refused while steps run, probes stay exact
+    power_up();
+    load_random_config(1'b1);
+    setup_coupling(3, 4'b0100);
+    set_control(1'b1, 1'b0);
+    offer_steps(20, 0, 0);
+    wait_delivered_count(delivered_count + 4, steps_of(6), "before the refused test");
+    write_register(REG_MBIST_CONTROL, 32'h1);
+    read_register(REG_MBIST_STATUS, status);
+    if (!status[2] || status[0])
+      report_error($sformatf("bank test during steps not refused, MBIST_STATUS 0x%08h", status));
+    wait_delivered(steps_of(60), "steps after the refused test");
+
+    // Bank test with steps held
+    stop_steps("bank test");
+    write_register(REG_MBIST_CONTROL, 32'h1);
+    model_banks_cleared();
+    read_register(REG_MBIST_STATUS, status);
+    if (!status[0])
+      report_error($sformatf("bank test not busy after start, MBIST_STATUS 0x%08h", status));
+    check_register(REG_STATUS, 32'h1 << STATUS_MBIST_BUSY, 32'h18, "mbist_busy during the bank test");
+    cfg_refused("bank test");
+    delivered_before = delivered_count;
+    set_control(1'b1, 1'b0);
+    offer_steps(3, 0, 0);
+    for (int i = 0; i < 400; i++) begin
+      read_register(REG_MBIST_STATUS, status);
+      if (!status[0])
+        break;
+      if (delivered_count != delivered_before)
+        report_error("step ran during the bank test");
+    end
+    wait_mbist_done(20, "banks", status);
+    if (status[15:8] != BANK_PASS_ALL || status[2])
+      report_error($sformatf("bank test result 0x%08h, expected every bank passed", status));
+    wait_delivered(steps_of(20), "steps held by the bank test");
+
+    // Reload after the bank test, then run
+    stop_steps("reload");
+    load_random_config(1'b1);
+    set_control(1'b1, 1'b0);
+    offer_steps(10, 0, 0);
+    wait_delivered(steps_of(20), "steps after the reload");
+
+    // Trace test, with trace reads refused
+    stop_steps("trace test");
+    write_register(REG_MBIST_CONTROL, 32'h2);
+    check_trace_refused(6);
+    wait_mbist_done(80, "trace", status);
+    if (status[21:16] != 6'h3F)
+      report_error($sformatf("trace test result 0x%08h, expected every buffer passed", status));
+    foreach (trace_shadow_valid[probe, entry])
+      trace_shadow_valid[probe][entry] = 1'b0;
+
+    // Trace test with the solver off, banks read as not passed
+    power_down();
+    write_register(REG_MBIST_CONTROL, 32'h2);
+    wait_mbist_done(80, "trace, solver off", status);
+    if (status[21:16] != 6'h3F || status[15:8] != 8'h00)
+      report_error($sformatf("trace test with the solver off gave 0x%08h", status));
+    write_register(REG_MBIST_CONTROL, 32'h1);
+    read_register(REG_MBIST_STATUS, status);
+    if (!status[2] || status[15:8] != 8'h00)
+      report_error($sformatf("bank test with the solver off gave 0x%08h", status));
+
+    // Both tests, banks first
+    power_up();
+    write_register(REG_MBIST_CONTROL, 32'h3);
+    model_banks_cleared();
+    wait_mbist_done(120, "banks and trace", status);
+    if (status[15:8] != BANK_PASS_ALL || status[21:16] != 6'h3F)
+      report_error($sformatf("both tests gave 0x%08h", status));
+    load_random_config(1'b1);
+    set_control(1'b1, 1'b0);
+    offer_steps(6, 0, 0);
+    wait_delivered(steps_of(20), "steps after both tests");
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Resets
+  // ----------------------------------------------------------------------------
+
+  // Assert one or both resets for a number of clk cycles, from a clk edge
+  task pulse_reset(bit core, bit axi, int clk_cycles);
+    @(posedge clk);
+    if (axi)
+      axi_abort = 1'b1;
+    if (core)
+      rst_n <= 1'b0;
+    if (axi)
+      aresetn <= 1'b0;
+    repeat (clk_cycles) @(posedge clk);
+    if (core)
+      rst_n <= 1'b1;
+    if (axi)
+      aresetn <= 1'b1;
+    if (axi) begin
+      @(posedge clk);
+      axi_abort = 1'b0;
+    end
+  endtask
+
+  task start_traffic(int own_tile, logic [3:0] mask, longint steps, int gap_max, bit full_config = 1'b1);
+    power_up();
+    if (full_config)
+      load_random_config(1'b0);
+    else
+      load_random_tables(1'b0);
+    setup_coupling(own_tile, mask);
+    ring_background_percent = 15;
+    ring_background_own = 1'b1;
+    set_control(1'b1, 1'b1);
+    offer_steps(steps, 0, gap_max);
+  endtask
+
+  // After a core reset the tables are cleared and steps run on them until
+  // the host reloads.
+  task reload_after_reset();
+    stop_steps("reload after reset");
+    load_random_config(1'b1);
+    set_control(1'b1, 1'b1);
+  endtask
+
+  task test_reset_core();
+    logic [31:0] data;
+    int response;
+    int slverr_seen;
+    int okay_seen;
+
+    watchdog_cycles = 200000;
+    hub_out_mode = 1;
+    hub_out_percent = 80;
+    start_traffic(1, 4'b0000, 1000000, 20);
+
+    for (int round = 0; round < 3; round++) begin
+      wait_clk($urandom_range(300, 900));
+
+      // Overflow set before the reset must be cleared by it
+      if (round == 1) begin
+        overflow_expected = 1'b1;
+        ring_background_percent = 100;
+        ring_background_own = 1'b0;
+        wait_clk(3 * STEP_PERIOD);
+        ring_background_percent = 15;
+        wait_clk(20);
+        check_events(32'h1, "overflow before the reset");
+      end
+
+      // The first reset has the minimum length, the others leave time to
+      // read STATUS and a trace entry while the core domain is in reset.
+      fork
+        pulse_reset(1'b1, 1'b0, (round == 0) ? 8 : $urandom_range(60, 90));
+        if (round > 0) begin
+          repeat (3) @(posedge aclk);
+          check_register(REG_STATUS, 32'h2, 32'h2, "core_reset during rst_n");
+          check_trace_entry(0, (trace_pointer_shadow + 511) % 512);
+        end
+      join
+      wait_clk(8);
+      check_events(32'h0, "sticky events after the core reset");
+      check_register(REG_TRACE_POINTER, 32'h0, 32'h1FF, "trace pointer after the core reset");
+      wait_clk($urandom_range(200, 500));
+      reload_after_reset();
+      wait_clk(600);
+    end
+
+    // Indirect accesses across the end of a core reset
+    hub_words_left = 0;
+    stop_steps("access after reset");
+    slverr_seen = 0;
+    okay_seen = 0;
+    fork
+      pulse_reset(1'b1, 1'b0, 8);
+      begin
+        for (int i = 0; i < 12; i++) begin
+          axi_read_full(REG_CFG_DATA, data, response);
+          if (response == RESP_SLVERR) begin
+            if (okay_seen > 0)
+              report_error("indirect read refused after one had been accepted past the reset");
+            slverr_seen++;
+          end
+          else if (response == RESP_OKAY) begin
+            okay_seen++;
+            if (data !== {16'h0, model.cfg_read(cfg_addr_mirror)})
+              report_error($sformatf("indirect read after the reset gave 0x%08h", data));
+          end
+        end
+      end
+    join
+    note($sformatf("indirect reads across the reset: %0d refused, %0d accepted", slverr_seen, okay_seen));
+    if (slverr_seen == 0 || okay_seen == 0)
+      report_error("indirect reads did not span the core reset");
+    set_control(1'b1, 1'b1);
+    offer_steps(6, 0, 0);
+    hub_out_mode = 0;
+    wait_delivered(steps_of(20), "after the last reset");
+    check_trace_recent(6);
+  endtask
+
+  // The reset is asserted 20 cycles after a probe word leaves, so the step
+  // in flight has delivered its word and the next one has not started.
+  task test_reset_axi();
+    logic [31:0] data;
+    int response;
+    longint held;
+
+    watchdog_cycles = 200000;
+    start_traffic(1, 4'b0001, 1000000, 0);
+
+    for (int round = 0; round < 3; round++) begin
+      wait_delivered_count(delivered_count + 5, steps_of(20), "before the register port reset");
+      wait_delivered_count(delivered_count + 1, steps_of(2), "word before the reset");
+      wait_clk(20);
+      fork
+        pulse_reset(1'b0, 1'b1, (round == 0) ? 8 : $urandom_range(8, 30));
+        begin
+          // An access that starts in the first cycle after the reset ends
+          while (aresetn !== 1'b0)
+            @(posedge clk);
+          while (aresetn !== 1'b1)
+            @(posedge clk);
+          s_axi_araddr <= REG_ID;
+          s_axi_arvalid <= 1'b1;
+          do
+            @(posedge aclk);
+          while (!(sampled.s_axi_arvalid && sampled.s_axi_arready));
+          s_axi_arvalid <= 1'b0;
+          s_axi_rready <= 1'b1;
+          do
+            @(posedge aclk);
+          while (!sampled.s_axi_rvalid);
+          if (sampled.s_axi_rdata !== ID_VALUE || sampled.s_axi_rresp !== RESP_OKAY)
+            report_error($sformatf("first read after the register port reset: 0x%08h response %0d",
+                                   sampled.s_axi_rdata, sampled.s_axi_rresp));
+          s_axi_rready <= 1'b0;
+        end
+      join
+
+      // Registers back at their reset values, ring forwarding everything
+      check_register(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "after the register port reset");
+      check_register(REG_POWER, 32'h5, 32'hFFFF_FFFF, "after the register port reset");
+      check_register(REG_RING, 32'h0010_0000, 32'hFFFF_FFFF, "after the register port reset");
+      wait_clk(300);
+      held = pending.size();
+      note($sformatf("%0d step inputs held after the register port reset", held));
+
+      power_up();
+      load_random_config(1'b1);
+      setup_coupling(1, 4'b0001);
+      set_control(1'b1, 1'b1);
+    end
+    hub_words_left = 0;
+    wait_delivered(steps_of(40), "after the register port resets");
+    check_trace_recent(6);
+  endtask
+
+  // One configuration transfer with a reset asserted a number of clk cycles
+  // after its address and data were taken.
+  task reset_in_transfer(bit core, bit axi, bit write, int delay);
+    logic [15:0] address = matrix_address($urandom_range(0, LANES - 1), $urandom_range(0, 23), 0);
+    logic [31:0] data;
+    int response = -2;
+    longint accept_before = write ? aw_accept_cycle : ar_accept_cycle;
+    longint start;
+    logic [15:0] value = $urandom();
+
+    cfg_write(address, $urandom());
+    fork
+      begin
+        if (write)
+          axi_write_full(REG_CFG_DATA, {16'h0, value}, 4'hF, response);
+        else
+          axi_read_full(REG_CFG_DATA, data, response);
+      end
+      begin
+        start = clk_cycle;
+        while ((write ? aw_accept_cycle : ar_accept_cycle) == accept_before && clk_cycle - start < 200)
+          @(posedge clk);
+        repeat (delay) @(posedge clk);
+        pulse_reset(core, axi, 8);
+      end
+    join
+    if (!axi && response < 0)
+      report_error($sformatf("indirect %s cut by a core reset %0d cycles in got no response",
+                             write ? "write" : "read", delay));
+    if (!axi && response == RESP_OKAY && write)
+      model.cfg_write(address, value);
+
+    // The configuration bus works afterwards
+    wait_clk(8);
+    if (axi)
+      power_up();
+    else
+      wait_status_bit(STATUS_SOLVER_RESET, 1'b0, 20, "solver reset release");
+    write_register(REG_CFG_ADDR, {16'h0, address});
+    cfg_write(address, ~value);
+    cfg_check(address);
+    cfg_check(16'h0800 + 16'($urandom_range(0, 23)));
+  endtask
+
+  task test_reset_both();
+    watchdog_cycles = 300000;
+
+    // Both resets together at the minimum length, mid-traffic
+    for (int round = 0; round < 3; round++) begin
+      hub_out_mode = 1;
+      start_traffic(2, 4'b0010, 1000000, 10, round == 0);
+      wait_clk($urandom_range(400, 1500));
+      pulse_reset(1'b1, 1'b1, (round == 0) ? 8 : $urandom_range(8, 30));
+      hub_words_left = 0;
+      wait_clk(10);
+      check_register(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "after both resets");
+      check_register(REG_POWER, 32'h5, 32'hFFFF_FFFF, "after both resets");
+      check_register(REG_TRACE_POINTER, 32'h0, 32'hFFFF_FFFF, "after both resets");
+      check_events(32'h0, "after both resets");
+      hub_out_mode = 0;
+      power_up();
+      load_random_tables(1'b1);
+      setup_coupling(2, 4'b0010);
+      set_control(1'b1, 1'b1);
+      offer_steps(8, 0, 0);
+      wait_delivered(steps_of(30), "after both resets");
+      stop_steps("next round");
+      ring_background_percent = 0;
+      for (int tile = 0; tile < 4; tile++)
+        tile_mode[tile] = TILE_OFF;
+    end
+
+    // A reset in each cycle of a configuration transfer
+    power_up();
+    for (int kind = 0; kind < 3; kind++)
+      for (int delay = 0; delay < 12; delay++)
+        for (int write = 0; write < 2; write++)
+          reset_in_transfer(kind != 1, kind != 0, write[0], delay);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: trace
+  // ----------------------------------------------------------------------------
+
+  task test_trace();
+    logic [31:0] data;
+    logic [31:0] first_value;
+    logic [31:0] values[$];
+    int probe;
+    int entry;
+    int old_count = 0;
+    int new_count = 0;
+    longint target;
+
+    watchdog_cycles = 250000;
+    power_up();
+    load_random_config(1'b0);
+    setup_coupling(0, 4'b0000);
+    set_control(1'b1, 1'b1);
+
+    // Wrap of the write pointer
+    offer_steps(520, 0, 0);
+    wait_delivered(steps_of(560), "trace wrap");
+    check_trace_recent(16);
+    for (int i = 0; i < 24; i++)
+      check_trace_entry($urandom_range(0, 5), $urandom_range(0, 511));
+
+    // Reads of the entry that the next step writes
+    axi_delay_max = 0;
+    offer_steps(40, 0, 0);
+    for (int round = 0; round < 36 && hub_words_left + pending.size() > 2; round++) begin
+      wait_delivered_count(delivered_count + 1, steps_of(4), "trace round");
+      probe = round % 6;
+      entry = trace_pointer_shadow;
+      target = delivered_count + 1;
+      values.delete();
+      while (delivered_count < target) begin
+        read_register(trace_address(probe, entry), data);
+        values.push_back(data);
+      end
+      if (trace_pointer_shadow == entry || !trace_shadow_valid[probe][entry])
+        report_error("trace round lost track of the written entry");
+      first_value = values[0];
+      for (int i = 0; i < values.size(); i++) begin
+        if (values[i] === trace_shadow[probe][entry]) begin
+          new_count++;
+        end
+        else if (values[i] === first_value && (i == 0 || values[i - 1] === first_value)) begin
+          old_count++;
+        end
+        else
+          report_error($sformatf("trace probe %0d entry %0d read 0x%08h while written, old 0x%08h new 0x%08h",
+                                 probe, entry, values[i], first_value, trace_shadow[probe][entry]));
+      end
+    end
+    axi_delay_max = 2;
+    note($sformatf("reads of the entry being written: %0d old, %0d new", old_count, new_count));
+    wait_delivered(steps_of(60), "trace rounds");
+
+    // Reads with the solver off
+    power_down();
+    check_trace_recent(8);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: network
+  // ----------------------------------------------------------------------------
+
+  task test_network();
+    string directory = "tests/cases/inverter_rl";
+    int steps = 300;
+    longint base;
+    int probe0;
+    int probe1;
+
+    watchdog_cycles = 200000;
+    void'($value$plusargs("network_steps=%d", steps));
+    network_coefficient[24 * 24] = '0;
+    network_row_scale[24] = '0;
+    network_element[18 * 8] = '0;
+    network_input[NETWORK_STEPS] = '0;
+    $readmemh({directory, "/coefficient.hex"}, network_coefficient);
+    $readmemh({directory, "/row_scale.hex"}, network_row_scale);
+    $readmemh({directory, "/element.hex"}, network_element);
+    $readmemh({directory, "/step_input.hex"}, network_input);
+    if (network_coefficient[24 * 24] !== 16'd576 || network_row_scale[24] !== 8'd24
+        || network_element[18 * 8] !== 16'd144 || network_input[NETWORK_STEPS] !== 128'd1200) begin
+      report_error($sformatf("network case files in %s missing or short", directory));
+      return;
+    end
+
+    power_up();
+    for (int row = 0; row < 24; row++)
+      for (int column = 0; column < 24; column++)
+        cfg_write(16'(16'h100 * (column % LANES) + K * row + column / LANES), network_coefficient[24 * row + column]);
+    for (int row = 0; row < 24; row++)
+      cfg_write(16'h0800 + 16'(row), {8'h0, network_row_scale[row]});
+    for (int address = 0; address < 18 * 8; address++)
+      cfg_write(16'h0C00 + 16'(address), network_element[address]);
+    check_config();
+
+    random_ring_probes(probe0, probe1);
+    set_ring(0, 1'b1, 4'b0000, 0, 0, probe0, probe1);
+    base = accepted_count;
+    for (int step = 0; step < steps; step++)
+      hub_word_list.push_back(network_input[step]);
+    set_control(1'b1, 1'b1);
+    offer_steps(steps, 0, 0);
+    wait_delivered(steps_of(steps + 10), "network case");
+    if (delivered_count - base != steps)
+      report_error($sformatf("network case delivered %0d of %0d steps", delivered_count - base, steps));
+    check_trace_recent(8);
+  endtask
+
+endclass
