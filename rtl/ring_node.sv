@@ -87,10 +87,15 @@ module ring_node #(
       collect1 <= '0;
       collect_done <= 1'b0;
     end else begin
-      if (probe_valid && probe_row == ring_probe0) begin
+      // Selects 6 and 7 name no probe and carry 0
+      if (probe_valid && ring_probe0 > 3'd5) begin
+        collect0 <= '0;
+      end else if (probe_valid && probe_row == ring_probe0) begin
         collect0 <= probe_data;
       end
-      if (probe_valid && probe_row == ring_probe1) begin
+      if (probe_valid && ring_probe1 > 3'd5) begin
+        collect1 <= '0;
+      end else if (probe_valid && probe_row == ring_probe1) begin
         collect1 <= probe_data;
       end
       collect_done <= probe_valid & (probe_row == 3'd5);
@@ -179,7 +184,11 @@ module ring_node #(
   logic [23:0] u4_value [2];
   logic [23:0] u5_value [2];
 
-  assign capture = in_valid & (in_type == COUPLING) & couple_mask[in_source];
+  // The own bit of couple_mask is ignored, because own words never return
+  logic [3:0]  coupled;
+
+  assign coupled = couple_mask & ~(4'b0001 << tile_id);
+  assign capture = in_valid & (in_type == COUPLING) & coupled[in_source];
   assign capture_slot = in_stamp[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -235,14 +244,14 @@ module ring_node #(
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      tile_ready[t] = ~couple_mask[t]
+      tile_ready[t] = ~coupled[t]
                     | (entry_valid[t][previous_slot] & (entry_stamp[t][previous_slot] == previous));
     end
   end
 
   assign couple_ready = first_now | (&tile_ready);
-  assign couple_u4 = (first_now | ~couple_mask[u4_source]) ? '0 : u4_value[previous_slot];
-  assign couple_u5 = (first_now | ~couple_mask[u5_source]) ? '0 : u5_value[previous_slot];
+  assign couple_u4 = (first_now | ~coupled[u4_source]) ? '0 : u4_value[previous_slot];
+  assign couple_u5 = (first_now | ~coupled[u5_source]) ? '0 : u5_value[previous_slot];
 
   // --------------------------------------------------------------------------
   // Events
