@@ -79,7 +79,7 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # ------------------------------------------------------------------ build
 
-synthesize
+synthesize -stages $out_dir/stages
 report_results
 report_cell_usage -flat > $out_dir/cells.rpt
 

@@ -17,7 +17,7 @@ LAYOUT     = $(LAYOUT_EXE) -threads $(THREADS) -exit
 FLOW_MAKE  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/orfs \
              OPENROAD_EXE=$(LAYOUT_EXE) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
-             SDC_FILE=$(CURDIR)/$(SDC) CONSTRAINTS_DIR=$(CURDIR)/constraints \
+             SDC_FILE=$(CURDIR)/$(FLOW_SDC) CONSTRAINTS_DIR=$(CURDIR)/constraints \
              NUM_CORES=$(THREADS)
 
 # ------------------------------------------------------------------ pictures
@@ -29,3 +29,6 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exi
 SIMULATE    = poppy sim
 EQUIVALENCE = eqcheck --config
 LINT        = verilator --lint-only -Wall -Wno-fatal
+
+# Placed netlist against the RTL (tools/equivalence.sh DATABASE SYNTH_DIR WORK_DIR [break])
+EQUIVALENCE_RUN = tools/equivalence.sh

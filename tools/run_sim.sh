@@ -1,0 +1,35 @@
+#!/bin/sh
+# ------------------------------------------------------------------------------
+# run_sim.sh : four-state Poppy run of a check bench
+# ------------------------------------------------------------------------------
+# usage: tools/run_sim.sh LOG TOP SEED FILE... [+plusarg...] [+incdir+DIR...]
+# The kit's cell and SRAM models are added, SRAMs in their FUNCTIONAL form,
+# without specify blocks. The run passes only on exit 0 and a last result
+# line of "SIM PASS".
+
+log=$1
+top=$2
+seed=$3
+shift 3
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+mkdir -p "$(dirname "$log")"
+
+timeout 1200 poppy sim +define+FUNCTIONAL -nospecify --threads 4 --top "$top" --seed "$seed" \
+  "$@" \
+  -v "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+  -v "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
+  -v "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v" \
+  -v "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
+  -v "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  -v "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  > "$log" 2>&1
+status=$?
+cat "$log"
+if [ "$status" -ne 0 ]; then
+  echo "SIM FAIL (simulator exit status $status, log $log)"
+  exit 1
+fi
+if [ "$(grep -E '^SIM (PASS|FAIL)' "$log" | tail -1)" != "SIM PASS" ]; then
+  echo "SIM FAIL (no passing result line, log $log)"
+  exit 1
+fi
