@@ -16,15 +16,22 @@ include tools/tools.mk
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(if $(wildcard constraints/$(TOP)_func.sdc),constraints/$(TOP)_func.sdc,$(FLOW_BUILD)/placeholder.sdc)
 SDC_SOURCES := $(SDC) $(filter-out $(SDC),$(wildcard constraints/*.sdc))
+FLOW_SDC    := $(if $(wildcard constraints/$(TOP)_flow.sdc),constraints/$(TOP)_flow.sdc,$(SDC))
 FLOORPLAN_SOURCES := flow/config.mk $(addprefix flow/,outline.tcl floorplan.tcl scan_swap.tcl pins.tcl \
                      tracks.tcl fastroute.tcl pdn.tcl domains.tcl bank_straps.tcl)
-PLACE_SOURCES     := flow/config.mk $(addprefix flow/,scan_stitch.tcl domains.tcl fastroute.tcl \
+PLACE_SOURCES     := flow/config.mk $(addprefix flow/,scan_stitch.tcl domains.tcl place_repair.tcl fastroute.tcl \
                      place_report.tcl picture.tcl)
+CTS_SOURCES       := flow/config.mk $(addprefix flow/,fence_legalize.tcl domains.tcl cts_repair.tcl)
+ROUTE_SOURCES     := flow/config.mk $(addprefix flow/,route_antennas.tcl domains.tcl fastroute.tcl)
+FINAL_SOURCES     := flow/config.mk $(addprefix flow/,final_supplies.tcl domains.tcl final_report.tcl picture.tcl)
 
 NETLIST := $(FLOW_BUILD)/synth/$(TOP).v
 RESULTS := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/$(TOP)/base
 FLOORPLAN_DB := $(RESULTS)/2_floorplan.odb
 PLACE_DB     := $(RESULTS)/3_place.odb
+CTS_DB       := $(RESULTS)/4_cts.odb
+ROUTE_DB     := $(RESULTS)/5_route.odb
+FINAL_GDS    := $(RESULTS)/6_final.gds
 
 # A stage runs again when the checksums of its inputs change. Each stamp
 # is rewritten only when its contents differ, so dates alone never start
@@ -35,7 +42,7 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place clean FORCE
+.PHONY: all synth floorplan place cts route final layout clean FORCE
 all: place
 
 # ------------------------------------------------------------------ constraints
@@ -85,7 +92,48 @@ $(PLACE_DB): $(FLOW_BUILD)/place.sha256
 
 place: $(PLACE_DB)
 
+# ------------------------------------------------------------------ clock tree
+
+$(FLOW_BUILD)/cts.sha256: $(PLACE_DB) FORCE
+	$(call checksum,$(PLACE_DB) $(CTS_SOURCES) tools/tools.mk,)
+
+$(CTS_DB): $(FLOW_BUILD)/cts.sha256
+	rm -f $(RESULTS)/4_* $(RESULTS)/[56]_*
+	/usr/bin/time -f 'cts: %e s' $(FLOW_MAKE) do-cts
+
+cts: $(CTS_DB)
+
+# ------------------------------------------------------------------ routing
+
+$(FLOW_BUILD)/route.sha256: $(CTS_DB) FORCE
+	$(call checksum,$(CTS_DB) $(ROUTE_SOURCES) tools/tools.mk,)
+
+$(ROUTE_DB): $(FLOW_BUILD)/route.sha256
+	rm -f $(RESULTS)/[56]_*
+	/usr/bin/time -f 'route: %e s' $(FLOW_MAKE) do-route
+
+route: $(ROUTE_DB)
+
+# ------------------------------------------------------------------ final database, DEF and GDS
+
+$(FLOW_BUILD)/final.sha256: $(ROUTE_DB) FORCE
+	$(call checksum,$(ROUTE_DB) $(FINAL_SOURCES) tools/tools.mk,)
+
+$(FINAL_GDS): $(FLOW_BUILD)/final.sha256
+	rm -f $(RESULTS)/6_*
+	/usr/bin/time -f 'final: %e s' $(FLOW_MAKE) do-finish do-gds
+	/usr/bin/time -f 'final report: %e s' $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/final_report.tcl \
+	  RUN_LOG_NAME_STEM=6_final_report
+	PICTURE_DEF=$(CURDIR)/$(RESULTS)/6_final.def PICTURE_FILE=$(CURDIR)/$(FLOW_BUILD)/layout.png \
+	  $(PICTURE) flow/picture.tcl > $(FLOW_BUILD)/layout_picture.log 2>&1
+
+final: $(FINAL_GDS)
+
+layout: $(FINAL_GDS)
+
 # ------------------------------------------------------------------ housekeeping
 
 clean:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/orfs $(FLOW_BUILD)/*.sha256
+include mk/checks.mk
+include scripts/checks.mk

@@ -11,7 +11,8 @@ SRAM_DIR      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export DESIGN_NAME     = mullein_hil
 export DESIGN_NICKNAME = mullein_hil
 export PLATFORM        = ihp-sg13g2
-export SDC_FILE       ?= $(PROJECT_ROOT)/constraints/mullein_hil_func.sdc
+export SDC_FILE       ?= $(PROJECT_ROOT)/constraints/mullein_hil_flow.sdc
+export TILE_SDC        = $(SDC_FILE)
 
 # ------------------------------------------------------------------ macros
 
@@ -42,6 +43,10 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export NUM_CORES = 8
 export OR_SEED   = 17
 
+# Stage reports time paths from inputs that select the clock, which can
+# run without end, so each stage's own reports stand in.
+export SKIP_REPORT_METRICS = 1
+
 # The pad ring's views are left out, because the tile has no pads.
 export LOAD_ADDITIONAL_FILES = 0
 
@@ -67,10 +72,44 @@ export PLACE_DENSITY            = 0.60
 export GPL_TIMING_DRIVEN        = 1
 export GPL_ROUTABILITY_DRIVEN   = 1
 export POST_GLOBAL_PLACE_TCL    = $(FLOW_DIR)/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL     = $(FLOW_DIR)/domains.tcl
+export PRE_DETAIL_PLACE_TCL     = $(FLOW_DIR)/place_repair.tcl
 export DONT_BUFFER_PORTS        = 0
 
 # ------------------------------------------------------------------ route
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+
+# ------------------------------------------------------------------ clock tree
+# Leaves drive 8 sinks at most, the fanout limit of the library, and the
+# skew bound keeps port registers near the mean arrival. The margins make
+# up for sign-off's extraction, which read setup 0.35 ns and hold 0.08 ns
+# worse than the flow's on the routed tile (run r3).
+
+export CTS_ARGS               = -sink_clustering_size 8 -distance_between_buffers 160 -max_skew 0.15
+export PRE_CTS_TCL            = $(FLOW_DIR)/fence_legalize.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 0.2
+export SETUP_SLACK_MARGIN     = 0.35
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
+
+# ------------------------------------------------------------------ route
+# Repair at global route is left out, so the clock tree stage must close
+# timing. Antennas are repaired once after global routing, with margin,
+# and once after detailed routing.
+
+export SKIP_INCREMENTAL_REPAIR       = 1
+export SKIP_ANTENNA_REPAIR           = 1
+export POST_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/route_antennas.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT  = 1
+export FILL_CELLS                    = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_FINAL_REPORT_TCL          = $(FLOW_DIR)/final_supplies.tcl
+
+# ------------------------------------------------------------------ final
+# Static drop is judged at sign-off from the supply taps, so the stock
+# analysis on a net named VDD is left out.
+
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -4,8 +4,11 @@
 
 set_routing_layers -signal Metal2-TopMetal1
 
-# Metal2 and Metal3 keep most room free because crowding there slows
-# detailed routing most.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+# On the tracks of tracks.tcl a cut of 0.3 on Metal2 and Metal3 routes
+# clean. TopMetal1 keeps its whole capacity, because global routing
+# already counts it at the rule pitch of 3.28 um and only the wide buses
+# over the trace rows use it.
+set_global_routing_layer_adjustment Metal2 0.30
+set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment TopMetal1 0.0

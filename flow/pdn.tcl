@@ -59,45 +59,39 @@ set aon_offset [expr {round(fmod($channel_west - $core_lx - 15.0, $aon_pitch) * 
 
 # ------------------------------------------------------------------ always-on grid
 # TopMetal1 straps are 10 um wide in pairs about 150 um apart, which
-# leaves signal tracks between them over the trace rows.
+# leaves signal tracks between them over the trace rows. The rail vias
+# are kept to four cuts across, so each stack under a strap blocks two
+# Metal2 and Metal4 tracks instead of twenty.
+
+set stack_columns 4
 
 define_pdn_grid -name aon -voltage_domains CORE
 add_pdn_stripe -grid aon -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid aon -layer Metal5    -width 2.0  -pitch $metal5_pitch -offset $metal5_offset
 add_pdn_stripe -grid aon -layer TopMetal1 -width 10.0 -spacing 10.0 -pitch $aon_pitch -offset $aon_offset
-add_pdn_connect -grid aon -layers {Metal1 TopMetal1}
+add_pdn_connect -grid aon -layers {Metal1 TopMetal1} -max_columns $stack_columns
 add_pdn_connect -grid aon -layers {Metal5 TopMetal1}
 
 # ------------------------------------------------------------------ switched grid
-# Metal5 straps in this grid cost every via of its rails, so the rails
-# reach TopMetal1 directly. Pairs come every half pitch, so each gap
-# between two banks holds one. Every
-# second pair lines up with an always-on pair, so the VSS straps of both
-# grids meet at the fence and join the two halves of VSS.
+# Pairs come every half pitch, so each gap between two banks holds one.
+# Every second pair lines up with an always-on pair, so the VSS straps of
+# both grids can be joined across the fence edge.
 
 define_pdn_grid -name solver -voltage_domains SOLVER
 add_pdn_stripe -grid solver -layer Metal1    -width 0.44 -followpins
+add_pdn_stripe -grid solver -layer Metal5    -width 2.0  -pitch $metal5_pitch -offset $metal5_offset
 add_pdn_stripe -grid solver -layer TopMetal1 -width 10.0 -spacing 10.0 -pitch [expr {$aon_pitch / 2}] -offset $aon_offset
-add_pdn_connect -grid solver -layers {Metal1 TopMetal1}
+add_pdn_connect -grid solver -layers {Metal1 TopMetal1} -max_columns $stack_columns
+add_pdn_connect -grid solver -layers {Metal5 TopMetal1}
 
 # ------------------------------------------------------------------ macro grids
 # The SRAMs' supply pins run upright on Metal4, so Metal5 straps over each
 # macro pick them up and hand them to the TopMetal1 straps. A macro grid
-# inside the switched domain comes out empty, so the banks' supply pins
-# leave their nets while the grid is built and are strapped afterwards.
+# in the switched domain comes out empty, so the banks get theirs by
+# script after the grid is built.
 
 define_pdn_grid -name trace_macros -macro -cells {RM_IHPSG13_2P_512x32_c2_bm_bist} \
   -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid trace_macros -layer Metal5 -width 2.0 -pitch 20.0 -offset 5.0
 add_pdn_connect -grid trace_macros -layers {Metal4 Metal5}
 add_pdn_connect -grid trace_macros -layers {Metal5 TopMetal1}
-
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x16_c2_bm_bist"} {
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-        $iterm disconnect
-      }
-    }
-  }
-}

@@ -107,9 +107,10 @@ if {[llength $strays] > 0} {
 }
 
 # ------------------------------------------------------------------ order
-# A class is cut into columns of equal count by x, and each column is
-# walked in rows of 20 um, turning at each row, so neighbours in a chain
-# are neighbours on the die.
+# A class is cut into columns of equal count by x. Each column runs down
+# its west half and back up its east half, in rows of 20 um that turn at
+# each row, so a chain starts and ends near the north pins and neighbours
+# in a chain are neighbours on the die.
 
 proc columns {flops count} {
   set sorted [lsort -integer -index 1 [lmap inst $flops {list $inst {*}[centre $inst]}]]
@@ -121,7 +122,7 @@ proc columns {flops count} {
   return $result
 }
 
-proc serpentine {column} {
+proc serpentine {column direction} {
   set band [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set rows {}
   foreach entry $column {
@@ -129,7 +130,7 @@ proc serpentine {column} {
   }
   set order {}
   set turn 0
-  foreach row [lsort -integer [dict keys $rows]] {
+  foreach row [lsort -integer $direction [dict keys $rows]] {
     set sorted [lsort -integer -index 1 [dict get $rows $row]]
     if {$turn} {
       set sorted [lreverse $sorted]
@@ -142,14 +143,20 @@ proc serpentine {column} {
   return $order
 }
 
+proc down_and_up {column} {
+  set half [expr {[llength $column] / 2}]
+  return [concat [serpentine [lrange $column 0 [expr {$half - 1}]] -decreasing] \
+                 [serpentine [lrange $column $half end] -increasing]]
+}
+
 set chains {}
 foreach column [columns [dict get $classes solver] $solver_chains] {
-  lappend chains [serpentine $column]
+  lappend chains [down_and_up $column]
 }
 foreach column [columns [dict get $classes aon_clk] 2] {
-  lappend chains [serpentine $column]
+  lappend chains [down_and_up $column]
 }
-lappend chains [serpentine [lindex [columns [dict get $classes aon_aclk] 1] 0]]
+lappend chains [down_and_up [lindex [columns [dict get $classes aon_aclk] 1] 0]]
 
 # ------------------------------------------------------------------ ends
 # A chain never ends on a reset synchronizer, because its first stage

@@ -4,3 +4,12 @@ s1-lanes,2026-12-23,118606f,synthesis,5,-1.435,,,,,731760,45906,first synthesis;
 s1-lanes,2026-12-23,118606f,synthesis,6,-1.172,,,,,807931,51472,first synthesis; ideal clocks
 s1-lanes,2026-12-23,118606f,synthesis,7,-1.188,,,,,881959,57159,first synthesis; ideal clocks
 s1-lanes,2026-12-23,118606f,synthesis,8,-1.189,,,,,954828,62811,first synthesis; ideal clocks
+p1,2026-12-23,7b873c5,placement,4,-0.969,-9.221,-0.465,3129,,805880,,grids joined and banks strapped; rail via stacks four cuts across; Metal2 and Metal3 adjustment 0.3; ideal clocks
+p2,2026-12-23,7b873c5,placement,4,-0.201,-0.315,-0.464,2090,,805880,,setup repair before detailed placement; ideal clocks
+p3,2026-12-23,7b873c5,placement,4,-0.224,-0.660,-0.547,30,,807150,,TopMetal1 adjustment 0; ideal clocks
+c1,2026-12-23,7b873c5,clock tree,4,-2.027,-18.188,0.100,,,,,flow constraints; WNS on test_mode to scan_out feed-through; register paths +0.209
+r1,2026-12-23,7b873c5,detailed route,4,,,,449,25791,,,from c1; all markers Minimum Cut on single-cut bank strap vias; not finished
+c2,2026-12-23,7b873c5,clock tree,4,-2.108,-101.026,0.100,,,,,aclk tree 1.3 ns before clk; clk to aclk paths -0.998
+c3,2026-12-23,7b873c5,clock tree,4,-2.118,-19.004,0.100,,,,,11 buffers at the aclk root; only the test_mode feed-through fails
+r3,2026-12-23,7b873c5,final,4,-1.960,-17.614,-0.017,69,0,845777,52995,from c3; extracted parasitics; WNS on test_mode to scan_out feed-through; register paths +0.206
+r4,2026-12-23,7b873c5,final,4,-1.923,-17.261,-0.009,80,0,880788,56378,from floorplan; margins setup 0.35 hold 0.2 slew and load 20%; port buffers; sign-off setup +0.043 hold +0.051 (slack and clocks pass; electrical fails on 5 pins)

@@ -56,35 +56,34 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL declares the scan ports with outputs tied low"
 
 # ---------------------------------------------------------------- power
-# Feed points stand for the TopMetal2 taps on the TopMetal1 straps below them.
-# Die coordinates in um, from a core of W x H at (10.08, 11.34), a solver region
-# of height S at the south of the core and the always-on strip above it:
-#   VDD_AON  x = 10.08 + W * (1, 3, 5, 7) / 8    y = 11.34 + S + (H - S) / 2
-#   VDD_SW   x = 10.08 + W * (1, 3) / 4          y = 11.34 + S * (1, 3) / 4
-#   VSS      x = 10.08 + W * (1, 3, 5) / 6       y = 11.34 + S + (H - S) / 2, and 11.34 + S / 2
-# The figures below are for the planned W = 2240, H = 1490 and S = 860, and move
-# with the floorplan; each x must also fall on a strap of its own net.
+# Feed points stand for the TopMetal2 taps on the TopMetal1 straps below them,
+# in die coordinates (um). The core runs from (10.08, 11.34) to (2186.88, 1462.86)
+# and the solver region from the core's south edge to y = 820.26. Each point is
+# the planned tap moved onto the nearest TopMetal1 strap of its own net:
+#   VDD_AON  x at 1/8, 3/8, 5/8, 7/8 of the core width, at the strip's mid-height
+#   VDD_SW   the centres of the solver region's quadrants
+#   VSS      x at 1/6, 1/2, 5/6, at the strip's and the solver region's mid-heights
 [power]
 workload = "test=workload"
 
 [power.sources]
 VDD_AON = [
-  ["TopMetal1",  290.08, 1186.34],
-  ["TopMetal1",  850.08, 1186.34],
-  ["TopMetal1", 1410.08, 1186.34],
-  ["TopMetal1", 1970.08, 1186.34],
+  ["TopMetal1",  283.30, 1141.56],
+  ["TopMetal1",  879.62, 1141.56],
+  ["TopMetal1", 1326.86, 1141.56],
+  ["TopMetal1", 1923.18, 1141.56],
 ]
 VDD_SW = [
-  ["TopMetal1",  570.08,  226.34],
-  ["TopMetal1", 1690.08,  226.34],
-  ["TopMetal1",  570.08,  656.34],
-  ["TopMetal1", 1690.08,  656.34],
+  ["TopMetal1",  581.46,  213.57],
+  ["TopMetal1", 1625.02,  213.57],
+  ["TopMetal1",  581.46,  618.03],
+  ["TopMetal1", 1625.02,  618.03],
 ]
 VSS = [
-  ["TopMetal1",  383.41, 1186.34],
-  ["TopMetal1", 1130.08, 1186.34],
-  ["TopMetal1", 1876.75, 1186.34],
-  ["TopMetal1",  383.41,  441.34],
-  ["TopMetal1", 1130.08,  441.34],
-  ["TopMetal1", 1876.75,  441.34],
+  ["TopMetal1",  412.38, 1141.56],
+  ["TopMetal1", 1157.78, 1141.56],
+  ["TopMetal1", 1754.10, 1141.56],
+  ["TopMetal1",  337.84,  415.80],
+  ["TopMetal1", 1083.24,  415.80],
+  ["TopMetal1", 1828.64,  415.80],
 ]
