@@ -10,10 +10,14 @@ design  = "design.json"
 related_clocks = [["clk", "aclk"]]
 
 # ---------------------------------------------------------------- files
+# A saved layout is judged with -D layout=FOLDER.
+[vars]
+layout = "build/flow/orfs/results/ihp-sg13g2/mullein_hil/base"
+
 [files]
-synth = "build/flow/orfs/results/ihp-sg13g2/mullein_hil/base/1_2_yosys.v"
-def   = "build/flow/orfs/results/ihp-sg13g2/mullein_hil/base/6_final.def"
-gds   = "build/flow/orfs/results/ihp-sg13g2/mullein_hil/base/6_final.gds"
+synth = "$layout/1_2_yosys.v"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
