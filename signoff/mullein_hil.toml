@@ -32,6 +32,15 @@ sdc  = ["constraints/mullein_hil_solver_off.sdc"]
 name = "shift"
 sdc  = ["constraints/mullein_hil_shift.sdc"]
 
+# ---------------------------------------------------------------- ports
+# Scan ports carry half a period in the functional modes too: chains 0 to 10
+# shift on clk and chain 11 on aclk, and the chip ties them off in use.
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func", "solver_off"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
 # ---------------------------------------------------------------- macros
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
