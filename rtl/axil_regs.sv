@@ -510,16 +510,33 @@ module axil_regs #(
   // Assertions
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge aclk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+
+  // The checks start one clock after the domain was first in reset at a
+  // clock edge. The state before that is arbitrary (unknown, or random in a
+  // two-state simulator), and $past reaches back one clock.
+  bit reset_held = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge aclk) begin
+    if (!rst_n) begin
+      reset_held <= 1'b1;
+    end
+    reset_seen <= reset_held;
+  end
+
+  assert property (@(posedge aclk) disable iff (!reset_seen || rst_n !== 1'b1)
     s_axi_bvalid && !s_axi_bready |=> s_axi_bvalid && $stable(s_axi_bresp));
 
-  assert property (@(posedge aclk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge aclk) disable iff (!reset_seen || rst_n !== 1'b1)
     s_axi_rvalid && !s_axi_rready |=> s_axi_rvalid && $stable(s_axi_rdata) && $stable(s_axi_rresp));
 
-  assert property (@(posedge aclk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge aclk) disable iff (!reset_seen || rst_n !== 1'b1)
     cfg_req && $past(cfg_req) |-> $stable(cfg_addr) && $stable(cfg_write) && (!cfg_write || $stable(cfg_wdata)));
 
-  assert property (@(posedge aclk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge aclk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(read_end && write_end));
+
+`endif
 
 endmodule

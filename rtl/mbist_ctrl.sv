@@ -35,6 +35,10 @@ module mbist_ctrl #(
   // Commands
   output logic             bank_en,
   output logic             bank_cmd_valid,
+  output logic             bank_cmd_write,
+  output logic [7:0]       bank_cmd_addr,
+  output logic             bank_cmd_data,
+  output logic             bank_clear,
   output logic             trace_en,
   output logic             trace_cmd_valid,
   output logic             cmd_write,
@@ -242,15 +246,23 @@ module mbist_ctrl #(
   // --------------------------------------------------------------------------
 
   logic test_mode_on;
+  logic command_data;
 
   assign test_mode_on = (state == SETTLE) | (state == MARCH) | (state == DRAIN);
+  assign command_data = op_is_write ? write_value : read_value;
 
+  // The banks get their own copy of the command, so that no command net
+  // has loads in both supply domains and no buffer is shared across them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_en <= 1'b0;
       trace_en <= 1'b0;
       bank_cmd_valid <= 1'b0;
       trace_cmd_valid <= 1'b0;
+      bank_cmd_write <= 1'b0;
+      bank_cmd_addr <= '0;
+      bank_cmd_data <= 1'b0;
+      bank_clear <= 1'b0;
       cmd_write <= 1'b0;
       cmd_addr <= '0;
       cmd_data <= 1'b0;
@@ -261,9 +273,13 @@ module mbist_ctrl #(
       trace_en <= test_mode_on & (phase != PHASE_BANK);
       bank_cmd_valid <= issue & (phase == PHASE_BANK);
       trace_cmd_valid <= issue & (phase != PHASE_BANK);
+      bank_cmd_write <= op_is_write;
+      bank_cmd_addr <= address[7:0];
+      bank_cmd_data <= command_data;
+      bank_clear <= start & ~refuse;
       cmd_write <= op_is_write;
       cmd_addr <= address;
-      cmd_data <= op_is_write ? write_value : read_value;
+      cmd_data <= command_data;
       cmd_port <= phase == PHASE_TRACE_B;
       bist_clear <= start & ~refuse;
     end
@@ -282,13 +298,30 @@ module mbist_ctrl #(
   // Assertions
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+
+  // The checks start one clock after the domain was first in reset at a
+  // clock edge. The state before that is arbitrary (unknown, or random in a
+  // two-state simulator), and $past reaches back one clock.
+  bit reset_held = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_held <= 1'b1;
+    end
+    reset_seen <= reset_held;
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(bank_en && trace_en));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     bank_cmd_valid |-> bank_en);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     trace_cmd_valid |-> trace_en);
+
+`endif
 
 endmodule

@@ -117,6 +117,10 @@ module mullein_hil #(
   logic [15:0]      cfg_wdata;
   logic             bank_en;
   logic             bank_cmd_valid;
+  logic             bank_cmd_write;
+  logic [7:0]       bank_cmd_addr;
+  logic             bank_cmd_data;
+  logic             bank_clear;
   logic             cmd_write;
   logic [8:0]       cmd_addr;
   logic             cmd_data;
@@ -149,10 +153,10 @@ module mullein_hil #(
     .cfg_wdata      (cfg_wdata),
     .bist_bank_en   (bank_en),
     .bist_cmd_valid (bank_cmd_valid),
-    .bist_cmd_write (cmd_write),
-    .bist_cmd_addr  (cmd_addr[7:0]),
-    .bist_cmd_data  (cmd_data),
-    .bist_clear     (bist_clear),
+    .bist_cmd_write (bank_cmd_write),
+    .bist_cmd_addr  (bank_cmd_addr),
+    .bist_cmd_data  (bank_cmd_data),
+    .bist_clear     (bank_clear),
     .step_take      (raw_step_take),
     .probe_valid    (raw_probe_valid),
     .probe_row      (raw_probe_row),
@@ -416,6 +420,10 @@ module mullein_hil #(
     .trace_pass      (trace_pass),
     .bank_en         (bank_en),
     .bank_cmd_valid  (bank_cmd_valid),
+    .bank_cmd_write  (bank_cmd_write),
+    .bank_cmd_addr   (bank_cmd_addr),
+    .bank_cmd_data   (bank_cmd_data),
+    .bank_clear      (bank_clear),
     .trace_en        (trace_en),
     .trace_cmd_valid (trace_cmd_valid),
     .cmd_write       (cmd_write),

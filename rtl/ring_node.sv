@@ -278,13 +278,22 @@ module ring_node #(
 
   assign late_set = step_valid & probe_room & ~couple_ready & (since_take == COUNT_LAST);
 
+  // The clear is an aclk pulse seen on two clk edges. It acts on the first
+  // only, so that an event set on that edge stays set.
+  logic [1:0] clear_seen;
+  logic [1:0] clear_edge;
+
+  assign clear_edge = event_clear & ~clear_seen;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      clear_seen <= 2'b00;
       ring_overflow <= 1'b0;
       ring_late <= 1'b0;
     end else begin
-      ring_overflow <= overflow_set | (ring_overflow & ~event_clear[0]);
-      ring_late <= late_set | (ring_late & ~event_clear[1]);
+      clear_seen <= event_clear;
+      ring_overflow <= overflow_set | (ring_overflow & ~clear_edge[0]);
+      ring_late <= late_set | (ring_late & ~clear_edge[1]);
     end
   end
 
@@ -292,10 +301,27 @@ module ring_node #(
   // Assertions
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+
+  // The checks start one clock after the domain was first in reset at a
+  // clock edge. The state before that is arbitrary (unknown, or random in a
+  // two-state simulator), and $past reaches back one clock.
+  bit reset_held = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_held <= 1'b1;
+    end
+    reset_seen <= reset_held;
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     step_take |-> couple_ready || $past(couple_ready));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     inject |-> !forward && ring_enable);
+
+`endif
 
 endmodule

@@ -152,19 +152,36 @@ module sram_trace (
   // Assertions
   // --------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+
+  // The checks start one clock after the domain was first in reset at a
+  // clock edge. The state before that is arbitrary (unknown, or random in a
+  // two-state simulator), and $past reaches back one clock.
+  bit reset_held = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_held <= 1'b1;
+    end
+    reset_seen <= reset_held;
+  end
+
   // A functional collision must find the written word in bypass_data
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     collision |=> bypass_data == $past(write_data));
 
   // Memory test never drives both ports at once
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(bist_en && access_a && access_b));
 
   // Functional enables stay low in test mode and one cycle each side of it
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     bist_en |-> !write_enable && !read_enable);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     $changed(bist_en) |-> $past(!write_enable && !read_enable) && !write_enable && !read_enable);
+
+`endif
 
 endmodule
