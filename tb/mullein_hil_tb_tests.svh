@@ -376,6 +376,151 @@ class bench_runs;
     end
   endtask
 
+  // A passing trace test leaves every entry at 0
+  function void trace_shadow_cleared();
+    foreach (trace_shadow[probe, entry]) begin
+      trace_shadow[probe][entry] = '0;
+      trace_shadow_valid[probe][entry] = 1'b1;
+    end
+  endfunction
+
+  task check_trace_sample(int count);
+    for (int i = 0; i < count; i++)
+      check_trace_entry($urandom_range(0, 5), $urandom_range(0, 511));
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Same-edge trace reads
+  // ----------------------------------------------------------------------------
+
+  // Probe rows that copy the hub samples, p[k] = u[k mod 4], so that the
+  // bench picks every bit that reaches a trace buffer
+  task load_copy_probes();
+    for (int probe = 0; probe < 6; probe++) begin
+      for (int column = 0; column < 24; column++)
+        cfg_write(matrix_address(column % LANES, 18 + probe, column / LANES),
+                  (column == 18 + probe % 4) ? 16'h0001 : 16'h0000);
+      cfg_write(16'h0800 + 16'(18 + probe), 16'h0);
+    end
+  endtask
+
+  // One step alone, with the read of the entry that it writes issued a
+  // chosen number of clk cycles after its hub input handshake. Outcome 0 is
+  // the old word, 1 the new word and 2 any other answer.
+  task collision_trial(int probe, int delay, bit late_start, logic [23:0] value, logic [7:0] tag_low,
+                       output int offset, output int outcome);
+    longint base = accepted_count;
+    longint handshake;
+    int entry = trace_pointer_shadow;
+    logic [31:0] old_value = trace_shadow[probe][entry];
+    bit old_known = trace_shadow_valid[probe][entry];
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [127:0] word;
+
+    word[95:0]    = {value, value, value, value};
+    word[113:96]  = $urandom();
+    word[127:114] = {hub_next_tag[13:8] + 6'd1, tag_low};
+    hub_next_tag  = word[127:114] + 14'd1;
+    hub_word_list.push_back(word);
+
+    @(posedge aclk);
+    if (late_start)
+      @(posedge clk);
+    offer_steps(1, 0, 0);
+    while (accepted_count == base)
+      @(posedge clk);
+    handshake = clk_cycle;
+
+    repeat (delay) @(posedge clk);
+    s_axi_araddr <= trace_address(probe, entry);
+    s_axi_arvalid <= 1'b1;
+    do
+      @(posedge aclk);
+    while (!(sampled.s_axi_arvalid && sampled.s_axi_arready));
+    offset = int'(clk_cycle - handshake);
+    s_axi_arvalid <= 1'b0;
+    s_axi_rready <= 1'b1;
+    do
+      @(posedge aclk);
+    while (!sampled.s_axi_rvalid);
+    data = sampled.s_axi_rdata;
+    response = sampled.s_axi_rresp;
+    s_axi_rready <= 1'b0;
+    axi_reads++;
+    wait_delivered_count(base + 1, steps_of(2), "same-edge trace read");
+
+    // The next step may start a whole step period after this one
+    while (clk_cycle < handshake + STEP_PERIOD + 4)
+      @(posedge clk);
+
+    outcome = 2;
+    if (response === RESP_OKAY && data === trace_shadow[probe][entry])
+      outcome = 1;
+    else if (response === RESP_OKAY && old_known && data === old_value)
+      outcome = 0;
+    if (outcome == 2)
+      report_error($sformatf("trace probe %0d entry %0d read %0d cycles after the input: 0x%08h response %0d, old 0x%08h new 0x%08h",
+                             probe, entry, offset, data, response, old_value, trace_shadow[probe][entry]));
+  endtask
+
+  // Each buffer is read at every offset around its write, from both clk
+  // phases of the step start, so that one read meets the write on its edge.
+  // That read is then repeated with data that sets and clears every bit.
+  task collision_sweep();
+    localparam logic [23:0] PATTERNS[6] = '{24'h55_5555, 24'hAA_AAAA, 24'h33_3333, 24'hCC_CCCC,
+                                            24'h0F_0F0F, 24'hF0_F0F0};
+    int offset;
+    int outcome;
+    int first_new;
+    int last_old;
+    int hits;
+    int centre;
+    int hit_delay;
+    int hit_phase;
+
+    load_copy_probes();
+    set_control(1'b1, 1'b1);
+    for (int probe = 0; probe < 6; probe++) begin
+      first_new = 1000;
+      last_old = -1;
+      // Probe row k reaches the clamps 6 K + 13 - K (5 - k) cycles after
+      // the hub input handshake of a step that starts at once.
+      centre = K + 13 + K * probe;
+      for (int delay = centre - 10; delay <= centre + 6; delay++)
+        for (int phase = 0; phase < 2; phase++) begin
+          collision_trial(probe, delay, phase[0], $urandom(), $urandom(), offset, outcome);
+          if (outcome == 1 && offset < first_new) begin
+            first_new = offset;
+            hit_delay = delay;
+            hit_phase = phase;
+          end
+          if (outcome == 0 && offset > last_old)
+            last_old = offset;
+        end
+      if (first_new != last_old + 1) begin
+        report_error($sformatf("trace probe %0d: last old word at offset %0d, first new word at %0d",
+                               probe, last_old, first_new));
+        continue;
+      end
+
+      hits = 0;
+      for (int i = 0; i < $size(PATTERNS); i++) begin
+        collision_trial(probe, hit_delay, hit_phase[0], PATTERNS[i], i[0] ? 8'hAA : 8'h55, offset, outcome);
+        if (offset == first_new) begin
+          hits++;
+          if (outcome != 1)
+            report_error($sformatf("trace probe %0d: read on the write's edge missed the new word", probe));
+        end
+      end
+      note($sformatf("trace probe %0d: new word from offset %0d, %0d patterned reads on the write's edge",
+                     probe, first_new, hits));
+      if (hits < $size(PATTERNS))
+        report_error($sformatf("trace probe %0d: only %0d of %0d reads met the write's edge",
+                               probe, hits, $size(PATTERNS)));
+    end
+  endtask
+
   // ----------------------------------------------------------------------------
   // End of run
   // ----------------------------------------------------------------------------
@@ -986,11 +1131,65 @@ class bench_runs;
                   "trace read during the trace test");
   endtask
 
+  task check_banks_cleared(int count);
+    for (int i = 0; i < count; i++)
+      cfg_check(matrix_address($urandom_range(0, LANES - 1), $urandom_range(0, 23), $urandom_range(0, K - 1)));
+  endtask
+
+  // Reads of written entries, back to back, while a trace test is started
+  // a number of aclk cycles in. Each answers the entry's word with OKAY
+  // until the test holds the buffers, and SLVERR with data 0 from then on.
+  task trace_test_race(int lead);
+    logic [31:0] status;
+    logic [31:0] data;
+    int response;
+    int probe;
+    int entry;
+    int answered = 0;
+    int refused = 0;
+    int saved_delay = axi_delay_max;
+
+    axi_delay_max = 0;
+    fork
+      begin
+        repeat (lead) @(posedge aclk);
+        write_register(REG_MBIST_CONTROL, 32'h2);
+      end
+      while (refused < 2) begin
+        probe = $urandom_range(0, 5);
+        entry = (trace_pointer_shadow + 511 - $urandom_range(0, 7)) % 512;
+        axi_read_full(trace_address(probe, entry), data, response);
+        axi_reads++;
+        if (response == RESP_SLVERR) begin
+          refused++;
+          if (data !== 32'h0)
+            report_error($sformatf("refused trace read returned 0x%08h", data));
+        end
+        else if (response == RESP_OKAY) begin
+          answered++;
+          if (refused > 0)
+            report_error("trace read answered after one was refused by the trace test");
+          if (data !== trace_shadow[probe][entry])
+            report_error($sformatf("trace probe %0d entry %0d read 0x%08h as the test started, expected 0x%08h",
+                                   probe, entry, data, trace_shadow[probe][entry]));
+        end
+        else
+          report_error($sformatf("trace read as the test started: response %0d", response));
+      end
+    join
+    axi_delay_max = saved_delay;
+    note($sformatf("trace test %0d aclk cycles into the reads: %0d answered", lead, answered));
+    wait_mbist_done(80, "trace, against reads", status);
+    if (status[21:16] != 6'h3F)
+      report_error($sformatf("trace test against reads gave 0x%08h", status));
+    trace_shadow_cleared();
+  endtask
+
   task test_mbist();
     logic [31:0] status;
     longint delivered_before;
 
-    watchdog_cycles = 200000;
+    watchdog_cycles = 400000;
 
     // Refused while isolated, never a pass
     write_register(REG_MBIST_CONTROL, 32'h1);
@@ -1041,6 +1240,7 @@ class bench_runs;
 
     // Reload after the bank test, then run
     stop_steps("reload");
+    check_banks_cleared(24);
     load_random_config(1'b1);
     set_control(1'b1, 1'b0);
     offer_steps(10, 0, 0);
@@ -1053,8 +1253,16 @@ class bench_runs;
     wait_mbist_done(80, "trace", status);
     if (status[21:16] != 6'h3F)
       report_error($sformatf("trace test result 0x%08h, expected every buffer passed", status));
-    foreach (trace_shadow_valid[probe, entry])
-      trace_shadow_valid[probe][entry] = 1'b0;
+    trace_shadow_cleared();
+    check_trace_sample(12);
+
+    // Trace reads against the start of a trace test
+    set_control(1'b1, 1'b1);
+    offer_steps(8, 0, 0);
+    wait_delivered(steps_of(20), "steps before the trace test races");
+    stop_steps("trace test races");
+    for (int lead = 0; lead < 4; lead++)
+      trace_test_race(lead);
 
     // Trace test with the solver off, banks read as not passed
     power_down();
@@ -1062,6 +1270,8 @@ class bench_runs;
     wait_mbist_done(80, "trace, solver off", status);
     if (status[21:16] != 6'h3F || status[15:8] != 8'h00)
       report_error($sformatf("trace test with the solver off gave 0x%08h", status));
+    trace_shadow_cleared();
+    check_trace_sample(12);
     write_register(REG_MBIST_CONTROL, 32'h1);
     read_register(REG_MBIST_STATUS, status);
     if (!status[2] || status[15:8] != 8'h00)
@@ -1074,6 +1284,8 @@ class bench_runs;
     wait_mbist_done(120, "banks and trace", status);
     if (status[15:8] != BANK_PASS_ALL || status[21:16] != 6'h3F)
       report_error($sformatf("both tests gave 0x%08h", status));
+    check_banks_cleared(24);
+    check_trace_sample(12);
     load_random_config(1'b1);
     set_control(1'b1, 1'b0);
     offer_steps(6, 0, 0);
@@ -1302,7 +1514,61 @@ class bench_runs;
     cfg_check(16'h0800 + 16'($urandom_range(0, 23)));
   endtask
 
+  // A CFG_DATA write and a CFG_DATA read taken behind it, with a core reset
+  // asserted a number of clk cycles after the write was taken. The read is
+  // served after the write, so an OKAY read returns the written word.
+  task reset_in_queue(int delay, inout int read_okay, inout int read_refused);
+    logic [15:0] address = matrix_address($urandom_range(0, LANES - 1), $urandom_range(0, 23),
+                                          $urandom_range(0, K - 1));
+    logic [15:0] old_value = 16'h8000 | 16'($urandom());
+    logic [15:0] new_value = ~old_value;
+    logic [31:0] data;
+    int write_response = -2;
+    int read_response = -2;
+    longint accept_before;
+    int saved_delay = axi_delay_max;
+
+    cfg_write(address, old_value);
+    accept_before = aw_accept_cycle;
+    axi_delay_max = 0;
+    fork
+      axi_write_full(REG_CFG_DATA, {16'h0, new_value}, 4'hF, write_response);
+      begin
+        while (aw_accept_cycle == accept_before)
+          @(posedge aclk);
+        @(posedge aclk);
+        axi_read_full(REG_CFG_DATA, data, read_response);
+      end
+      begin
+        while (aw_accept_cycle == accept_before)
+          @(posedge clk);
+        repeat (delay) @(posedge clk);
+        pulse_reset(1'b1, 1'b0, 8);
+      end
+    join
+    axi_delay_max = saved_delay;
+
+    if (read_response == RESP_OKAY) begin
+      read_okay++;
+      if (write_response != RESP_OKAY || data !== {16'h0, new_value})
+        report_error($sformatf("read behind a write cut %0d cycles in: OKAY with 0x%08h, write response %0d, written 0x%04h",
+                               delay, data, write_response, new_value));
+    end
+    else if (read_response == RESP_SLVERR)
+      read_refused++;
+    else
+      report_error($sformatf("read behind a write cut %0d cycles in: response %0d", delay, read_response));
+
+    // The write may have been performed whatever its response
+    wait_status_bit(STATUS_SOLVER_RESET, 1'b0, 20, "solver reset release");
+    cfg_write(address, old_value);
+    cfg_check(address);
+  endtask
+
   task test_reset_both();
+    int read_okay;
+    int read_refused;
+
     watchdog_cycles = 300000;
 
     // Both resets together at the minimum length, mid-traffic
@@ -1336,6 +1602,15 @@ class bench_runs;
       for (int delay = 0; delay < 12; delay++)
         for (int write = 0; write < 2; write++)
           reset_in_transfer(kind != 1, kind != 0, write[0], delay);
+
+    // A read queued behind a write, with a core reset in each cycle of the pair
+    read_okay = 0;
+    read_refused = 0;
+    for (int delay = 0; delay < 48; delay++)
+      reset_in_queue(delay, read_okay, read_refused);
+    note($sformatf("reads queued behind a cut write: %0d OKAY, %0d SLVERR", read_okay, read_refused));
+    if (read_okay == 0 || read_refused == 0)
+      report_error("the core resets did not span the queued read");
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1396,6 +1671,10 @@ class bench_runs;
     axi_delay_max = 2;
     note($sformatf("reads of the entry being written: %0d old, %0d new", old_count, new_count));
     wait_delivered(steps_of(60), "trace rounds");
+
+    // Reads on the edge of the write, every buffer
+    stop_steps("same-edge reads");
+    collision_sweep();
 
     // Reads with the solver off
     power_down();
