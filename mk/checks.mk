@@ -12,7 +12,7 @@ CI_PLACED_DEF  := $(FLOW_BUILD)/3_place.def
 # Lock, design description and every run of the testbench on the RTL.
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_BUILD)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/bench
 
 # ------------------------------------------------------------------ placed design
 # Constraints of every mode against the placed database.

@@ -352,6 +352,30 @@ if {[llength $misplaced_macros] > 0} {
   report_note "wrong side: $misplaced_macros"
 }
 
+# Legal macros: fixed, inside the core, on the manufacturing grid, apart
+set grid [expr {int(round(0.005 * [$block getDbUnitsPerMicron]))}]
+set illegal_macros {}
+set macros [concat $trace $banks]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set status [$inst getPlacementStatus]
+  set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
+  if {$status ni {FIRM LOCKED COVER} || ![contains $core $box] || !$on_grid} {
+    lappend illegal_macros "[plain_name $inst] ($status)"
+  }
+}
+for {set first 0} {$first < [llength $macros]} {incr first} {
+  for {set second [expr {$first + 1}]} {$second < [llength $macros]} {incr second} {
+    if {[overlaps [[lindex $macros $first] getBBox] [[lindex $macros $second] getBBox]]} {
+      lappend illegal_macros "[plain_name [lindex $macros $first]] overlaps [plain_name [lindex $macros $second]]"
+    }
+  }
+}
+report_target "illegal macros" [llength $illegal_macros] 0 [expr {[llength $illegal_macros] == 0}]
+if {[llength $illegal_macros] > 0} {
+  report_note "illegal: [lrange $illegal_macros 0 4]"
+}
+
 # ------------------------------------------------------------------ layers
 
 set max_layer none

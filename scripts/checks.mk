@@ -83,6 +83,9 @@ check-floorplan-bad:
 	BAD_KIND=pin_south CHECK_DEF=$(PLACED_DEF) BAD_DEF=$(CHECK_DIR)/bad/pin_south.def $(CHECK_OPENROAD) scripts/derive_bad.tcl
 	CHECK_DEF=$(CHECK_DIR)/bad/pin_south.def CHECK_STAGE=placed \
 	  scripts/expect_fail.sh "ports on the north edge" $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+	BAD_KIND=macro_overlap CHECK_DEF=$(PLACED_DEF) BAD_DEF=$(CHECK_DIR)/bad/macro_overlap.def $(CHECK_OPENROAD) scripts/derive_bad.tcl
+	CHECK_DEF=$(CHECK_DIR)/bad/macro_overlap.def CHECK_STAGE=placed \
+	  scripts/expect_fail.sh "illegal macros" $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 	BAD_KIND=chain_cut CHECK_DEF=$(PLACED_DEF) BAD_DEF=$(CHECK_DIR)/bad/chain_cut.def $(CHECK_OPENROAD) scripts/derive_bad.tcl
 	CHECK_DEF=$(CHECK_DIR)/bad/chain_cut.def CHECK_STAGE=placed \
 	  scripts/expect_fail.sh "chains traced" $(CHECK_OPENROAD) scripts/check_floorplan.tcl

@@ -106,6 +106,15 @@ switch $kind {
     set box [$inst getBBox]
     $inst setLocation [expr {$x + $old_x - [$box xMin]}] [expr {$y + $old_y - [$box yMin]}]
   }
+  macro_overlap {
+    set inst [first_inst {^u_solver\.g_lane\[1\]\..*u_mem$}]
+    set other [first_inst {^u_solver\.g_lane\[0\]\..*u_mem$}]
+    set target [plain_name $inst]
+    lassign [$other getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + 20 * $dbu}] $y
+    $inst setPlacementStatus FIRM
+  }
   clamp_bypass {
     if {[info exists ::env(BAD_PORT)]} {
       set clamp [driver_clamp $::env(BAD_PORT)]
