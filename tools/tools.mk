@@ -14,11 +14,18 @@ SYNTHESIZE = gatesyn $(CURDIR)/tools/synth.tcl
 
 LAYOUT_EXE = /usr/local/bin/laypnr
 LAYOUT     = $(LAYOUT_EXE) -threads $(THREADS) -exit
-FLOW_MAKE  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+FLOW_ARGS  = --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/orfs \
-             OPENROAD_EXE=$(LAYOUT_EXE) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
+             SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
              SDC_FILE=$(CURDIR)/$(FLOW_SDC) CONSTRAINTS_DIR=$(CURDIR)/constraints \
              NUM_CORES=$(THREADS)
+FLOW_MAKE  = $(MAKE) $(FLOW_ARGS) OPENROAD_EXE=$(LAYOUT_EXE)
+
+# laypnr 0.25.0 stops in write_abstract_lef with an internal error on the
+# routed tile (LPN-0009, index out of bounds in abstract_lef.rs), so
+# OpenROAD writes the abstract from the final DEF.
+ABSTRACT_EXE  = openroad
+ABSTRACT_MAKE = $(MAKE) $(FLOW_ARGS) OPENROAD_EXE=$(ABSTRACT_EXE)
 
 # ------------------------------------------------------------------ pictures
 
