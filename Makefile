@@ -18,12 +18,16 @@ SDC := $(if $(wildcard constraints/$(TOP)_func.sdc),constraints/$(TOP)_func.sdc,
 SDC_SOURCES := $(SDC) $(filter-out $(SDC),$(wildcard constraints/*.sdc))
 FLOW_SDC    := $(if $(wildcard constraints/$(TOP)_flow.sdc),constraints/$(TOP)_flow.sdc,$(SDC))
 FLOORPLAN_SOURCES := flow/config.mk $(addprefix flow/,outline.tcl floorplan.tcl scan_swap.tcl pins.tcl \
-                     tracks.tcl fastroute.tcl pdn.tcl domains.tcl bank_straps.tcl)
+                     tracks.tcl fastroute.tcl pdn.tcl domains.tcl bank_straps.tcl floorplan_def.tcl)
 PLACE_SOURCES     := flow/config.mk $(addprefix flow/,scan_stitch.tcl domains.tcl place_repair.tcl fastroute.tcl \
                      place_report.tcl picture.tcl)
 CTS_SOURCES       := flow/config.mk $(addprefix flow/,fence_legalize.tcl domains.tcl cts_repair.tcl)
-ROUTE_SOURCES     := flow/config.mk $(addprefix flow/,route_antennas.tcl domains.tcl fastroute.tcl)
+ROUTE_SOURCES     := flow/config.mk $(addprefix flow/,route_repair.tcl route_antennas.tcl fence_legalize.tcl \
+                     domains.tcl fastroute.tcl)
 FINAL_SOURCES     := flow/config.mk $(addprefix flow/,final_supplies.tcl domains.tcl final_report.tcl picture.tcl)
+ECO_SOURCES       := flow/config.mk $(addprefix flow/,eco.tcl fence_legalize.tcl domains.tcl final_supplies.tcl \
+                     final_report.tcl)
+VIEW_SOURCES      := flow/config.mk $(addprefix flow/,views_layout.tcl views_abstract.tcl views_timing.tcl)
 
 NETLIST := $(FLOW_BUILD)/synth/$(TOP).v
 RESULTS := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/$(TOP)/base
@@ -32,6 +36,9 @@ PLACE_DB     := $(RESULTS)/3_place.odb
 CTS_DB       := $(RESULTS)/4_cts.odb
 ROUTE_DB     := $(RESULTS)/5_route.odb
 FINAL_GDS    := $(RESULTS)/6_final.gds
+ECO_RESULTS  := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/$(TOP)/eco
+ECO_GDS      := $(ECO_RESULTS)/6_final.gds
+VIEWS        := build/views
 
 # A stage runs again when the checksums of its inputs change. Each stamp
 # is rewritten only when its contents differ, so dates alone never start
@@ -42,7 +49,7 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts route final layout clean FORCE
+.PHONY: all synth floorplan place cts route final layout eco views clean FORCE
 all: place
 
 # ------------------------------------------------------------------ constraints
@@ -74,6 +81,7 @@ $(FLOW_BUILD)/floorplan.sha256: $(NETLIST) FORCE
 $(FLOORPLAN_DB): $(FLOW_BUILD)/floorplan.sha256
 	rm -rf $(RESULTS)/[1-9]_* $(FLOW_BUILD)/orfs/logs $(FLOW_BUILD)/orfs/reports
 	/usr/bin/time -f 'floorplan: %e s' $(FLOW_MAKE) do-yosys do-1_synth do-floorplan
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/floorplan_def.tcl RUN_LOG_NAME_STEM=2_floorplan_def
 
 floorplan: $(FLOORPLAN_DB)
 
@@ -131,9 +139,76 @@ final: $(FINAL_GDS)
 
 layout: $(FINAL_GDS)
 
+# ------------------------------------------------------------------ ECO on the routed tile
+# Hold, slew, load and fanout are repaired on extracted parasitics in a
+# variant of its own, which the final report and the GDS merge then
+# finish as they do the base run.
+
+ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco
+
+$(FLOW_BUILD)/eco.sha256: $(FINAL_GDS) FORCE
+	$(call checksum,$(FINAL_GDS) $(ECO_SOURCES) tools/tools.mk,)
+
+$(ECO_GDS): $(FLOW_BUILD)/eco.sha256
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco.sdc
+	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+	/usr/bin/time -f 'eco: %e s' $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	/usr/bin/time -f 'eco final: %e s' $(ECO_MAKE) do-6_report do-gds
+	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/final_report.tcl RUN_LOG_NAME_STEM=6_final_report
+
+eco: $(ECO_GDS)
+
+# ------------------------------------------------------------------ hand-off views
+# Each timing model is written in a session of its own with one corner
+# loaded, from constraints without the driving cells, which would
+# otherwise count into every arc of the model.
+
+VIEW_MODES   := func solver_off
+VIEW_CORNERS := slow typ fast
+VIEW_MAKE     = $(FLOW_MAKE) FLOW_VARIANT=eco run VIEW_DIR=$(CURDIR)/$(VIEWS) FINAL_DB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v $(VIEW_CORNERS:%=_%.spef) $(addprefix _,func.sdc solver_off.sdc shift.sdc)) \
+              $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_$(mode)_%.lib))
+
+$(VIEWS)/$(TOP).gds: $(ECO_GDS)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEWS)/$(TOP).v $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.spef) &: $(ECO_GDS) $(VIEW_SOURCES)
+	@mkdir -p $(VIEWS)
+	/usr/bin/time -f 'views layout: %e s' $(VIEW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/views_layout.tcl \
+	  RUN_LOG_NAME_STEM=views_layout
+
+$(VIEWS)/$(TOP).lef: $(ECO_GDS) $(VIEW_SOURCES)
+	@mkdir -p $(VIEWS)
+	/usr/bin/time -f 'views abstract: %e s' $(ABSTRACT_MAKE) FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(CURDIR)/flow/views_abstract.tcl RUN_LOG_NAME_STEM=views_abstract \
+	  VIEW_DIR=$(CURDIR)/$(VIEWS) FINAL_DEF=$(CURDIR)/$(ECO_RESULTS)/6_final.def
+
+$(FLOW_BUILD)/view_constraints/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	sed '/set_driving_cell/d' $< > $@
+
+$(VIEWS)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(VIEWS)/$(TOP)_slow.spef $(VIEW_SOURCES)
+	$(VIEW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_$*_sdc \
+	  VIEW_KIND=sdc VIEW_MODE=$* VIEW_CORNER=slow VIEW_SDC=$(CURDIR)/$<
+
+define view_model
+$(VIEWS)/$(TOP)_$(1)_$(2).lib: $(FLOW_BUILD)/view_constraints/$(TOP)_$(1).sdc $(VIEWS)/$(TOP)_$(2).spef $(VIEW_SOURCES) \
+                               $(patsubst constraints/%,$(FLOW_BUILD)/view_constraints/%,$(filter-out constraints/$(TOP)_$(1).sdc,$(wildcard constraints/*.sdc)))
+	/usr/bin/time -f 'views $(1) $(2): %e s' $(VIEW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl \
+	  RUN_LOG_NAME_STEM=views_$(1)_$(2) VIEW_KIND=model VIEW_MODE=$(1) VIEW_CORNER=$(2) \
+	  VIEW_SDC=$(CURDIR)/$(FLOW_BUILD)/view_constraints/$(TOP)_$(1).sdc
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
+
+views: $(VIEW_FILES)
+
 # ------------------------------------------------------------------ housekeeping
 
 clean:
-	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/orfs $(FLOW_BUILD)/*.sha256
+	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/orfs $(FLOW_BUILD)/*.sha256 $(VIEWS)
 include mk/checks.mk
 include scripts/checks.mk

@@ -38,6 +38,9 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_DIR)/lib/$(BANK)_fast_1p32V_m55C.lib \
                         $(SRAM_DIR)/lib/$(TRACE)_fast_1p32V_m55C.lib
 
+# The hand-off views add the typical corner.
+export TYP_VIEW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)
+
 # ------------------------------------------------------------------ run
 
 export NUM_CORES = 8
@@ -82,27 +85,30 @@ export MAX_ROUTING_LAYER = TopMetal1
 
 # ------------------------------------------------------------------ clock tree
 # Leaves drive 8 sinks at most, the fanout limit of the library, and the
-# skew bound keeps port registers near the mean arrival. The margins make
-# up for sign-off's extraction, which read setup 0.35 ns and hold 0.08 ns
-# worse than the flow's on the routed tile (run r3).
+# skew bound keeps port registers near the mean arrival. The setup margin
+# makes up for sign-off's extraction, which read setup 0.35 ns worse than
+# the flow's on the routed tile (run r3). Hold is repaired again on
+# extracted parasitics in the ECO stage, so its margin stays at 0.1 ns,
+# since 0.2 ns took the hold buffers from 638 to 3,629 (run r4).
 
 export CTS_ARGS               = -sink_clustering_size 8 -distance_between_buffers 160 -max_skew 0.15
 export PRE_CTS_TCL            = $(FLOW_DIR)/fence_legalize.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 0.2
+export HOLD_SLACK_MARGIN      = 0.1
 export SETUP_SLACK_MARGIN     = 0.35
 export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 20
 
 # ------------------------------------------------------------------ route
-# Repair at global route is left out, so the clock tree stage must close
-# timing. Antennas are repaired once after global routing, with margin,
-# and once after detailed routing.
+# The stock timing repair at global route is left out, so the clock tree
+# stage must close setup. Slew, load and fanout are repaired once more on
+# global-route parasitics. Antennas are repaired once after global
+# routing, with margin, and once after detailed routing.
 
 export SKIP_INCREMENTAL_REPAIR       = 1
 export SKIP_ANTENNA_REPAIR           = 1
-export POST_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/route_antennas.tcl
+export POST_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/route_repair.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT  = 1
 export FILL_CELLS                    = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_FINAL_REPORT_TCL          = $(FLOW_DIR)/final_supplies.tcl

@@ -48,36 +48,143 @@ proc always_on_clock_cells {} {
   return [dict keys $found]
 }
 
-# Cells that repair or the tree builder put inside the fence belong to
-# no group, so they join the solver's group here before legalization.
-# Always-on clock cells dropped inside the fence are moved just north of
-# it instead, because their loads are in the strip and their supply is
-# VDD_AON.
+proc in_solver_group {inst} {
+  set group [$inst getGroup]
+  return [expr {$group ne "NULL" && [$group getName] eq "solver"}]
+}
+
+proc is_repeater {inst} {
+  return [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]
+}
+
+# A net is fed by the solver when its driver, seen through repeaters that
+# belong to no group, is a cell of the solver group.
+proc fed_by_solver {net} {
+  set name [$net getName]
+  if {[info exists ::fed_by_solver($name)]} {
+    return $::fed_by_solver($name)
+  }
+  set ::fed_by_solver($name) 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[in_solver_group $inst]} {
+      set ::fed_by_solver($name) 1
+    } elseif {[$inst getGroup] eq "NULL" && [is_repeater $inst]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set ::fed_by_solver($name) [fed_by_solver [$input getNet]]
+        }
+      }
+    }
+  }
+  return $::fed_by_solver($name)
+}
+
+# A net feeds the always-on domain when a port, a clamp or any other cell
+# outside the solver group reads it, seen through ungrouped repeaters.
+proc feeds_always_on {net} {
+  set name [$net getName]
+  if {[info exists ::feeds_always_on($name)]} {
+    return $::feeds_always_on($name)
+  }
+  set ::feeds_always_on($name) 0
+  if {[llength [$net getBTerms]] > 0} {
+    set ::feeds_always_on($name) 1
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[in_solver_group $inst]} {
+      continue
+    }
+    if {[$inst getGroup] eq "NULL" && [is_repeater $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [feeds_always_on [$output getNet]]} {
+          set ::feeds_always_on($name) 1
+        }
+      }
+    } else {
+      set ::feeds_always_on($name) 1
+    }
+    if {$::feeds_always_on($name)} {
+      break
+    }
+  }
+  return $::feeds_always_on($name)
+}
+
+# Cells that repair or the tree builder add belong to no group, and are
+# sorted here before each legalization. A cell fed by the solver joins
+# the solver's group, wherever it lies, so that no always-on cell reads
+# a solver output ahead of a clamp. A cell that drives always-on loads
+# and lies inside the fence is moved just north of the fence and the
+# clamp rows, because its supply must be VDD_AON. Any other cell inside
+# the fence joins the group. Always-on clock cells are moved out first.
 proc fence_new_cells {} {
   set block [ord::get_db_block]
   set box   [solver_box]
   set group [$block findGroup solver]
   set row   [expr {round(3.78 * [$block getDbUnitsPerMicron])}]
+  set floor [$box yMax]
+  set clamp_region [$block findRegion clamps]
+  if {$clamp_region ne "NULL"} {
+    set floor [expr {max($floor, [[lindex [$clamp_region getBoundaries] 0] yMax])}]
+  }
+  set floor [expr {$floor + $row}]
+  array unset ::fed_by_solver
+  array unset ::feeds_always_on
 
-  set moved 0
+  set clock_moved 0
   foreach inst [always_on_clock_cells] {
     if {[$inst getGroup] eq "NULL" && [inside_box $inst $box]} {
-      $inst setLocation [lindex [$inst getLocation] 0] [expr {[$box yMax] + $row}]
-      incr moved
+      $inst setLocation [lindex [$inst getLocation] 0] $floor
+      incr clock_moved
     }
   }
 
+  set fed 0
   set joined 0
+  set moved 0
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] in {NONE UNPLACED FIRM LOCKED COVER}} {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]
+        || [$inst getPlacementStatus] in {NONE UNPLACED FIRM LOCKED COVER}} {
       continue
     }
-    if {[inside_box $inst $box]} {
+    set solver_input 0
+    set always_on_load 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isInputSignal] && [fed_by_solver $net]} {
+        set solver_input 1
+      }
+      if {[$iterm isOutputSignal] && [feeds_always_on $net]} {
+        set always_on_load 1
+      }
+    }
+    if {$solver_input} {
       $group addInst $inst
-      incr joined
+      incr fed
+    } elseif {[inside_box $inst $box]} {
+      if {$always_on_load} {
+        $inst setLocation [lindex [$inst getLocation] 0] $floor
+        incr moved
+      } else {
+        $group addInst $inst
+        incr joined
+      }
     }
   }
-  utl::info FLW 931 "$joined new cells joined the solver fence, $moved always-on clock cells moved out of it"
+  utl::info FLW 931 [format "new cells: %d fed by the solver and %d placed in the fence joined its group, %d always-on cells and %d clock cells moved out of it" \
+    $fed $joined $moved $clock_moved]
 }
 
 # Rules join every supply pin by name. The switched rail then goes by

@@ -31,10 +31,16 @@ proc macros_of {master pattern} {
   return $found
 }
 
-# The x is snapped down to the 0.48 um track grid, so a macro flush with
-# the east edge stays inside the core by less than one site.
-proc place_fixed {inst x y orientation} {
-  set x [expr {floor($x / 0.48 + 1e-6) * 0.48}]
+# The x is snapped down to the 0.48 um track grid, unless the macro is to
+# be flush with the east core edge. The trace buffer is no whole number of
+# sites wide, so the east column's pins then lie off the track grid, which
+# the router reaches by off-track access.
+proc place_fixed {inst x y orientation {snap 1}} {
+  if {$snap} {
+    set x [expr {floor($x / 0.48 + 1e-6) * 0.48}]
+  } else {
+    set x [expr {round($x / 0.005) * 0.005}]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }
@@ -60,13 +66,14 @@ set channel [expr {($core_width - 3 * $trace_width) / 2}]
 foreach {index inst} $trace {
   set column [expr {$index % 3}]
   set x [expr {$core_lx + $column * ($trace_width + $channel)}]
+  set snap [expr {$column != 2}]
   if {$column == 2} {
     set x [expr {$core_ux - $trace_width}]
   }
   if {$index < 3} {
-    place_fixed $inst $x $row1_y MX
+    place_fixed $inst $x $row1_y MX $snap
   } else {
-    place_fixed $inst $x $row2_y R0
+    place_fixed $inst $x $row2_y R0 $snap
   }
 }
 
@@ -94,6 +101,29 @@ foreach inst [$block getInsts] {
 }
 if {$fenced == 0} {
   utl::error FLW 911 "no instance under u_solver"
+}
+
+# ------------------------------------------------------------------ clamp rows
+# Every cell of u_iso goes into an exclusive region of two always-on rows
+# directly above the fence, so each clamp sits next to the solver output
+# it reads and no other cell takes those rows.
+
+set clamp_rows 2
+set clamp_region [odb::dbRegion_create $block clamps]
+$clamp_region setRegionType EXCLUSIVE
+odb::dbBox_create $clamp_region [expr {round($core_lx * $dbu)}] [expr {round($fence_uy * $dbu)}] \
+  [expr {round($core_ux * $dbu)}] [expr {round(($fence_uy + $clamp_rows * $row_height) * $dbu)}]
+set clamp_group [odb::dbGroup_create $clamp_region clamps]
+
+set clamps 0
+foreach inst [$block getInsts] {
+  if {[string match "u_iso.*" [$inst getName]]} {
+    $clamp_group addInst $inst
+    incr clamps
+  }
+}
+if {$clamps == 0} {
+  utl::error FLW 913 "no instance under u_iso"
 }
 
 # ------------------------------------------------------------------ banks
@@ -138,3 +168,4 @@ puts [format "floorplan: core %.2f x %.2f um, north band %.2f um, trace rows at 
   $row1_y $row2_y [expr {$row1_y - $row2_y - $trace_height}]]
 puts [format "floorplan: channels %.2f um, south band %.2f um, solver fence %.2f um high, %d instances fenced, %d lanes" \
   $channel [expr {$row2_y - $fence_uy}] [expr {$fence_uy - $core_ly}] $fenced $lanes]
+puts [format "floorplan: %d clamp cells in %d rows above the fence" $clamps $clamp_rows]

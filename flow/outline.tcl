@@ -6,12 +6,18 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------ area
+# Each flop counts at the area of the scan flop that replaces it right
+# after the floorplan, so the starting utilization holds for the netlist
+# that is placed.
 
 set cell_area  0.0
 set macro_area 0.0
 set trace_width 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^sg13g2_(dfrbpq?_\d)$} [$master getName] -> flop]} {
+    set master [[ord::get_db] findMaster sg13g2_s$flop]
+  }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]

@@ -13,3 +13,5 @@ c2,2026-12-23,7b873c5,clock tree,4,-2.108,-101.026,0.100,,,,,aclk tree 1.3 ns be
 c3,2026-12-23,7b873c5,clock tree,4,-2.118,-19.004,0.100,,,,,11 buffers at the aclk root; only the test_mode feed-through fails
 r3,2026-12-23,7b873c5,final,4,-1.960,-17.614,-0.017,69,0,845777,52995,from c3; extracted parasitics; WNS on test_mode to scan_out feed-through; register paths +0.206
 r4,2026-12-23,7b873c5,final,4,-1.923,-17.261,-0.009,80,0,880788,56378,from floorplan; margins setup 0.35 hold 0.2 slew and load 20%; port buffers; sign-off setup +0.043 hold +0.051 (slack and clocks pass; electrical fails on 5 pins)
+r5,2026-12-23,13f39ad,final,4,0.279,0.000,-0.024,66,1,843741,53447,core sized for scan flops (2236.32 x 1493.10 um); clamp rows; east trace buffers flush; hold margin 0.1; slew and load repair at global route; test_mode to scan_out false path in the flow; sign-off setup +0.209 hold -0.017 (2 endpoints) and one load of 317 fF
+e1,2026-12-23,13f39ad,eco,4,0.272,0.000,0.090,,0,847994,53900,from r5; hold and electrical repair on extracted parasitics; 443 hold buffers; 624 cells changed; sign-off slack electrical and clocks pass (setup +0.013 hold +0.071)

@@ -70,8 +70,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 # ---------------------------------------------------------------- power
 # Feed points stand for the TopMetal2 taps on the TopMetal1 straps below them,
-# in die coordinates (um). The core runs from (10.08, 11.34) to (2186.88, 1462.86)
-# and the solver region from the core's south edge to y = 820.26. Each point is
+# in die coordinates (um). The core runs from (10.08, 11.34) to (2246.40, 1504.44)
+# and the solver region from the core's south edge to y = 865.62. Each point is
 # the planned tap moved onto the nearest TopMetal1 strap of its own net:
 #   VDD_AON  x at 1/8, 3/8, 5/8, 7/8 of the core width, at the strip's mid-height
 #   VDD_SW   the centres of the solver region's quadrants
@@ -81,22 +81,22 @@ workload = "test=workload"
 
 [power.sources]
 VDD_AON = [
-  ["TopMetal1",  283.30, 1141.56],
-  ["TopMetal1",  879.62, 1141.56],
-  ["TopMetal1", 1326.86, 1141.56],
-  ["TopMetal1", 1923.18, 1141.56],
+  ["TopMetal1",  280.18, 1185.03],
+  ["TopMetal1",  900.50, 1185.03],
+  ["TopMetal1", 1365.74, 1185.03],
+  ["TopMetal1", 1986.06, 1185.03],
 ]
 VDD_SW = [
-  ["TopMetal1",  581.46,  213.57],
-  ["TopMetal1", 1625.02,  213.57],
-  ["TopMetal1",  581.46,  618.03],
-  ["TopMetal1", 1625.02,  618.03],
+  ["TopMetal1",  590.34,  224.91],
+  ["TopMetal1", 1675.90,  224.91],
+  ["TopMetal1",  590.34,  652.05],
+  ["TopMetal1", 1675.90,  652.05],
 ]
 VSS = [
-  ["TopMetal1",  412.38, 1141.56],
-  ["TopMetal1", 1157.78, 1141.56],
-  ["TopMetal1", 1754.10, 1141.56],
-  ["TopMetal1",  337.84,  415.80],
-  ["TopMetal1", 1083.24,  415.80],
-  ["TopMetal1", 1828.64,  415.80],
+  ["TopMetal1",  415.26, 1185.03],
+  ["TopMetal1", 1190.66, 1185.03],
+  ["TopMetal1", 1810.98, 1185.03],
+  ["TopMetal1",  415.26,  438.48],
+  ["TopMetal1", 1113.12,  438.48],
+  ["TopMetal1", 1888.52,  438.48],
 ]
