@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_BUILD       := build/ci
 CI_PLACED_DEF  := $(FLOW_BUILD)/3_place.def
 
-.PHONY: ci bench early equiv equiv-fails
+.PHONY: ci bench early equiv equiv-fails placed-checks
 
 # ------------------------------------------------------------------ bench and lock
 # Lock, design description and every run of the testbench on the RTL.
@@ -28,6 +28,14 @@ equiv: place
 equiv-fails: place
 	$(EQUIVALENCE_RUN) $(PLACE_DB) $(dir $(NETLIST)) $(CI_BUILD)/equiv_fails break
 
+# Floorplan, scan and isolation targets of the placed design, and each
+# check once on a bad input derived from it.
+
+placed-checks: place
+	$(MAKE) --no-print-directory check-floorplan-start
+	$(MAKE) --no-print-directory check-floorplan check-isolation PLACED_DEF=$(CI_PLACED_DEF)
+	$(MAKE) --no-print-directory check-floorplan-bad check-isolation-bad PLACED_DEF=$(CI_PLACED_DEF)
+
 # ------------------------------------------------------------------ landing
 
-ci: bench place early equiv equiv-fails
+ci: bench place early equiv equiv-fails placed-checks

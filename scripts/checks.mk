@@ -40,7 +40,7 @@ checks: check-floorplan check-isolation sim-solver-off sim-reset-x sim-mbist sim
 # ------------------------------------------------------------------ layout
 
 check-floorplan-start:
-	CHECK_DEF=$(FLOORPLAN_DEF) CHECK_STAGE=floorplan $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DEF=$(FLOORPLAN_DEF) CHECK_STAGE=floorplan LANES=$(CHECK_LANES) $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 
 check-floorplan:
 	CHECK_DEF=$(PLACED_DEF) CHECK_STAGE=placed LANES=$(CHECK_LANES) $(CHECK_OPENROAD) scripts/check_floorplan.tcl
@@ -78,16 +78,16 @@ checks-bad: check-floorplan-bad check-isolation-bad sim-solver-off-bad sim-reset
 
 check-floorplan-bad:
 	BAD_KIND=trace_flip CHECK_DEF=$(PLACED_DEF) BAD_DEF=$(CHECK_DIR)/bad/trace_flip.def $(CHECK_OPENROAD) scripts/derive_bad.tcl
-	CHECK_DEF=$(CHECK_DIR)/bad/trace_flip.def CHECK_STAGE=placed \
+	CHECK_DEF=$(CHECK_DIR)/bad/trace_flip.def CHECK_STAGE=placed LANES=$(CHECK_LANES) \
 	  scripts/expect_fail.sh "trace row 1 pin side" $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 	BAD_KIND=pin_south CHECK_DEF=$(PLACED_DEF) BAD_DEF=$(CHECK_DIR)/bad/pin_south.def $(CHECK_OPENROAD) scripts/derive_bad.tcl
-	CHECK_DEF=$(CHECK_DIR)/bad/pin_south.def CHECK_STAGE=placed \
+	CHECK_DEF=$(CHECK_DIR)/bad/pin_south.def CHECK_STAGE=placed LANES=$(CHECK_LANES) \
 	  scripts/expect_fail.sh "ports on the north edge" $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 	BAD_KIND=macro_overlap CHECK_DEF=$(PLACED_DEF) BAD_DEF=$(CHECK_DIR)/bad/macro_overlap.def $(CHECK_OPENROAD) scripts/derive_bad.tcl
-	CHECK_DEF=$(CHECK_DIR)/bad/macro_overlap.def CHECK_STAGE=placed \
+	CHECK_DEF=$(CHECK_DIR)/bad/macro_overlap.def CHECK_STAGE=placed LANES=$(CHECK_LANES) \
 	  scripts/expect_fail.sh "illegal macros" $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 	BAD_KIND=chain_cut CHECK_DEF=$(PLACED_DEF) BAD_DEF=$(CHECK_DIR)/bad/chain_cut.def $(CHECK_OPENROAD) scripts/derive_bad.tcl
-	CHECK_DEF=$(CHECK_DIR)/bad/chain_cut.def CHECK_STAGE=placed \
+	CHECK_DEF=$(CHECK_DIR)/bad/chain_cut.def CHECK_STAGE=placed LANES=$(CHECK_LANES) \
 	  scripts/expect_fail.sh "chains traced" $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 
 check-isolation-bad:
@@ -138,5 +138,5 @@ checks-case:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-isolation-bad PLACED_DEF=$(CHECK_DIR)/case/scan_tile.def CHECK_DIR=$(CHECK_DIR)/case
 	BAD_KIND=chain_cut CHECK_DEF=$(CHECK_DIR)/case/scan_tile.def BAD_DEF=$(CHECK_DIR)/case/bad/chain_cut.def \
 	  $(CHECK_OPENROAD) scripts/derive_bad.tcl
-	CHECK_DEF=$(CHECK_DIR)/case/bad/chain_cut.def CHECK_STAGE=placed \
+	CHECK_DEF=$(CHECK_DIR)/case/bad/chain_cut.def CHECK_STAGE=placed LANES=$(CHECK_LANES) \
 	  scripts/expect_fail.sh "chains traced" $(CHECK_OPENROAD) scripts/check_floorplan.tcl
