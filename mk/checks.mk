@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_BUILD       := build/ci
 CI_PLACED_DEF  := $(FLOW_BUILD)/3_place.def
 
-.PHONY: ci bench early equiv equiv-fails placed-checks
+.PHONY: ci bench early equiv equiv-fails placed-checks signoff
 
 # ------------------------------------------------------------------ bench and lock
 # Lock, design description and every run of the testbench on the RTL.
@@ -39,3 +39,14 @@ placed-checks: place
 # ------------------------------------------------------------------ landing
 
 ci: bench place early equiv equiv-fails placed-checks
+
+# ------------------------------------------------------------------ sign-off
+# Everything from the checkout to the ECO'd GDS and the views, then the whole
+# sign-off run on that layout and the project's own checks on its netlist.
+
+FINAL_LAYOUT := $(ECO_RESULTS)
+
+signoff: eco views
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) --out build/signoff/$(TOP)
+	$(MAKE) --no-print-directory checks checks-bad PLACED_DEF=$(FINAL_LAYOUT)/6_final.def \
+	  SIM_NETLIST=$(FINAL_LAYOUT)/6_final.v SCAN_NETLIST=$(FINAL_LAYOUT)/6_final.v

@@ -315,3 +315,33 @@ proc scan_port_count {block} {
   }
   return $count
 }
+
+# The AND2 inputs of a clamp may be swapped by the tools, so its data input
+# is found by tracing each input back through buffers and inverters to a
+# cell of the solver.
+proc clamp_data_net {clamp} {
+  foreach pin {A B} {
+    set net [[$clamp findITerm $pin] getNet]
+    set trace $net
+    for {set depth 0} {$depth < 64 && $trace ne "NULL"} {incr depth} {
+      set driver NULL
+      foreach iterm [$trace getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL"} {
+        break
+      }
+      # Before scan stitching the solver's scan outputs are tie cells
+      if {[is_solver_name [plain_name $driver]] || [regexp {^sg13g2_tie} [master_name $driver]]} {
+        return $net
+      }
+      if {![is_buffer_cell $driver] && ![is_inverter_cell $driver]} {
+        break
+      }
+      set trace [[lindex [signal_pins $driver input] 0] getNet]
+    }
+  }
+  return NULL
+}

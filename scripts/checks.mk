@@ -13,7 +13,7 @@ CHECK_CASE     = tests/cases/checks
 
 FLOORPLAN_DEF ?= $(lastword $(sort $(wildcard $(CHECK_RESULTS)/2_*.def)))
 PLACED_DEF    ?= $(lastword $(sort $(wildcard $(CHECK_RESULTS)/3_*.def) $(wildcard $(CHECK_RESULTS)/[4-6]_*.def)))
-NETLIST       ?= build/flow/synth/mullein_hil.v
+SIM_NETLIST   ?= build/flow/synth/mullein_hil.v
 SCAN_NETLIST  ?=
 
 # SIM_DESIGN = rtl runs the benches on design.json's sources, with the
@@ -26,7 +26,7 @@ ifeq ($(SIM_DESIGN),rtl)
 SIM_SOURCES = $(RTL_FILES)
 SIM_HOOKS   = $(CHECK_CASE)/rtl_hooks
 else
-SIM_SOURCES = $(NETLIST)
+SIM_SOURCES = $(SIM_NETLIST)
 SIM_HOOKS   = $(CHECK_DIR)/hooks
 endif
 
@@ -52,7 +52,7 @@ check-isolation:
 
 sim-hooks:
 ifneq ($(SIM_DESIGN),rtl)
-	CHECK_NETLIST=$(NETLIST) HOOK_DIR=$(CHECK_DIR)/hooks $(CHECK_OPENROAD) scripts/sim_hooks.tcl
+	CHECK_NETLIST=$(SIM_NETLIST) HOOK_DIR=$(CHECK_DIR)/hooks $(CHECK_OPENROAD) scripts/sim_hooks.tcl
 endif
 
 sim-solver-off: sim-hooks
@@ -106,14 +106,14 @@ else
 # The forces come from the good netlist, because its clamps define the
 # solver's outputs.
 sim-solver-off-bad: sim-hooks
-	BAD_KIND=clamp_bypass BAD_PORT="scan_out[0]" CHECK_NETLIST=$(NETLIST) BAD_NETLIST=$(CHECK_DIR)/bad/unclamped.v \
+	BAD_KIND=clamp_bypass BAD_PORT="scan_out[0]" CHECK_NETLIST=$(SIM_NETLIST) BAD_NETLIST=$(CHECK_DIR)/bad/unclamped.v \
 	  $(CHECK_OPENROAD) scripts/derive_bad.tcl
 	scripts/expect_fail.sh "FAIL scan_out is unknown" tools/run_sim.sh $(CHECK_DIR)/solver_off_bad.log solver_off_tb 1 +incdir+scripts \
 	  +incdir+$(SIM_HOOKS) scripts/solver_off_tb.sv $(CHECK_DIR)/bad/unclamped.v
 endif
 
 sim-reset-x-bad:
-	BAD_KIND=reset_lost CHECK_NETLIST=$(NETLIST) BAD_NETLIST=$(CHECK_DIR)/bad/reset_lost.v $(CHECK_OPENROAD) scripts/derive_bad.tcl
+	BAD_KIND=reset_lost CHECK_NETLIST=$(SIM_NETLIST) BAD_NETLIST=$(CHECK_DIR)/bad/reset_lost.v $(CHECK_OPENROAD) scripts/derive_bad.tcl
 	scripts/expect_fail.sh "FAIL s_axi_bvalid is" tools/run_sim.sh $(CHECK_DIR)/reset_x_bad.log reset_x_tb 1 +incdir+scripts \
 	  scripts/reset_x_tb.sv $(CHECK_DIR)/bad/reset_lost.v
 

@@ -122,7 +122,23 @@ switch $kind {
       set clamp [first_inst {^u_iso\..*u_clamp$}]
     }
     set target [plain_name $clamp]
-    set input  [[$clamp findITerm A] getNet]
+
+    # The AND2 pins are interchangeable, so the data input is the one
+    # driven from the solver
+    set input "NULL"
+    foreach pin {A B} {
+      set net [[$clamp findITerm $pin] getNet]
+      foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        set group [$cell getGroup]
+        if {[$iterm isOutputSignal] && ([is_solver_name [plain_name $cell]] || ($group ne "NULL" && [$group getName] eq "solver"))} {
+          set input $net
+        }
+      }
+    }
+    if {$input eq "NULL"} {
+      error "no solver-driven input on [plain_name $clamp]"
+    }
     set output [[$clamp findITerm X] getNet]
     foreach iterm [$output getITerms] {
       if {[$iterm getInst] ne $clamp} {

@@ -32,9 +32,9 @@ proc reference {name} {
 set forced {}
 foreach inst [$block getInsts] {
   if {[is_clamp_cell $inst]} {
-    set net [[$inst findITerm A] getNet]
+    set net [clamp_data_net $inst]
     if {$net eq "NULL"} {
-      error "clamp [plain_name $inst] has no data input"
+      error "clamp [plain_name $inst] has no data input from the solver"
     }
     dict set forced [plain_name $net] 1
   }

@@ -41,6 +41,12 @@ modes      = ["func", "solver_off"]
 input_pct  = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "unread_input"
+names  = ["hub_in_data[126]", "hub_in_data[127]", "s_axi_wdata[19]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "step tag bits 13 and 12 reach no register because stamps and trace entries carry the low 12 and 8 bits; write data bits 19, 23 and 24 to 31 fall in no register field"
+
 # ---------------------------------------------------------------- macros
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
