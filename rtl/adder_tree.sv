@@ -74,7 +74,7 @@ module adder_tree
   logic [2:0] lane_3;
   logic [2:0] slot_3;
   logic [2:0] probe_3;
-  logic [4:0] scale_3;
+  logic [4:0] shift_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -108,7 +108,7 @@ module adder_tree
     lane_3   <= 3'(row_2 % 5'(LANES));
     slot_3   <= 3'(row_2 / 5'(LANES));
     probe_3  <= 3'(row_2 - 5'(ELEMENTS));
-    scale_3  <= scale_select;
+    shift_3  <= scale_select;
   end
 
   // --------------------------------------------------------------------------
@@ -154,9 +154,9 @@ module adder_tree
   logic               overflow;
   logic [23:0]        result_next;
 
-  assign half     = (scale_3 == 5'd0) ? 52'sd0 : (52'sd1 <<< (scale_3 - 5'd1));
+  assign half     = (shift_3 == 5'd0) ? 52'sd0 : (52'sd1 <<< (shift_3 - 5'd1));
   assign rounded  = 52'(level_3) + half;
-  assign shifted  = rounded >>> scale_3;
+  assign shifted  = rounded >>> shift_3;
   assign overflow = (shifted[51:23] != {29{1'b0}}) && (shifted[51:23] != {29{1'b1}});
 
   always_comb begin

@@ -124,18 +124,8 @@ switch $kind {
     set target [plain_name $clamp]
 
     # The AND2 pins are interchangeable, so the data input is the one
-    # driven from the solver
-    set input "NULL"
-    foreach pin {A B} {
-      set net [[$clamp findITerm $pin] getNet]
-      foreach iterm [$net getITerms] {
-        set cell [$iterm getInst]
-        set group [$cell getGroup]
-        if {[$iterm isOutputSignal] && ([is_solver_name [plain_name $cell]] || ($group ne "NULL" && [$group getName] eq "solver"))} {
-          set input $net
-        }
-      }
-    }
+    # that traces back to the solver
+    set input [clamp_data_net $clamp]
     if {$input eq "NULL"} {
       error "no solver-driven input on [plain_name $clamp]"
     }
