@@ -231,17 +231,14 @@ module step_seq
   // Row tags towards the tree
   // --------------------------------------------------------------------------
 
-  logic       tag_valid [LANE_LATENCY+1];
-  logic [4:0] tag_row   [LANE_LATENCY+1];
+  logic [LANE_LATENCY:0] tag_valid;
+  logic [4:0]            tag_row [LANE_LATENCY+1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 0; s <= LANE_LATENCY; s++)
-        tag_valid[s] <= 1'b0;
+      tag_valid <= '0;
     end else begin
-      tag_valid[0] <= issue_now & row_end;
-      for (int s = 1; s <= LANE_LATENCY; s++)
-        tag_valid[s] <= tag_valid[s-1];
+      tag_valid <= {tag_valid[LANE_LATENCY-1:0], issue_now & row_end};
     end
   end
 
