@@ -11,4 +11,9 @@ read_lef $sram/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
 read_lef $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 2.0 $::env(PICTURE_FILE)
+# um per pixel
+set resolution 2.0
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(PICTURE_FILE)
