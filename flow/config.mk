@@ -99,6 +99,7 @@ export HOLD_SLACK_MARGIN      = 0.1
 export SETUP_SLACK_MARGIN     = 0.35
 export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 20
+export ECO_SLEW_MARGIN         = 50
 
 # ------------------------------------------------------------------ route
 # The stock timing repair at global route is left out, so the clock tree

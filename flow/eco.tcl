@@ -16,7 +16,7 @@ set hold_margin 0.05
 # slow one, which the hold margin and the repair margins cover.
 
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES) -lef_res
 write_spef $::env(RESULTS_DIR)/6_0_eco.spef
 read_spef $::env(RESULTS_DIR)/6_0_eco.spef
 
@@ -26,88 +26,146 @@ report_worst_slack -min -digits 3
 report_tns -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# ------------------------------------------------------------------ repair
-# The cells and masters of the routed tile are kept, so that every cell
-# the repair adds or resizes is known afterwards.
+# ------------------------------------------------------------------ rounds
+# Round 1 repairs hold and then slew, load and fanout. Hold repair can
+# weaken a driver whose net the routed extraction then reads too slow, so a
+# second round repairs what the extraction after round 1 still shows, and
+# only when it shows something.
 
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-
-remove_fillers
-global_route -start_incremental
-
-repair_timing -hold -hold_margin $hold_margin -verbose
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-
-# ------------------------------------------------------------------ legalization
-# Only the new and resized cells may move. Everything else is locked
-# while the detailed placer runs and placed again after it.
-
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+for {set round 1} {$round <= 2} {incr round} {
+  if {$round == 2 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+    break
   }
-}
-utl::info FLW 980 "ECO: [llength $changed] cells added or resized"
 
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+  # repair
+  # The cells and masters of the routed tile are kept, so that every cell
+  # the repair adds or resizes is known afterwards.
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
 
-# ------------------------------------------------------------------ routing
-# Every net on a changed cell loses its wires and is routed again.
+  remove_fillers
+  global_route -start_incremental
 
-set touched {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-      dict set touched [$net getName] 1
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+  if {$round == 1} {
+    # trace rows
+    # A net into trace buffers of both rows would reach row 2's south-facing
+    # pins from a driver above row 1 (run f3: 0.45 ns of slew against 0.38
+    # on A_BIST_WEN of buffer 4), so each row's macro pins get a buffer of
+    # their own, placed just outside the edge that their pins face.
+    set split 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set sides {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal] || [string match *CLK $pin] ||
+            ![string match RM_IHPSG13_2P_* [[$inst getMaster] getName]]} {
+          continue
+        }
+        dict lappend sides [$inst getOrient] $iterm
+      }
+      if {[dict size $sides] < 2} {
+        continue
+      }
+      foreach {orient iterms} $sides {
+        set pins {}
+        set x 0.0
+        set y 0.0
+        foreach iterm $iterms {
+          lassign [$iterm getAvgXY] found pin_x pin_y
+          set x [expr {$x + $pin_x}]
+          set y [expr {$y + $pin_y}]
+          lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        set x [expr {$x / [llength $iterms] / $dbu}]
+        set y [expr {$y / [llength $iterms] / $dbu}]
+        set box [[[lindex $iterms 0] getInst] getBBox]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set y [expr {$y > $centre ? $y + 4.0 : $y - 4.0}]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
+          -buffer_name trace_row_buffer -net_name trace_row_net
+        incr split
+      }
+    }
+    utl::info FLW 982 "ECO: $split trace-row buffers"
+
+    repair_timing -hold -hold_margin $hold_margin -verbose
+  }
+  # Sign-off reads more via resistance than this extraction even with the
+  # LEF's values (2,038 against 1,340 ohm on one trace command net of run f2),
+  # so the ECO repairs slew at half the limit.
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+
+  # legalization
+  # Only the new and resized cells may move. Everything else is locked
+  # while the detailed placer runs and placed again after it.
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  utl::info FLW 980 "ECO round $round: [llength $changed] cells added or resized"
+
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # routing
+  # Every net on a changed cell loses its wires and is routed again.
+  set touched {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] 1
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
       }
     }
   }
-}
-utl::info FLW 981 "ECO: [dict size $touched] nets to route again"
+  utl::info FLW 981 "ECO round $round: [dict size $touched] nets to route again"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
-detailed_route {*}$route_args
-if {[repair_antennas]} {
+  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt -or_seed $::env(OR_SEED) -verbose 1]
   detailed_route {*}$route_args
+  if {[repair_antennas]} {
+    detailed_route {*}$route_args
+  }
+  check_antennas
+
+  # fill and supplies
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  fence_new_cells
+  connect_supplies
+
+  # timing after the round
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -lef_res
+  write_spef $::env(RESULTS_DIR)/6_1_eco.spef
+  read_spef $::env(RESULTS_DIR)/6_1_eco.spef
+  puts "after ECO round $round, extracted parasitics"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
-check_antennas
-
-# ------------------------------------------------------------------ fill and supplies
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-fence_new_cells
-connect_supplies
-
-# ------------------------------------------------------------------ timing after the ECO
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_1_eco.spef
-read_spef $::env(RESULTS_DIR)/6_1_eco.spef
-puts "after the ECO, extracted parasitics"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
