@@ -30,12 +30,12 @@ SIM_SOURCES = $(SIM_NETLIST)
 SIM_HOOKS   = $(CHECK_DIR)/hooks
 endif
 
-.PHONY: checks check-floorplan-start check-floorplan check-isolation \
+.PHONY: checks check-floorplan-start check-floorplan check-isolation check-upf check-upf-bad \
         sim-hooks sim-solver-off sim-reset-x sim-mbist sim-scan \
         checks-bad check-floorplan-bad check-isolation-bad sim-solver-off-bad sim-reset-x-bad \
         sim-mbist-bad sim-scan-bad checks-case
 
-checks: check-floorplan check-isolation sim-solver-off sim-reset-x sim-mbist sim-scan
+checks: check-floorplan check-isolation check-upf sim-solver-off sim-reset-x sim-mbist sim-scan
 
 # ------------------------------------------------------------------ layout
 
@@ -47,6 +47,10 @@ check-floorplan:
 
 check-isolation:
 	CHECK_DEF=$(PLACED_DEF) $(CHECK_OPENROAD) scripts/check_isolation.tcl
+
+# The power intent is read by the layout tool on the netlist.
+check-upf:
+	CHECK_NETLIST=$(SIM_NETLIST) CHECK_UPF=upf/mullein_hil.upf $(LAYOUT_EXE) -exit scripts/check_upf.tcl
 
 # ------------------------------------------------------------------ simulation
 
@@ -74,7 +78,7 @@ sim-scan:
 # Each check is run once on a copy of its input with one fault, and must
 # miss the named target there.
 
-checks-bad: check-floorplan-bad check-isolation-bad sim-solver-off-bad sim-reset-x-bad sim-mbist-bad sim-scan-bad
+checks-bad: check-floorplan-bad check-isolation-bad check-upf-bad sim-solver-off-bad sim-reset-x-bad sim-mbist-bad sim-scan-bad
 
 check-floorplan-bad:
 	BAD_KIND=trace_flip CHECK_DEF=$(PLACED_DEF) BAD_DEF=$(CHECK_DIR)/bad/trace_flip.def $(CHECK_OPENROAD) scripts/derive_bad.tcl
@@ -97,6 +101,12 @@ check-isolation-bad:
 	BAD_KIND=supply_swap CHECK_DEF=$(PLACED_DEF) BAD_DEF=$(CHECK_DIR)/bad/supply_swap.def $(CHECK_OPENROAD) scripts/derive_bad.tcl
 	CHECK_DEF=$(CHECK_DIR)/bad/supply_swap.def \
 	  scripts/expect_fail.sh "power pins on the wrong net" $(CHECK_OPENROAD) scripts/check_isolation.tcl
+
+check-upf-bad:
+	@mkdir -p $(CHECK_DIR)/bad
+	sed 's/-elements {u_solver}/-elements {u_solvr}/' upf/mullein_hil.upf > $(CHECK_DIR)/bad/misnamed.upf
+	CHECK_NETLIST=$(SIM_NETLIST) CHECK_UPF=$(CHECK_DIR)/bad/misnamed.upf \
+	  scripts/expect_fail.sh "cells under u_solvr" $(LAYOUT_EXE) -exit scripts/check_upf.tcl
 
 ifeq ($(SIM_DESIGN),rtl)
 sim-solver-off-bad:
