@@ -25,70 +25,70 @@ below gives the failing case, its severity, the fix, the test or run that covers
      - ``solver_run`` (reset 0) gates step start and ``hub_in_ready``. Power-up loads the configuration unclamped and idle,
        then sets ``solver_run``. SLVERR also while ``solver_clk_en`` = 0 or the core domain is in reset.
      - testbench ``power``
-     - written, results pending
+     - passes (bench run ``power``, sign-off so3)
    * - R2
      - With ``hub_out_ready`` low for three steps, step n+3 overwrote probe word n+2 in the hub.
      - high
      - A step starts only with room in the hub for a whole probe word.
      - testbench ``backpressure``
-     - written, results pending
+     - passes (bench run ``backpressure``, sign-off so3)
    * - R3
      - A registered ``hub_out_ready`` duplicated or dropped words.
      - medium
      - ``hub_out_ready`` and ``hub_in_valid`` are same-cycle load enables with buffer trees under the pins. Only
        ``hub_in_ready`` is registered.
      - protocol assertions in the testbench, slow-corner timing from both pins
-     - assertions written, results pending, timing not run
+     - passes (assertions in every run, setup and hold in func at every corner, sign-off so3)
    * - R4
      - Capture ignored the stamp, so a phase of 40 to 70 cycles between tiles gave no lag or a two-step lag.
      - medium
      - Words carry the step stamp, and a step loads u4 and u5 only from words stamped one step earlier and waits for them.
      - testbench ``ring``, offsets -100 to +100 cycles
-     - written, results pending
+     - passes (bench run ``ring``, offsets -100 to +80 cycles, sign-off so3)
    * - R5
      - Shifting through scanned reset synchronizers and ``solver_rst`` reset whole chains mid-shift.
      - high
      - With ``test_mode`` set every internal reset comes from its pin through a multiplexer.
      - scan shift simulation, 0011 flush through all twelve chains
-     - in flow, flush simulation pending
+     - passes (own scan flush of all twelve chains on the final netlist, run so3)
    * - R6
      - A bank test with the solver off read clamped fail bits as pass, and a test started mid-step broke the BIST_EN rule
        and overwrote the matrix.
      - medium
      - Bank test refused unless powered, unclamped and idle. Quiet cycle around BIST_EN changes. Active-high pass bits.
      - testbench ``mbist``, memory test on the final netlist, one faulty memory model
-     - written, results pending
+     - passes (bench run ``mbist`` and the own memory test on the final netlist with a faulty bank, run so3)
    * - R7
      - Eight chains of at most 800 flops could not hold about 6,400 flops.
      - medium
      - Twelve chains, nine solver, two always-on ``clk`` and one ``aclk``, at most 800 flops each.
      - floorplan and scan check after stitching
-     - in flow, flush simulation pending
+     - passes (floorplan check of the final layout: twelve chains, longest 718 flops, run so3)
    * - R8
      - An element table of three entries a lane left elements 12 and 16 without a table at LANES = 4 or 5.
      - medium
      - Table depth ceil(18 / LANES), indexed by slot.
      - testbench ``workload`` and the model at LANES = 4 to 8
-     - written, results pending
+     - all eleven bench runs pass at LANES 4, 5, 6 and 8 (package default changed in a scratch copy); at LANES 7 three runs outgrow the bench watchdog, so LANES 7 is not shown
    * - R9
      - A trace read of the entry written in the same cycle returned undefined data.
      - medium
      - Address compare in ``u_trace``, the read returns the new value.
      - testbench ``trace``, assertion in the trace wrapper
-     - written, results pending
+     - passes (bench run ``trace``, same-edge reads on all six buffers)
    * - R10
      - About 400 to 580 nets cross the always-on strip against about 500 vertical tracks in two channels.
      - high
      - Wide buses on TopMetal1 over the trace rows, row 2 multiplexer and test expansion in the south band, compact memory
        test commands.
      - global route overflow per layer, count of crossing nets
-     - 30 tracks of overflow at placement (run p3), routing pending
+     - routed with 0 router violations; global-route overflow over the trace rows and channels in runs p3 to e1
    * - R11
      - Abutted trace rows put Metal2 0.06 um apart (rule 0.21 um) and NWell 0.01 um apart (rule 0.62 um).
      - high
      - At least one row height (3.78 um) between the rows under a hard placement blockage.
      - DRC on the first GDS, floorplan check
-     - pending, no GDS yet
+     - passes (sign-off DRC on the GDS of so3, 0 violations)
    * - R12
      - The cell estimate of 29,500 was too low for three 16 x 24 multipliers a lane without a full-adder cell.
      - medium
@@ -116,13 +116,13 @@ Six cases were settled after the fixes above, each as a rule of the specificatio
      - medium
      - Two entries a source tile, selected by stamp bit 0, and ``couple_mask`` symmetric so the lead is one step at most.
      - testbench ``ring``, model
-     - settled in the model, testbench written, results pending
+     - passes (bench run ``ring``)
    * - S2
      - A bank test after loading destroyed the matrix.
      - medium
      - The bank test runs before the configuration is loaded.
      - testbench ``power`` and ``mbist``
-     - written, results pending
+     - passes (bench run ``mbist``: bank test, reload, run)
    * - S3
      - An asynchronous assertion of ``aresetn`` changed ``clk`` inputs between edges, and a partial probe word outlived
        isolation.
@@ -130,20 +130,20 @@ Six cases were settled after the fixes above, each as a rule of the specificatio
      - Resets asserted and released at their own clock edges. A partial probe word is discarded when ``iso_en`` is set or
        the solver enters reset.
      - testbench ``reset_axi`` and ``reset_both``
-     - written, results pending
+     - passes (bench runs ``reset_axi`` and ``reset_both``)
    * - S4
      - An indirect access during a step or a bank test could disturb it.
      - medium
      - SLVERR unless ``solver_run`` = 0, ``solver_idle`` = 1, no bank test and the power conditions hold. Steps do not
        start during a bank test.
      - testbench ``registers`` and ``mbist``
-     - written, results pending
+     - passes (bench runs ``registers`` and ``mbist``)
    * - S5
      - A tile never configured removed words of tile 0.
      - medium
      - Removal and injection only while ``ring_enable`` = 1, which resets to 0.
      - testbench ``ring``, model
-     - settled in the model, testbench written, results pending
+     - passes (bench run ``ring``)
    * - S6
      - The history update truncated while the row scale rounded.
      - low

@@ -200,17 +200,16 @@ removed from the ``couple_mask`` of its partners, because they would otherwise w
 12 Layout figures
 =================
 
-The measured layout figures are filled in by the layout owner from the latest layout run. Until then the table below
-gives the planned values.
+The layout figures of run f4 (commit 2e2c100), which sign-off run so3 judged, are given in the following table beside the
+planned values.
 
-===========================  ==========================================================  ========
-Figure                       Planned                                                     Measured
-===========================  ==========================================================  ========
-Core                         about 2,177 x 1,452 um at LANES = 4                         open
-Die                          core and 10.1 um (x) and 11.3 um (y) on each side           open
-Utilization                  53% at the start                                            open
-North pin layer and pitch    Metal2, one pitch for all north pins                        open
-Ring pin layer and span      Metal3, from 5 to 125 um below the top of the core          open
-Pin coordinates              by the latest layout run                                    open
-Feed point coordinates       by the latest layout run                                    open
-===========================  ==========================================================  ========
+===========================  ================================================  ==================================================
+Figure                       Planned                                           Measured (f4)
+===========================  ================================================  ==================================================
+Core                         about 2,177 x 1,452 um at LANES = 4               2,236.3 x 1,493.1 um (flops sized as scan flops)
+Die                          core and a margin of about 10 um                  2,256.0 x 1,515.8 um
+Utilization                  53% at the start                                  53.1% at the floorplan, 55.8% placed and repaired
+North pins                   Metal2, one pitch for all                         420 pins on Metal2, pitch 4.32 um, x = 24.5 to 1,908.5 um
+Ring pins                    Metal3, within the always-on strip                130 pins on Metal3, y = 1,379.3 to 1,499.4 um
+Feed points                  taps of section 1                                 the ``[power.sources]`` of the sign-off configuration
+===========================  ================================================  ==================================================
