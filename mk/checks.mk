@@ -28,13 +28,14 @@ equiv: place
 equiv-fails: place
 	$(EQUIVALENCE_RUN) $(PLACE_DB) $(dir $(NETLIST)) $(CI_BUILD)/equiv_fails break
 
-# Floorplan, scan and isolation targets of the placed design, and each
-# check once on a bad input derived from it.
+# Floorplan, scan and isolation targets of the placed design and the power
+# intent, and each check once on a bad input derived from it.
 
 placed-checks: place
 	$(MAKE) --no-print-directory check-floorplan-start
 	$(MAKE) --no-print-directory check-floorplan check-isolation PLACED_DEF=$(CI_PLACED_DEF)
 	$(MAKE) --no-print-directory check-floorplan-bad check-isolation-bad PLACED_DEF=$(CI_PLACED_DEF)
+	$(MAKE) --no-print-directory check-upf check-upf-bad
 
 # ------------------------------------------------------------------ landing
 
