@@ -15,3 +15,8 @@ r3,2026-12-23,7b873c5,final,4,-1.960,-17.614,-0.017,69,0,845777,52995,from c3; e
 r4,2026-12-23,7b873c5,final,4,-1.923,-17.261,-0.009,80,0,880788,56378,from floorplan; margins setup 0.35 hold 0.2 slew and load 20%; port buffers; sign-off setup +0.043 hold +0.051 (slack and clocks pass; electrical fails on 5 pins)
 r5,2026-12-23,13f39ad,final,4,0.279,0.000,-0.024,66,1,843741,53447,core sized for scan flops (2236.32 x 1493.10 um); clamp rows; east trace buffers flush; hold margin 0.1; slew and load repair at global route; test_mode to scan_out false path in the flow; sign-off setup +0.209 hold -0.017 (2 endpoints) and one load of 317 fF
 e1,2026-12-23,13f39ad,eco,4,0.272,0.000,0.090,,0,847994,53900,from r5; hold and electrical repair on extracted parasitics; 443 hold buffers; 624 cells changed; sign-off slack electrical and clocks pass (setup +0.013 hold +0.071)
+so1,2026-12-23,13f39ad,sign-off,4,0.043,,0.051,,0,880788,40108,whole sign-off of r4 (configuration ce87003): FAIL on structure crossings electrical sdc gatesim rtl mutants record; drc lvs ir power pass; run so1
+so2,2026-12-24,394e815,sign-off,4,0.013,,0.071,,0,847994,,whole sign-off of e1 (configuration 9d398fe): 27 pass; rtl FAIL on two RTL names; run so2
+f2,2026-12-24,3c7b299,eco,4,0.235,0.000,0.067,,0,,,packed row-tag chain; sign-off rtl pass; electrical FAIL on one trace buffer pin (1.066 ns); run f4 record
+f4,2026-12-24,2e2c100,eco,4,0.227,0.000,0.084,2,0,853982,40169,trace-row buffers (78) and a second ECO round; flow overflow at placement 2 tracks; run f4 record
+so3,2026-12-24,2e2c100,sign-off,4,0.181,,0.042,,0,853982,40169,whole sign-off of f4 (configuration f7a6eb1): SIGNOFF OPEN; 28 pass; only the locked step goal open; IR 0.35%; 50.4 mW; run so3
