@@ -14,8 +14,9 @@ north band, the clamp rows on the fence, and the fenced solver region with the f
 
 ## Status
 
-The tile is **not signed off**. Sign-off run so3 on layout f4 ends SIGNOFF OPEN: 28 checks pass (DRC, LVS, timing in every mode and corner, electrical, clocks, IR drop, power, gate-level runs, RTL and netlist equivalence, mutants and coverage) and one goal is open. The one open item is
-the locked goal of 113 cycles a step, which is the six-lane bound: the first synthesis set LANES = 4 (run s1-lanes), whose
+The tile is **not signed off**. Sign-off run so3 on layout f4 ends SIGNOFF OPEN: 28 checks pass
+(DRC, LVS, timing in every mode and corner, electrical, clocks, IR drop, power, gate-level runs, RTL and netlist
+equivalence, mutants and coverage) and one goal is open. The one open item is the locked goal of 113 cycles a step, which is the six-lane bound: the first synthesis set LANES = 4 (run s1-lanes), whose
 bound in the requirements is 24 x 6 + 17 = 161 cycles, and the tile steps in 156. It stands in `signoff/pending`. The RTL was
 frozen at commit 3c7b299.
 
@@ -29,8 +30,8 @@ runs/ holds the run table and a record of each run that decided something.
 | locked goal `bench_step_cycles` | 113 (the six-lane bound) | 156, pending | so3 |
 | lanes and macros | 4 to 8 lanes, LANES + 6 macros | 4 lanes, 10 macros | s1-lanes |
 | cells | about 31,000 planned, ceiling 62,000 | 40,169 logic cells, 54,187 placed | so3 |
-| outline | 3:2, long side north | core 2236.3 x 1493.1 um (1.498) | f4, floorplan check |
-| starting utilization | 53% | 53.1% at the floorplan, 56.0% placed | f4, floorplan check |
+| outline | 3:2, long side north | die 2256.0 x 1515.8 um (1.488), core 2235.8 x 1493.1 um (1.497) | so3, floorplan check on f4 |
+| starting utilization | 53% | 53.1% at the floorplan, 56.0% after the ECO | floorplan check, so3 |
 | hub, ring, register port budgets | 65%, 45%, 50% of the period outside | as SDC budgets from the mean clock arrival, met | so3 (sdc, slack) |
 | pins | hub and register port north, ring in west and out east in the always-on strip | 420 north, 65 west, 65 east | floorplan check on f4 |
 | layers | Metal1 to TopMetal1 | no wire, via or pin on TopMetal2 | so3 (routing), floorplan check |
