@@ -20,3 +20,4 @@ so2,2026-12-24,394e815,sign-off,4,0.013,,0.071,,0,847994,,whole sign-off of e1 (
 f2,2026-12-24,3c7b299,eco,4,0.235,0.000,0.067,,0,,,packed row-tag chain; sign-off rtl pass; electrical FAIL on one trace buffer pin (1.066 ns); run f4 record
 f4,2026-12-24,2e2c100,eco,4,0.227,0.000,0.084,2,0,853982,40169,trace-row buffers (78) and a second ECO round; flow overflow at placement 2 tracks; run f4 record
 so3,2026-12-24,2e2c100,sign-off,4,0.181,,0.042,,0,853982,40169,whole sign-off of f4 (configuration f7a6eb1): SIGNOFF OPEN; 28 pass; only the locked step goal open; IR 0.35%; 50.4 mW; run so3
+so4,2026-12-24,f8ba5fa,sign-off,4,0.181,,0.042,,0,853982,40169,make signoff from a clean clone in 39 min: same figures as so3; record PASS; own checks pass; run so4

@@ -18,7 +18,8 @@ The tile is **not signed off**. Sign-off run so3 on layout f4 ends SIGNOFF OPEN:
 (DRC, LVS, timing in every mode and corner, electrical, clocks, IR drop, power, gate-level runs, RTL and netlist
 equivalence, mutants and coverage) and one goal is open. The one open item is the locked goal of 113 cycles a step, which is the six-lane bound: the first synthesis set LANES = 4 (run s1-lanes), whose
 bound in the requirements is 24 x 6 + 17 = 161 cycles, and the tile steps in 156. It stands in `signoff/pending`. The RTL was
-frozen at commit 3c7b299.
+frozen at commit 3c7b299. `make signoff` from a clean clone of commit f8ba5fa rebuilt the same layout and gave the same
+verdict and figures in 39 minutes (run so4).
 
 The targets of the requirements are compared with the measured results in the following table. Each figure names its run;
 runs/ holds the run table and a record of each run that decided something.
