@@ -227,7 +227,9 @@ proc scan_targets {net} {
         }
         continue
       }
-      set through [expr {[is_buffer_cell $cell] || [is_inverter_cell $cell] || ([is_clamp_cell $cell] && $pin eq "A")}]
+      # A clamp passes the chain on its data input, whichever AND2 pin that is
+      set through [expr {[is_buffer_cell $cell] || [is_inverter_cell $cell] ||
+                         ([is_clamp_cell $cell] && [clamp_data_net $cell] eq $current)}]
       if {!$through} {
         continue
       }
