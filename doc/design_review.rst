@@ -63,7 +63,7 @@ below gives the failing case, its severity, the fix, the test or run that covers
      - medium
      - Twelve chains, nine solver, two always-on ``clk`` and one ``aclk``, at most 800 flops each.
      - floorplan and scan check after stitching
-     - passes (floorplan check of the final layout: twelve chains, longest 718 flops, run so3)
+     - passes (floorplan check of the final layout: twelve chains, longest 725 flops, run so3)
    * - R8
      - An element table of three entries a lane left elements 12 and 16 without a table at LANES = 4 or 5.
      - medium

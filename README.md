@@ -40,7 +40,7 @@ runs/ holds the run table and a record of each run that decided something.
 | static IR drop | 1.6% at the workload power (2% at 1.25 times) | VDD_AON 0.20%, VDD_SW 0.35%, VSS 0.23% | so3 |
 | power, heaviest workload | | 50.4 mW | so3 |
 | DRC, LVS | no violation | 0 DRC violations, LVS 11 of 11 | so3 |
-| scan | twelve chains, at most 800 flops, one domain and clock each | 9 x 560 solver, 718 + 718 always-on clk, 155 aclk; flush passes | own checks on f4 |
+| scan | twelve chains, at most 800 flops, one domain and clock each | 9 x 560 solver, 725 + 724 always-on clk, 155 aclk; flush passes | own checks on f4 |
 | isolation | every solver output through an always-on clamp | 60 clamps, farthest 3.8 um from the fence, no direct read | own checks on f4 |
 | four-state netlist runs | no unknown always-on output with the solver unknown; no unknown control output after reset | pass | own checks on f4 |
 | memory test on the final netlist | passes, fails with a faulty bank | pass, fault caught | own checks on f4 |
