@@ -66,4 +66,8 @@ load_ff = 20
 
 [[goal]]
 figure = "bench_step_cycles"  # FIGURE step_cycles from the workload run
-max    = 113                  # 24 * ceil(24 / 6) + 17 at six lanes
+max    = 161                  # 24 * ceil(24 / 4) + 17 at four lanes, set at the first synthesis
+
+[[goal]]
+figure = "die_area_um2"       # outline frozen with the RTL: 3:2 at 53% starting utilization
+max    = 3420000              # 2256.0 x 1515.8 um die
