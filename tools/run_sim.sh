@@ -5,7 +5,8 @@
 # usage: tools/run_sim.sh LOG TOP SEED FILE... [+plusarg...] [+incdir+DIR...]
 # The kit's cell and SRAM models are added, SRAMs in their FUNCTIONAL form,
 # without specify blocks. The run passes only on exit 0 and a last result
-# line of "SIM PASS".
+# line of "SIM PASS". SIM_THREADS caps the threads of the build and of the
+# run (4).
 
 log=$1
 top=$2
@@ -14,7 +15,8 @@ shift 3
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$(dirname "$log")"
 
-timeout 1200 poppy sim +define+FUNCTIONAL -nospecify --threads 4 --top "$top" --seed "$seed" \
+timeout 1200 poppy sim +define+FUNCTIONAL -nospecify --threads "${SIM_THREADS:-4}" --build-threads "${SIM_THREADS:-4}" \
+  --top "$top" --seed "$seed" \
   "$@" \
   -v "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
   -v "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
