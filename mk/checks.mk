@@ -51,3 +51,4 @@ signoff: eco views
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) --out build/signoff/$(TOP)
 	$(MAKE) --no-print-directory checks checks-bad PLACED_DEF=$(FINAL_LAYOUT)/6_final.def \
 	  SIM_NETLIST=$(FINAL_LAYOUT)/6_final.v SCAN_NETLIST=$(FINAL_LAYOUT)/6_final.v
+include mk/records.mk

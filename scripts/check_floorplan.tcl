@@ -137,6 +137,50 @@ foreach {label names} [list "not in group" $solver_outside_group "foreign in gro
   }
 }
 
+# ------------------------------------------------------------------ regions
+# The solver region is the fence and the always-on strip is the core above
+# it. Cells count by group, so an unplaced floorplan is measured too. The
+# cells must fit the area that the region's macros leave at the global
+# placement density.
+
+set place_density none
+regexp -line {^\s*export\s+PLACE_DENSITY\s*\??=\s*(\S+)} $config_text -> place_density
+if {![string is double -strict $place_density]} {
+  error "PLACE_DENSITY is not set in $config"
+}
+set density_limit [expr {100.0 * $place_density}]
+
+set region_area [dict create \
+  solver [expr {[um [expr {[$fence xMax] - [$fence xMin]}]] * [um [expr {[$fence yMax] - [$fence yMin]}]]}] \
+  strip  [expr {[um [$core dx]] * [um [expr {[$core yMax] - [$fence yMax]}]]}]]
+set region_cells  [dict create solver 0.0 strip 0.0]
+set region_macros [dict create solver 0.0 strip 0.0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    continue
+  }
+  set member [expr {[$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq "solver"}]
+  set key [expr {$member ? "solver" : "strip"}]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    dict set region_macros $key [expr {[dict get $region_macros $key] + $area}]
+  } else {
+    dict set region_cells $key [expr {[dict get $region_cells $key] + $area}]
+  }
+}
+foreach {key label} {strip "always-on strip" solver "solver region"} {
+  set total [dict get $region_area $key]
+  set free  [expr {$total - [dict get $region_macros $key]}]
+  if {$total <= 0 || $free <= 0} {
+    error [format "the %s has no room for cells (%.1f um2, %.1f um2 without macros)" $label $total $free]
+  }
+  set used [expr {100.0 * ([dict get $region_cells $key] + [dict get $region_macros $key]) / $total}]
+  set packed [expr {100.0 * [dict get $region_cells $key] / $free}]
+  report_target "$label utilization" [format "%.2f%%, cells %.2f%%" $used $packed] \
+    [format "cells <= %.0f%% of free area" $density_limit] [expr {$packed <= $density_limit}]
+}
+
 # ------------------------------------------------------------------ pins
 
 set north_pattern {^(hub_.*|s_axi_.*|clk|aclk|rst_n|aresetn|test_mode|scan_.*)$}

@@ -1,0 +1,408 @@
+# ------------------------------------------------------------------------------
+# timing_record.tcl : worst paths, clock insertion and port skew
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] check_lib.tcl]
+
+proc fail {message} {
+  puts "TIMING RECORD FAIL: $message"
+  exit 1
+}
+
+proc ns {seconds} {
+  return [format "%.3f" [expr {$seconds * 1e9}]]
+}
+
+proc clock_name {clock} {
+  return [expr {$clock eq "NULL" || $clock eq "" ? "-" : [get_name $clock]}]
+}
+
+proc instance_of {pin_name} {
+  regexp {^(.*)/[^/]+$} $pin_name -> name
+  return [expr {[info exists name] ? $name : ""}]
+}
+
+proc sram_kind {cell} {
+  switch -glob $cell {
+    RM_IHPSG13_2P_512x32* {return "trace buffer"}
+    RM_IHPSG13_1P_256x16* {return "coefficient bank"}
+  }
+  return ""
+}
+
+proc interface_of {port} {
+  switch -glob $port {
+    hub_*    {return "hub port budget"}
+    ring_*   {return "ring budget"}
+    s_axi_*  {return "register port budget"}
+    scan_*   {return "scan port budget"}
+  }
+  return "budget of $port"
+}
+
+# A section with no row means that the timer found nothing to report, which
+# is never taken as a clean result.
+proc emit_section {title header rows} {
+  if {[llength $rows] == 0} {
+    fail "section '$title' is empty"
+  }
+  lappend ::report "" $title [string repeat - [string length $title]] $header
+  foreach row $rows {
+    lappend ::report $row
+  }
+}
+
+set report {}
+
+# ------------------------------------------------------------------ inputs
+
+if {[catch {
+  set corner [need_env RECORD_CORNER]
+  set mode   [need_env RECORD_MODE]
+  set def    [need_file [need_env RECORD_DEF]]
+  set spef   [need_file [need_env RECORD_SPEF]]
+  set sdc    [need_file [need_env RECORD_SDC]]
+  set out    [need_env RECORD_OUT]
+  set libs   [lmap lib [need_env RECORD_LIBS] {need_file $lib}]
+} message]} {
+  fail $message
+}
+if {$corner ni {slow fast}} {
+  fail "RECORD_CORNER must be slow or fast, not $corner"
+}
+file delete $out
+
+# ------------------------------------------------------------------ design
+
+if {[catch {
+  foreach lib $libs {
+    read_liberty $lib
+  }
+  read_views
+  read_def $def
+} message]} {
+  fail "cannot read the layout: $message"
+}
+
+# Sign-off writes its SPEF with a slash divider, and the flat names of the
+# layout hold dots, so the divider is set for the read only.
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+read_spef $spef
+sta::set_path_divider /
+
+# Inputs that reach no cell have no wire to annotate, and only they may be
+# missing from the SPEF.
+sta::with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  fail "unparsed annotation report: [string trim $annotation]"
+}
+set block [ord::get_db_block]
+set missing {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set bterm [find_port $block $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] > 0} {
+    lappend missing $name
+  }
+}
+if {[llength $missing] > 0 || $partial > 0} {
+  fail "nets without parasitics in $spef: [llength $missing] whole ([lrange $missing 0 4]), $partial partial"
+}
+
+# The port budgets count from the mean clock arrival, so the tree is marked
+# as built before the constraints are read.
+set ::clock_tree_built 1
+if {[catch {read_sdc $sdc} message]} {
+  fail "cannot read $sdc: $message"
+}
+if {[llength [all_clocks]] == 0} {
+  fail "$sdc defines no clock"
+}
+
+lappend report "mode $mode, corner $corner" "layout $def" "parasitics $spef" "constraints $sdc" \
+  "liberty [join [lmap lib $libs {file tail $lib}] {, }]"
+
+# ------------------------------------------------------------------ solver branch
+# Register clock pins behind the solver clock gate, found by walking the
+# gated clock through the tree's buffers and inverters.
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match "u_clk_sw*" [plain_name $inst]] && [is_clock_gate_cell $inst]} {
+    lappend gates $inst
+  }
+}
+if {[llength $gates] != 1} {
+  fail "expected one clock gate under u_clk_sw, found [llength $gates]"
+}
+set gate [lindex $gates 0]
+set gate_name [plain_name $gate]
+
+set gated_sinks {}
+set pending [list [[$gate findITerm GCLK] getNet]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set cell [$iterm getInst]
+    if {[is_buffer_cell $cell] || [is_inverter_cell $cell]} {
+      foreach output [signal_pins $cell output] {
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    } else {
+      dict set gated_sinks [plain_name $cell] 1
+    }
+  }
+}
+if {[dict size $gated_sinks] == 0} {
+  fail "no register behind $gate_name"
+}
+
+# ------------------------------------------------------------------ worst paths
+# Everything is copied out of the path ends at once, because a later query
+# of the timer can free them.
+
+proc path_rows {side} {
+  set found {}
+  foreach end [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
+    if {[$end is_path_delay]} {
+      set check "max delay"
+    } elseif {[$end is_output_delay]} {
+      set check "output [$end check_role]"
+    } elseif {[$end is_gated_clock]} {
+      set check "clock gating"
+    } else {
+      set check [$end check_role]
+    }
+    set points {}
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      set instance [expr {[$pin is_top_level_port] ? "" : [$pin instance]}]
+      lappend points [list [get_full_name $pin] [get_property $point arrival] \
+        [expr {$instance eq "" ? "" : [get_full_name $instance]}] \
+        [expr {$instance eq "" ? "" : [get_property $instance ref_name]}]]
+    }
+    lappend found [dict create slack [get_property $end slack] check $check \
+      start [get_full_name [get_property $end startpoint]] end [get_full_name [get_property $end endpoint]] \
+      launch [clock_name [get_property $end startpoint_clock]] capture [clock_name [get_property $end endpoint_clock]] \
+      skew [$end clk_skew] margin [$end margin] points $points]
+  }
+  return [lrange [lsort -real -index 1 [lmap row $found {list $row [dict get $row slack]}]] 0 4]
+}
+
+proc limit_of {row} {
+  upvar #0 gated_sinks gated_sinks
+  set points [dict get $row points]
+  set first [lindex $points 0]
+  set last  [lindex $points end]
+  set start_cell [lindex $first 3]
+  set end_cell   [lindex $last 3]
+  set inside [format "%.3f" [expr {[lindex $last 1] - [lindex $first 1]}]]
+  set notes {}
+  foreach point $points {
+    if {[regexp {^u_iso[./]} [lindex $point 2]]} {
+      lappend notes "through clamp [lindex $point 2]"
+      break
+    }
+  }
+  set start_gated [dict exists $gated_sinks [lindex $first 2]]
+  set end_gated [dict exists $gated_sinks [instance_of [lindex $last 0]]]
+  if {$start_gated != $end_gated && [lindex $first 2] ne "" && [lindex $last 2] ne ""} {
+    lappend notes "clock skew across the solver gate [ns [dict get $row skew]] ns"
+  }
+
+  set check [dict get $row check]
+  if {$check eq "max delay"} {
+    set limit "reset pin bound of one clk period"
+  } elseif {$check in {recovery removal}} {
+    set limit "reset $check through the reset tree, $inside ns from [instance_of [lindex $first 0]]"
+  } elseif {$check eq "clock gating"} {
+    set limit "enable of the clock gate [instance_of [lindex $last 0]]"
+  } elseif {[sram_kind $start_cell] ne ""} {
+    set clock_pin [regsub {/([AB])_DOUT.*$} [lindex $first 0] {/\1_CLK}]
+    set launch [get_property [get_pins $clock_pin] arrival_max_rise]
+    set limit [format "%s read access %.3f ns" [sram_kind $start_cell] [expr {[lindex $first 1] - $launch}]]
+  } elseif {[sram_kind $end_cell] ne ""} {
+    set pin [lindex [split [lindex $last 0] /] end]
+    set limit [format "%s %s time %.3f ns at %s" [sram_kind $end_cell] [dict get $row check] \
+      [expr {[dict get $row margin] * 1e9}] $pin]
+  } elseif {[lindex $first 2] eq "" || [lindex $last 2] eq ""} {
+    set port [expr {[lindex $first 2] eq "" ? [lindex $first 0] : [lindex $last 0]}]
+    if {[string match "*hold" $check]} {
+      set limit "[interface_of $port] at its 0 ns minimum outside, $inside ns inside"
+    } else {
+      set limit "[interface_of $port], $inside ns inside"
+    }
+  } else {
+    set largest 0.0
+    set largest_cell ""
+    for {set index 1} {$index < [llength $points]} {incr index} {
+      set step [expr {[lindex $points $index 1] - [lindex $points $index-1 1]}]
+      if {$step > $largest} {
+        set largest $step
+        set largest_cell [lindex $points $index 3]
+      }
+    }
+    set cells [llength [lsort -unique [lmap point $points {lindex $point 2}]]]
+    set limit [format "register logic, %d cells in %s ns, largest step %.3f ns (%s)" $cells $inside $largest $largest_cell]
+  }
+  return [join [concat [list $limit] $notes] "; "]
+}
+
+set side [expr {$corner eq "slow" ? "max" : "min"}]
+set kind [expr {$corner eq "slow" ? "setup" : "hold"}]
+set rows {}
+foreach entry [path_rows $side] {
+  set row [lindex $entry 0]
+  lappend rows [format "%9.3f  %-12s %-6s %-6s %s -> %s | %s" [dict get $row slack] [dict get $row check] \
+    [dict get $row launch] [dict get $row capture] [dict get $row start] [dict get $row end] [limit_of $row]]
+}
+emit_section "worst $kind paths, $mode, $corner" \
+  [format "%9s  %-12s %-6s %-6s %s" "slack" "check" "launch" "capture" "startpoint -> endpoint | limit"] $rows
+
+# ------------------------------------------------------------------ clock insertion
+# Each register's latency is taken midway between its early and late
+# arrival, which is the reference of the port budgets. The early minimum
+# and late maximum carry the 5% derates.
+
+if {$mode eq "func"} {
+  set latency {}
+  set stopped 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set instance [$pin instance]
+    set cell [get_property $instance ref_name]
+    if {[sram_kind $cell] ne "" || [regexp {lgcp} $cell]} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      incr stopped
+      continue
+    }
+    set clock [get_name [lindex $clocks 0]]
+    set name [get_full_name $instance]
+    set branch [expr {$clock ne "clk" ? "tree" : ([dict exists $gated_sinks $name] ? "solver" : "always-on")}]
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    dict lappend latency "$clock $branch" [list $name [expr {($early + $late) / 2.0}] $early $late]
+  }
+  if {$stopped > 0} {
+    fail "$stopped register clock pins have no clock or more than one"
+  }
+
+  set rows {}
+  set means {}
+  foreach key {{clk always-on} {clk solver} {aclk tree}} {
+    if {![dict exists $latency $key]} {
+      fail "no register on $key"
+    }
+    set entries [dict get $latency $key]
+    set mids [lmap entry $entries {lindex $entry 1}]
+    lappend rows [format "%-6s %-10s %6d %8.3f %8.3f %8.3f %10.3f %10.3f" {*}$key [llength $entries] \
+      [tcl::mathfunc::min {*}$mids] [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}] [tcl::mathfunc::max {*}$mids] \
+      [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 2}]] \
+      [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 3}]]]
+  }
+  emit_section "clock insertion delay (ns), $corner" \
+    [format "%-6s %-10s %6s %8s %8s %8s %10s %10s" clock branch regs min mean max "early min" "late max"] $rows
+
+  # Mean over every register of a clock, the reference of the port budgets
+  foreach clock {clk aclk} {
+    set mids {}
+    dict for {key entries} $latency {
+      if {[lindex $key 0] eq $clock} {
+        lappend mids {*}[lmap entry $entries {lindex $entry 1}]
+      }
+    }
+    dict set means $clock [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
+  }
+
+  # ---------------------------------------------------------------- port registers
+  # Registers that a timed path joins to a port, so case analysis decides
+  # which scan and test inputs count.
+
+  set free_inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk aclk rst_n aresetn test_mode scan_en}} {
+      lappend free_inputs $port
+    }
+  }
+  set port_registers {}
+  foreach end [find_timing_paths -from $free_inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+                 -unique_paths_to_endpoint] {
+    dict set port_registers [instance_of [get_full_name [get_property $end endpoint]]] 1
+  }
+  foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1000000] {
+    dict set port_registers [instance_of [get_full_name [get_property $end startpoint]]] 1
+  }
+
+  set rows {}
+  foreach clock {clk aclk} {
+    set mids {}
+    set farthest ""
+    set distance 0.0
+    dict for {key entries} $latency {
+      if {[lindex $key 0] ne $clock} {
+        continue
+      }
+      foreach entry $entries {
+        if {![dict exists $port_registers [lindex $entry 0]]} {
+          continue
+        }
+        lappend mids [lindex $entry 1]
+        set gap [expr {abs([lindex $entry 1] - [dict get $means $clock])}]
+        if {$gap > $distance} {
+          set distance $gap
+          set farthest [lindex $entry 0]
+        }
+      }
+    }
+    if {[llength $mids] == 0} {
+      fail "no port register on $clock"
+    }
+    lappend rows [format "%-6s %6d %8.3f %8.3f %8.3f %8.3f %10.3f  %s" $clock [llength $mids] \
+      [tcl::mathfunc::min {*}$mids] [tcl::mathfunc::max {*}$mids] \
+      [expr {[tcl::mathfunc::max {*}$mids] - [tcl::mathfunc::min {*}$mids]}] \
+      [dict get $means $clock] $distance $farthest]
+  }
+  emit_section "port register skew (ns), $corner" \
+    [format "%-6s %6s %8s %8s %8s %8s %10s  %s" clock regs min max spread mean "from mean" farthest] $rows
+
+  # ---------------------------------------------------------------- clock crossings
+  # Worst slack of the paths between the two clocks, which bounds how far
+  # the chip may move one clock pin against the other.
+
+  set rows {}
+  foreach {from to} {aclk clk clk aclk} {
+    set slacks {}
+    foreach check {max min} {
+      set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $check \
+                  -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+      if {[llength $ends] == 0} {
+        fail "no $check path from $from to $to"
+      }
+      lappend slacks [get_property [lindex $ends 0] slack]
+    }
+    lappend rows [format "%-5s -> %-5s %9.3f %9.3f" $from $to {*}$slacks]
+  }
+  emit_section "clock crossings, worst slack (ns), $corner" \
+    [format "%-14s %9s %9s" crossing setup hold] $rows
+}
+
+# ------------------------------------------------------------------ report
+
+set fd [open $out w]
+puts $fd [join $report \n]
+close $fd
+puts [join $report \n]
+puts "TIMING RECORD PASS: $out"
+exit 0
