@@ -27,7 +27,6 @@ ROUTE_SOURCES     := flow/config.mk $(addprefix flow/,route_repair.tcl route_ant
 FINAL_SOURCES     := flow/config.mk $(addprefix flow/,final_supplies.tcl domains.tcl final_report.tcl picture.tcl)
 ECO_SOURCES       := flow/config.mk $(addprefix flow/,eco.tcl fence_legalize.tcl domains.tcl final_supplies.tcl \
                      final_report.tcl)
-VIEW_SOURCES      := flow/config.mk $(addprefix flow/,views_layout.tcl views_abstract.tcl views_timing.tcl)
 
 NETLIST := $(FLOW_BUILD)/synth/$(TOP).v
 RESULTS := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/$(TOP)/base
@@ -162,49 +161,8 @@ $(ECO_GDS): $(FLOW_BUILD)/eco.sha256
 eco: $(ECO_GDS)
 
 # ------------------------------------------------------------------ hand-off views
-# Each timing model is written in a session of its own with one corner
-# loaded, from constraints without the driving cells, which would
-# otherwise count into every arc of the model.
 
-VIEW_MODES   := func solver_off
-VIEW_CORNERS := slow typ fast
-VIEW_MAKE     = $(FLOW_MAKE) FLOW_VARIANT=eco run VIEW_DIR=$(CURDIR)/$(VIEWS) FINAL_DB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb
-VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v $(VIEW_CORNERS:%=_%.spef) $(addprefix _,func.sdc solver_off.sdc shift.sdc)) \
-              $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_$(mode)_%.lib))
-
-$(VIEWS)/$(TOP).gds: $(ECO_GDS)
-	@mkdir -p $(dir $@)
-	cp $< $@
-
-$(VIEWS)/$(TOP).v $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.spef) &: $(ECO_GDS) $(VIEW_SOURCES)
-	@mkdir -p $(VIEWS)
-	/usr/bin/time -f 'views layout: %e s' $(VIEW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/views_layout.tcl \
-	  RUN_LOG_NAME_STEM=views_layout
-
-$(VIEWS)/$(TOP).lef: $(ECO_GDS) $(VIEW_SOURCES)
-	@mkdir -p $(VIEWS)
-	/usr/bin/time -f 'views abstract: %e s' $(ABSTRACT_MAKE) FLOW_VARIANT=eco run \
-	  RUN_SCRIPT=$(CURDIR)/flow/views_abstract.tcl RUN_LOG_NAME_STEM=views_abstract \
-	  VIEW_DIR=$(CURDIR)/$(VIEWS) FINAL_DEF=$(CURDIR)/$(ECO_RESULTS)/6_final.def
-
-$(FLOW_BUILD)/view_constraints/%.sdc: constraints/%.sdc
-	@mkdir -p $(dir $@)
-	sed '/set_driving_cell/d' $< > $@
-
-$(VIEWS)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(VIEWS)/$(TOP)_slow.spef $(VIEW_SOURCES)
-	$(VIEW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_$*_sdc \
-	  VIEW_KIND=sdc VIEW_MODE=$* VIEW_CORNER=slow VIEW_SDC=$(CURDIR)/$<
-
-define view_model
-$(VIEWS)/$(TOP)_$(1)_$(2).lib: $(FLOW_BUILD)/view_constraints/$(TOP)_$(1).sdc $(VIEWS)/$(TOP)_$(2).spef $(VIEW_SOURCES) \
-                               $(patsubst constraints/%,$(FLOW_BUILD)/view_constraints/%,$(filter-out constraints/$(TOP)_$(1).sdc,$(wildcard constraints/*.sdc)))
-	/usr/bin/time -f 'views $(1) $(2): %e s' $(VIEW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl \
-	  RUN_LOG_NAME_STEM=views_$(1)_$(2) VIEW_KIND=model VIEW_MODE=$(1) VIEW_CORNER=$(2) \
-	  VIEW_SDC=$(CURDIR)/$(FLOW_BUILD)/view_constraints/$(TOP)_$(1).sdc
-endef
-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
-
-views: $(VIEW_FILES)
+include mk/views.mk
 
 # ------------------------------------------------------------------ housekeeping
 
