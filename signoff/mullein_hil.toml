@@ -106,3 +106,13 @@ VSS = [
   ["TopMetal1", 1113.12,  438.48],
   ["TopMetal1", 1888.52,  438.48],
 ]
+
+# ---------------------------------------------------------------- hand-off views
+# The abstract and the timing models are committed; make views rebuilds them.
+[[rebuilt]]
+committed = "views/mullein_hil.lef"
+built     = "build/views/mullein_hil.lef"
+
+[[rebuilt]]
+committed = "views/mullein_hil_*.lib"
+built     = "build/views/mullein_hil_*.lib"
