@@ -299,7 +299,26 @@ if {$mode eq "func"} {
     fail "$stopped register clock pins have no clock or more than one"
   }
 
+  # The constraints put a driver before each clock pin, so the arrival at
+  # the first cell of each tree is listed too. Taken off the register
+  # figures, it leaves the insertion delay from the pin.
   set rows {}
+  foreach clock {clk aclk} {
+    set loads {}
+    foreach iterm [[[find_port $block $clock] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {[llength $loads] != 1} {
+      fail "the $clock pin drives [llength $loads] cells, not one tree"
+    }
+    set pin [get_pins [lindex $loads 0]]
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    set middle [expr {($early + $late) / 2.0}]
+    lappend rows [format "%-6s %-10s %6d %8.3f %8.3f %8.3f %10.3f %10.3f" $clock "tree input" 1 $middle $middle $middle $early $late]
+  }
   set means {}
   foreach key {{clk always-on} {clk solver} {aclk tree}} {
     if {![dict exists $latency $key]} {
