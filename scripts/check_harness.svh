@@ -93,6 +93,48 @@ task automatic finish_bench(string name);
   $finish;
 endtask
 
+// ------------------------------------------------------------------ unknown outputs
+// Each output is reported the first time it is unknown and only counted
+// after that, so a stuck unknown does not hide the other misses.
+
+bit unknown_seen [string];
+
+task automatic expect_known(input string name, input logic [143:0] value, input string phase);
+  if ($isunknown(value)) begin
+    if (unknown_seen.exists(name)) begin
+      errors++;
+    end else begin
+      unknown_seen[name] = 1'b1;
+      miss($sformatf("%s is %0h %s", name, value, phase));
+    end
+  end
+endtask
+
+// With the clamps open, scan_out[8:0] show the last flop of each solver
+// chain. In functional use that flop may hold data that no reset defines
+// (the RTL ties the port low, the netlist does not), so only the always-on
+// chains are judged then.
+task automatic expect_outputs_known(input string phase, input bit solver_unclamped = 1'b0);
+  expect_known("hub_in_ready", 144'(hub_in_ready), phase);
+  expect_known("hub_out_valid", 144'(hub_out_valid), phase);
+  expect_known("hub_out_data", 144'(hub_out_data), phase);
+  expect_known("s_axi_awready", 144'(s_axi_awready), phase);
+  expect_known("s_axi_wready", 144'(s_axi_wready), phase);
+  expect_known("s_axi_bresp", 144'(s_axi_bresp), phase);
+  expect_known("s_axi_bvalid", 144'(s_axi_bvalid), phase);
+  expect_known("s_axi_arready", 144'(s_axi_arready), phase);
+  expect_known("s_axi_rdata", 144'(s_axi_rdata), phase);
+  expect_known("s_axi_rresp", 144'(s_axi_rresp), phase);
+  expect_known("s_axi_rvalid", 144'(s_axi_rvalid), phase);
+  expect_known("ring_out_valid", 144'(ring_out_valid), phase);
+  expect_known("ring_out_data", 144'(ring_out_data), phase);
+  if (solver_unclamped) begin
+    expect_known("scan_out[11:9]", 144'(scan_out[11:9]), phase);
+  end else begin
+    expect_known("scan_out", 144'(scan_out), phase);
+  end
+endtask
+
 // ------------------------------------------------------------------ register port
 
 task automatic axi_write(input logic [15:0] address, input logic [31:0] data, output logic [1:0] response);
@@ -175,13 +217,44 @@ endtask
 
 // ------------------------------------------------------------------ register map
 
+localparam logic [15:0] ADDRESS_ID            = 16'h0000;
 localparam logic [15:0] ADDRESS_CONTROL       = 16'h0004;
 localparam logic [15:0] ADDRESS_POWER         = 16'h0008;
 localparam logic [15:0] ADDRESS_STATUS        = 16'h000C;
+localparam logic [15:0] ADDRESS_EVENTS        = 16'h0010;
 localparam logic [15:0] ADDRESS_RING          = 16'h0014;
+localparam logic [15:0] ADDRESS_TRACE_POINTER = 16'h0018;
 localparam logic [15:0] ADDRESS_MBIST_CONTROL = 16'h0020;
 localparam logic [15:0] ADDRESS_MBIST_STATUS  = 16'h0024;
+localparam logic [15:0] ADDRESS_CFG_ADDR      = 16'h0040;
+localparam logic [15:0] ADDRESS_CFG_DATA      = 16'h0044;
 localparam logic [15:0] ADDRESS_TRACE         = 16'h4000;
+
+localparam logic [1:0] OKAY   = 2'b00;
+localparam logic [1:0] SLVERR = 2'b10;
+
+task automatic expect_register(input string name, input logic [15:0] address, input logic [31:0] value,
+                               input logic [1:0] expected_response = OKAY);
+  logic [31:0] data;
+  logic [1:0] response;
+  axi_read(address, data, response);
+  if (data !== value || response !== expected_response) begin
+    miss($sformatf("%s reads %h (response %b), expected %h (response %b)", name, data, response, value,
+                   expected_response));
+  end
+endtask
+
+// ------------------------------------------------------------------ configuration
+
+task automatic config_write(input logic [15:0] address, input logic [15:0] value);
+  write_expect_okay(ADDRESS_CFG_ADDR, 32'(address));
+  write_expect_okay(ADDRESS_CFG_DATA, 32'(value));
+endtask
+
+task automatic config_expect(input string name, input logic [15:0] address, input logic [15:0] value);
+  write_expect_okay(ADDRESS_CFG_ADDR, 32'(address));
+  expect_register(name, ADDRESS_CFG_DATA, 32'(value));
+endtask
 
 // Both resets low for the specification's minimum of 4 aclk cycles.
 task automatic reset_tile();

@@ -3,7 +3,8 @@
 # ------------------------------------------------------------------------------
 
 CHECK_DIR     ?= build/checks
-CHECK_OPENROAD = openroad -exit -no_init -threads 4
+CHECK_THREADS ?= 4
+CHECK_OPENROAD = openroad -exit -no_init -threads $(CHECK_THREADS)
 CHECK_RESULTS ?= build/flow/orfs/results/ihp-sg13g2/mullein_hil/base
 CHECK_CASE     = tests/cases/checks
 
@@ -17,7 +18,9 @@ SIM_NETLIST   ?= build/flow/synth/mullein_hil.v
 SCAN_NETLIST  ?=
 
 # SIM_DESIGN = rtl runs the benches on design.json's sources, with the
-# hand-written forces and fault of tests/cases/checks/rtl_hooks.
+# hand-written forces and macro tasks of tests/cases/checks/rtl_hooks and
+# the faults of tests/cases/checks/rtl_faults. The scan flush needs a scan
+# netlist and has no RTL form.
 SIM_DESIGN ?= netlist
 CHECK_LANES ?= $(or $(LANES),$(shell sed -n 's/.*DEFAULT_LANES *= *\([0-9]*\);/\1/p' rtl/mullein_pkg.sv))
 RTL_FILES   = $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
@@ -50,29 +53,38 @@ check-isolation:
 
 # The power intent is read by the layout tool on the netlist.
 check-upf:
-	CHECK_NETLIST=$(SIM_NETLIST) CHECK_UPF=upf/mullein_hil.upf $(LAYOUT_EXE) -exit scripts/check_upf.tcl
+	CHECK_NETLIST=$(SIM_NETLIST) CHECK_UPF=upf/mullein_hil.upf $(LAYOUT_EXE) -threads $(CHECK_THREADS) -exit scripts/check_upf.tcl
 
 # ------------------------------------------------------------------ simulation
+# The solver forces and macro tasks of a netlist come from the layout of the
+# same run, whose solver group gives the domains.
 
 sim-hooks:
 ifneq ($(SIM_DESIGN),rtl)
-	CHECK_NETLIST=$(SIM_NETLIST) HOOK_DIR=$(CHECK_DIR)/hooks $(CHECK_OPENROAD) scripts/sim_hooks.tcl
+	CHECK_NETLIST=$(SIM_NETLIST) CHECK_DEF=$(PLACED_DEF) HOOK_DIR=$(CHECK_DIR)/hooks \
+	  $(CHECK_OPENROAD) scripts/sim_hooks.tcl
 endif
 
+solver_off_sim = tools/run_sim.sh $(CHECK_DIR)/solver_off$(1).log solver_off_tb 1 +incdir+scripts \
+  +lanes=$(CHECK_LANES) scripts/solver_off_tb.sv
+reset_x_sim    = tools/run_sim.sh $(CHECK_DIR)/reset_x$(1).log reset_x_tb 1 +incdir+scripts scripts/reset_x_tb.sv
+mbist_sim      = tools/run_sim.sh $(CHECK_DIR)/mbist$(1).log mbist_tb 1 +incdir+scripts +incdir+$(SIM_HOOKS) \
+  +lanes=$(CHECK_LANES) scripts/mbist_tb.sv $(SIM_SOURCES)
+scan_sim       = tools/run_sim.sh $(CHECK_DIR)/scan$(1).log scan_shift_tb 1 +incdir+$(CHECK_DIR)/scan \
+  scripts/scan_shift_tb.sv
+
 sim-solver-off: sim-hooks
-	tools/run_sim.sh $(CHECK_DIR)/solver_off.log solver_off_tb 1 +incdir+scripts +incdir+$(SIM_HOOKS) \
-	  scripts/solver_off_tb.sv $(SIM_SOURCES)
+	$(call solver_off_sim,) +incdir+$(SIM_HOOKS) $(SIM_SOURCES)
 
 sim-reset-x:
-	tools/run_sim.sh $(CHECK_DIR)/reset_x.log reset_x_tb 1 +incdir+scripts scripts/reset_x_tb.sv $(SIM_SOURCES)
+	$(call reset_x_sim,) $(SIM_SOURCES)
 
 sim-mbist: sim-hooks
-	tools/run_sim.sh $(CHECK_DIR)/mbist.log mbist_tb 1 +incdir+scripts +incdir+$(SIM_HOOKS) +lanes=$(CHECK_LANES) \
-	  scripts/mbist_tb.sv $(SIM_SOURCES)
+	$(call mbist_sim,)
 
 sim-scan:
 	CHECK_NETLIST=$(SCAN_NETLIST) CHAIN_INCLUDE=$(CHECK_DIR)/scan/chains.svh $(CHECK_OPENROAD) scripts/chain_lengths.tcl
-	tools/run_sim.sh $(CHECK_DIR)/scan.log scan_shift_tb 1 +incdir+$(CHECK_DIR)/scan scripts/scan_shift_tb.sv $(SCAN_NETLIST)
+	$(call scan_sim,) $(SCAN_NETLIST)
 
 # ------------------------------------------------------------------ bad inputs
 # Each check is run once on a copy of its input with one fault, and must
@@ -106,36 +118,92 @@ check-upf-bad:
 	@mkdir -p $(CHECK_DIR)/bad
 	sed 's/-elements {u_solver}/-elements {u_solvr}/' upf/mullein_hil.upf > $(CHECK_DIR)/bad/misnamed.upf
 	CHECK_NETLIST=$(SIM_NETLIST) CHECK_UPF=$(CHECK_DIR)/bad/misnamed.upf \
-	  scripts/expect_fail.sh "cells under u_solvr" $(LAYOUT_EXE) -exit scripts/check_upf.tcl
+	  scripts/expect_fail.sh "cells under u_solvr" $(LAYOUT_EXE) -threads $(CHECK_THREADS) -exit scripts/check_upf.tcl
+
+# derive_bad writes one netlist fault: $(call bad_netlist,KIND,NAME,SETTINGS)
+bad_netlist = BAD_KIND=$(1) $(3) CHECK_NETLIST=$(SIM_NETLIST) BAD_NETLIST=$(CHECK_DIR)/bad/$(2).v \
+  $(CHECK_OPENROAD) scripts/derive_bad.tcl
 
 ifeq ($(SIM_DESIGN),rtl)
+RTL_FAULTS = +incdir+$(CHECK_CASE)/rtl_faults
+
 sim-solver-off-bad:
-	scripts/expect_fail.sh "FAIL scan_out is unknown" tools/run_sim.sh $(CHECK_DIR)/solver_off_bad.log solver_off_tb 1 +incdir+scripts \
-	  +incdir+$(CHECK_CASE)/rtl_unclamped scripts/solver_off_tb.sv $(SIM_SOURCES)
-else
-# The forces come from the good netlist, because its clamps define the
-# solver's outputs.
-sim-solver-off-bad: sim-hooks
-	BAD_KIND=clamp_bypass BAD_PORT="scan_out[0]" CHECK_NETLIST=$(SIM_NETLIST) BAD_NETLIST=$(CHECK_DIR)/bad/unclamped.v \
-	  $(CHECK_OPENROAD) scripts/derive_bad.tcl
-	scripts/expect_fail.sh "FAIL scan_out is unknown" tools/run_sim.sh $(CHECK_DIR)/solver_off_bad.log solver_off_tb 1 +incdir+scripts \
-	  +incdir+$(SIM_HOOKS) scripts/solver_off_tb.sv $(CHECK_DIR)/bad/unclamped.v
-endif
+	scripts/expect_fail.sh "FAIL scan_out is .* with the solver off" \
+	  $(call solver_off_sim,_bad_unclamped) $(RTL_FAULTS) +fault=scan_out_unclamped $(SIM_SOURCES)
+	scripts/expect_fail.sh "FAIL STATUS with the solver off reads" \
+	  $(call solver_off_sim,_bad_idle) $(RTL_FAULTS) +fault=idle_unclamped $(SIM_SOURCES)
+	scripts/expect_fail.sh "FAIL trace 3 entry [0-9]+ reads .* with the solver off" \
+	  $(call solver_off_sim,_bad_trace_reset) $(RTL_FAULTS) +fault=trace_on_solver_reset $(SIM_SOURCES)
+	scripts/expect_fail.sh "FAIL [0-9]+ ring words were not forwarded" \
+	  $(call solver_off_sim,_bad_ring_reset) $(RTL_FAULTS) +fault=ring_on_solver_reset $(SIM_SOURCES)
 
 sim-reset-x-bad:
-	BAD_KIND=reset_lost CHECK_NETLIST=$(SIM_NETLIST) BAD_NETLIST=$(CHECK_DIR)/bad/reset_lost.v $(CHECK_OPENROAD) scripts/derive_bad.tcl
-	scripts/expect_fail.sh "FAIL s_axi_bvalid is" tools/run_sim.sh $(CHECK_DIR)/reset_x_bad.log reset_x_tb 1 +incdir+scripts \
-	  scripts/reset_x_tb.sv $(CHECK_DIR)/bad/reset_lost.v
+	scripts/expect_fail.sh "FAIL s_axi_bvalid is" \
+	  $(call reset_x_sim,_bad_regs) $(RTL_FAULTS) +define+RESET_FAULTS +fault=regs_reset_lost $(SIM_SOURCES)
+	scripts/expect_fail.sh "FAIL hub_out_data is" \
+	  $(call reset_x_sim,_bad_hub) $(RTL_FAULTS) +define+RESET_FAULTS +fault=hub_reset_lost $(SIM_SOURCES)
+	scripts/expect_fail.sh "FAIL RING reads" \
+	  $(call reset_x_sim,_bad_ring) $(RTL_FAULTS) +define+RESET_FAULTS +fault=couple_mask_unknown $(SIM_SOURCES)
+	scripts/expect_fail.sh "FAIL CFG_DATA row scale 0 reads" \
+	  $(call reset_x_sim,_bad_scale) $(RTL_FAULTS) +define+RESET_FAULTS +fault=row_scale_unknown $(SIM_SOURCES)
+else
+# The forces come from the good layout, because its clamps and domains
+# define the solver's outputs, and the hooks refuse the bad netlist with
+# that layout. Bit 46 of the clamps is solver_idle.
+sim-solver-off-bad: sim-hooks
+	$(call bad_netlist,clamp_bypass,unclamped,BAD_PORT="scan_out[0]")
+	scripts/expect_fail.sh "FAIL scan_out is .* with the solver off" \
+	  $(call solver_off_sim,_bad_unclamped) +incdir+$(SIM_HOOKS) $(CHECK_DIR)/bad/unclamped.v
+	CHECK_NETLIST=$(CHECK_DIR)/bad/unclamped.v CHECK_DEF=$(PLACED_DEF) HOOK_DIR=$(CHECK_DIR)/bad/hooks \
+	  scripts/expect_fail.sh "FAIL 1 cells of the layout are not in the netlist" $(CHECK_OPENROAD) scripts/sim_hooks.tcl
+	$(call bad_netlist,clamp_bypass,idle_unclamped,BAD_CLAMP="u_iso.g_bit[46].u_clamp")
+	scripts/expect_fail.sh "FAIL STATUS with the solver off reads" \
+	  $(call solver_off_sim,_bad_idle) +incdir+$(SIM_HOOKS) $(CHECK_DIR)/bad/idle_unclamped.v
+	$(call bad_netlist,solver_reset,trace_reset,BAD_REGISTER='^u_trace\.g_buffer\[3\]\.u_buffer\.read_data\[')
+	scripts/expect_fail.sh "FAIL trace 3 entry [0-9]+ reads .* with the solver off" \
+	  $(call solver_off_sim,_bad_trace_reset) +incdir+$(SIM_HOOKS) $(CHECK_DIR)/bad/trace_reset.v
+	$(call bad_netlist,solver_reset,ring_reset,BAD_REGISTER='^u_ring\.ring_out_valid\$$')
+	scripts/expect_fail.sh "FAIL [0-9]+ ring words were not forwarded" \
+	  $(call solver_off_sim,_bad_ring_reset) +incdir+$(SIM_HOOKS) $(CHECK_DIR)/bad/ring_reset.v
 
+sim-reset-x-bad:
+	$(call bad_netlist,reset_lost,reset_lost,)
+	scripts/expect_fail.sh "FAIL s_axi_bvalid is" $(call reset_x_sim,_bad_regs) $(CHECK_DIR)/bad/reset_lost.v
+	$(call bad_netlist,reset_lost,hub_reset_lost,BAD_PORT="hub_out_data[7]")
+	scripts/expect_fail.sh "FAIL hub_out_data is" $(call reset_x_sim,_bad_hub) $(CHECK_DIR)/bad/hub_reset_lost.v
+	$(call bad_netlist,reset_lost,ring_reset_lost,BAD_REGISTER='^u_regs\.couple_mask\[2\]')
+	scripts/expect_fail.sh "FAIL RING reads" $(call reset_x_sim,_bad_ring) $(CHECK_DIR)/bad/ring_reset_lost.v
+	$(call bad_netlist,reset_lost,scale_reset_lost,BAD_REGISTER='^u_solver\.u_tree\.scale\[0\]\[2\]')
+	scripts/expect_fail.sh "FAIL CFG_DATA row scale 0 reads" \
+	  $(call reset_x_sim,_bad_scale) $(CHECK_DIR)/bad/scale_reset_lost.v
+endif
+
+# A stuck cell or read data bit must fail its own macro and no other, and a
+# macro that its test commands never reached must keep the words it held.
 sim-mbist-bad: sim-hooks
-	scripts/expect_fail.sh "^bank 2 FAIL" tools/run_sim.sh $(CHECK_DIR)/mbist_bad.log mbist_tb 1 +incdir+scripts \
-	  +incdir+$(SIM_HOOKS) +fault +lanes=$(CHECK_LANES) scripts/mbist_tb.sv $(SIM_SOURCES)
+	scripts/expect_fail.sh "FAIL macros not passed: bank 2 \([^,]*\)$$" $(call mbist_sim,_bad_bank) +stuck_bank=2
+	scripts/expect_fail.sh "FAIL macros not passed: trace buffer 4 \([^,]*\)$$" \
+	  $(call mbist_sim,_bad_trace) +stuck_trace=4
+	scripts/expect_fail.sh "FAIL macros not passed: trace buffer 1 \([^,]*\)$$" \
+	  $(call mbist_sim,_bad_read_b) +stuck_read_b=1
+	scripts/expect_fail.sh "FAIL bank 1 .* marker word after the test reads 0000a5c3" \
+	  $(call mbist_sim,_bad_bank_commands) +lost_bank_commands=1
+	scripts/expect_fail.sh "FAIL trace buffer 2 .* entry 0 after the test reads" \
+	  $(call mbist_sim,_bad_trace_commands) +lost_trace_commands=2
 
+# The swapped ports run with the chain table of the good netlist. Chains 0
+# and 1 of the tile are equally long, so only their own data tell them apart.
 sim-scan-bad:
 	BAD_KIND=scan_enable_lost CHECK_NETLIST=$(SCAN_NETLIST) BAD_NETLIST=$(CHECK_DIR)/bad/scan_enable_lost.v \
 	  $(CHECK_OPENROAD) scripts/derive_bad.tcl
-	scripts/expect_fail.sh "FAIL chain 0 " tools/run_sim.sh $(CHECK_DIR)/scan_bad.log scan_shift_tb 1 +incdir+$(CHECK_DIR)/scan \
-	  scripts/scan_shift_tb.sv $(CHECK_DIR)/bad/scan_enable_lost.v
+	scripts/expect_fail.sh "FAIL chain 0 " $(call scan_sim,_bad_enable) $(CHECK_DIR)/bad/scan_enable_lost.v
+	BAD_KIND=scan_out_swap CHECK_NETLIST=$(SCAN_NETLIST) BAD_NETLIST=$(CHECK_DIR)/bad/scan_out_swap.v \
+	  $(CHECK_OPENROAD) scripts/derive_bad.tcl
+	scripts/expect_fail.sh "FAIL chain [01] " $(call scan_sim,_bad_swap) $(CHECK_DIR)/bad/scan_out_swap.v
+	BAD_KIND=chain_skip CHECK_NETLIST=$(SCAN_NETLIST) BAD_NETLIST=$(CHECK_DIR)/bad/chain_skip.v \
+	  $(CHECK_OPENROAD) scripts/derive_bad.tcl
+	CHECK_NETLIST=$(CHECK_DIR)/bad/chain_skip.v CHAIN_INCLUDE=$(CHECK_DIR)/bad/chains.svh \
+	  scripts/expect_fail.sh "flops on no chain" $(CHECK_OPENROAD) scripts/chain_lengths.tcl
 
 # ------------------------------------------------------------------ small case
 # The checks and their faults on the small scan netlist, which needs no

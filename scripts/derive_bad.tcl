@@ -116,7 +116,9 @@ switch $kind {
     $inst setPlacementStatus FIRM
   }
   clamp_bypass {
-    if {[info exists ::env(BAD_PORT)]} {
+    if {[info exists ::env(BAD_CLAMP)]} {
+      set clamp [inst_named $block $::env(BAD_CLAMP)]
+    } elseif {[info exists ::env(BAD_PORT)]} {
       set clamp [driver_clamp $::env(BAD_PORT)]
     } else {
       set clamp [first_inst {^u_iso\..*u_clamp$}]
@@ -165,6 +167,47 @@ switch $kind {
       }
     }
   }
+  chain_skip {
+    # The second flop of the first chain with three or more leaves the
+    # chain and keeps its function
+    set flops {}
+    for {set index 0} {$index < [scan_port_count $block] && [llength $flops] < 3} {incr index} {
+      set flops [dict get [trace_chain $block $index] flops]
+    }
+    if {[llength $flops] < 3} {
+      error "no chain holds three flops"
+    }
+    set inst [lindex $flops 1]
+    set target [plain_name $inst]
+    [$inst findITerm SCD] disconnect
+    [$inst findITerm SCD] connect [[$inst findITerm Q] getNet]
+    [[lindex $flops 2] findITerm SCD] disconnect
+    [[lindex $flops 2] findITerm SCD] connect [[[lindex $flops 0] findITerm Q] getNet]
+  }
+  scan_out_swap {
+    # The cells that drive the two ports trade nets, so each port shows the
+    # other chain
+    set target "scan_out\[0\] and scan_out\[1\]"
+    set drivers {}
+    foreach port {scan_out[0] scan_out[1]} {
+      set net [[find_port $block $port] getNet]
+      set found NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set found $iterm
+        }
+      }
+      if {$found eq "NULL"} {
+        error "no cell drives $port"
+      }
+      lappend drivers $found $net
+    }
+    lassign $drivers first_driver first_net second_driver second_net
+    $first_driver disconnect
+    $second_driver disconnect
+    $first_driver connect $second_net
+    $second_driver connect $first_net
+  }
   chain_cut {
     set chain [trace_chain $block 0]
     set inst [lindex [dict get $chain flops] 1]
@@ -190,10 +233,33 @@ switch $kind {
     [$inst findITerm SCE] connect [tie_net sg13g2_tielo L_LO]
   }
   reset_lost {
-    set inst [driver_register s_axi_bvalid]
+    if {[info exists ::env(BAD_REGISTER)]} {
+      set inst [first_inst $::env(BAD_REGISTER)]
+    } elseif {[info exists ::env(BAD_PORT)]} {
+      set inst [driver_register $::env(BAD_PORT)]
+    } else {
+      set inst [driver_register s_axi_bvalid]
+    }
     set target [plain_name $inst]
     [$inst findITerm RESET_B] disconnect
     [$inst findITerm RESET_B] connect [tie_net sg13g2_tiehi L_HI]
+  }
+  solver_reset {
+    # Always-on registers wrongly reset by the solver domain reset, taken
+    # from the sequencer's busy flop
+    set solver_reset [[[first_inst {^u_solver\.u_seq\.busy\$}] findITerm RESET_B] getNet]
+    set moved {}
+    foreach inst [$block getInsts] {
+      if {[is_flop $inst] && [regexp [need_env BAD_REGISTER] [plain_name $inst]]} {
+        [$inst findITerm RESET_B] disconnect
+        [$inst findITerm RESET_B] connect $solver_reset
+        lappend moved [plain_name $inst]
+      }
+    }
+    if {[llength $moved] == 0} {
+      error "no register matches $::env(BAD_REGISTER)"
+    }
+    set target "[lindex $moved 0] and [expr {[llength $moved] - 1}] more"
   }
   default {
     error "unknown fault $kind"

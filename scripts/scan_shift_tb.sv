@@ -1,6 +1,6 @@
 // ============================================================================
 // scan_shift_tb.sv
-// 0011 flush through every scan chain
+// Random flush through every scan chain
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -10,8 +10,8 @@ module scan_shift_tb;
   `include "chains.svh"
 
   localparam real SHIFT_PERIOD = 40.0;
-  localparam int  PATTERN_LENGTH = 4;
-  localparam logic [3:0] PATTERN = 4'b0011;
+  localparam int  TAIL_BITS = 16;
+  localparam logic [3:0] LEAD = 4'b0110;
 
   logic        clk = 1'b0;
   logic        aclk = 1'b0;
@@ -62,12 +62,15 @@ module scan_shift_tb;
 
   // ------------------------------------------------------------------ shift
   // Both clocks shift at the same rate and edge. The chains are first
-  // filled with zeros, so the first 1 of the pattern leaves each chain
-  // exactly its length after it entered.
+  // filled with zeros, then each chain gets 0110 and its own random bits,
+  // so a bit that leaves the wrong port or after the wrong number of shifts
+  // is seen even between chains of equal length.
 
   int longest;
   int errors = 0;
-  int cycle;
+  int ones [12];
+  int zeros [12];
+  bit sent [12][$];
 
   task automatic shift_edge();
     #(SHIFT_PERIOD / 2) {clk, aclk} = 2'b11;
@@ -80,19 +83,26 @@ module scan_shift_tb;
       longest = (CHAIN_LENGTH[index] > longest) ? CHAIN_LENGTH[index] : longest;
     end
 
-    for (cycle = 0; cycle < longest + 2; cycle++) begin
+    for (int cycle = 0; cycle < longest + 2; cycle++) begin
       scan_in = '0;
       shift_edge();
     end
 
-    for (cycle = 0; cycle < longest + 4 * PATTERN_LENGTH; cycle++) begin
-      scan_in = {12{PATTERN[PATTERN_LENGTH - 1 - cycle % PATTERN_LENGTH]}};
+    for (int cycle = 0; cycle < longest + TAIL_BITS; cycle++) begin
+      foreach (CHAIN_LENGTH[index]) begin
+        sent[index].push_back(cycle < 4 ? LEAD[3 - cycle] : 1'($urandom));
+        scan_in[index] = sent[index][cycle];
+      end
       #1;
       foreach (CHAIN_LENGTH[index]) begin
         logic expected;
         int   entered;
         entered = cycle - CHAIN_LENGTH[index];
-        expected = (entered < 0) ? 1'b0 : PATTERN[PATTERN_LENGTH - 1 - entered % PATTERN_LENGTH];
+        expected = (entered < 0) ? 1'b0 : sent[index][entered];
+        if (entered >= 0) begin
+          ones[index] += expected;
+          zeros[index] += !expected;
+        end
         expected ^= CHAIN_INVERTS[index];
         if (scan_out[index] !== expected) begin
           if (errors < 20) begin
@@ -106,7 +116,8 @@ module scan_shift_tb;
     end
 
     foreach (CHAIN_LENGTH[index]) begin
-      $display("chain %0d: %0d flops", index, CHAIN_LENGTH[index]);
+      $display("chain %0d: %0d flops, %0d ones and %0d zeros checked", index, CHAIN_LENGTH[index], ones[index],
+               zeros[index]);
     end
     if (errors == 0) begin
       $display("SIM PASS");
