@@ -76,7 +76,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 # ---------------------------------------------------------------- power
 # Feed points stand for the TopMetal2 taps on the TopMetal1 straps below them,
-# in die coordinates (um). The core runs from (10.08, 11.34) to (2246.40, 1504.44)
+# in die coordinates (um). The core runs from (10.08, 11.34) to (2245.92, 1504.44)
 # and the solver region from the core's south edge to y = 865.62. Each point is
 # the planned tap moved onto the nearest TopMetal1 strap of its own net:
 #   VDD_AON  x at 1/8, 3/8, 5/8, 7/8 of the core width, at the strip's mid-height
