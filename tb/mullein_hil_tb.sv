@@ -275,7 +275,7 @@ module mullein_hil_tb;
 
   int     error_count = 0;
   bit     checks_on = 1'b0;
-  longint watchdog_cycles = 400000;
+  longint watchdog_cycles = 2000 * STEP_BOUND;
   string test_name = "workload";
   int    seed = 1;
 

@@ -7,6 +7,10 @@
 // Master
 // ----------------------------------------------------------------------------
 
+// An access may wait for the step in flight to drain, and one queued
+// behind an indirect write waits for that write as well (aclk cycles).
+localparam int ACCESS_LIMIT = 4 * STEP_BOUND;
+
 int  axi_delay_max = 2;
 bit  axi_abort = 1'b0;
 
@@ -69,8 +73,8 @@ task automatic axi_write_transfer(input logic [15:0] address, input logic [31:0]
     if (!(aw_done && w_done)) begin
       @(posedge aclk);
       waited++;
-      if (waited == 2000) begin
-        report_error($sformatf("write to 0x%04h not accepted in 2000 aclk cycles", address));
+      if (waited == ACCESS_LIMIT) begin
+        report_error($sformatf("write to 0x%04h not accepted in %0d aclk cycles", address, ACCESS_LIMIT));
         s_axi_awvalid <= 1'b0;
         s_axi_wvalid <= 1'b0;
         return;
@@ -97,8 +101,8 @@ task automatic axi_write_transfer(input logic [15:0] address, input logic [31:0]
     end
     @(posedge aclk);
     waited++;
-    if (waited == 2000) begin
-      report_error($sformatf("write to 0x%04h got no response in 2000 aclk cycles", address));
+    if (waited == ACCESS_LIMIT) begin
+      report_error($sformatf("write to 0x%04h got no response in %0d aclk cycles", address, ACCESS_LIMIT));
       s_axi_bready <= 1'b0;
       return;
     end
@@ -134,8 +138,8 @@ task automatic axi_read_transfer(input logic [15:0] address, output logic [31:0]
     end
     @(posedge aclk);
     waited++;
-    if (waited == 2000) begin
-      report_error($sformatf("read of 0x%04h not accepted in 2000 aclk cycles", address));
+    if (waited == ACCESS_LIMIT) begin
+      report_error($sformatf("read of 0x%04h not accepted in %0d aclk cycles", address, ACCESS_LIMIT));
       s_axi_arvalid <= 1'b0;
       return;
     end
@@ -161,8 +165,8 @@ task automatic axi_read_transfer(input logic [15:0] address, output logic [31:0]
     end
     @(posedge aclk);
     waited++;
-    if (waited == 2000) begin
-      report_error($sformatf("read of 0x%04h got no data in 2000 aclk cycles", address));
+    if (waited == ACCESS_LIMIT) begin
+      report_error($sformatf("read of 0x%04h got no data in %0d aclk cycles", address, ACCESS_LIMIT));
       s_axi_rready <= 1'b0;
       return;
     end

@@ -31,6 +31,7 @@ bit           first_mark_open = 1'b0;
 int           probe_mismatches = 0;
 bit           overflow_expected = 1'b0;
 longint       own_words_seen = 0;
+logic [63:0]  own_last_word = '0;
 longint       own_words_dropped = 0;
 longint       own_next_step = 0;
 
@@ -237,6 +238,7 @@ int          tile_phase_min = -100;
 int          tile_phase_max = 100;
 int          tile_phase_sweep = 0;
 logic [11:0] tile_sent_stamp[4] = '{default: '0};
+logic [63:0] tile_sent_word[4] = '{default: '0};
 bit          tile_sent_any[4] = '{0, 0, 0, 0};
 int          phase_histogram[int];
 int          step_period_estimate = STEP_PERIOD;
@@ -262,9 +264,76 @@ function automatic void tile_emit(int tile, logic [11:0] stamp, longint cycle);
     return;
   tile_sent_any[tile] = 1'b1;
   tile_sent_stamp[tile] = stamp;
+  tile_sent_word[tile] = tile_word(tile, stamp);
   if (cycle <= clk_cycle)
     cycle = clk_cycle + 1;
-  ring_send(cycle, tile_word(tile, stamp));
+  ring_send(cycle, tile_sent_word[tile]);
+endfunction
+
+// ----------------------------------------------------------------------------
+// Closed ring
+// ----------------------------------------------------------------------------
+
+// With the ring closed, a word that leaves ring_out passes the three other
+// tiles and is back at ring_in nine cycles later, unless the tile that sent
+// it has ring_enable set and removes it. A word carrying the tile's own
+// place on the ring always comes back, and the tile itself decides.
+bit          ring_closed = 1'b0;
+int          ring_place = 0;
+bit          tile_enable[4] = '{1, 1, 1, 1};
+bit          ring_hold = 1'b0;
+logic [63:0] ring_parked[$];
+
+// A word watched while it goes round, and what the tile does with it
+logic [63:0] watched_word = '0;
+bit          watching = 1'b0;
+int          watched_passes = 0;
+int          watched_captures = 0;
+int          newer_overwrites = 0;
+
+function automatic void ring_return(logic [63:0] word);
+  logic [1:0] source = word[61:60];
+
+  if (watching && word === watched_word)
+    watched_passes++;
+  if (int'(source) != ring_place && tile_enable[source])
+    return;
+  if (ring_hold)
+    ring_parked.push_back(word);
+  else
+    ring_send(clk_cycle + 9, word);
+endfunction
+
+// Parked words go back on the ring one a cycle, once a register write that
+// changes removal or capture has taken effect.
+function automatic void ring_release();
+  longint cycle = clk_cycle + 1;
+
+  while (ring_parked.size() > 0) begin
+    ring_send(cycle, ring_parked.pop_front());
+    cycle++;
+  end
+endfunction
+
+// Captures that the hazard of a stale ring word would show. An entry that
+// already holds a newer stamp of the same parity must never be overwritten.
+function automatic void capture_watch(logic [63:0] word);
+  logic [1:0]  source = word[61:60];
+  logic [11:0] stamp = word[59:48];
+  logic [11:0] newer;
+
+  if (word[63:62] != 2'b01 || !ring_model.coupled_tiles()[source])
+    return;
+  if (watching && word === watched_word)
+    watched_captures++;
+  if (ring_model.entry_valid[source][stamp[0]]) begin
+    newer = ring_model.entry_stamp[source][stamp[0]] - stamp;
+    if (newer != 12'd0 && !newer[11]) begin
+      newer_overwrites++;
+      note($sformatf("ring word of tile %0d stamp %0d overwrites the newer stamp %0d",
+                     source, stamp, ring_model.entry_stamp[source][stamp[0]]));
+    end
+  end
 endfunction
 
 // Own word of stamp s seen at ring_out
@@ -437,6 +506,7 @@ function automatic void own_word_seen(logic [63:0] word);
   logic [63:0] expected;
 
   own_words_seen++;
+  own_last_word = word;
   if (step_number < 0) begin
     report_error($sformatf("ring word 0x%016h is neither forwarded nor the own word of a pending step", word));
     return;
@@ -509,6 +579,7 @@ always @(posedge clk) begin
     end
     else
       forward_expected[clk_cycle + 3] = sampled.ring_in_data;
+    capture_watch(sampled.ring_in_data);
     ring_model.capture(sampled.ring_in_data);
     ring_captured++;
   end
@@ -542,6 +613,8 @@ always @(posedge clk) begin
       report_error($sformatf("unexpected ring word 0x%016h", sampled.ring_out_data));
   end
   removed_at.delete(clk_cycle);
+  if (ring_closed && sampled.ring_out_valid && !in_reset)
+    ring_return(sampled.ring_out_data);
 
   // Hub input handshake
   if (sampled.hub_in_valid && sampled.hub_in_ready && !in_reset) begin

@@ -21,6 +21,18 @@ end
 
 localparam int NETWORK_STEPS = 1200;
 
+// Run budgets. One register access of the bench's master, random delays
+// included, averages about 18 clk cycles and is budgeted at 24. A
+// configuration word takes two accesses, its address and its data.
+localparam int ACCESS_CYCLES = 24;
+localparam int CONFIG_WORDS  = 24 * LANES * K + 24 + 18 * 6;
+localparam int LOAD_CYCLES   = 2 * CONFIG_WORDS * ACCESS_CYCLES;
+
+// March C- makes ten passes over every word of a port. Banks are tested on
+// one port and trace buffers on both.
+localparam int BANK_TEST_CYCLES  = 10 * 256;
+localparam int TRACE_TEST_CYCLES = 10 * 512 * 2;
+
 logic [15:0]  network_coefficient[24 * 24 + 1];
 logic [7:0]   network_row_scale[24 + 1];
 logic [15:0]  network_element[18 * 8 + 1];
@@ -146,7 +158,18 @@ class bench_runs;
   endtask
 
   function longint steps_of(int count);
-    return longint'(count) * STEP_BOUND + 1000;
+    return longint'(count + 6) * STEP_BOUND;
+  endfunction
+
+  // Watchdog of a run: whole configuration loads or read-backs, steps at the
+  // bound, and the other register traffic and waits in clk cycles
+  function longint run_budget(int loads, int steps, longint cycles);
+    return longint'(loads) * LOAD_CYCLES + longint'(steps) * STEP_BOUND + cycles;
+  endfunction
+
+  // A STATUS read takes at least two aclk cycles
+  function int reads_within(longint cycles);
+    return int'(cycles / 4) + 16;
   endfunction
 
   task wait_clk(int cycles);
@@ -163,7 +186,7 @@ class bench_runs;
   endtask
 
   task wait_idle(string what);
-    wait_status_bit(STATUS_IDLE, 1'b1, 200, what);
+    wait_status_bit(STATUS_IDLE, 1'b1, reads_within(2 * STEP_BOUND), what);
   endtask
 
   // Power-down order: stop, wait idle, clamp, clock off, reset
@@ -282,12 +305,16 @@ class bench_runs;
     value[22:20] = probe1[2:0];
 
     // The cycle in which a new setting acts is not visible at the ports, so
-    // the background words pause around the write.
+    // the background words pause around the write, and on a closed ring the
+    // returning words wait until it has taken effect.
     saved_background = ring_background_percent;
     ring_background_percent = 0;
-    wait_clk(8);
+    ring_hold = 1'b1;
+    wait_clk(12);
     write_register(REG_RING, value);
     wait_clk(8);
+    ring_hold = 1'b0;
+    ring_release();
     ring_background_percent = saved_background;
   endtask
 
@@ -547,11 +574,14 @@ class bench_runs;
                              own_words_seen, own_words_dropped, expected_own));
     if (own_words_dropped > 0 && !overflow_expected)
       report_error($sformatf("%0d own ring words dropped with room on the ring", own_words_dropped));
+    if (newer_overwrites > 0)
+      report_error($sformatf("%0d captured ring words overwrote a newer stamp", newer_overwrites));
     $display("NOTE steps accepted %0d delivered %0d, probe mismatches %0d",
              accepted_count, delivered_count, probe_mismatches);
     $display("NOTE own ring words seen %0d dropped %0d of %0d, forwarded %0d removed %0d captured %0d",
              own_words_seen, own_words_dropped, expected_own, ring_forwarded, ring_removed, ring_captured);
     $display("NOTE register port writes %0d reads %0d", axi_writes, axi_reads);
+    $display("NOTE run took %0d clk cycles of a budget of %0d", clk_cycle, watchdog_cycles);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -603,7 +633,7 @@ class bench_runs;
   task test_workload();
     longint start_count;
 
-    watchdog_cycles = 200000;
+    watchdog_cycles = run_budget(2, 240, 4000);
     power_up();
     load_random_config(1'b1);
     ring_background_percent = 8;
@@ -739,7 +769,7 @@ class bench_runs;
     int same_count = 0;
     logic [15:0] probe_address = matrix_address(2, 5, 1);
 
-    watchdog_cycles = 60000;
+    watchdog_cycles = run_budget(1, 12, 300 * ACCESS_CYCLES);
 
     // Reset values
     check_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "reset value");
@@ -899,7 +929,7 @@ class bench_runs;
     int probe1;
     longint dropped_before;
 
-    watchdog_cycles = 120000;
+    watchdog_cycles = run_budget(2, 340, 14000);
     power_up();
     load_random_config(1'b0);
     hub_next_tag = 14'h0FE0;
@@ -993,6 +1023,200 @@ class bench_runs;
     set_control(1'b1, 1'b0);
     offer_steps(6, 0, 0);
     wait_delivered(steps_of(12), "own bit set in couple_mask");
+
+    // Register port resets with a word going round the closed ring
+    stop_steps("closed ring");
+    dropped_before = own_words_dropped;
+    partner_reset_case(1'b1);
+    partner_reset_case(1'b0);
+    own_reset_case();
+    if (own_words_dropped != dropped_before)
+      report_error($sformatf("%0d own ring words dropped on the closed ring", own_words_dropped - dropped_before));
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Ring: register port reset with a word going round
+  // ----------------------------------------------------------------------------
+
+  task close_ring(int place);
+    ring_closed = 1'b1;
+    ring_place = place;
+    ring_background_percent = 0;
+    for (int tile = 0; tile < 4; tile++) begin
+      tile_enable[tile] = 1'b1;
+      tile_mode[tile] = TILE_OFF;
+    end
+  endtask
+
+  task wait_tile_word(int tile, string what);
+    logic [11:0] stamp = tile_sent_stamp[tile];
+
+    for (int i = 0; i < 2 * STEP_BOUND; i++) begin
+      if (tile_sent_stamp[tile] != stamp)
+        return;
+      @(posedge clk);
+    end
+    report_error($sformatf("tile %0d sent no word (%s)", tile, what));
+  endtask
+
+  // The tile (place 2) is coupled to tile 1, which follows its words. Tile 1
+  // loses its register port just after it sends a word, so it no longer
+  // removes that word and sends nothing until it is set up again. With the
+  // host rule, tile 1 leaves the couple_mask before its reset and comes back
+  // after it has set ring_enable again. Without it, the tile keeps tile 1
+  // coupled throughout and waits for its next word.
+  task partner_reset_case(bit host_rule);
+    localparam int PLACE = 2;
+    localparam int PARTNER = 1;
+    int probe0;
+    int probe1;
+    int passes;
+    longint delivered_before;
+    longint progress;
+    longint seen;
+    logic [11:0] stamp;
+    string rule = host_rule ? "with the host rule" : "without the host rule";
+
+    close_ring(PLACE);
+    random_ring_probes(probe0, probe1);
+    tile_mode[PARTNER] = TILE_FOLLOW;
+    tile_delay_min[PARTNER] = 1;
+    tile_delay_max[PARTNER] = 30;
+    set_ring(PLACE, 1'b1, 4'b0010, PARTNER, PARTNER, probe0, probe1);
+    set_control(1'b1, 1'b0);
+    offer_steps(1000000, 0, 0);
+    wait_delivered_count(delivered_count + 4, steps_of(4), {"coupled to tile 1 ", rule});
+
+    if (host_rule) begin
+      stop_steps("tile 1 leaves the coupling");
+      set_ring(PLACE, 1'b1, 4'b0000, PARTNER, PARTNER, probe0, probe1);
+      set_control(1'b1, 1'b0);
+      wait_delivered_count(delivered_count + 2, steps_of(2), "tile 1 uncoupled");
+    end
+
+    // Register port reset of tile 1 with its word on the ring
+    wait_tile_word(PARTNER, rule);
+    tile_mode[PARTNER] = TILE_OFF;
+    tile_enable[PARTNER] = 1'b0;
+    watched_word = tile_sent_word[PARTNER];
+    stamp = watched_word[59:48];
+    watched_passes = 0;
+    watched_captures = 0;
+    watching = 1'b1;
+    delivered_before = delivered_count;
+    wait_clk(6 * STEP_PERIOD);
+    progress = delivered_count - delivered_before;
+    passes = watched_passes;
+    note($sformatf("tile 1 reset %s: its word of stamp %0d passed %0d times and was captured %0d times, %0d steps in six step periods",
+                   rule, stamp, passes, watched_captures, progress));
+    if (passes < STEP_PERIOD / 12)
+      report_error($sformatf("word of tile 1 passed only %0d times after its register port reset", passes));
+    if (host_rule) begin
+      if (watched_captures != 0)
+        report_error($sformatf("word of uncoupled tile 1 captured %0d times", watched_captures));
+      if (progress < 4)
+        report_error($sformatf("only %0d steps while tile 1 was out of the coupling", progress));
+      check_events(32'h0, "tile 1 out of the coupling");
+    end
+    else begin
+      if (watched_captures < 2)
+        report_error($sformatf("word of coupled tile 1 captured %0d times on its way round", watched_captures));
+      if (progress > 2)
+        report_error($sformatf("%0d steps without the words of coupled tile 1", progress));
+      check_events(32'h2, "waiting for tile 1");
+    end
+
+    // Tile 1 sets ring_enable again, which removes its old word within one
+    // revolution, then follows the tile's words again
+    tile_enable[PARTNER] = 1'b1;
+    wait_clk(24);
+    passes = watched_passes;
+    if (host_rule) begin
+      // The pair restarts at the stamp of the old word, and the first word
+      // of tile 1 after the restart comes a step late. The second step then
+      // needs exactly the stamp that the old word carried, and would start
+      // early on a captured copy of it.
+      hub_words_left = 0;
+      wait_delivered(steps_of(4), "tile 1 out of the coupling");
+      stop_steps("tile 1 rejoins");
+      hub_next_tag = {hub_next_tag[13:12], stamp};
+      tile_sent_any[PARTNER] = 1'b0;
+      set_ring(PLACE, 1'b1, 4'b0010, PARTNER, PARTNER, probe0, probe1);
+      set_control(1'b1, 1'b0);
+      offer_steps(1000000, 0, 0);
+      seen = own_words_seen;
+      for (int i = 0; i < 2 * STEP_BOUND && own_words_seen == seen; i++)
+        @(posedge clk);
+      tile_emit(PARTNER, stamp, clk_cycle + STEP_PERIOD + 20);
+      tile_mode[PARTNER] = TILE_FOLLOW;
+    end
+    else begin
+      // The first step of tile 1 after its restart sends the next stamp
+      tile_mode[PARTNER] = TILE_FOLLOW;
+      tile_emit(PARTNER, stamp + 12'd1, clk_cycle + 1);
+    end
+    wait_delivered_count(delivered_count + 2, steps_of(2), {"tile 1 back ", rule});
+    write_register(REG_EVENTS, 32'h2);
+    wait_delivered_count(delivered_count + 4, steps_of(4), {"tile 1 back ", rule});
+    hub_words_left = 0;
+    wait_delivered(steps_of(4), {"tile 1 back ", rule});
+    if (watched_passes != passes)
+      report_error("word of tile 1 still going round after ring_enable was set again");
+    watching = 1'b0;
+    stop_steps("end of the tile 1 case");
+    check_events(32'h0, {"tile 1 back ", rule});
+  endtask
+
+  // The tile loses its register port just after its own word has left. With
+  // ring_enable cleared it forwards that word at every revolution, and it
+  // removes the word at the first pass after ring_enable is set again.
+  task own_reset_case();
+    localparam int PLACE = 2;
+    int probe0;
+    int probe1;
+    int passes;
+    longint seen;
+
+    close_ring(PLACE);
+    random_ring_probes(probe0, probe1);
+    set_ring(PLACE, 1'b1, 4'b0000, 0, 0, probe0, probe1);
+    set_control(1'b1, 1'b0);
+    offer_steps(1000000, 0, 0);
+    wait_delivered_count(delivered_count + 3, steps_of(3), "own words on a closed ring");
+
+    seen = own_words_seen;
+    for (int i = 0; i < 2 * STEP_BOUND && own_words_seen == seen; i++)
+      @(posedge clk);
+    if (own_words_seen == seen)
+      report_error("no own word left before the register port reset");
+    watched_word = own_last_word;
+    watched_passes = 0;
+    watching = 1'b1;
+    ring_hold = 1'b1;
+    hub_words_left = 0;
+    pulse_reset(1'b0, 1'b1, 8);
+    wait_clk(8);
+    ring_hold = 1'b0;
+    ring_release();
+
+    power_up();
+    load_random_tables(1'b0);
+    passes = watched_passes;
+    note($sformatf("own word of stamp %0d passed %0d times with ring_enable cleared", watched_word[59:48], passes));
+    if (passes < 16)
+      report_error($sformatf("own word passed only %0d times after the register port reset", passes));
+    set_ring(PLACE, 1'b1, 4'b0000, 0, 0, probe0, probe1);
+    passes = watched_passes;
+    wait_clk(36);
+    if (watched_passes != passes)
+      report_error("own word still forwarded after ring_enable was set again");
+    watching = 1'b0;
+
+    set_control(1'b1, 1'b0);
+    offer_steps(4, 0, 0);
+    wait_delivered(steps_of(8), "after the register port reset");
+    stop_steps("end of the own word case");
+    ring_closed = 1'b0;
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1003,7 +1227,7 @@ class bench_runs;
     longint delivered_before;
     longint accepted_before;
 
-    watchdog_cycles = 120000;
+    watchdog_cycles = run_budget(1, 220, 6000);
     power_up();
     load_random_config(1'b0);
     setup_coupling(1, 4'b1000);
@@ -1029,7 +1253,7 @@ class bench_runs;
     // Random ready with gaps on the input
     hub_out_mode = 1;
     hub_out_percent = 30;
-    offer_steps(30, 0, 150);
+    offer_steps(30, 0, STEP_BOUND);
     wait_delivered(steps_of(150), "random ready, gaps");
     hub_out_percent = 85;
     offer_steps(30, 0, 4);
@@ -1057,7 +1281,7 @@ class bench_runs;
     logic [31:0] data;
     longint held;
 
-    watchdog_cycles = 200000;
+    watchdog_cycles = run_budget(7, 200, 8000);
 
     // Inputs offered before the solver has power are not taken
     hub_next_tag = $urandom();
@@ -1089,7 +1313,7 @@ class bench_runs;
     wait_clk(600);
     ring_background_percent = 0;
 
-    // Power-up with the register step_number
+    // Power-up, one register write a step
     set_power(1'b1, 1'b1, 1'b1);
     repeat (4) @(posedge aclk);
     set_power(1'b1, 1'b1, 1'b0);
@@ -1101,12 +1325,113 @@ class bench_runs;
     read_expect(REG_CFG_DATA, data, RESP_SLVERR, "solver_clk_en = 0 alone");
     set_power(1'b0, 1'b1, 1'b0);
 
+    check_solver_cleared("after the power cycle");
     load_random_config(1'b1);
     if (pending.size() != held)
       report_error("hub input taken before solver_run was set again");
     set_control(1'b1, 1'b1);
     wait_delivered(steps_of(120), "after power-up");
     check_trace_recent(12);
+
+    // Solver resets with the solver clock stopped
+    core_reset_clock_stopped();
+    for (int round = 0; round < 10; round++)
+      port_reset_in_step(round, 10);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Solver resets with the solver clock stopped
+  // ----------------------------------------------------------------------------
+
+  // A solver reset clears the row scales and element tables, and the banks
+  // keep their words.
+  task check_solver_cleared(string what);
+    for (int i = 0; i < 6; i++) begin
+      cfg_check(16'h0800 + 16'($urandom_range(0, 23)));
+      cfg_check(16'h0C00 + 16'(8 * $urandom_range(0, 17) + $urandom_range(0, 7)));
+      cfg_check(matrix_address($urandom_range(0, LANES - 1), $urandom_range(0, 23), $urandom_range(0, K - 1)));
+    end
+  endtask
+
+  task run_steps(longint count, string what);
+    set_control(1'b1, 1'b0);
+    offer_steps(count, 0, 0);
+    wait_delivered(steps_of(count + 2), what);
+    stop_steps(what);
+  endtask
+
+  // Power-down to the clock stop (steps 1 to 4), then rst_n at its minimum
+  // length, so the solver reset is asserted and released with the clock
+  // stopped. The power-down and power-up then go on in order.
+  task core_reset_clock_stopped();
+    set_ring(0, 1'b0, 4'b0000, 0, 0, 0, 1);
+    run_steps(6, "before the core reset with the clock stopped");
+    set_power(1'b1, 1'b1, 1'b0);
+    set_power(1'b1, 1'b0, 1'b0);
+    pulse_reset(1'b1, 1'b0, 8);
+    wait_status_bit(STATUS_SOLVER_RESET, 1'b0, 20, "solver reset release, clock stopped");
+    check_register(REG_STATUS, 32'h0, 32'h6, "after the core reset with the clock stopped");
+    set_power(1'b1, 1'b0, 1'b1);
+    wait_clk(40);
+    power_up();
+    check_solver_cleared("after the core reset with the clock stopped");
+    load_random_tables(1'b0);
+    run_steps(4, "after the core reset with the clock stopped");
+  endtask
+
+  // One step alone on an idle solver, cut by a register port reset a chosen
+  // number of cycles after it was taken. The reset clears POWER, so the
+  // solver clock stops at once and the solver reset follows two cycles
+  // later, with the pipelines frozen at that point of the step. The step's
+  // probe word leaves if its last probe row reached the hub before the
+  // clamps closed, and is discarded otherwise. Power-up follows in order,
+  // then steps on reloaded tables.
+  int cut_last_abandoned = -1;
+  int cut_first_delivered = 1 << 30;
+
+  task port_reset_in_step(int round, int rounds);
+    int span = 24 * K + 24;
+    int offset = 2 + (round * span) / rounds + $urandom_range(0, span / rounds - 1);
+    longint step_number;
+    longint handshake;
+    bit delivered;
+
+    set_ring(0, 1'b0, 4'b0000, 0, 0, 0, 1);
+    set_control(1'b1, 1'b0);
+    step_number = accepted_count;
+    offer_steps(1, 0, 0);
+    wait_accepted_count(step_number + 1, steps_of(1), "step before the register port reset");
+    handshake = clk_cycle;
+
+    // The model computes the step now, before the reset clears its state
+    snapshot_pending();
+    compute_until(step_number);
+    while (clk_cycle < handshake + 3 + offset)
+      @(posedge clk);
+    pulse_reset(1'b0, 1'b1, 8);
+    wait_clk(40);
+    delivered = (pending.size() == 0);
+    if (!delivered)
+      drop_pending("the register port reset");
+    if (delivered && offset > cut_last_abandoned && offset < cut_first_delivered)
+      cut_first_delivered = offset;
+    if (!delivered && offset > cut_last_abandoned)
+      cut_last_abandoned = offset;
+    note($sformatf("register port reset %0d cycles into a step: probe word %s", offset,
+                   delivered ? "delivered" : "discarded"));
+
+    power_up();
+    check_solver_cleared("after the register port reset in a step");
+    load_random_tables(1'b0);
+    run_steps(3, "after the register port reset in a step");
+
+    if (round == rounds - 1) begin
+      note($sformatf("probe word discarded up to %0d cycles into the step, delivered from %0d",
+                     cut_last_abandoned, cut_first_delivered));
+      if (cut_last_abandoned < 0 || cut_first_delivered > span || cut_last_abandoned >= cut_first_delivered)
+        report_error($sformatf("cut steps: last discarded at %0d cycles, first delivered at %0d",
+                               cut_last_abandoned, cut_first_delivered));
+    end
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1189,7 +1514,7 @@ class bench_runs;
     logic [31:0] status;
     longint delivered_before;
 
-    watchdog_cycles = 400000;
+    watchdog_cycles = run_budget(7, 100, 7 * TRACE_TEST_CYCLES + 3 * BANK_TEST_CYCLES + 6000);
 
     // Refused while isolated, never a pass
     write_register(REG_MBIST_CONTROL, 32'h1);
@@ -1343,7 +1668,7 @@ class bench_runs;
     int slverr_seen;
     int okay_seen;
 
-    watchdog_cycles = 200000;
+    watchdog_cycles = run_budget(7, 40, 12000);
     hub_out_mode = 1;
     hub_out_percent = 80;
     start_traffic(1, 4'b0000, 1000000, 20);
@@ -1420,7 +1745,7 @@ class bench_runs;
     int response;
     longint held;
 
-    watchdog_cycles = 200000;
+    watchdog_cycles = run_budget(7, 120, 4000);
     start_traffic(1, 4'b0001, 1000000, 0);
 
     for (int round = 0; round < 3; round++) begin
@@ -1490,7 +1815,7 @@ class bench_runs;
       end
       begin
         start = clk_cycle;
-        while ((write ? aw_accept_cycle : ar_accept_cycle) == accept_before && clk_cycle - start < 200)
+        while ((write ? aw_accept_cycle : ar_accept_cycle) == accept_before && clk_cycle - start < 2 * ACCESS_LIMIT)
           @(posedge clk);
         repeat (delay) @(posedge clk);
         pulse_reset(core, axi, 8);
@@ -1569,7 +1894,7 @@ class bench_runs;
     int read_okay;
     int read_refused;
 
-    watchdog_cycles = 300000;
+    watchdog_cycles = run_budget(3, 80, 1500 * ACCESS_CYCLES + 6000);
 
     // Both resets together at the minimum length, mid-traffic
     for (int round = 0; round < 3; round++) begin
@@ -1627,7 +1952,7 @@ class bench_runs;
     int new_count = 0;
     longint target;
 
-    watchdog_cycles = 250000;
+    watchdog_cycles = run_budget(2, 1000, 6000);
     power_up();
     load_random_config(1'b0);
     setup_coupling(0, 4'b0000);
@@ -1692,8 +2017,8 @@ class bench_runs;
     int probe0;
     int probe1;
 
-    watchdog_cycles = 200000;
     void'($value$plusargs("network_steps=%d", steps));
+    watchdog_cycles = run_budget(3, steps + 10, 4000);
     network_coefficient[24 * 24] = '0;
     network_row_scale[24] = '0;
     network_element[18 * 8] = '0;
