@@ -145,6 +145,18 @@ toggle every cycle because they have no clock gate. The figure is a floor, becau
 add to it. The kit's SRAM views charge an access at every clock edge at which the enables are high, so the enables were held
 at 0. Left at the default duty of one half, the idle trace buffers read 29 mW.
 
+The figures of this section are now made by ``make power-record``, which ran on layout f4 in 29 s at two threads with
+``RECORD_PARASITICS=build/so_full_f4/parasitics`` and ``RECORD_POWER=build/so_full_f4/power`` and gave the table above
+(12.726 and 37.680 mW for the workload, 11.650 mW with the solver off). It takes each instance's domain from the solver
+fence group and fails where a supply pin lies on the other net, a table row is unparsed or an input is missing. The
+workload part reads no parasitics, because the table holds sign-off's power of each instance. Its parts add up to the
+figures of run so3 (macro 2.843, clock 13.402, register 31.001, other 3.161, total 50.406 mW). The clock part is now the
+cells on which the timer carries a clock in the mode of the case, which gives 4.329 mW with the solver off against 4.330
+mW from cell names. A table whose first row has lost a field fails as it must (``make power-record-bad``)::
+
+    POWER RECORD FAIL: unparsed line 2 of build/h6/records/bad/instances.tsv: 'ANTENNA_1 sg13g2_antennanp ...'
+    BAD INPUT CAUGHT: unparsed line
+
 Region utilization
 ==================
 
