@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_BUILD       := build/ci
 CI_PLACED_DEF  := $(FLOW_BUILD)/3_place.def
 
-.PHONY: ci bench early equiv equiv-fails placed-checks signoff
+.PHONY: ci bench early equiv equiv-fails placed-checks signoff release
 
 # ------------------------------------------------------------------ bench and lock
 # Lock, design description and every run of the testbench on the RTL.
@@ -43,7 +43,8 @@ ci: bench place early equiv equiv-fails placed-checks
 
 # ------------------------------------------------------------------ sign-off
 # Everything from the checkout to the ECO'd GDS and the views, then the whole
-# sign-off run on that layout and the project's own checks on its netlist.
+# sign-off run on that layout, the project's own checks on its netlist and
+# views, and the timing and power records of the signing run.
 
 FINAL_LAYOUT := $(ECO_RESULTS)
 
@@ -51,4 +52,12 @@ signoff: eco views
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) --out build/signoff/$(TOP)
 	$(MAKE) --no-print-directory checks checks-bad PLACED_DEF=$(FINAL_LAYOUT)/6_final.def \
 	  SIM_NETLIST=$(FINAL_LAYOUT)/6_final.v SCAN_NETLIST=$(FINAL_LAYOUT)/6_final.v
+	$(MAKE) --no-print-directory views-checks
+	$(MAKE) --no-print-directory timing-record timing-record-bad power-record power-record-bad
+
+# The release bars on the same build, after make signoff.
+
+release:
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) --release --out build/signoff/$(TOP)_release
+
 include mk/records.mk
