@@ -8,11 +8,22 @@ mullein-hil chip integration
 ``mullein_hil`` is one network-solver tile in IHP SG13G2, delivered as a flat hard block with two supply domains. The
 simulator chip carries four of them, joined by the coupling ring, with the I/O hub and the host's register bus on the north
 side. The tile is built with LANES = 4, so it holds ten SRAM macros (four coefficient banks and six trace buffers). Its
-function, ports and registers are given in the specification and the interface document. This note lists what the chip
-must provide and respect around the block.
+function, ports and registers are given in the specification and the interface document.
 
-2 Supplies and taps
-===================
+The figures in this note come from layout f4 (commit 2e2c100), which sign-off run so3 judged, and from the runs t1 (timing
+record) and v1 (hand-off views) on the same layout. The outline is given in the following table.
+
+=====================  ===========================  =======================================================
+Item                   Size (um)                    Position (die coordinates, um)
+=====================  ===========================  =======================================================
+Die                    2,256.00 x 1,515.78          (0, 0) to (2,256.00, 1,515.78)
+Core                   2,235.84 x 1,493.10          (10.08, 11.34) to (2,245.92, 1,504.44)
+Always-on strip        2,235.84 x 638.82            core above y = 865.62
+Solver region          2,235.84 x 854.28            core below y = 865.62 (the fence)
+=====================  ===========================  =======================================================
+
+2 Supplies and feed points
+==========================
 
 The tile has three supply nets, given in the following table. The voltages are the supply states of the power intent, and
 the slow and fast corners sit at their ends.
@@ -26,46 +37,36 @@ Net           Voltage               Feeds                                       
 ``VSS``       0 V                   both domains, one net joined in metal across the boundary   no
 ============  ====================  ==========================================================  ==================
 
-Supply enters only at TopMetal2 taps, which the chip draws. Each tap lands on a TopMetal1 feed point of the tile's grid.
-The feed points are given in the following table, as fractions of the core width.
+The tile uses Metal1 to TopMetal1. TopMetal2 belongs to the chip, which draws the supply taps on it and may route over the
+tile on it. Supply enters only through those taps, each of which must land on a TopMetal1 strap of the tile's grid at a
+feed point. The feed points are given in the following table. They are the sources of sign-off's static drop analysis in
+run so3, and each lies on a supply pin of its own net in the LEF abstract (run v1).
 
-============  ===========  ====================================================================
-Net           Feed points  Position
-============  ===========  ====================================================================
-``VDD_AON``   4            along the strip at its mid-height, x = 1/8, 3/8, 5/8, 7/8
-``VDD_SW``    4            centres of the solver region's quadrants
-``VSS``       6            three along the strip (x = 1/6, 1/2, 5/6), three across the solver
-                           region at its mid-height
-============  ===========  ====================================================================
+============  ============  ============  ===========================================================
+Net           x (um)        y (um)        Position
+============  ============  ============  ===========================================================
+``VDD_AON``   280.18        1,185.03      strip mid-height, 1/8 of the core width
+``VDD_AON``   900.50        1,185.03      strip mid-height, 3/8
+``VDD_AON``   1,365.74      1,185.03      strip mid-height, 5/8
+``VDD_AON``   1,986.06      1,185.03      strip mid-height, 7/8
+``VDD_SW``    590.34        224.91        centre of the solver region's south-west quadrant
+``VDD_SW``    1,675.90      224.91        centre of the south-east quadrant
+``VDD_SW``    590.34        652.05        centre of the north-west quadrant
+``VDD_SW``    1,675.90      652.05        centre of the north-east quadrant
+``VSS``       415.26        1,185.03      strip mid-height, 1/6
+``VSS``       1,190.66      1,185.03      strip mid-height, 1/2
+``VSS``       1,810.98      1,185.03      strip mid-height, 5/6
+``VSS``       415.26        438.48        solver region mid-height, 1/6
+``VSS``       1,113.12      438.48        solver region mid-height, 1/2
+``VSS``       1,888.52      438.48        solver region mid-height, 5/6
+============  ============  ============  ===========================================================
 
-The tile's static IR drop limit is 2% at 1.25 times the workload power (1.6% at the workload power), counted from the
-feed points. The drop in the chip's grid up to the taps adds to it and must be budgeted by the chip.
+Each point is the planned tap moved onto the nearest TopMetal1 strap of its own net. The power intent (UPF) declares the
+domains ``PD_AON`` and ``PD_SOLVER`` (instance ``u_solver``), the three supply ports, the power states ``func`` (both rails
+on) and ``solver_off``, and an isolation strategy that describes the clamps already in the netlist, so no tool must add
+isolation cells. The tile holds no power switch.
 
-3 Board switch and power sequence
-=================================
-
-``VDD_SW`` is switched by a switch on the board, outside the chip. The tile cannot sense the rail, so the host drives the
-switch and the POWER register together, in the order of the specification, section 8. The register writes are given in
-the following table.
-
-====  ===============================================  =================================================
-Step  Power-down                                       Power-up
-====  ===============================================  =================================================
-1     CONTROL.solver_run = 0                           close the switch, wait until the rail is settled
-2     poll STATUS.solver_idle until it reads 1         POWER = 0x7, held for at least 4 ``aclk`` cycles
-3     POWER = 0x3 (``iso_en`` set)                     POWER = 0x3 (``solver_rst`` cleared)
-4     POWER = 0x1 (``solver_clk_en`` cleared)          POWER = 0x2 (``iso_en`` cleared)
-5     POWER = 0x5 (``solver_rst`` set)                 bank test if wanted (MBIST_CONTROL = 0x1, then poll
-                                                       MBIST_STATUS until done reads 1)
-6     open the switch                                  load and read back the configuration
-7                                                      CONTROL.solver_run = 1
-====  ===============================================  =================================================
-
-POWER = 0x5 is the reset value, so the rail may stay off from power-on until the host brings the solver up. While
-``VDD_SW`` is off, POWER must read 0x5 and the clamps hold every solver output at 0. ``VDD_AON`` must be on whenever
-``VDD_SW`` is on.
-
-4 Clocks
+3 Clocks
 ========
 
 The tile has two clock pins, given in the following table. Both clocks must run during their resets.
@@ -78,12 +79,41 @@ Clock     Functional                Requirement
                                     other ``clk`` rising edge at the tile pins
 ========  ========================  ======================================================================
 
-The two clocks are timed together, without clock groups, because registers cross between them in one ``clk`` period with
-the edges at the two pins coincident. Any skew between the pins must therefore be part of the chip's clock uncertainty.
-The tile's timing models carry the insertion delay of both trees. The uncertainty used inside the tile is 0.26 ns for
-setup and 0.05 ns for hold. In scan shift both clocks run in phase at 25 MHz (40 ns).
+The two clocks are timed together, without clock groups, because registers cross between them in one ``clk`` period. The
+tile applies 0.26 ns of setup and 0.05 ns of hold uncertainty and 5% OCV inside. In scan shift both clocks run in phase at
+25 MHz (40 ns).
 
-5 Resets
+``clk`` reaches the always-on registers directly and the solver registers through the clock gate ``u_clk_sw``. The
+insertion delay of each branch is given in the following table, taken at each register midway between its early and late
+arrival. The slow and fast figures are the least and largest over the registers (run t1), and the typical figure is the
+mean of all registers of the clock (run so3).
+
+===========  ==========  =========  ================  ==============  ================
+Clock        Branch      Registers  Slow (ns)         Typical (ns)    Fast (ns)
+===========  ==========  =========  ================  ==============  ================
+``clk``      always-on   1,449      2.528 to 2.701                    1.087 to 1.141
+``clk``      solver      5,040      2.440 to 2.514                    1.124 to 1.180
+``clk``      all, mean   6,489      2.510             1.632           1.145
+``aclk``     all         155        2.629 to 2.656                    1.123 to 1.152
+``aclk``     all, mean   155        2.638             1.678           1.143
+===========  ==========  =========  ================  ==============  ================
+
+These delays count from the input of the ``sg13g2_buf_4`` that the constraints assume as the driver of each pin. That
+driver adds 0.030 ns to ``clk`` and 0.063 ns to ``aclk`` at the slow corner, and 0.015 and 0.027 ns at the fast corner
+(run t1). The timing models carry the insertion delay of both trees (run v1).
+
+The chip must keep the rising edges of the two pins aligned within the bounds given in the following table, on top of the
+uncertainty that the tile already applies. Each bound is the worst slack of the paths between the two clocks.
+
+==============================  ==========  ============================================================  ======
+Pin edges                       Bound (ns)  Limiting paths                                                Run
+==============================  ==========  ============================================================  ======
+``aclk`` later than ``clk``     0.181       setup from ``aclk`` to ``clk``, slow corner (trace buffer     t1
+                                            read data into its ``clk`` register)
+``aclk`` earlier than ``clk``   0.179       hold from ``aclk`` to ``clk``, fast corner                    t1
+==============================  ==========  ============================================================  ======
+
+4 Resets
 ========
 
 Both reset pins are active low and may be asserted at any time. Inside, each goes through a two-flop synchronizer, so the
@@ -101,12 +131,13 @@ The solver reset (POWER bit 2) is a register and must stay set for at least 4 ``
 input delay. The path from each pin to its synchronizer, and in test mode to every flop of its domain, is bounded to one
 ``clk`` period. What a reset of one domain alone does is given in the specification, section 7.3.
 
-6 Port budgets
+5 Port budgets
 ==============
 
-Each synchronous port has a share of its clock period outside the tile, given as an input or output delay from the mean
-arrival of the port's clock at the tile's registers. The chip times its side to the same reference. The budgets are given
-in the following table.
+Each synchronous port has a share of its clock period outside the tile. The share is given as an input or output delay that
+counts from the mean arrival of the port's clock at the tile's registers (section 3), which the constraints take from the
+register nearest that mean as a reference pin. The chip times its side to the same reference. The budgets are given in the
+following table.
 
 ======================  ======================================  =====  ======  =======  =======
 Interface               Ports                                   Clock  Share   Outside  Inside
@@ -115,77 +146,114 @@ Hub step input          ``hub_in_*``                            clk    65%     5
 Hub probe output        ``hub_out_*``                           clk    65%     5.65 ns  3.05 ns
 Coupling ring           ``ring_in_*``, ``ring_out_*``           clk    45%     3.91 ns  4.78 ns
 Register port           ``s_axi_*``                             aclk   50%     8.70 ns  8.70 ns
-Scan ports (shift)      ``scan_in``, ``scan_out``               both   50%     20 ns    20 ns
+Scan ports              ``scan_in``, ``scan_out``               both   50%     4.35 ns  4.35 ns
 ======================  ======================================  =====  ======  =======  =======
 
 The minimum delay outside is 0 ns on every port. The tile is timed with an ``sg13g2_buf_4`` driving each input and 20 fF
-on each output.
+on each output. The scan ports keep their share in every mode. The table gives it at ``clk`` for chains 0 to 10, and it is
+8.70 ns for chain 11 on ``aclk`` and 20 ns in shift (40 ns).
 
-7 Pins
-======
+The registers that a port path reaches lie close to the mean arrival, as given in the following table (run t1). Sign-off
+holds them to 0.500 ns for ``clk`` and 0.522 ns for ``aclk``.
 
-The pins are placed by edge, as given in the following table.
+=========  ==============  ===========================  ===========================
+Clock      Port registers  Farthest from mean, slow     Farthest from mean, fast
+=========  ==============  ===========================  ===========================
+``clk``    423             0.186 ns                     0.058 ns
+``aclk``   149             0.018 ns                     0.020 ns
+=========  ==============  ===========================  ===========================
 
-=======================  ======  ===================================================================
-Interface                Pins    Edge
-=======================  ======  ===================================================================
-Hub step input           130     north, west half
-Register port            114     north, west half
-Clocks and resets        4       north, centre
-Hub probe output         146     north, east half
-Test                     26      north, east half
-Ring in                  65      west, within the height of the always-on strip
-Ring out                 65      east, within the height of the always-on strip
-=======================  ======  ===================================================================
+In mode ``solver_off`` the solver registers have no clock, so the mean of ``clk`` is that of the always-on registers
+(2.617 ns at the slow corner, run so3), and the hub inputs then have 0.11 ns less slack inside than in mode ``func``.
 
-8 Routing layers
-================
+6 Pin positions and layers
+==========================
 
-The tile uses Metal1 to TopMetal1 for signals and its supply grid. TopMetal2 belongs to the chip, which uses it for the
-supply taps and may route over the tile on it.
+Every signal pin lies on the north, west or east edge of the outline, on the layer and at the position that the LEF
+abstract of the hand-off views gives (``views/mullein_hil.lef``). The pins are summarized by edge in the following table
+(run v1, the abstract check against the final DEF).
 
-9 Test mode and scan
-====================
+=====  =======  ====  ===============================  ==============================
+Edge   Layer    Pins  Span (um)                        Pitch (um)
+=====  =======  ====  ===============================  ==============================
+North  Metal2   420   x = 24.48 to 1,908.48            4.32 or 4.80, 4.50 mean
+West   Metal3   65    y = 1,379.28 to 1,499.40         1.68 or 2.10, 1.88 mean
+East   Metal3   65    y = 1,379.28 to 1,499.40         1.68 or 2.10, 1.88 mean
+=====  =======  ====  ===============================  ==============================
 
-``test_mode`` = 1 takes every internal reset from its pin, opens the solver clock gate and turns the clamps off, so a shift
-is never reset, stopped or clamped. ``scan_en`` = 1 makes every scan flop load from its chain predecessor. ``test_mode`` is 0
-in functional use. Both supplies must be on for a scan test.
+The west pins are the ring inputs and the east pins the ring outputs, both within the north band, so that the ring output
+of one tile faces the ring input of the next when the tiles are placed side by side. The abstract gives ``VDD_AON``,
+``VDD_SW`` (USE POWER) and ``VSS`` (USE GROUND) as supply pins whose ports are the TopMetal1 straps of each net (14, 40
+and 68 rectangles), and every feed point of section 2 lies on a port of its own net. The obstruction covers the whole
+outline on Metal1 to TopMetal1, and TopMetal2 is free.
 
-The twelve chains each stay within one domain and one clock, as given in the following table. No chain holds more than
-800 flops, and the tile has 6,631 flops at four lanes (run s1-lanes).
+7 Power and static drop
+=======================
 
-=========  ===========================  =====  =================================================
-Chains     Domain                       Clock  Ports
-=========  ===========================  =====  =================================================
-0 to 8     solver (``VDD_SW``)          clk    ``scan_in[8:0]``, ``scan_out[8:0]`` through clamps
-9, 10      always-on (``VDD_AON``)      clk    ``scan_in[10:9]``, ``scan_out[10:9]``
-11         always-on (``VDD_AON``)      aclk   ``scan_in[11]``, ``scan_out[11]``
-=========  ===========================  =====  =================================================
+The power of the tile is given in the following table, at the typical corner. The workload is the testbench run
+``workload`` (back-to-back steps with all 18 switches toggling and tracing on), whose activity sign-off read in run so3.
+Its split by domain sums sign-off's instance power over the solver fence and the rest. The always-on power with the solver
+off was measured by ``make power-record`` (run t1) with both clocks running and every data input and SRAM enable still, so
+it is a floor to which ring forwarding and register accesses add.
 
-Shift is timed at 25 MHz with both clocks in phase, so a full load takes at most 800 x 40 ns = 32 us. No capture mode is
-constrained.
+==============================  ===========  ===========  ===========  =====
+Case                            ``VDD_AON``  ``VDD_SW``   Total        Run
+==============================  ===========  ===========  ===========  =====
+Heaviest workload               12.7 mW      37.7 mW      50.4 mW      so3
+Heaviest workload, at 1.20 V    10.6 mA      31.4 mA      42.0 mA      so3
+Solver off                      11.7 mW      0            11.7 mW      t1
+==============================  ===========  ===========  ===========  =====
 
-10 Hand-off views
-=================
+Most of the always-on power is clock power, because the always-on flops have no clock gate. Every figure of the table is an
+estimate at the typical corner only.
 
-The views listed in the following table are handed to chip integration. They are built by make from the routed layout, and
-their figures (size, pin places, timing, parasitics) come from the latest layout run recorded in the project's run table.
+The static drop inside the tile at the workload power is given in the following table, counted from the feed points of
+section 2 at 1.20 V (run so3). The tile's limit is 1.6% at the workload power, which is 2% at 1.25 times that power. The
+drop of the chip's grid up to the taps adds to these figures, and the chip must budget it.
 
-=================  ===========================================================================================
-View               Contents
-=================  ===========================================================================================
-GDS                full layout with the SRAM macros merged in
-LEF abstract       outline, pins with their layers, obstructions up to TopMetal1, supply pins at the feed points
-Liberty            one timing model for each of the modes ``func`` and ``solver_off`` at the slow corner (1.08 V,
-                   125 C) and at the fast corner (1.32 V, -40 C)
-Netlist            routed Verilog netlist with the scan chains
-SPEF               parasitics extracted from the routed layout
-SDC                constraints of the modes ``func``, ``solver_off`` and ``shift``
-UPF                power intent of both domains, the supplies and the clamps
-=================  ===========================================================================================
+============  ==========  ========  ==================================================================  =======
+Net           Drop        mV        Worst instance and position (um)                                    Limit
+============  ==========  ========  ==================================================================  =======
+``VDD_AON``   0.20%       2.45      ``u_hub.word[36]`` at (1,490.35, 1,429.33)                          1.6%
+``VDD_SW``    0.35%       4.18      a history register of lane 0 at (30.19, 29.75)                      1.6%
+``VSS``       0.23%       2.77      ``clkbuf_leaf_186_clk`` at (1,513.32, 1,432.24)                     1.6%
+============  ==========  ========  ==================================================================  =======
 
-11 Ring wiring between tiles
-============================
+8 Board switch and power sequence
+=================================
+
+``VDD_SW`` is switched by a switch on the board, outside the chip. The tile cannot sense the rail, so the host drives the
+switch and the registers together, in the order of the specification, section 8. The registers of the sequence are given in
+the following table (offsets of the register port).
+
+========  ==========  ======  ========================================================================
+Offset    Register    Access  Fields used (reset value)
+========  ==========  ======  ========================================================================
+0x0004    CONTROL     RW      [0] ``solver_run`` (0)
+0x0008    POWER       RW      [0] ``iso_en`` (1), [1] ``solver_clk_en`` (0), [2] ``solver_rst`` (1)
+0x000C    STATUS      RO      [0] ``solver_idle``, [2] ``solver_reset``
+========  ==========  ======  ========================================================================
+
+The register writes are given in the following table.
+
+====  ===============================================  =================================================
+Step  Power-down                                       Power-up
+====  ===============================================  =================================================
+1     CONTROL.solver_run = 0                           close the switch, wait until the rail is settled
+2     poll STATUS.solver_idle until it reads 1         POWER = 0x7, held for at least 4 ``aclk`` cycles
+3     POWER = 0x3 (``iso_en`` set)                     POWER = 0x3 (``solver_rst`` cleared)
+4     POWER = 0x1 (``solver_clk_en`` cleared)          POWER = 0x2 (``iso_en`` cleared)
+5     POWER = 0x5 (``solver_rst`` set)                 bank test if wanted (section 11)
+6     open the switch                                  load and read back the configuration
+7                                                      CONTROL.solver_run = 1
+====  ===============================================  =================================================
+
+POWER = 0x5 is the reset value, so the rail may stay off from power-on until the host brings the solver up. While
+``VDD_SW`` is off, POWER must read 0x5 and the clamps hold every solver output at 0. ``VDD_AON`` must be on whenever
+``VDD_SW`` is on.
+
+9 Ring wiring between tiles
+===========================
 
 The four tiles form one ring. The east ring output of tile t drives the west ring input of tile (t + 1) mod 4 directly,
 with no register of the chip in between, and the host writes t into RING.tile_id of tile t. Each hop is then a
@@ -194,22 +262,138 @@ with the tiles' timing models. A word crosses each tile in three ``clk`` cycles.
 
 Coupling must be symmetric: when tile a has bit b set in ``couple_mask``, tile b must have bit a set, because each waits for
 the other's word of the previous step and this keeps them within one step of each other. The host leaves the tile's own bit
-clear and chooses ``u4_source`` and ``u5_source`` among the coupled tiles. A tile that is to be powered down is first
-removed from the ``couple_mask`` of its partners, because they would otherwise wait for its words.
+clear and chooses ``u4_source`` and ``u5_source`` among the coupled tiles. A tile that is to be powered down, or whose
+register port is to be reset, is first removed from the ``couple_mask`` of its partners, because they would otherwise wait
+for its words. It is put back only after it has set ``ring_enable`` again (specification, section 6.4).
 
-12 Layout figures
+10 Test mode and scan
+=====================
+
+``test_mode`` = 1 takes every internal reset from its pin, opens the solver clock gate and turns the clamps off, so a shift
+is never reset, stopped or clamped. ``scan_en`` = 1 makes every scan flop load from its chain predecessor. Both are 0 in
+functional use, and both supplies must be on for a scan test. The test pins are ``test_mode``, ``scan_en``,
+``scan_in[11:0]`` and ``scan_out[11:0]``, all on the north edge.
+
+The twelve chains each stay within one domain and one clock, as given in the following table with their lengths in layout
+f4 (the project's scan check). The tile has 6,644 flops.
+
+=========  ===========================  =====  ===========  =================================================
+Chains     Domain                       Clock  Flops        Ports
+=========  ===========================  =====  ===========  =================================================
+0 to 8     solver (``VDD_SW``)          clk    560 each     ``scan_in[8:0]``, ``scan_out[8:0]`` through clamps
+9          always-on (``VDD_AON``)      clk    725          ``scan_in[9]``, ``scan_out[9]``
+10         always-on (``VDD_AON``)      clk    724          ``scan_in[10]``, ``scan_out[10]``
+11         always-on (``VDD_AON``)      aclk   155          ``scan_in[11]``, ``scan_out[11]``
+=========  ===========================  =====  ===========  =================================================
+
+Shift is timed at 25 MHz with both clocks in phase, so a full load takes 725 x 40 ns = 29 us. No capture mode is
+constrained.
+
+11 Memory test
+==============
+
+The memory test controller runs March C- on every port of the ten macros through their test pins, with both test clocks on
+``clk``. It is started and read through the registers given in the following table.
+
+========  ===============  ======  ========================================================================
+Offset    Register         Access  Fields
+========  ===============  ======  ========================================================================
+0x0020    MBIST_CONTROL    WO      [0] test the banks, [1] test the trace buffers (both: banks first)
+0x0024    MBIST_STATUS     RO      [0] busy, [1] done, [2] refused, [11:8] ``bank_pass``, [21:16] ``trace_pass``
+========  ===============  ======  ========================================================================
+
+A bank test needs the solver powered, unclamped and out of reset, with ``solver_run`` = 0 and ``solver_idle`` = 1, and
+otherwise sets ``refused``. A trace buffer test can run with the solver off. Every test leaves the tested words at 0, so a
+bank test comes before the configuration is loaded. The conditions in full are given in the specification, section 9.
+
+12 Hand-off views
 =================
 
-The layout figures of run f4 (commit 2e2c100), which sign-off run so3 judged, are given in the following table beside the
-planned values.
+The views listed in the following table are handed to chip integration. They are built by make from the ECO database of
+layout f4 (run v1).
 
-===========================  ================================================  ==================================================
-Figure                       Planned                                           Measured (f4)
-===========================  ================================================  ==================================================
-Core                         about 2,177 x 1,452 um at LANES = 4               2,236.3 x 1,493.1 um (flops sized as scan flops)
-Die                          core and a margin of about 10 um                  2,256.0 x 1,515.8 um
-Utilization                  53% at the start                                  53.1% at the floorplan, 55.8% placed and repaired
-North pins                   Metal2, one pitch for all                         420 pins on Metal2, pitch 4.32 um, x = 24.5 to 1,908.5 um
-Ring pins                    Metal3, within the always-on strip                130 pins on Metal3, y = 1,379.3 to 1,499.4 um
-Feed points                  taps of section 1                                 the ``[power.sources]`` of the sign-off configuration
-===========================  ================================================  ==================================================
+=================  ===========================================================  =======================================
+View               Contents                                                     Model behind it
+=================  ===========================================================  =======================================
+GDS                full layout with the SRAM macros merged in                   the kit's SRAM layout
+LEF abstract       outline, pins with their layers, one obstruction over the    abstract
+                   outline up to TopMetal1, supply pins on TopMetal1 straps
+Liberty            one timing model for each of the modes ``func`` and          timing abstracted from flat timing, on
+                   ``solver_off`` at the slow, typical and fast corners         the typical RC model scaled per corner
+Netlist            routed Verilog netlist with the scan chains, and a copy      layout
+                   with supply ports
+SPEF               parasitics of the routed layout at each corner               the typical RC model scaled by 1.12
+                                                                                (slow) and 0.88 (fast)
+SDC                constraints of the modes ``func``, ``solver_off`` and        constraints
+                   ``shift``
+UPF                power intent of both domains, the supplies and the clamps    power intent
+=================  ===========================================================  =======================================
+
+The LEF is an abstract. The kit's extraction rules hold only a nominal (typical) RC model, so the SPEF files and the timing
+models rest on that model, scaled for the slow and fast corners as sign-off scales it. The SRAMs are timed by the kit's own
+Liberty views at each corner. The power and static drop figures of section 7 rest on the typical corner only and are
+estimates.
+
+13 Antenna figures
+==================
+
+Each signal pin carries its antenna figures in the LEF abstract: the gate area behind an input (ANTENNAGATEAREA) and the
+diffusion area of an output's driver or of a diode inside (ANTENNADIFFAREA). The chip's antenna check counts its own wire
+on each pin against these figures. They are summarized in the following table (run v1).
+
+=================================================  ===========================================
+Figure                                             Value
+=================================================  ===========================================
+Inputs with a gate area                            274 of 286
+Largest input gate area                            1.9344 um2 (``aclk``)
+Inputs with no gate behind them                    12, the unread step tag bits ``hub_in_data[127:126]``
+                                                   and ten write data bits of ``s_axi_wdata``
+Inputs with a diode inside (diffusion area)        24
+Outputs with a diffusion area                      264 of 264
+Smallest output diffusion area                     0.6324 um2 (``hub_out_data[10]``)
+=================================================  ===========================================
+
+Sign-off run so3 found no net inside the tile that breaks an antenna rule. Only the gate areas of ``aclk`` and ``scan_en``
+were compared with the cell library by hand, and the other figures were checked for presence.
+
+14 Metal fill, DRC and LVS
+==========================
+
+The tile carries no metal fill. Its rows hold filler cells, but the final layout has no fill shapes, so the density rules
+are the chip's and are met by the chip's fill on the merged layout. Sign-off run so3 found no DRC violation with the
+density rules left out, and LVS matched (11 of 11 items). Both treat the SRAMs as the kit's black boxes, so the inside of
+the macros is left to the kit.
+
+15 Timing models and their comparison
+=====================================
+
+The six timing models (``views/mullein_hil_MODE_CORNER.lib``, modes ``func`` and ``solver_off``, corners slow, typical and
+fast) were each written with one corner loaded, from the mode's constraints without driving cells, on the corner's own
+SPEF. A chip session must read them as follows.
+
+- The setup and hold arcs already hold the tile's 5% OCV derate and no clock uncertainty. The chip must not derate these
+  checks again and must add its own uncertainty.
+- Clock-to-output and clock-tree arcs are nominal, so the chip's derate applies to them.
+- Each output pin carries the capacitance of its wire inside the tile (up to 0.214 pF at ``ring_out_valid``), and the
+  tables count it in the load. A timer that leaves it out reads ``ring_out_valid`` about 0.5 ns early at the slow corner.
+- In ``solver_off`` the clamps drive ``scan_out[8:0]``, which the models give as constant 0 with no arc, and
+  ``scan_in[8:0]`` have no setup or hold arc.
+
+``make views-compare`` compares each model with flat timing of the final layout in the same mode and corner: setup and hold
+at eight inputs of the hub, ring and register port, clock-to-output at seven outputs, and the earliest and latest insertion
+delay of both clocks. The largest difference of each mode and corner is given in the following table (model less flat, in
+ps, over 204 rows, run v1).
+
+======================  =========  ========  =========  ==========  =========  ==========
+Quantity                func slow  func typ  func fast  off slow    off typ    off fast
+======================  =========  ========  =========  ==========  =========  ==========
+setup                   -0.1       0.0       0.0        +0.1        0.0        0.0
+hold                    -0.1       0.0       0.0        -0.1        0.0        0.0
+clock-to-output max     +3.5       +1.2      +0.8       +2.0        +1.2       +0.8
+clock-to-output min     -1.8       -1.6      -1.0       -1.8        -1.6       -0.5
+insertion               0.0        0.0       0.0        0.0         0.0        0.0
+======================  =========  ========  =========  ==========  =========  ==========
+
+The largest difference is 3.5 ps, at the late clock-to-output of ``scan_out[0]`` in ``func`` at the slow corner. The
+comparison covers 15 of the 550 signal ports at zero input slew, and it reads the models with the timer that wrote them. No
+chip timer has read them yet.
