@@ -9,12 +9,14 @@ CHECK_RESULTS ?= build/flow/orfs/results/ihp-sg13g2/mullein_hil/base
 CHECK_CASE     = tests/cases/checks
 
 # ------------------------------------------------------------------ inputs
-# The newest layout of each stage, and the netlists. An empty name makes
-# the check fail, never pass.
+# The newest layout of each stage, and the netlists. The simulated netlist
+# is the one beside the placed layout where the flow wrote one, because the
+# solver forces need both from the same run. An empty name makes the check
+# fail, never pass.
 
 FLOORPLAN_DEF ?= $(lastword $(sort $(wildcard $(CHECK_RESULTS)/2_*.def)))
 PLACED_DEF    ?= $(lastword $(sort $(wildcard $(CHECK_RESULTS)/3_*.def) $(wildcard $(CHECK_RESULTS)/[4-6]_*.def)))
-SIM_NETLIST   ?= build/flow/synth/mullein_hil.v
+SIM_NETLIST   ?= $(or $(wildcard $(PLACED_DEF:.def=.v)),build/flow/synth/mullein_hil.v)
 SCAN_NETLIST  ?=
 
 # SIM_DESIGN = rtl runs the benches on design.json's sources, with the
