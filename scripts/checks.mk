@@ -95,6 +95,10 @@ sim-scan:
 checks-bad: check-floorplan-bad check-isolation-bad check-upf-bad sim-solver-off-bad sim-reset-x-bad sim-mbist-bad sim-scan-bad
 
 check-floorplan-bad:
+	@mkdir -p $(CHECK_DIR)/bad
+	sed 's/^export PLACE_DENSITY *?*= *[0-9.]*/export PLACE_DENSITY = 0.30/' flow/config.mk > $(CHECK_DIR)/bad/sparse.mk
+	FLOW_CONFIG=$(CHECK_DIR)/bad/sparse.mk CHECK_DEF=$(PLACED_DEF) CHECK_STAGE=placed LANES=$(CHECK_LANES) \
+	  scripts/expect_fail.sh "solver region utilization" $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 	BAD_KIND=trace_flip CHECK_DEF=$(PLACED_DEF) BAD_DEF=$(CHECK_DIR)/bad/trace_flip.def $(CHECK_OPENROAD) scripts/derive_bad.tcl
 	CHECK_DEF=$(CHECK_DIR)/bad/trace_flip.def CHECK_STAGE=placed LANES=$(CHECK_LANES) \
 	  scripts/expect_fail.sh "trace row 1 pin side" $(CHECK_OPENROAD) scripts/check_floorplan.tcl
