@@ -271,7 +271,8 @@ for its words. It is put back only after it has set ``ring_enable`` again (speci
 
 ``test_mode`` = 1 takes every internal reset from its pin, opens the solver clock gate and turns the clamps off, so a shift
 is never reset, stopped or clamped. ``scan_en`` = 1 makes every scan flop load from its chain predecessor. Both are 0 in
-functional use, and both supplies must be on for a scan test. The test pins are ``test_mode``, ``scan_en``,
+functional use, and both supplies must be on for a scan test. Outside test mode each ``scan_out`` bit follows the last flop
+of its chain and may be unknown, so the chip must ignore it. The test pins are ``test_mode``, ``scan_en``,
 ``scan_in[11:0]`` and ``scan_out[11:0]``, all on the north edge.
 
 The twelve chains each stay within one domain and one clock, as given in the following table with their lengths in layout

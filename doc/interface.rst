@@ -49,6 +49,10 @@ Port                Dir    Width  Clock      Function
 ``scan_out``        out    12                tied low in the RTL, bits 0 to 8 pass the clamps
 ==================  =====  =====  =========  ===================================================================
 
+The scan ports are stitched after the floorplan. In the netlist each ``scan_out`` bit is the last flop of its chain, so
+outside test mode it follows that flop and may be unknown until the flop is loaded. Only with ``test_mode`` = 1 does it
+carry a defined value, and the chip must ignore it otherwise.
+
 The register port has no protection signals. AW and W are accepted together. ``s_axi_awready`` and ``s_axi_wready`` are
 one register, high for exactly one cycle, in the cycle after both valids are seen while no write response and no indirect
 write is pending, so a master holds both valids until then. ``s_axi_arready`` is high while no read is outstanding. It falls
