@@ -451,13 +451,17 @@ class bench_runs;
     hub_next_tag  = word[127:114] + 14'd1;
     hub_word_list.push_back(word);
 
+    // The step is offered and its handshake awaited at falling edges. At a
+    // rising edge the hub source and monitor would race this task, and the
+    // simulator's order could undo the phase that late_start chooses.
     @(posedge aclk);
     if (late_start)
       @(posedge clk);
+    @(negedge clk);
     offer_steps(1, 0, 0);
     while (accepted_count == base)
-      @(posedge clk);
-    handshake = clk_cycle;
+      @(negedge clk);
+    handshake = hub_last_accept;
 
     repeat (delay) @(posedge clk);
     s_axi_araddr <= trace_address(probe, entry);
