@@ -57,7 +57,8 @@ below gives the failing case, its severity, the fix, the test or run that covers
      - medium
      - Bank test refused unless powered, unclamped and idle. Quiet cycle around BIST_EN changes. Active-high pass bits.
      - testbench ``mbist``, memory test on the final netlist, one faulty memory model
-     - passes (bench run ``mbist`` and the own memory test on the final netlist with a faulty bank, run so3)
+     - passes (bench run ``mbist``; own memory test of all ten macros on the final netlist, caught with a stuck bit in
+       bank 2 and in trace buffer 4, a port B read fault in trace buffer 1 and an untested bank, run a1)
    * - R7
      - Eight chains of at most 800 flops could not hold about 6,400 flops.
      - medium
@@ -69,13 +70,14 @@ below gives the failing case, its severity, the fix, the test or run that covers
      - medium
      - Table depth ceil(18 / LANES), indexed by slot.
      - testbench ``workload`` and the model at LANES = 4 to 8
-     - all eleven bench runs pass at LANES 4, 5, 6 and 8 (package default changed in a scratch copy); at LANES 7 three runs outgrow the bench watchdog, so LANES 7 is not shown
+     - all eleven bench runs pass at LANES 4 to 8 with watchdogs derived from K (package default changed in a scratch
+       copy), step cycles 24K + 12 at every LANES (run lanes-bench)
    * - R9
      - A trace read of the entry written in the same cycle returned undefined data.
      - medium
      - Address compare in ``u_trace``, the read returns the new value.
      - testbench ``trace``, assertion in the trace wrapper
-     - passes (bench run ``trace``, same-edge reads on all six buffers)
+     - passes (bench run ``trace``, same-edge reads on all six buffers, race-free in both simulators, run b2)
    * - R10
      - About 400 to 580 nets cross the always-on strip against about 500 vertical tracks in two channels.
      - high
@@ -141,9 +143,10 @@ Six cases were settled after the fixes above, each as a rule of the specificatio
    * - S5
      - A tile never configured removed words of tile 0.
      - medium
-     - Removal and injection only while ``ring_enable`` = 1, which resets to 0.
-     - testbench ``ring``, model
-     - passes (bench run ``ring``)
+     - Removal and injection only while ``ring_enable`` = 1, which resets to 0. A tile leaves its partners'
+       ``couple_mask`` before its register port is reset and rejoins after it sets ``ring_enable`` again.
+     - testbench ``ring``, model, directed port reset with a word on a closed ring
+     - passes (bench run ``ring``: no capture and no hang with the host rule, run b1)
    * - S6
      - The history update truncated while the row scale rounded.
      - low
