@@ -126,6 +126,86 @@ lies. A wrong bypass word is caught (mutant 24 of sign-off), but a missing
 address compare is not. A better test would expect the switch at an offset
 derived from the step timing, which was not done here.
 
+Expected switch offset
+======================
+
+The sweep now expects the switch at an offset derived from the step timing,
+so that the read on the write's edge can only return the new word through
+the bypass. Probe row k is at the clamps 6 K + 13 - K (5 - k) cycles after
+the hub input handshake, from the latencies of the interface document,
+section 1 (6 K + 15 cycles to ``hub_out_valid``, two of them after the last
+probe row) and the row order of the specification, section 3.2 (K cycles a
+row). The trace write register and the macro write take the row two ``clk``
+edges further, and the register port issues the macro read one ``aclk`` (two
+``clk`` edges) after its AR handshake, within the three cycles of a trace
+window read. Counted in edges from the hub input handshake, the AR handshake
+whose read meets the write is therefore at 6 K + 12 - K (5 - k), which is
+18 + 6 k at four lanes. Every read of the sweep before that offset must
+return the old word and every read from it the new word, the six patterned
+reads are made at that offset, and a sweep that never reaches it fails. The
+offset is computed in the bench from K, and the task names and arguments are
+unchanged.
+
+Two scratch copies of the RTL were made outside the checkout. In the first,
+``collision_seen`` is held at 0. In the second, the bypass branch of the
+read data register loads the macro's own port B output instead of
+``bypass_data``::
+
+    sed "s/collision_seen <= collision;/collision_seen <= 1'b0;/" rtl/sram_trace.sv
+    sed "s/read_data <= bypass_data;/read_data <= dout_b;/" rtl/sram_trace.sv
+
+Both copies passed the earlier sweep and fail the new one in both simulators,
+each with one switch error and six missed patterned reads for every probe::
+
+    ERROR 1092752 ns clk 125661: trace probe 0: last old word at offset 18, first new word at 19, expected the switch at 18
+    ERROR 1094170 ns clk 125824: trace probe 0: read on the write's edge missed the new word
+    BENCH FAIL test=trace seed=1 errors=42
+
+The verdicts of the run ``trace`` at seed 1 are given in the following table.
+
+========================  ==========  ==========  ==========  ==========
+RTL                       Four-state  Sign-off's  Four-state  Sign-off's
+                          before      before      after       after
+========================  ==========  ==========  ==========  ==========
+as committed              PASS        PASS        PASS        PASS
+``collision_seen`` at 0   PASS        PASS        FAIL (42)   FAIL (42)
+bypass from port B        PASS        PASS        FAIL (42)   FAIL (42)
+========================  ==========  ==========  ==========  ==========
+
+The offset of the first new word for each probe is given in the following
+table. The two bad copies gave the same offsets in both simulators.
+
+=====  ========  ============  ==========
+Probe  Expected  As committed  Bad copies
+=====  ========  ============  ==========
+0      18        18            19
+1      24        24            25
+2      30        30            31
+3      36        36            37
+4      42        42            43
+5      48        48            49
+=====  ========  ============  ==========
+
+Copies whose bypass word is neither the old nor the new word (the
+port A output or ``write_data`` in the bypass branch, and ``write_word`` as
+``bypass_data``) already failed the earlier sweep in sign-off's simulator and
+fail the new one in both, the last through the wrapper's assertion. With the committed RTL the eleven runs
+pass in both simulators, the run ``trace`` passes in the four-state simulator
+at bench seeds 2 to 5, and in sign-off's simulator at LANES = 5 to 8 the
+switch lay at the expected offset for every probe (17 + 5 k, 16 + 4 k twice
+and 15 + 3 k). The documented timing and the RTL agree at every LANES tried.
+
+Sign-off judged the new bench::
+
+    signoff run signoff/mullein_hil.toml --only lock,design,bench,coverage,mutants -j 3 --out build/h8/bench
+
+All five checks passed (SIGNOFF PARTIAL, 4 min 43 s), with 98.9% lines,
+97.8% branches, 27 of 30 and 16 of 20 mutants with the survivors of run b1
+(8, 22 and 30, and 90, 98, 106 and 108), 156 step cycles and 5.0 s for the
+eleven runs. Sign-off's draw has no mutant on the address compare, so its
+figures do not show the gain. Gate-level runs and four-state runs at other
+LANES were not made with the new sweep.
+
 Not checked
 ===========
 

@@ -495,57 +495,75 @@ class bench_runs;
                              probe, entry, offset, data, response, old_value, trace_shadow[probe][entry]));
   endtask
 
+  // Offset from the hub input handshake edge to the AR handshake whose macro
+  // read falls on the edge that writes probe row k. The row is at the clamps
+  // from edge 6 K + 12 - K (5 - k) after the handshake (6 K + 15 cycles to
+  // hub_out_valid, counted from the handshake cycle, less two from the last
+  // row and K for each row after k), the write register and the macro write
+  // take it two edges further, and the register port issues the macro read
+  // one aclk (two edges) after its AR handshake.
+  function int same_edge_offset(int probe);
+    int clamp_edge = (6 * K + 15 - 1) - 2 - K * (5 - probe);
+    int write_edge = clamp_edge + 2;
+
+    return write_edge - 2;
+  endfunction
+
   // Each buffer is read at every offset around its write, from both clk
-  // phases of the step start, so that one read meets the write on its edge.
-  // That read is then repeated with data that sets and clears every bit.
+  // phases of the step start. Every read before the write's edge must return
+  // the old word and every read from it the new word. The read on the write's
+  // edge is then repeated with data that sets and clears every bit.
   task collision_sweep();
     localparam logic [23:0] PATTERNS[6] = '{24'h55_5555, 24'hAA_AAAA, 24'h33_3333, 24'hCC_CCCC,
                                             24'h0F_0F0F, 24'hF0_F0F0};
     int offset;
     int outcome;
+    int expected;
     int first_new;
     int last_old;
     int hits;
-    int centre;
     int hit_delay;
     int hit_phase;
 
     load_copy_probes();
     set_control(1'b1, 1'b1);
     for (int probe = 0; probe < 6; probe++) begin
+      expected = same_edge_offset(probe);
       first_new = 1000;
       last_old = -1;
-      // Probe row k reaches the clamps 6 K + 13 - K (5 - k) cycles after
-      // the hub input handshake of a step that starts at once.
-      centre = K + 13 + K * probe;
-      for (int delay = centre - 10; delay <= centre + 6; delay++)
+      hit_delay = -1;
+      for (int delay = expected - 9; delay <= expected + 7; delay++)
         for (int phase = 0; phase < 2; phase++) begin
           collision_trial(probe, delay, phase[0], $urandom(), $urandom(), offset, outcome);
-          if (outcome == 1 && offset < first_new) begin
-            first_new = offset;
+          if (offset == expected) begin
             hit_delay = delay;
             hit_phase = phase;
           end
+          if (outcome == 1 && offset < first_new)
+            first_new = offset;
           if (outcome == 0 && offset > last_old)
             last_old = offset;
         end
-      if (first_new != last_old + 1) begin
-        report_error($sformatf("trace probe %0d: last old word at offset %0d, first new word at %0d",
-                               probe, last_old, first_new));
+      if (first_new != expected || last_old != expected - 1)
+        report_error($sformatf("trace probe %0d: last old word at offset %0d, first new word at %0d, expected the switch at %0d",
+                               probe, last_old, first_new, expected));
+      if (hit_delay < 0) begin
+        report_error($sformatf("trace probe %0d: no read met the write's edge at offset %0d", probe, expected));
         continue;
       end
 
+      // Patterned reads on the write's edge
       hits = 0;
       for (int i = 0; i < $size(PATTERNS); i++) begin
         collision_trial(probe, hit_delay, hit_phase[0], PATTERNS[i], i[0] ? 8'hAA : 8'h55, offset, outcome);
-        if (offset == first_new) begin
+        if (offset == expected) begin
           hits++;
           if (outcome != 1)
             report_error($sformatf("trace probe %0d: read on the write's edge missed the new word", probe));
         end
       end
-      note($sformatf("trace probe %0d: new word from offset %0d, %0d patterned reads on the write's edge",
-                     probe, first_new, hits));
+      note($sformatf("trace probe %0d: new word from offset %0d, expected %0d, %0d patterned reads on the write's edge",
+                     probe, first_new, expected, hits));
       if (hits < $size(PATTERNS))
         report_error($sformatf("trace probe %0d: only %0d of %0d reads met the write's edge",
                                probe, hits, $size(PATTERNS)));
