@@ -127,8 +127,8 @@ A session with a missing SPEF fails as it must (``make timing-record-bad``)::
 Always-on power with the solver off
 ===================================
 
-The power of the always-on domain with the solver off was measured on layout f4 in an OpenSTA session of its own, which is
-not kept as a script: the typical Liberty files, sign-off's typical SPEF, the ``solver_off`` constraints, every data input
+The power of the always-on domain with the solver off was first measured on layout f4 in an OpenSTA session of its own
+(now ``make power-record``, below): the typical Liberty files, sign-off's typical SPEF, the ``solver_off`` constraints, every data input
 and every SRAM enable held still (activity 0), the resets inactive, and both clocks running. Each instance's power was
 summed by domain, taking the group of the solver fence as ``VDD_SW``. The same split was applied to sign-off's instance
 power of the workload in run so3. The figures are given in the following table.
@@ -180,7 +180,7 @@ run by hand, fails both region targets::
     solver region utilization          40.44%, cells 36.72%         cells <= 30% of free area  FAIL
     FLOORPLAN CHECK FAIL (2 of 41 targets missed)
 
-That bad input is not yet a target of ``make check-floorplan-bad``.
+That bad input is now the first target of ``make check-floorplan-bad``, with the solver region's line as the expected miss.
 
 Not covered
 ===========
