@@ -347,3 +347,37 @@ proc clamp_data_net {clamp} {
   }
   return NULL
 }
+
+# Sign-off writes its SPEF with a slash divider, and the flat names of the
+# layout hold dots, so the divider is set for the read only. Inputs that
+# reach no cell have no wire to annotate, and only they may be missing.
+# Returns an empty string, or what went wrong.
+proc read_signoff_spef {block spef} {
+  if {[catch {
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    read_spef $spef
+    sta::set_path_divider /
+  } message]} {
+    return "cannot read $spef: $message"
+  }
+  sta::with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers} $annotation] ||
+      ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    return "unparsed annotation report: [string trim $annotation]"
+  }
+  set missing {}
+  foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    set bterm [find_port $block $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] > 0} {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing] > 0 || $partial > 0} {
+    return "nets without parasitics in $spef: [llength $missing] whole ([lrange $missing 0 4]), $partial partial"
+  }
+  return ""
+}

@@ -84,35 +84,9 @@ if {[catch {
 }
 
 if {$mode eq "solver_off"} {
-  # Sign-off writes its SPEF with a slash divider, and the flat names of the
-  # layout hold dots, so the divider is set for the read only.
-  if {[catch {
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-    read_spef $spef
-    sta::set_path_divider /
-  } message]} {
-    fail "cannot read $spef: $message"
-  }
-
-  # Inputs that reach no cell have no wire to annotate, and only they may be
-  # missing from the SPEF.
-  sta::with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-  if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    fail "unparsed annotation report: [string trim $annotation]"
-  }
-  set missing {}
-  foreach line [lrange [split $annotation \n] 1 end] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} {
-      continue
-    }
-    set bterm [find_port $block $name]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] > 0} {
-      lappend missing $name
-    }
-  }
-  if {[llength $missing] > 0 || $partial > 0} {
-    fail "nets without parasitics in $spef: [llength $missing] whole ([lrange $missing 0 4]), $partial partial"
+  set problem [read_signoff_spef $block $spef]
+  if {$problem ne ""} {
+    fail $problem
   }
 }
 
