@@ -21,3 +21,13 @@ f2,2026-12-24,3c7b299,eco,4,0.235,0.000,0.067,,0,,,packed row-tag chain; sign-of
 f4,2026-12-24,2e2c100,eco,4,0.227,0.000,0.084,2,0,853982,40169,trace-row buffers (78) and a second ECO round; flow overflow at placement 2 tracks; run f4 record
 so3,2026-12-24,2e2c100,sign-off,4,0.181,,0.042,,0,853982,40169,whole sign-off of f4 (configuration f7a6eb1): SIGNOFF OPEN; 28 pass; only the locked step goal open; IR 0.35%; 50.4 mW; run so3
 so4,2026-12-24,f8ba5fa,sign-off,4,0.181,,0.042,,0,853982,40169,make signoff from a clean clone in 39 min: same figures as so3; record PASS; own checks pass; run so4
+rel0,2026-12-24,53c074b,release,4,0.181,0.000,0.042,,0,853982,40169,release bars on layout f4 with the four-lane limits: SIGNOFF PASS; 30 pass; 7.4 min; no record (a trial)
+lanes-bench,2026-12-24,795ac7e,bench,4-8,,,,,,,,all eleven runs pass at LANES 4 to 8 with watchdogs from K; step cycles 156 132 108 108 84; run lanes-bench
+b1,2026-12-24,795ac7e,bench,4,,,,,,,,ring port reset with and without the host rule; solver resets with the clock gated; mutants 27/30 16/20; run b1
+v1,2026-12-24,b893d5c,views,4,,,,,,,,corner SPEF scaled 1.12/1.00/0.88; six models within 3.5 ps of flat timing; LEF check 15/15; rebuilt 7/7; run v1
+t1,2026-12-24,c14a0f2,record,4,0.181,0.000,0.042,,,,,timing record of f4 on so3 parasitics equal to sign-off; strip 76.9% solver 40.4%; solver-off power 11.7 mW; run t1
+a1,2026-12-24,022ec15,own checks,4,,,,,,,,acceptance runs on the f4 netlist pass; every bad input caught (six missed before); run a1
+b2,2026-12-24,695befa,bench,4,,,,,,,,race in the trace sweep fixed; switch to the new word expected at the offset from K; missing bypass caught; run b2
+m1,2026-12-24,2fa20b2,bench,4,,,,,,,,second testbench with bound memory faults and pin check: mutants 29/30 18/20; coverage 99.4% 98.4%; run m1
+so5,2026-12-24,b0252d9,sign-off,4,0.181,0.000,0.042,,0,853982,40169,make signoff from a clean clone in 55 min: SIGNOFF PASS; 31 pass; DEF equal to f4; 50.54 mW; mutants 29/30 18/20; own checks pass; run so5
+rel1,2026-12-24,b0252d9,release,4,0.181,0.000,0.042,,0,853982,40169,make release on the so5 build: SIGNOFF PASS with the release bars; 9.8 min; main bench alone 27/30 16/20; run rel1

@@ -7,47 +7,76 @@ sources, to the neighbouring tiles on a ring. The tile is flat, with a switched 
 southern region with four lanes, their coefficient banks, the adder tree and the step sequencer) and an always-on strip
 along the north edge (`VDD_AON`: register port, trace buffers, hub registers, ring node, memory test and clamps).
 
-![Layout of run f4](doc/layout.png)
+![Layout of release 1.0](doc/layout.png)
 
-The picture is layout f4 (commit 2e2c100, the layout that sign-off run so3 judged): two rows of trace buffers under the
-north band, the clamp rows on the fence, and the fenced solver region with the four banks at the south edge.
+The picture is the released layout (layout f4, first drawn at commit 2e2c100 and rebuilt unchanged by run so5): two rows
+of trace buffers under the north band, the clamp rows on the fence, and the fenced solver region with the four banks at
+the south edge.
 
 ## Status
 
-The tile is **not signed off**. Sign-off run so3 on layout f4 ends SIGNOFF OPEN: 28 checks pass
-(DRC, LVS, timing in every mode and corner, electrical, clocks, IR drop, power, gate-level runs, RTL and netlist
-equivalence, mutants and coverage) and one goal is open. The one open item is the locked goal of 113 cycles a step, which is the six-lane bound: the first synthesis set LANES = 4 (run s1-lanes), whose
-bound in the requirements is 24 x 6 + 17 = 161 cycles, and the tile steps in 156. It stands in `signoff/pending`. The RTL was
-frozen at commit 3c7b299. `make signoff` from a clean clone of commit f8ba5fa rebuilt the same layout and gave the same
-verdict and figures in 39 minutes (run so4).
+The tile is **signed off**. `make signoff` from a clean checkout of commit b0252d9 (run so5) rebuilt the layout,
+ended SIGNOFF PASS with 31 checks passing, and every own check passed with each of its bad inputs caught. The release bars
+(`make release`, run rel1) passed on the same build. The RTL is frozen at commit 3c7b299.
 
 The targets of the requirements are compared with the measured results in the following table. Each figure names its run;
 runs/ holds the run table and a record of each run that decided something.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, all modes, slow and fast corners, 5% OCV | 115 MHz, 0.26 ns setup and 0.05 ns hold uncertainty | setup +0.181 ns, hold +0.042 ns, 60 of 60 slack items | so3 |
-| step length | 24 ceil(24/L) + 17 = 161 cycles at L = 4 | 156 cycles back to back | so3 (bench) |
-| locked goal `bench_step_cycles` | 113 (the six-lane bound) | 156, pending | so3 |
-| lanes and macros | 4 to 8 lanes, LANES + 6 macros | 4 lanes, 10 macros | s1-lanes |
-| cells | about 31,000 planned, ceiling 62,000 | 40,169 logic cells, 54,187 placed | so3 |
-| outline | 3:2, long side north | die 2256.0 x 1515.8 um (1.488), core 2235.8 x 1493.1 um (1.497) | so3, floorplan check on f4 |
-| starting utilization | 53% | 53.1% at the floorplan, 56.0% after the ECO | floorplan check, so3 |
-| hub, ring, register port budgets | 65%, 45%, 50% of the period outside | as SDC budgets from the mean clock arrival, met | so3 (sdc, slack) |
-| pins | hub and register port north, ring in west and out east in the always-on strip | 420 north, 65 west, 65 east | floorplan check on f4 |
-| layers | Metal1 to TopMetal1 | no wire, via or pin on TopMetal2 | so3 (routing), floorplan check |
-| supply taps | four a rail, six for VSS | 4 VDD_AON, 4 VDD_SW, 6 VSS feed points on TopMetal1 straps | so3 (ir) |
-| static IR drop | 1.6% at the workload power (2% at 1.25 times) | VDD_AON 0.20%, VDD_SW 0.35%, VSS 0.23% | so3 |
-| power, heaviest workload | | 50.4 mW | so3 |
-| DRC, LVS | no violation | 0 DRC violations, LVS 11 of 11 | so3 |
-| scan | twelve chains, at most 800 flops, one domain and clock each | 9 x 560 solver, 725 + 724 always-on clk, 155 aclk; flush passes | own checks on f4 |
-| isolation | every solver output through an always-on clamp | 60 clamps, farthest 3.8 um from the fence, no direct read | own checks on f4 |
-| four-state netlist runs | no unknown always-on output with the solver unknown; no unknown control output after reset | pass | own checks on f4 |
-| memory test on the final netlist | passes, fails with a faulty bank | pass, fault caught | own checks on f4 |
-| testbench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.9% lines, 97.8% branches; 27 of 30 and 16 of 20 | so3 |
+| core clock, all modes, slow and fast corners, 5% OCV | 115 MHz, 0.26 ns setup and 0.05 ns hold uncertainty | setup +0.181 ns, hold +0.042 ns, TNS 0, 60 of 60 slack items | so5 |
+| step length | 24 ceil(24/L) + 17 = 161 cycles at L = 4 | 156 cycles back to back, goal met | so5 (bench, goals) |
+| die area goal | at most 3,420,000 um2 | 3,419,600 um2 | so5 (goals) |
+| lanes and macros | 4 to 8 lanes, LANES + 6 macros | 4 lanes, 10 macros; the bench passes at LANES 4 to 8 | s1-lanes, lanes-bench |
+| cells | about 31,000 planned, ceiling 62,000 | 40,169 logic cells, 54,187 placed | so5 |
+| outline | 3:2, long side north | die 2256.0 x 1515.8 um (1.488), core 2235.8 x 1493.1 um (1.497) | so5, floorplan check |
+| starting utilization | 53% | 53.0% at the floorplan, 56.0% after the ECO (strip 76.9%, solver region 40.4%) | t1, floorplan check in so5 |
+| hub, ring, register port budgets | 65%, 45%, 50% of the period outside | as SDC budgets from the mean clock arrival, met; port register skew 0.186 ns | so5 (sdc, slack, clocks) |
+| pins | hub and register port north, ring in west and out east in the always-on strip | 420 north (Metal2), 65 west and 65 east (Metal3) | floorplan check, v1 |
+| layers | Metal1 to TopMetal1 | no wire, via or pin on TopMetal2 | so5 (routing), v1 (abstract) |
+| supply taps | four a rail, six for VSS | 4 VDD_AON, 4 VDD_SW, 6 VSS feed points on TopMetal1 straps | so5 (ir) |
+| static IR drop | 1.6% at the workload power (2% at 1.25 times) | VDD_AON 0.20%, VDD_SW 0.35%, VSS 0.23% | so5 |
+| power, heaviest workload | | 50.5 mW (12.8 always-on, 37.8 solver); 11.7 mW always-on with the solver off | so5 (power, power record) |
+| DRC, LVS | no violation | 0 DRC violations, LVS 11 of 11 | so5 |
+| scan | twelve chains, at most 800 flops, one domain and clock each | 9 x 560 solver, 725 + 724 always-on clk, 155 aclk | own checks in so5 |
+| isolation | every solver output through an always-on clamp | 60 clamps, no direct read | own checks in so5 |
+| testbench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.4% lines, 98.4% branches; 29 of 30 and 18 of 20 with both testbenches (27 and 16 with the main one alone) | so5, rel1 |
 
-What is open stands in `signoff/pending` with its figure and reason. Weaknesses that no check shows are listed in the
-specification (section 17) and in doc/design_review.rst.
+The acceptance runs of the requirements stand in `make signoff` on the netlist of the released layout, as given in the
+following table.
+
+| acceptance run | what it shows | result | run |
+|---|---|---|---|
+| four-state run, solver outputs unknown | no unknown always-on output, the ring forwarding every word in order with its latency, every trace entry read back intact | pass; five bad inputs caught | so5 (own checks), a1 |
+| four-state run after reset | every output defined after the minimum reset, every register at its reset value | pass; four bad inputs caught | so5 (own checks), a1 |
+| memory test of all ten macros | every bank and trace buffer passes, and a planted fault fails exactly its macro | pass; stuck bits in bank 2 and trace buffer 4, a port B fault in trace buffer 1 and untested macros caught | so5 (own checks), a1 |
+| scan flush | distinct data through all twelve chains, every flop on a chain | pass; three bad inputs caught | so5 (own checks), a1 |
+
+## Release 1.0
+
+Release 1.0 is the commit that carries this section. The sign-off runs so5 and rel1 were made on commit b0252d9. The
+commits after it change README.md and runs/, and commit 0423721 moves the SPEF reading of the timing and power records into
+one shared procedure, which gave the same records. What is signed off is the flat tile at LANES = 4 with its constraints for
+the modes func, solver_off and shift, the power intent and the hand-off views. `make views` writes the views to
+build/views/: GDS, the LEF abstract, the netlist and the netlist with supply ports, SPEF at the slow, typical and fast
+corners, the SDC of each mode and the Liberty timing models of func and solver_off at each corner. The LEF and the six
+Liberty files are also committed under views/, and sign-off's rebuilt check compares them with the ones just built. What
+chip integration needs (feed points, insertion delays and clock alignment, port budgets, power, pins, antenna figures,
+scan and memory test) is in [doc/integration.rst](doc/integration.rst).
+
+Open and listed plainly:
+
+- Mutants 30, 98 and 108 survive. Each is argued in the specification (section 17) to change nothing at the ports under its
+  rules. At a release only the main testbench counts, which catches 27 of 30 and 16 of 20.
+- The second testbench places its faults and pin check inside the kit's SRAM models, which sign-off's design check does not
+  read, and gate-level runs do not run it.
+- `MBIST_STATUS` cannot tell a tested macro from one that its test commands never reached. Only the project's own memory
+  test shows that case.
+- The timing models were compared with flat timing at 15 of 550 signal ports, with the timer that wrote them, and no chip
+  timer has read them. The netlist with supplies was neither simulated with the power intent nor compared in LVS, and the
+  abstract was not placed in a chip.
+- The SPEF views and the power and IR figures rest on the kit's single nominal RC model (scaled by 1.12 and 0.88 for the
+  slow and fast corners) and on the typical corner, so they are estimates.
 
 ## Using the repository
 
@@ -70,18 +99,17 @@ Other targets are listed below.
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the layout stages, each restarting from the saved database of the stage before; a stage runs again only when the checksum of its inputs changes |
 | `make eco` | the scripted ECO on the routed database (hold, trace-row buffers, slew and load on extracted parasitics) |
-| `make views` | hand-off views in build/views/: GDS, LEF abstract, netlist, SPEF per corner, SDC per mode, Liberty for func and solver_off per corner |
-| `make checks` | the project's own checks on a layout and its netlist (floorplan, isolation, power intent, four-state runs, memory test, scan flush) |
-| `make checks-bad` | each own check on a bad input derived from a good one, where it must fail |
-| `make signoff` | everything from a clean checkout to the ECO'd GDS and the views, then the whole sign-off run and the own checks |
-
-The three corner SPEF files of `make views` are equal, because the kit's extraction rules hold one model; sign-off scales
-that model by 1.12 and 0.88 for its slow and fast corners.
+| `make views` | hand-off views in build/views/ (see the release section) |
+| `make views-checks`, `views-update` | the abstract against the final DEF and the timing models against flat timing, each with a bad input; copying the rebuilt LEF and Liberty into views/ |
+| `make checks`, `make checks-bad` | the project's own checks on a layout and its netlist (floorplan, isolation, power intent, four-state runs, memory test, scan flush), and each on a bad input, where it must fail |
+| `make timing-record`, `power-record` | the worst paths, insertion delays and port register skew, and the power by supply net, of the signing run |
+| `make signoff` | everything from a clean checkout to the ECO'd GDS and the views, then the whole sign-off run, the own checks and the records |
+| `make release` | the release bars of sign-off on the build of `make signoff` |
 
 ## Documents
 
 - [doc/specification.rst](doc/specification.rst): the specification, with the step sequence, number formats, ring, resets,
-  power sequence, memory test, scan, floorplan, clocking and derived sizes.
+  power sequence, memory test, scan, floorplan, clocking, derived sizes and the verification plan.
 - [doc/interface.rst](doc/interface.rst): ports, registers, words, and the outcome wherever requests meet.
 - [doc/integration.rst](doc/integration.rst): what chip integration needs from the tile.
 - [doc/design_review.rst](doc/design_review.rst): review findings with their fixes and covering runs.
