@@ -31,3 +31,5 @@ b2,2026-12-24,695befa,bench,4,,,,,,,,race in the trace sweep fixed; switch to th
 m1,2026-12-24,2fa20b2,bench,4,,,,,,,,second testbench with bound memory faults and pin check: mutants 29/30 18/20; coverage 99.4% 98.4%; run m1
 so5,2026-12-24,b0252d9,sign-off,4,0.181,0.000,0.042,,0,853982,40169,make signoff from a clean clone in 55 min: SIGNOFF PASS; 31 pass; DEF equal to f4; 50.54 mW; mutants 29/30 18/20; own checks pass; run so5
 rel1,2026-12-24,b0252d9,release,4,0.181,0.000,0.042,,0,853982,40169,make release on the so5 build: SIGNOFF PASS with the release bars; 9.8 min; main bench alone 27/30 16/20; run rel1
+so6,2026-12-24,1daf1aa,sign-off,4,0.181,0.000,0.042,,0,853982,40169,make signoff from a clean clone in 53 min: SIGNOFF PASS; 31 pass; DEF equal to f4; figures equal to so5; own checks pass; run so6
+rel2,2026-12-24,1daf1aa,release,4,0.181,0.000,0.042,,0,853982,40169,make release on the so6 build: SIGNOFF PASS with the release bars; 10.0 min; run rel2
