@@ -244,18 +244,7 @@ set model [read_model $model_file]
 # ------------------------------------------------------------------ flat timing
 # The same libraries, parasitics and constraints as the model's session.
 
-set libraries [dict get {slow SLOW_LIB_FILES typ TYP_VIEW_LIB_FILES fast FAST_LIB_FILES} $corner]
-foreach lib $::env($libraries) {
-  read_liberty $lib
-}
-read_db $::env(FINAL_DB)
-read_spef $views/mullein_hil_$corner.spef
-
-set ::clock_tree_built 1
-set constraints_dir [file dirname [file normalize $::env(VIEW_SDC)]]
-set ::env(CONSTRAINTS_DIR) $constraints_dir
-read_sdc $::env(VIEW_SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] views_session.tcl]
 
 # The model carries no clock uncertainty, which the chip adds, so the flat
 # timing drops it too.

@@ -58,13 +58,14 @@ $(VIEW_SDC_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(dir $@)
 	sed '/set_driving_cell/d' $< > $@
 
-$(VIEWS)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(VIEWS)/$(TOP)_slow.spef flow/config.mk flow/views_timing.tcl
+$(VIEWS)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(VIEWS)/$(TOP)_slow.spef flow/config.mk flow/views_timing.tcl \
+                       flow/views_session.tcl
 	/usr/bin/time -f 'views $* constraints: %e s' $(VIEW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl \
 	  RUN_LOG_NAME_STEM=views_$*_sdc VIEW_KIND=sdc VIEW_MODE=$* VIEW_CORNER=slow VIEW_SDC=$(CURDIR)/$<
 
 define view_model
 $(VIEWS)/$(TOP)_$(1)_$(2).lib: $(VIEW_CONSTRAINTS) $(VIEWS)/$(TOP)_$(2).spef flow/config.mk flow/views_timing.tcl \
-                               flow/views_banner.tcl
+                               flow/views_banner.tcl flow/views_session.tcl
 	/usr/bin/time -f 'views $(1) $(2): %e s' $(VIEW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl \
 	  RUN_LOG_NAME_STEM=views_$(1)_$(2) VIEW_KIND=model VIEW_MODE=$(1) VIEW_CORNER=$(2) \
 	  VIEW_SDC=$(CURDIR)/$(VIEW_SDC_DIR)/$(TOP)_$(1).sdc
@@ -107,7 +108,7 @@ VIEW_COMPARE_LIMIT_PS := 10
 VIEW_COMPARE_ENV       = VIEW_DIR=$(VIEWS) VIEW_KIND=table VIEW_COMPARE_LIMIT_PS=$(VIEW_COMPARE_LIMIT_PS)
 
 define view_compare
-$(VIEWS)/compare/$(1)_$(2).tsv: $(VIEWS)/$(TOP)_$(1)_$(2).lib flow/views_compare.tcl
+$(VIEWS)/compare/$(1)_$(2).tsv: $(VIEWS)/$(TOP)_$(1)_$(2).lib flow/views_compare.tcl flow/views_session.tcl
 	$(VIEW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/views_compare.tcl RUN_LOG_NAME_STEM=views_compare_$(1)_$(2) \
 	  VIEW_KIND=measure VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(CURDIR)/$(VIEW_SDC_DIR)/$(TOP)_$(1).sdc
 endef
