@@ -33,3 +33,5 @@ so5,2026-12-24,b0252d9,sign-off,4,0.181,0.000,0.042,,0,853982,40169,make signoff
 rel1,2026-12-24,b0252d9,release,4,0.181,0.000,0.042,,0,853982,40169,make release on the so5 build: SIGNOFF PASS with the release bars; 9.8 min; main bench alone 27/30 16/20; run rel1
 so6,2026-12-24,1daf1aa,sign-off,4,0.181,0.000,0.042,,0,853982,40169,make signoff from a clean clone in 53 min: SIGNOFF PASS; 31 pass; DEF equal to f4; figures equal to so5; own checks pass; run so6
 rel2,2026-12-24,1daf1aa,release,4,0.181,0.000,0.042,,0,853982,40169,make release on the so6 build: SIGNOFF PASS with the release bars; 10.0 min; run rel2
+so7,2026-12-24,8d07f62,sign-off,4,0.181,0.000,0.042,,0,853982,40169,make signoff from a clean clone in 49 min: SIGNOFF PASS; 31 pass; DEF equal to f4; figures equal to so6; own checks pass; run so7
+rel3,2026-12-24,8d07f62,release,4,0.181,0.000,0.042,,0,853982,40169,make release on the so7 build: SIGNOFF PASS with the release bars; 9.1 min; run rel3

@@ -9,16 +9,16 @@ along the north edge (`VDD_AON`: register port, trace buffers, hub registers, ri
 
 ![Layout of release 1.0](doc/layout.png)
 
-The picture is the released layout (layout f4, first drawn at commit 2e2c100 and rebuilt unchanged by runs so5 and so6): two rows
+The picture is the released layout (layout f4, first drawn at commit 2e2c100 and rebuilt unchanged by runs so5 to so7): two rows
 of trace buffers under the north band, the clamp rows on the fence, and the fenced solver region with the four banks at
 the south edge.
 
 ## Status
 
-The tile is **signed off**. `make signoff` from a clean checkout of commit 1daf1aa (run so6) rebuilt the layout,
+The tile is **signed off**. `make signoff` from a clean checkout of commit 8d07f62 (run so7) rebuilt the layout,
 ended SIGNOFF PASS with 31 checks passing, and every own check passed with each of its bad inputs caught. The release bars
-(`make release`, run rel2) passed on the same build. Runs so5 and rel1 on commit b0252d9 had given the same verdicts and
-figures, and the table below names so5, whose record holds the tables. The RTL is frozen at commit 3c7b299.
+(`make release`, run rel3) passed on the same build. Runs so5 and rel1 (commit b0252d9) and so6 and rel2 (commit 1daf1aa)
+had given the same verdicts and figures, and the table below names so5, whose record holds the tables. The RTL is frozen at commit 3c7b299.
 
 The targets of the requirements are compared with the measured results in the following table. Each figure names its run;
 runs/ holds the run table and a record of each run that decided something.
@@ -55,9 +55,9 @@ following table.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. The sign-off runs so6 and rel2 were made on commit 1daf1aa, from
-which it differs only in README.md and runs/. Runs so5 and rel1 on commit b0252d9 gave the same figures before the timing
-and power records came to share one SPEF reading procedure. What is signed off is the flat tile at LANES = 4 with its constraints for
+Release 1.0 is the commit that carries this section. The sign-off runs so7 and rel3 were made on commit 8d07f62, from
+which it differs only in README.md and runs/. The earlier runs so5 and so6 gave the same figures before the records came to
+share one SPEF reading procedure and the view scripts one corner session. What is signed off is the flat tile at LANES = 4 with its constraints for
 the modes func, solver_off and shift, the power intent and the hand-off views. `make views` writes the views to
 build/views/: GDS, the LEF abstract, the netlist and the netlist with supply ports, SPEF at the slow, typical and fast
 corners, the SDC of each mode and the Liberty timing models of func and solver_off at each corner. The LEF and the six
