@@ -85,7 +85,7 @@ views-update: $(COMMITTED_VIEWS:%=$(VIEWS)/%)
 views-checks: check-lef check-lef-bad views-compare views-compare-bad
 
 CHECK_LEF ?= $(VIEWS)/$(TOP).lef
-LEF_CHECK_ENV = CHECK_DEF=$(VIEW_DEF) FEED_CONFIG=$(SIGNOFF_CONFIG)
+LEF_CHECK_ENV = CHECK_DEF=$(VIEW_DEF) FEED_CONFIG=signoff/$(TOP)_common.toml
 
 check-lef: $(CHECK_LEF)
 	CHECK_LEF=$(CHECK_LEF) $(LEF_CHECK_ENV) $(CHECK_OPENROAD) scripts/check_lef.tcl
