@@ -27,6 +27,9 @@ FLOW_MAKE  = $(MAKE) $(FLOW_ARGS) OPENROAD_EXE=$(LAYOUT_EXE)
 ABSTRACT_EXE  = openroad
 ABSTRACT_MAKE = $(MAKE) $(FLOW_ARGS) OPENROAD_EXE=$(ABSTRACT_EXE)
 
+# Per-net layer ranges are the layout tool's own command.
+ROUTE_LAYERS_TCL = $(CURDIR)/tools/route_layers.tcl
+
 # ------------------------------------------------------------------ pictures
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit
