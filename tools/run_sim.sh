@@ -5,8 +5,9 @@
 # usage: tools/run_sim.sh LOG TOP SEED FILE... [+plusarg...] [+incdir+DIR...]
 # The kit's cell and SRAM models are added, SRAMs in their FUNCTIONAL form,
 # without specify blocks. The run passes only on exit 0 and a last result
-# line of "SIM PASS". SIM_THREADS caps the threads of the build and of the
-# run (4).
+# line of "SIM PASS" (SIM_RESULT=BENCH takes "BENCH PASS" instead, for a
+# testbench of the design). SIM_THREADS caps the threads of the build and of
+# the run (4).
 
 log=$1
 top=$2
@@ -31,7 +32,8 @@ if [ "$status" -ne 0 ]; then
   echo "SIM FAIL (simulator exit status $status, log $log)"
   exit 1
 fi
-if [ "$(grep -E '^SIM (PASS|FAIL)' "$log" | tail -1)" != "SIM PASS" ]; then
+result=${SIM_RESULT:-SIM}
+if [ "$(grep -E "^$result (PASS|FAIL)" "$log" | tail -1)" != "$result PASS" ]; then
   echo "SIM FAIL (no passing result line, log $log)"
   exit 1
 fi
