@@ -72,3 +72,61 @@ $(ECO_LAYOUT_GDS): $(ECO_DIR)/layout.sha256
 
 $(ECO_NAME): $(ECO_LAYOUT_GDS)
 .PHONY: $(ECO_NAME)
+
+# ------------------------------------------------------------------ unreached macro runs
+# Each run holds one wrapper's test commands off inside the wrapper, which
+# sign-off's mutant netlist does not keep, so they run here on the patched
+# RTL. The released RTL reads the unreached macro as passed, and must fail.
+
+UNREACHED_RUNS := bank trace
+unreached_args_bank  := +test=bank +lane=2 +unreached_lane=2
+unreached_args_trace := +test=trace +buffer=3 +unreached_buffer=3
+unreached_tb = $(ECO_SRC)/tb/memory_fault_bind.sv $(ECO_SRC)/tb/mullein_hil_fault_tb.sv +period_ns=8.695
+unreached_sim = env SIM_RESULT=BENCH tools/run_sim.sh $(ECO_DIR)/unreached/$(1)$(2).log mullein_hil_fault_tb 1 \
+  $(3) $(unreached_tb) $(unreached_args_$(1))
+
+.PHONY: $(ECO_NAME)-unreached $(ECO_NAME)-unreached-bad
+
+$(ECO_NAME)-unreached: $(ECO_DESIGN)
+	$(foreach run,$(UNREACHED_RUNS),$(call unreached_sim,$(run),,$(ECO_RTL)) | grep -E "NOTE|BENCH" && ) true
+
+$(ECO_NAME)-unreached-bad: $(ECO_DESIGN)
+	$(foreach run,$(UNREACHED_RUNS),scripts/expect_fail.sh "BENCH FAIL test=$(run)" \
+	  $(call unreached_sim,$(run),_released,$(RTL)) && ) true
+
+# ------------------------------------------------------------------ hand-off views of release 1.1
+# The views of the ECO'd layout, built and checked as release 1.0's are.
+# The abstract and the timing models are committed under views/1.1/.
+
+ECO_VIEW_ARGS = VIEWS=$(ECO_DIR)/views VIEW_VARIANT=$(ECO_NAME) VIEW_SOURCE=$(ECO_LAYOUT) \
+                VIEW_GDS=$(ECO_LAYOUT_GDS) VIEW_COMMITTED=views/1.1
+
+.PHONY: $(ECO_NAME)-views $(ECO_NAME)-views-checks $(ECO_NAME)-views-update
+
+$(ECO_NAME)-views: $(ECO_LAYOUT_GDS)
+	$(MAKE) --no-print-directory views $(ECO_VIEW_ARGS)
+
+$(ECO_NAME)-views-checks: $(ECO_NAME)-views
+	$(MAKE) --no-print-directory views-checks $(ECO_VIEW_ARGS)
+
+$(ECO_NAME)-views-update: $(ECO_NAME)-views
+	$(MAKE) --no-print-directory views-update $(ECO_VIEW_ARGS)
+
+# ------------------------------------------------------------------ sign-off of release 1.1
+# The whole sign-off run on the ECO'd layout, the project's own checks on
+# its netlist and views, and the unreached macro runs.
+
+.PHONY: $(ECO_NAME)-bench $(ECO_NAME)-signoff $(ECO_NAME)-release
+
+$(ECO_NAME)-bench: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(CI_BUILD)/$(ECO_NAME)_bench
+
+$(ECO_NAME)-signoff: $(ECO_LAYOUT_GDS) $(ECO_SYNTH) $(ECO_DESIGN) $(ECO_NAME)-views
+	signoff run $(ECO_CONFIG) --out build/signoff/$(TOP)_$(ECO_NAME)
+	$(MAKE) --no-print-directory checks checks-bad CHECK_DIR=$(ECO_DIR)/checks CHECK_RESULTS=$(ECO_LAYOUT) \
+	  PLACED_DEF=$(ECO_LAYOUT)/6_final.def SIM_NETLIST=$(ECO_LAYOUT)/6_final.v SCAN_NETLIST=$(ECO_LAYOUT)/6_final.v
+	$(MAKE) --no-print-directory $(ECO_NAME)-unreached $(ECO_NAME)-unreached-bad
+	$(MAKE) --no-print-directory $(ECO_NAME)-views-checks
+
+$(ECO_NAME)-release:
+	signoff run $(ECO_CONFIG) --release --out build/signoff/$(TOP)_$(ECO_NAME)_release

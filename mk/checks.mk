@@ -39,12 +39,13 @@ placed-checks: place
 
 # ------------------------------------------------------------------ landing
 
-ci: bench place early equiv equiv-fails placed-checks
+ci: bench place early equiv equiv-fails placed-checks bist_compared-bench
 
 # ------------------------------------------------------------------ sign-off
 # Everything from the checkout to the ECO'd GDS and the views, then the whole
 # sign-off run on that layout, the project's own checks on its netlist and
-# views, and the timing and power records of the signing run.
+# views, and the timing and power records of the signing run. Release 1.1's
+# functional ECO on that layout then follows with its own sign-off.
 
 FINAL_LAYOUT := $(ECO_RESULTS)
 
@@ -54,10 +55,12 @@ signoff: eco views
 	  SIM_NETLIST=$(FINAL_LAYOUT)/6_final.v SCAN_NETLIST=$(FINAL_LAYOUT)/6_final.v
 	$(MAKE) --no-print-directory views-checks
 	$(MAKE) --no-print-directory timing-record timing-record-bad power-record power-record-bad
+	$(MAKE) --no-print-directory bist_compared-signoff
 
-# The release bars on the same build, after make signoff.
+# The release bars on the same build, after make signoff, for both releases.
 
 release:
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) --release --out build/signoff/$(TOP)_release
+	$(MAKE) --no-print-directory bist_compared-release
 
 include mk/records.mk

@@ -5,8 +5,12 @@
 VIEW_MODES      := func solver_off
 VIEW_CORNERS    := slow typ fast
 VIEW_RUNS       := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode)_%))
-VIEW_DEF        := $(ECO_RESULTS)/6_final.def
-VIEW_DB         := $(ECO_RESULTS)/6_final.odb
+VIEW_VARIANT    ?= eco
+VIEW_SOURCE     ?= $(ECO_RESULTS)
+VIEW_GDS        ?= $(ECO_GDS)
+VIEW_COMMITTED  ?= views
+VIEW_DEF        := $(VIEW_SOURCE)/6_final.def
+VIEW_DB         := $(VIEW_SOURCE)/6_final.odb
 VIEW_SDC_DIR    := $(VIEWS)/constraints
 VIEW_CONSTRAINTS = $(patsubst constraints/%,$(VIEW_SDC_DIR)/%,$(wildcard constraints/*.sdc))
 COMMITTED_VIEWS := $(TOP).lef $(VIEW_RUNS:%=$(TOP)_%.lib)
@@ -14,7 +18,7 @@ COMMITTED_VIEWS := $(TOP).lef $(VIEW_RUNS:%=$(TOP)_%.lib)
 VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .pg.v $(VIEW_CORNERS:%=_%.spef) _func.sdc _solver_off.sdc _shift.sdc) \
               $(VIEW_RUNS:%=$(VIEWS)/$(TOP)_%.lib)
 
-VIEW_ENV  = FLOW_VARIANT=eco LOG_DIR=$(CURDIR)/$(VIEWS)/logs VIEW_DIR=$(CURDIR)/$(VIEWS) \
+VIEW_ENV  = FLOW_VARIANT=$(VIEW_VARIANT) LOG_DIR=$(CURDIR)/$(VIEWS)/logs VIEW_DIR=$(CURDIR)/$(VIEWS) \
             FINAL_DB=$(CURDIR)/$(VIEW_DB) FINAL_DEF=$(CURDIR)/$(VIEW_DEF) VIEW_LAYOUT=$(VIEW_DEF)
 VIEW_MAKE = $(FLOW_MAKE) $(VIEW_ENV) run
 
@@ -28,23 +32,23 @@ views: $(VIEW_FILES)
 
 # ------------------------------------------------------------------ layout, netlists, parasitics
 
-$(VIEWS)/$(TOP).gds: $(ECO_GDS)
+$(VIEWS)/$(TOP).gds: $(VIEW_GDS)
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pg.v &: $(ECO_GDS) flow/config.mk flow/views_netlist.tcl
+$(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pg.v &: $(VIEW_GDS) flow/config.mk flow/views_netlist.tcl
 	@mkdir -p $(VIEWS)
 	/usr/bin/time -f 'views netlist: %e s' $(VIEW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/views_netlist.tcl \
 	  RUN_LOG_NAME_STEM=views_netlist
 
-$(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.spef) &: $(ECO_GDS) flow/config.mk flow/views_parasitics.tcl
+$(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.spef) &: $(VIEW_GDS) flow/config.mk flow/views_parasitics.tcl
 	@mkdir -p $(VIEWS)
 	/usr/bin/time -f 'views parasitics: %e s' $(VIEW_OPENROAD_MAKE) RUN_SCRIPT=$(CURDIR)/flow/views_parasitics.tcl \
 	  RUN_LOG_NAME_STEM=views_parasitics
 
 # ------------------------------------------------------------------ abstract
 
-$(VIEWS)/$(TOP).lef: $(ECO_GDS) flow/config.mk flow/views_abstract.tcl flow/views_banner.tcl
+$(VIEWS)/$(TOP).lef: $(VIEW_GDS) flow/config.mk flow/views_abstract.tcl flow/views_banner.tcl
 	@mkdir -p $(VIEWS)
 	/usr/bin/time -f 'views abstract: %e s' $(VIEW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/views_abstract.tcl \
 	  RUN_LOG_NAME_STEM=views_abstract
@@ -77,8 +81,8 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # rebuilt check compares them with a fresh build.
 
 views-update: $(COMMITTED_VIEWS:%=$(VIEWS)/%)
-	@mkdir -p views
-	cp $^ views/
+	@mkdir -p $(VIEW_COMMITTED)
+	cp $^ $(VIEW_COMMITTED)/
 
 # ------------------------------------------------------------------ checks
 
