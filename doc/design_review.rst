@@ -6,7 +6,8 @@ mullein-hil design review
 ==========
 
 The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each finding
-below gives the failing case, its severity, the fix, the test or run that covers it and its state.
+below gives the failing case, its severity, the fix, the test or run that covers it and its state. R13 was found after
+release 1.0 and is fixed in release 1.1 (specification, section 17.3).
 
 .. list-table::
    :header-rows: 1
@@ -97,6 +98,16 @@ below gives the failing case, its severity, the fix, the test or run that covers
      - Shared history multiplier, estimate about 34,000, LANES set from the first synthesis.
      - first synthesis at LANES = 4 to 8
      - decided by run s1-lanes, LANES = 4
+   * - R13
+     - Test commands that never reach one wrapper (its command valid or BIST enable held low by a broken net, a stuck
+       gate or a wrong hookup) make no compare, and release 1.0 reads that macro as passed, like a tested good macro.
+     - medium
+     - ECO of release 1.1. A sticky ``compared`` bit in every bank and trace wrapper, set by every compare and cleared at
+       test start, so pass = done and compared and not failed.
+     - second testbench runs bank lane 2 and trace buffer 3 unreached, own check on the patched RTL, sign-off
+       equivalence and RTL check of the ECO configuration
+     - passes on release 1.1 in both simulators, and fails as it must on release 1.0. Equivalence (6,655 registers) and
+       RTL check pass (run bc1)
 
 2 Second review cases
 =====================

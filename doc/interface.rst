@@ -125,13 +125,26 @@ Field                 Meaning
 ``solver_reset``      the solver domain is in reset
 ``mbist_busy``        a memory test runs
 ``config_ready``      an indirect access would be accepted now (conditions of section 3)
-``bank_pass``         active high, 0 while clamped or unpowered, LANES bits from bit 8, bits above read 0
+``bank_pass``         one bit a lane from bit 8, bits above read 0. 1 when the bank test is done and the bank
+                      made at least one compare and no failed compare, 0 while clamped or unpowered
+``trace_pass``        one bit a trace buffer from bit 16. 1 when the trace buffer test is done and the buffer
+                      made at least one compare and no failed compare
 ``ring_overflow``     an own ring word was dropped (sticky)
 ``ring_late``         a step waited only for its coupling words (sticky)
 ====================  ========================================================================================
 
 EVENTS bits are set in the ``clk`` domain and cleared by ``rst_n``, or by a write of 1 to the bit. A bit set in the same
 cycle as its clearing write stays set.
+
+The pass bits above are those of release 1.1. In release 1.0 a pass bit is 1 when its test is done and no compare failed,
+so a macro that the test commands never reached reads 1, like a tested good macro. Both releases clear every pass bit when a
+test starts, and a bank reads 0 in both while clamped or unpowered.
+
+A solver reset through ``solver_rst`` clears the bank wrappers' sticky bits but not the memory test controller's done flags,
+which are on the core reset. In release 1.1 ``bank_pass`` therefore reads 0 after such a reset that follows a bank test,
+until the next bank test. In release 1.0 it reads 1 in that case while the solver is unclamped, whatever the test found. No
+testbench run reads ``bank_pass`` after such a reset. A core reset clears ``done`` and every pass bit in both releases, and
+``trace_pass`` otherwise keeps its value until the next test.
 
 3 Configuration address space
 =============================
