@@ -66,3 +66,13 @@ plusargs = [
   "+test=trace +buffer=5 +fault_buffer=5 +stuck_at=1",
   "+test=bank +lane=1 +fault_lane=1",
 ]
+
+# ---------------------------------------------------------------- hand-off views
+# Release 1.1's abstract and timing models, beside release 1.0's in views/.
+[[rebuilt]]
+committed = "views/1.1/mullein_hil.lef"
+built     = "build/bist_compared/views/mullein_hil.lef"
+
+[[rebuilt]]
+committed = "views/1.1/mullein_hil_*.lib"
+built     = "build/bist_compared/views/mullein_hil_*.lib"
