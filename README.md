@@ -15,13 +15,15 @@ the south edge.
 
 ## Status
 
-The tile is **signed off**. `make signoff` from a clean checkout of commit 8d07f62 (run so7) rebuilt the layout,
+Release 1.0 of the tile is **signed off**; release 1.1, a functional ECO of the memory test, is in progress (see its
+section). For release 1.0, `make signoff` from a clean checkout of commit 8d07f62 (run so7) rebuilt the layout,
 ended SIGNOFF PASS with 31 checks passing, and every own check passed with each of its bad inputs caught. The release bars
 (`make release`, run rel3) passed on the same build. Runs so5 and rel1 (commit b0252d9) and so6 and rel2 (commit 1daf1aa)
 had given the same verdicts and figures, and the table below names so5, whose record holds the tables. The RTL is frozen at commit 3c7b299.
 
-The targets of the requirements are compared with the measured results in the following table. Each figure names its run;
-runs/ holds the run table and a record of each run that decided something.
+The targets of the requirements are compared with the measured results of release 1.0 in the following table. Each figure
+names its run; runs/ holds the run table and a record of each run that decided something. Release 1.1's figures are in
+its own section.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -71,13 +73,52 @@ Open and listed plainly:
   rules. At a release only the main testbench counts, which catches 27 of 30 and 16 of 20.
 - The second testbench places its faults and pin check inside the kit's SRAM models, which sign-off's design check does not
   read, and gate-level runs do not run it.
-- `MBIST_STATUS` cannot tell a tested macro from one that its test commands never reached. Only the project's own memory
-  test shows that case.
+- In release 1.0, `MBIST_STATUS` cannot tell a tested macro from one that its test commands never reached. Only the
+  project's own memory test shows that case. Release 1.1 corrects it.
 - The timing models were compared with flat timing at 15 of 550 signal ports, with the timer that wrote them, and no chip
   timer has read them. The netlist with supplies was neither simulated with the power intent nor compared in LVS, and the
   abstract was not placed in a chip.
 - The SPEF views and the power and IR figures rest on the kit's single nominal RC model (scaled by 1.12 and 0.88 for the
   slow and fast corners) and on the typical corner, so they are estimates.
+
+## Release 1.1 (in progress)
+
+Release 1.1 is the first change to the released tile, a functional ECO named `bist_compared`. In release 1.0 a macro's
+pass bit in `MBIST_STATUS` is done and not fail, and each wrapper's sticky compare only ever sets fail. A macro whose test
+commands never arrive (its wrapper's command valid or BIST enable held low by a broken net, a stuck gate or a wrong
+hookup) makes no compare and reads as passed, like a tested good macro, which on a tester is a test escape. In release
+1.1 each of the ten wrappers holds a sticky `compared` register, cleared at test start like fail and set by every
+compare, and a pass bit is done, compared and not failed. The register map is unchanged. The rule and the register are
+given in the specification (sections 9 and 17.3) and in the interface description (MBIST_STATUS).
+
+The frozen RTL, testbench and scripts of release 1.0 stay as they are, so `make` still rebuilds 1.0 exactly. The RTL and
+test changes are the patches in eco/, which make applies to a copy in build/bist_compared/src. The layout change is a
+script on the released routed database (flow/bist_compared.tcl, flow variant `bist_compared`): 41 cells added (ten scan
+registers stitched into their wrappers' chains, 30 gates and one buffer), no existing cell moved, 97 nets routed again on
+Metal2 to Metal4. Its sign-off configuration is signoff/mullein_hil_bist_compared.toml, with the same locked limits, the
+released DEF as the start of its frozen check, and the ECO's goals. The 1.1 views are committed under views/1.1.
+
+Release 1.1 is **not yet released**. The whole sign-off run of its configuration on the ECO'd layout of commit 64db915
+(run bc1) passed 30 checks and failed only the record check, which had no row for the new configuration. After a
+recording run, the release bars passed on the same build (SIGNOFF PASS, 32 checks). `make signoff` from a clean checkout
+for both configurations, and `make release` on that build, have not been run. Until they pass, release 1.0 is the signed-off tile. Run bc1 records the failing case on
+release 1.0, the ECO, its trial layouts and the before-and-after figures. The ECO's results are given in the following
+table.
+
+| figure | goal | release 1.0 (so5) | release 1.1 (bc1) |
+|---|---|---|---|
+| worst setup, func and solver_off | at least +0.171 ns | +0.181 ns | +0.181 ns |
+| worst hold, every mode | at least +0.032 ns | +0.042 ns | +0.042 ns |
+| cells added, moved, removed | at most 44, 0, 0 | | 41, 0, 0 |
+| nets routed again | at most 300 | | 281 |
+| clock skew, port register skew (clk) | at most 0.5 ns | 0.261, 0.186 ns | 0.293, 0.209 ns |
+| static IR drop | 1.6% | 0.20, 0.35, 0.23% | 0.21, 0.35, 0.23% |
+| power, workload | | 50.54 mW | 50.60 mW |
+| DRC, LVS | no violation | 0, 11 of 11 | 0, 11 of 11 |
+| coverage, mutants | 90%; 85% and 70% | 99.4%, 98.4%; 29/30, 18/20 | 99.4%, 98.4%; 29/30, 18/20 |
+| unreached macro (bank 2, trace buffer 3) | read as failed | read as passed | read as failed |
+
+The figures of the targets table above are release 1.0's. Those that the ECO moved are given here.
 
 ## Using the repository
 
@@ -92,7 +133,8 @@ The test command, which `.ci/run` calls on every landing, is
 It runs the lock, design, testbench, coverage and mutant checks of sign-off, the flow from synthesis through global
 placement, an early sign-off of the placed design in every mode, the equivalence of the placed netlist with the RTL (and
 once with a swapped gate, which must fail), and the floorplan, scan and isolation checks of the placed design with their
-bad inputs. It takes about six minutes at 8 threads.
+bad inputs, and then sign-off's lock, design and testbench checks of release 1.1 on its patched copy, so that a patch that
+no longer applies fails. It takes about ten minutes at 8 threads.
 
 Other targets are listed below.
 
@@ -105,7 +147,12 @@ Other targets are listed below.
 | `make checks`, `make checks-bad` | the project's own checks on a layout and its netlist (floorplan, isolation, power intent, four-state runs, memory test, scan flush), and each on a bad input, where it must fail |
 | `make timing-record`, `power-record` | the worst paths, insertion delays and port register skew, and the power by supply net, of the signing run |
 | `make signoff` | everything from a clean checkout to the ECO'd GDS and the views, then the whole sign-off run, the own checks and the records |
-| `make release` | the release bars of sign-off on the build of `make signoff` |
+| `make release` | the release bars of sign-off on the build of `make signoff`, for both releases |
+| `make bist_compared-source`, `bist_compared-synth` | release 1.1's patched copy of the RTL and testbench, and its synthesis, the reference of the ECO's equivalence |
+| `make bist_compared` | release 1.1's ECO on the released routed database (flow variant `bist_compared`) |
+| `make bist_compared-views`, `-views-checks`, `-views-update` | release 1.1's views in build/bist_compared/views, their checks, and copying the LEF and Liberty into views/1.1 |
+| `make bist_compared-unreached`, `-unreached-bad` | the unreached-macro runs on the patched RTL, and on the released RTL, where each must fail |
+| `make bist_compared-signoff` | the whole sign-off run of release 1.1, the own checks on its netlist, the unreached-macro runs and the view checks (part of `make signoff`) |
 
 ## Documents
 
