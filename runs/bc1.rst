@@ -181,5 +181,6 @@ logic (release 1.0: 27 of 30 and 16 of 20, from another draw of the unpatched RT
 =========
 
 ``make signoff`` from a clean checkout for both configurations was not run, so the release bars above rest on the working
-build and release 1.1 is not released. The base configuration was not run again after its settings moved into the shared
-file. The timing and power records (``make timing-record``, ``power-record``) were not made for the ECO'd layout.
+build and release 1.1 is not released. After release 1.0's settings moved into the shared file, its configuration was run
+only with lock, rebuilt, structure, crossings, power, sdc and ir on the released layout, which all passed (the feed points
+and modes now come from the shared file). The timing and power records (``make timing-record``, ``power-record``) were not made for the ECO'd layout.
