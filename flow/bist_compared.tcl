@@ -205,12 +205,9 @@ if {[llength $wrappers] != $expected} {
 # wrapper's fail register. Incremental global routing then keeps every
 # guide but those of the nets that change.
 
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
+set cells_before [llength [$block getInsts]]
 remove_fillers
-set filled [expr {[dict size $before] - [llength [$block getInsts]]}]
+set filled [expr {$cells_before - [llength [$block getInsts]]}]
 global_route -start_incremental
 
 set touched {}
@@ -456,8 +453,8 @@ check_placement
 connect_supplies
 
 # ------------------------------------------------------------------ timing
-# Every new register input and the result nets are reported on extracted
-# parasitics. Their repair is done only where these show a miss.
+# The slack at every new register input is reported on extracted
+# parasitics. No repair is scripted, because none showed a miss (run bc1).
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES) -lef_res

@@ -34,7 +34,7 @@ $(ECO_NAME)-source: $(ECO_DESIGN)
 # The patched RTL is synthesized as the released RTL was. The netlist is the
 # reference of the ECO's equivalence check, not a layout input.
 
-ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))' 2>/dev/null)
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
 $(ECO_SYNTH): $(ECO_DESIGN) $(SDC) tools/synth.tcl tools/tools.mk
 	@mkdir -p $(dir $@)
