@@ -118,7 +118,9 @@ table.
 | coverage, mutants | 90%; 85% and 70% | 99.4%, 98.4%; 29/30, 18/20 | 99.4%, 98.4%; 29/30, 18/20 |
 | unreached macro (bank 2, trace buffer 3) | read as failed | read as passed | read as failed |
 
-The figures of the targets table above are release 1.0's. Those that the ECO moved are given here.
+The figures of the targets table above are release 1.0's. Those that the ECO moved are given here. The picture of the
+ECO'd layout ([doc/layout_1.1.png](doc/layout_1.1.png), drawn by `make bist_compared` at commit f019033, run bc1) shows
+no change at this scale, because the 41 new cells sit in free sites beside their wrappers.
 
 ## Using the repository
 
