@@ -148,6 +148,26 @@ proc fanout_of {net} {
   return [llength [signal_loads $net]]
 }
 
+# The nets of a clock tree that drive no buffer of it. A new sink on a net
+# higher up would delay every branch below that net, so new sinks go on
+# these only.
+proc leaf_nets {nets} {
+  set leaves {}
+  foreach net $nets {
+    set leaf 1
+    foreach iterm [signal_loads $net] {
+      if {[is_buffer [$iterm getInst]]} {
+        set leaf 0
+        break
+      }
+    }
+    if {$leaf} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
 # The net of a buffer tree with room for one more load that lies nearest
 # to a point, or NULL
 proc nearest_with_room {nets x y} {
@@ -336,8 +356,10 @@ foreach wrapper $wrappers {
 # ------------------------------------------------------------------ shared nets
 # Strobe, clear, clock, reset and scan enable come from buffer trees whose
 # nets may already drive the library's fanout limit of 8. Each new input
-# takes the nearest net of its tree with room. A tree without room for all
-# of its new inputs gets one buffer for them, at their centre.
+# takes its own register's net if that has room, else the nearest net of its
+# tree with room; in a clock tree only the nets that drive no buffer count,
+# so that no branch of the tree is slowed. A tree without room for all of its
+# new inputs gets one buffer for them, at their centre.
 
 set by_root {}
 foreach request $requests {
@@ -346,6 +368,9 @@ foreach request $requests {
 set split 0
 foreach {root tree_requests} $by_root {
   set nets [tree_nets [lindex $tree_requests 0 2]]
+  if {[lindex $tree_requests 0 1] eq "CLK"} {
+    set nets [leaf_nets $nets]
+  }
   set room 0
   foreach net $nets {
     incr room [expr {max(0, $fanout_limit - [fanout_of $net])}]
