@@ -114,7 +114,8 @@ $(ECO_NAME)-views-update: $(ECO_NAME)-views
 
 # ------------------------------------------------------------------ sign-off of release 1.1
 # The whole sign-off run on the ECO'd layout, the project's own checks on
-# its netlist and views, and the unreached macro runs.
+# its netlist and views, the unreached macro runs, and the timing and power
+# records of the signing run.
 
 .PHONY: $(ECO_NAME)-bench $(ECO_NAME)-signoff $(ECO_NAME)-release
 
@@ -127,6 +128,16 @@ $(ECO_NAME)-signoff: $(ECO_LAYOUT_GDS) $(ECO_SYNTH) $(ECO_DESIGN) $(ECO_NAME)-vi
 	  PLACED_DEF=$(ECO_LAYOUT)/6_final.def SIM_NETLIST=$(ECO_LAYOUT)/6_final.v SCAN_NETLIST=$(ECO_LAYOUT)/6_final.v
 	$(MAKE) --no-print-directory $(ECO_NAME)-unreached $(ECO_NAME)-unreached-bad
 	$(MAKE) --no-print-directory $(ECO_NAME)-views-checks
+	$(MAKE) --no-print-directory $(ECO_NAME)-records
+
+ECO_RECORD_ARGS = RECORD_DIR=$(ECO_DIR)/records RECORD_LAYOUT=$(ECO_LAYOUT) \
+                  RECORD_PARASITICS=build/signoff/$(TOP)_$(ECO_NAME)/parasitics \
+                  RECORD_POWER=build/signoff/$(TOP)_$(ECO_NAME)/power
+
+.PHONY: $(ECO_NAME)-records
+
+$(ECO_NAME)-records:
+	$(MAKE) --no-print-directory timing-record timing-record-bad power-record power-record-bad $(ECO_RECORD_ARGS)
 
 $(ECO_NAME)-release:
 	signoff run $(ECO_CONFIG) --release --out build/signoff/$(TOP)_$(ECO_NAME)_release
