@@ -135,7 +135,9 @@ The skews moved. The latest ``clk`` port register (``u_hub.entry_data[98]``) is 
 2.720 ns), which took the port register skew from 0.186 to 0.209 ns (limit 0.5 ns), and the clock skew rose by 32 ps in
 the same way. The timing models show the same 32 ps in their clock insertion (section 4). The ``clk`` nets that the
 router moved beside the new wires (section 2) are the likely cause. The path to that register was not traced in this
-run, and no slack item moved by more than 11 ps. The power rose by 0.06 mW with the ten registers and their gates.
+run, and no slack item moved by more than 11 ps. Run bc2 later traced the rise to the new register of trace buffer 2,
+which this layout connects to a branch net of the clock tree, and not to the router's moves; the ECO script was changed
+there, and this layout was replaced. The power rose by 0.06 mW with the ten registers and their gates.
 
 The project's own checks ran on the ECO'd layout and its netlist (``make checks checks-bad`` with the ECO's layout,
 7.3 minutes): floorplan 41 targets, isolation 17, power intent 4, the four-state solver-off and reset runs, the memory
@@ -159,7 +161,7 @@ models are committed under views/1.1. Against release 1.0's committed views:
 - The models have the same pins and arcs. Every table value is within 1% or 0.5 ps of 1.0's except the clock insertion
   of ``clk``: the latest insertion is 32 ps later at the slow corner (2.645 to 2.678 ns), 20 ps at the typical one, and
   the earliest is 23 ps earlier at the fast one (1.067 to 1.044 ns). The moved ``clk`` nets above are the likely cause,
-  which this run did not trace further. The comparison was made by a scratch script over each table's values, which is not
+  which this run did not trace further (run bc2 found the cause in the branch net that section 3 names). The comparison was made by a scratch script over each table's values, which is not
   part of the repository.
 
 5 Record and release bars
