@@ -398,3 +398,24 @@ insertion               0.0        0.0       0.0        0.0         0.0        0
 The largest difference is 3.5 ps, at the late clock-to-output of ``scan_out[0]`` in ``func`` at the slow corner. The
 comparison covers 15 of the 550 signal ports at zero input slew, and it reads the models with the timer that wrote them. No
 chip timer has read them yet.
+
+16 Release 1.1
+==============
+
+Release 1.1 changes only the memory test result rule (specification, section 17.3): a macro's pass bit in
+``MBIST_STATUS`` reads 1 only when its test is done, at least one compare was made and none failed, so a macro that its
+test commands never reached reads as not passed. The register map, pins and supplies are unchanged. What else differs for
+a chip, with the run that measured it:
+
+- Views: ``views/1.1/`` holds release 1.1's LEF and six timing models, built by ``make bist_compared-views`` from the
+  ECO'd layout. The LEF differs from 1.0's only in the antenna figures of ``hub_in_data[58]``, ``[67]`` and ``[73]``
+  (section 13), whose nets the router moved. The models have the same pins and arcs. The clock insertion is within 1% of
+  1.0's; the arcs that differ by more than 1% and 0.5 ps are the setup and hold of ``ring_in_data[22]`` in ``func``
+  (setup 24 ps lower and hold 22 ps higher at the slow corner, 7.6 and 6.8 ps at the fast one) and the setup of the
+  register port's address inputs in ``solver_off`` (up to 31 ps higher at the slow corner, under 1.5%). Both come from
+  wires that the router moved beside the ECO's new wires (run bc2).
+- Scan: each new ``compared`` register joins its wrapper's chain, so chains 2, 3 and 4 hold 561, 561 and 562 flops and
+  chain 9 holds 731 (run bc2, the project's scan check). A full load at 25 MHz takes 731 x 40 ns = 29.2 us. The tile has
+  6,654 flops.
+- Timing: worst setup +0.181 ns and hold +0.042 ns as in release 1.0, clock skew 0.269 ns and port register skew 0.186 ns
+  at the slow corner (run bc2).
