@@ -107,7 +107,7 @@ release 1.0 and is fixed in release 1.1 (specification, section 17.3).
      - second testbench runs bank lane 2 and trace buffer 3 unreached, own check on the patched RTL, sign-off
        equivalence and RTL check of the ECO configuration
      - passes on release 1.1 in both simulators, and fails as it must on release 1.0. Equivalence (6,655 registers) and
-       RTL check pass (run bc1)
+       RTL check pass (run bc1), and the whole sign-off of both releases passes from a clean checkout (run so8)
 
 2 Second review cases
 =====================

@@ -37,3 +37,5 @@ so7,2026-12-24,8d07f62,sign-off,4,0.181,0.000,0.042,,0,853982,40169,make signoff
 rel3,2026-12-24,8d07f62,release,4,0.181,0.000,0.042,,0,853982,40169,make release on the so7 build: SIGNOFF PASS with the release bars; 9.1 min; run rel3
 bc1,2026-12-24,64db915,sign-off,4,0.181,0.000,0.042,,0,854860,40240,release 1.1 ECO bist_compared (rerouted nets on Metal2 to Metal4): 30 checks pass; record had no row; 41 cells added; 0 moved; 281 nets rerouted; run bc1
 bc2,2026-12-24,7ef0a2a,eco,4,0.181,0.000,0.042,,,854860,40240,release 1.1 ECO with new clock sinks on leaf nets only: clock skew 0.293 -> 0.269 ns; port skew 0.209 -> 0.186 ns; frozen; slack; clocks; electrical pass; 41 cells added; 0 moved; 281 nets rerouted; run bc2
+so8,2026-12-24,c0a3649,sign-off,4,0.181,0.000,0.042,,0,854860,40240,make signoff from a clean clone in 100 min: SIGNOFF PASS for release 1.0 (31 pass; DEF equal to f4) and release 1.1 (32 pass; 41 cells added; 0 moved; 281 nets rerouted); own checks pass; 62 bad inputs caught; run so8
+rel4,2026-12-24,c0a3649,release,4,0.181,0.000,0.042,,0,854860,40240,make release on the so8 build: SIGNOFF PASS with the release bars for releases 1.0 and 1.1; 16.4 min; run rel4

@@ -15,11 +15,12 @@ the south edge.
 
 ## Status
 
-Release 1.0 of the tile is **signed off**; release 1.1, a functional ECO of the memory test, is in progress (see its
-section). For release 1.0, `make signoff` from a clean checkout of commit 8d07f62 (run so7) rebuilt the layout,
-ended SIGNOFF PASS with 31 checks passing, and every own check passed with each of its bad inputs caught. The release bars
-(`make release`, run rel3) passed on the same build. Runs so5 and rel1 (commit b0252d9) and so6 and rel2 (commit 1daf1aa)
-had given the same verdicts and figures, and the table below names so5, whose record holds the tables. The RTL is frozen at commit 3c7b299.
+Releases 1.0 and 1.1 of the tile are **signed off**. Release 1.1 is a functional ECO of the memory test on release 1.0's
+routed database (see its section). `make signoff` from a clean checkout of commit c0a3649 (run so8) rebuilt both layouts,
+ended SIGNOFF PASS for both configurations (31 checks for 1.0, 32 for 1.1), and every own check passed with each of its
+bad inputs caught. The release bars (`make release`, run rel4) passed for both on the same build. For release 1.0 alone,
+runs so5 to so7 and rel1 to rel3 (commits b0252d9, 1daf1aa, 8d07f62) had given the same verdicts and figures, and the
+table below names so5, whose record holds the tables. The RTL of release 1.0 is frozen at commit 3c7b299.
 
 The targets of the requirements are compared with the measured results of release 1.0 in the following table. Each figure
 names its run; runs/ holds the run table and a record of each run that decided something. Release 1.1's figures are in
@@ -57,7 +58,7 @@ following table.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. The sign-off runs so7 and rel3 were made on commit 8d07f62, from
+Release 1.0 is commit 0f89c61. The sign-off runs so7 and rel3 were made on commit 8d07f62, from
 which it differs only in README.md and runs/. The earlier runs so5 and so6 gave the same figures before the records came to
 share one SPEF reading procedure and the view scripts one corner session. What is signed off is the flat tile at LANES = 4 with its constraints for
 the modes func, solver_off and shift, the power intent and the hand-off views. `make views` writes the views to
@@ -81,7 +82,7 @@ Open and listed plainly:
 - The SPEF views and the power and IR figures rest on the kit's single nominal RC model (scaled by 1.12 and 0.88 for the
   slow and fast corners) and on the typical corner, so they are estimates.
 
-## Release 1.1 (in progress)
+## Release 1.1
 
 Release 1.1 is the first change to the released tile, a functional ECO named `bist_compared`. In release 1.0 a macro's
 pass bit in `MBIST_STATUS` is done and not fail, and each wrapper's sticky compare only ever sets fail. A macro whose test
@@ -95,32 +96,48 @@ The frozen RTL, testbench and scripts of release 1.0 stay as they are, so `make`
 test changes are the patches in eco/, which make applies to a copy in build/bist_compared/src. The layout change is a
 script on the released routed database (flow/bist_compared.tcl, flow variant `bist_compared`): 41 cells added (ten scan
 registers stitched into their wrappers' chains, 30 gates and one buffer), no existing cell moved, 97 nets routed again on
-Metal2 to Metal4. Its sign-off configuration is signoff/mullein_hil_bist_compared.toml, with the same locked limits, the
+Metal2 to Metal4, new clock sinks only on leaf nets of the tree. Its sign-off configuration is signoff/mullein_hil_bist_compared.toml, with the same locked limits, the
 released DEF as the start of its frozen check, and the ECO's goals. The 1.1 views are committed under views/1.1.
 
-Release 1.1 is **not yet released**. The whole sign-off run of its configuration on the ECO'd layout of commit 64db915
-(run bc1) passed 30 checks and failed only the record check, which had no row for the new configuration. After a
-recording run, the release bars passed on the same build (SIGNOFF PASS, 32 checks). `make signoff` from a clean checkout
-for both configurations, and `make release` on that build, have not been run. Until they pass, release 1.0 is the signed-off tile. Run bc1 records the failing case on
-release 1.0, the ECO, its trial layouts and the before-and-after figures. The ECO's results are given in the following
-table.
+Release 1.1 is the commit that carries this section. `make signoff` from a clean checkout of commit c0a3649 (run so8)
+ended SIGNOFF PASS for its configuration with 32 checks passing, frozen and goals among them, and for release 1.0's, and
+every own check of both passed, the unreached-macro runs included. `make release` on that build (run rel4) passed the
+release bars for both. The landing commit differs from c0a3649 only in README.md, doc/, and runs/. Run bc1 records the failing case on
+release 1.0, the ECO, its trial layouts and the first sign-off of its configuration. Run bc2 traced a rise of the clock
+skew in bc1's layout to a new register on a branch net of the clock tree, and moved it to a leaf net. The ECO's results
+are given in the following table.
 
-| figure | goal | release 1.0 (so5) | release 1.1 (bc1) |
+| figure | goal | release 1.0 (so8) | release 1.1 (so8) |
 |---|---|---|---|
 | worst setup, func and solver_off | at least +0.171 ns | +0.181 ns | +0.181 ns |
 | worst hold, every mode | at least +0.032 ns | +0.042 ns | +0.042 ns |
 | cells added, moved, removed | at most 44, 0, 0 | | 41, 0, 0 |
 | nets routed again | at most 300 | | 281 |
-| clock skew, port register skew (clk) | at most 0.5 ns | 0.261, 0.186 ns | 0.293, 0.209 ns |
-| static IR drop | 1.6% | 0.20, 0.35, 0.23% | 0.21, 0.35, 0.23% |
+| worst setup, shift | | +14.099 ns | +14.088 ns |
+| clock skew, port register skew (clk) | at most 0.5 ns | 0.261, 0.186 ns | 0.269, 0.186 ns |
+| static IR drop | 1.6% | 0.205, 0.350, 0.231% | 0.205, 0.350, 0.231% |
 | power, workload | | 50.54 mW | 50.60 mW |
 | DRC, LVS | no violation | 0, 11 of 11 | 0, 11 of 11 |
-| coverage, mutants | 90%; 85% and 70% | 99.4%, 98.4%; 29/30, 18/20 | 99.4%, 98.4%; 29/30, 18/20 |
+| coverage, mutants, both testbenches (main one alone, rel4) | 90%; 85% and 70% | 99.4%, 98.4%; 29/30, 18/20 (98.9%, 97.8%; 27/30, 16/20) | 99.4%, 98.4%; 29/30, 18/20 (98.95%, 97.88%; 29/30, 16/20) |
 | unreached macro (bank 2, trace buffer 3) | read as failed | read as passed | read as failed |
+| scan chains | at most 800 flops | 9 x 560, 725, 724, 155 | 560, 560, 561, 561, 562, 4 x 560, 731, 724, 155 |
 
 The figures of the targets table above are release 1.0's. Those that the ECO moved are given here. The picture of the
-ECO'd layout ([doc/layout_1.1.png](doc/layout_1.1.png), drawn by `make bist_compared` at commit f019033, run bc1) shows
+ECO'd layout ([doc/layout_1.1.png](doc/layout_1.1.png), drawn by `make bist_compared` at commit c0a3649, run so8) shows
 no change at this scale, because the 41 new cells sit in free sites beside their wrappers.
+
+Open and listed plainly for release 1.1:
+
+- The two unreached-macro runs are an own check of `make bist_compared-signoff`, not entries of the configuration's
+  extra benches: sign-off's mutant check runs every extra bench on a flattened netlist in which the wrappers' internal
+  signals that the runs hold do not exist, so it ends in ERROR with them (run bc1).
+- The goal of at most 300 nets routed again was set after the trial layouts, because the plan's 138 (97 routed again and
+  41 new) did not count the router's moves of 188 neighbouring wires. Those moves change a few arcs of the 1.1 models
+  against 1.0's, the largest a 22 ps higher hold at `ring_in_data[22]` at the slow corner (run bc2, integration notes,
+  section 16).
+- flow/bist_compared.tcl repeats the routing and fill tail of flow/eco.tcl and a netlist walk of flow/scan_stitch.tcl,
+  since release 1.0's scripts stay as released.
+- The open items of release 1.0 above stand for 1.1 too.
 
 ## Using the repository
 
