@@ -171,7 +171,7 @@ Other targets are listed below.
 | `make bist_compared` | release 1.1's ECO on the released routed database (flow variant `bist_compared`) |
 | `make bist_compared-views`, `-views-checks`, `-views-update` | release 1.1's views in build/bist_compared/views, their checks, and copying the LEF and Liberty into views/1.1 |
 | `make bist_compared-unreached`, `-unreached-bad` | the unreached-macro runs on the patched RTL, and on the released RTL, where each must fail |
-| `make bist_compared-signoff` | the whole sign-off run of release 1.1, the own checks on its netlist, the unreached-macro runs and the view checks (part of `make signoff`) |
+| `make bist_compared-signoff` | the whole sign-off run of release 1.1, the own checks on its netlist, the unreached-macro runs, the view checks and the timing and power records of the ECO'd layout (`bist_compared-records`) (part of `make signoff`) |
 
 ## Documents
 
