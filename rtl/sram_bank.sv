@@ -138,7 +138,20 @@ module sram_bank (
       failed <= 1'b1;
   end
 
+  // A macro that no read command reached made no compare, so it must not
+  // read as passed.
+  logic compared;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      compared <= 1'b0;
+    else if (bist_clear)
+      compared <= 1'b0;
+    else if (check_2)
+      compared <= 1'b1;
+  end
+
   // The memory test controller qualifies this with its own done flag.
-  assign bist_pass = ~failed;
+  assign bist_pass = compared & ~failed;
 
 endmodule

@@ -344,6 +344,18 @@ module mullein_hil_fault_tb;
     end
   endtask
 
+  // A held command valid must reach exactly one wrapper. On a flattened
+  // netlist, which has no wrappers, it reaches none.
+  task automatic check_held_wrappers();
+    int index;
+
+    if (!$value$plusargs("unreached_lane=%d", index) && !$value$plusargs("unreached_buffer=%d", index))
+      return;
+    if (memory_fault_pkg::held_wrappers != 1)
+      report_error($sformatf("test commands held off in %0d wrappers, expected 1",
+                             memory_fault_pkg::held_wrappers));
+  endtask
+
   initial begin
     $timeformat(-9, 0, " ns", 0);
     if (!$value$plusargs("test=%s", test_name))
@@ -351,6 +363,7 @@ module mullein_hil_fault_tb;
     $display("NOTE test=%s period_ns=%0.3f", test_name, period_ns);
 
     reset_tile();
+    check_held_wrappers();
     case (test_name)
       "trace": test_trace();
       "bank":  test_bank();
