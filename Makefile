@@ -169,5 +169,4 @@ include mk/views.mk
 clean:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/orfs $(FLOW_BUILD)/*.sha256 $(VIEWS)
 include mk/checks.mk
-include mk/bist_compared.mk
 include scripts/checks.mk

@@ -37,15 +37,45 @@ placed-checks: place
 	$(MAKE) --no-print-directory check-floorplan-bad check-isolation-bad PLACED_DEF=$(CI_PLACED_DEF)
 	$(MAKE) --no-print-directory check-upf check-upf-bad
 
+# ------------------------------------------------------------------ unreached macro runs
+# Each run holds one wrapper's test commands off inside the wrapper, which
+# sign-off's mutant netlist does not keep, so they run here on the RTL. The
+# unreached macro must read as failed. The bad input is a copy of the RTL
+# without the sticky compared bits, which reads it as passed.
+
+UNREACHED_DIR  := build/unreached
+UNREACHED_RUNS := bank trace
+UNREACHED_BAD  := tests/cases/unreached/without_compared.patch
+unreached_args_bank  := +test=bank +lane=2 +unreached_lane=2
+unreached_args_trace := +test=trace +buffer=3 +unreached_buffer=3
+unreached_tb  = tb/memory_fault_bind.sv tb/mullein_hil_fault_tb.sv +period_ns=8.695
+unreached_sim = env SIM_RESULT=BENCH tools/run_sim.sh $(UNREACHED_DIR)/$(1)$(2).log mullein_hil_fault_tb 1 \
+  $(3) $(unreached_tb) $(unreached_args_$(1))
+
+.PHONY: unreached unreached-bad
+
+unreached:
+	$(foreach run,$(UNREACHED_RUNS),$(call unreached_sim,$(run),,$(RTL)) | grep -E "NOTE|BENCH" && ) true
+
+$(UNREACHED_DIR)/without_compared/rtl: $(RTL) $(UNREACHED_BAD)
+	rm -rf $(dir $@)
+	mkdir -p $(dir $@)
+	cp -r rtl $(dir $@)
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(dir $@) < $(UNREACHED_BAD)
+
+unreached-bad: $(UNREACHED_DIR)/without_compared/rtl
+	$(foreach run,$(UNREACHED_RUNS),scripts/expect_fail.sh "BENCH FAIL test=$(run)" \
+	  $(call unreached_sim,$(run),_without_compared,$(RTL:rtl/%=$(UNREACHED_DIR)/without_compared/rtl/%)) && ) true
+
 # ------------------------------------------------------------------ landing
 
-ci: bench place early equiv equiv-fails placed-checks bist_compared-bench
+ci: bench place early equiv equiv-fails placed-checks unreached unreached-bad
 
 # ------------------------------------------------------------------ sign-off
 # Everything from the checkout to the ECO'd GDS and the views, then the whole
 # sign-off run on that layout, the project's own checks on its netlist and
-# views, and the timing and power records of the signing run. Release 1.1's
-# functional ECO on that layout then follows with its own sign-off.
+# views, the unreached macro runs, and the timing and power records of the
+# signing run.
 
 FINAL_LAYOUT := $(ECO_RESULTS)
 
@@ -54,13 +84,12 @@ signoff: eco views
 	$(MAKE) --no-print-directory checks checks-bad PLACED_DEF=$(FINAL_LAYOUT)/6_final.def \
 	  SIM_NETLIST=$(FINAL_LAYOUT)/6_final.v SCAN_NETLIST=$(FINAL_LAYOUT)/6_final.v
 	$(MAKE) --no-print-directory views-checks
+	$(MAKE) --no-print-directory unreached unreached-bad
 	$(MAKE) --no-print-directory timing-record timing-record-bad power-record power-record-bad
-	$(MAKE) --no-print-directory bist_compared-signoff
 
-# The release bars on the same build, after make signoff, for both releases.
+# The release bars on the same build, after make signoff.
 
 release:
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) --release --out build/signoff/$(TOP)_release
-	$(MAKE) --no-print-directory bist_compared-release
 
 include mk/records.mk

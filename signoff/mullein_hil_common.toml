@@ -1,6 +1,6 @@
 # ==============================================================================
 # mullein_hil_common.toml
-# Sign-off settings shared by releases 1.0 and 1.1
+# Sign-off settings of the tile, beside its limits
 # ==============================================================================
 
 # aclk is clk divided by two outside the tile, with coincident rising edges.
