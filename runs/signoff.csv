@@ -3,7 +3,7 @@ mullein_hil,bench_step_cycles,156
 mullein_hil,cell_area_um2,853982
 mullein_hil,core_area_um2,3.33833e+06
 mullein_hil,die_area_um2,3.4196e+06
-mullein_hil,excepted_endpoints,8636
+mullein_hil,excepted_endpoints,8658
 mullein_hil,exceptions,10
 mullein_hil,hold_slack_ns,0.042342
 mullein_hil,max_delays_ns,48.695
@@ -13,17 +13,3 @@ mullein_hil,setup_slack_ns,0.181085
 mullein_hil,synth_cells,42425
 mullein_hil,timed_endpoints,43492
 mullein_hil,wire_length_um,3.46604e+06
-mullein_hil-bist_compared,bench_step_cycles,156
-mullein_hil-bist_compared,cell_area_um2,854860
-mullein_hil-bist_compared,core_area_um2,3.33833e+06
-mullein_hil-bist_compared,die_area_um2,3.4196e+06
-mullein_hil-bist_compared,excepted_endpoints,8656
-mullein_hil-bist_compared,exceptions,10
-mullein_hil-bist_compared,hold_slack_ns,0.042342
-mullein_hil-bist_compared,max_delays_ns,48.695
-mullein_hil-bist_compared,period_ns,8.695
-mullein_hil-bist_compared,power_mw,50.5982
-mullein_hil-bist_compared,setup_slack_ns,0.181029
-mullein_hil-bist_compared,synth_cells,42413
-mullein_hil-bist_compared,timed_endpoints,43570
-mullein_hil-bist_compared,wire_length_um,3.47101e+06
