@@ -8,6 +8,7 @@ module axil_regs #(
 ) (
   input  logic             aclk,
   input  logic             rst_n,
+  input  logic             test_mode,
 
   // AXI4-Lite slave
   input  logic [15:0]      s_axi_awaddr,
@@ -76,6 +77,7 @@ module axil_regs #(
   output logic             trace_read,
   output logic [2:0]       trace_read_index,
   output logic [8:0]       trace_read_address,
+  output logic             trace_capture,
   input  logic [31:0]      trace_read_data
 );
 
@@ -171,21 +173,13 @@ module axil_regs #(
 
   assign write_effect = write_fire & write_full;
 
+  // Power sequencing and pulse registers stay on the free clock
   always_ff @(posedge aclk or negedge rst_n) begin
     if (!rst_n) begin
       solver_run <= 1'b0;
-      trace_enable <= 1'b0;
       iso_en <= 1'b1;
       solver_clk_en <= 1'b0;
       solver_rst <= 1'b1;
-      tile_id <= 2'd0;
-      ring_enable <= 1'b0;
-      couple_mask <= 4'd0;
-      u4_source <= 2'd0;
-      u5_source <= 2'd0;
-      ring_probe0 <= 3'd0;
-      ring_probe1 <= 3'd1;
-      config_address <= '0;
       event_clear <= '0;
       mbist_start <= '0;
     end else begin
@@ -195,7 +189,6 @@ module axil_regs #(
         case (s_axi_awaddr)
           ADDR_CONTROL: begin
             solver_run <= s_axi_wdata[0];
-            trace_enable <= s_axi_wdata[1];
           end
           ADDR_POWER: begin
             iso_en <= s_axi_wdata[0];
@@ -205,6 +198,49 @@ module axil_regs #(
           ADDR_EVENTS: begin
             event_clear <= s_axi_wdata[1:0];
           end
+          ADDR_MBIST_CONTROL: begin
+            mbist_start <= s_axi_wdata[1:0];
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // Register gate. The address and valids arrive too late for a gate, so it
+  // opens on write_accept and every register keeps its write decode. Every
+  // gate is also open during reset, so that the reset acts at clock edges as
+  // it does on a free clock.
+  logic register_enable;
+  logic register_clk;
+
+  assign register_enable = write_accept | ~rst_n;
+
+  clock_gate u_gate_register (
+    .clk       (aclk),
+    .enable    (register_enable),
+    .test_mode (test_mode),
+    .gated_clk (register_clk)
+  );
+
+  always_ff @(posedge register_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trace_enable <= 1'b0;
+      tile_id <= 2'd0;
+      ring_enable <= 1'b0;
+      couple_mask <= 4'd0;
+      u4_source <= 2'd0;
+      u5_source <= 2'd0;
+      ring_probe0 <= 3'd0;
+      ring_probe1 <= 3'd1;
+      config_address <= '0;
+    end else begin
+      if (write_effect) begin
+        case (s_axi_awaddr)
+          ADDR_CONTROL: begin
+            trace_enable <= s_axi_wdata[1];
+          end
           ADDR_RING: begin
             tile_id <= s_axi_wdata[1:0];
             ring_enable <= s_axi_wdata[4];
@@ -213,9 +249,6 @@ module axil_regs #(
             u5_source <= s_axi_wdata[15:14];
             ring_probe0 <= s_axi_wdata[18:16];
             ring_probe1 <= s_axi_wdata[22:20];
-          end
-          ADDR_MBIST_CONTROL: begin
-            mbist_start <= s_axi_wdata[1:0];
           end
           ADDR_CFG_ADDR: begin
             config_address <= s_axi_wdata[15:0];
@@ -231,12 +264,14 @@ module axil_regs #(
   // Read channel
   // --------------------------------------------------------------------------
 
+  // READ_TRACE_DATA is the only state with bit 2 set, so the trace capture
+  // gates take their enable straight from a flop.
   typedef enum logic [2:0] {
-    READ_IDLE,
-    READ_TRACE_ISSUE,
-    READ_TRACE_DATA,
-    READ_CONFIG,
-    READ_RESPOND
+    READ_IDLE        = 3'b000,
+    READ_TRACE_ISSUE = 3'b001,
+    READ_CONFIG      = 3'b010,
+    READ_RESPOND     = 3'b011,
+    READ_TRACE_DATA  = 3'b100
   } read_state_t;
 
   read_state_t read_state;
@@ -250,6 +285,7 @@ module axil_regs #(
   logic        read_end_error;
 
   assign read_fire = s_axi_arvalid & s_axi_arready;
+  assign trace_capture = read_state[2];
 
   // Trace window: probe k, entry i at 0x4000 + 0x800*k + 4*i
   assign trace_index = s_axi_araddr[13:11];
@@ -438,29 +474,53 @@ module axil_regs #(
     endcase
   end
 
-  always_ff @(posedge aclk or negedge rst_n) begin
+  // Configuration gate. Every queued access needs config_ok, which needs
+  // iso_en and solver_run clear.
+  logic config_enable;
+  logic config_clk;
+
+  assign config_enable = (~iso_en & ~solver_run) | ~rst_n;
+
+  clock_gate u_gate_config (
+    .clk       (aclk),
+    .enable    (config_enable),
+    .test_mode (test_mode),
+    .gated_clk (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
-      config_state <= CONFIG_IDLE;
-      cfg_req <= 1'b0;
-      cfg_read_pending <= 1'b0;
-      cfg_write_pending <= 1'b0;
       write_older <= 1'b0;
-      active_read <= 1'b0;
       read_address <= '0;
       write_address <= '0;
       cfg_wdata <= '0;
     end else begin
       if (read_queued) begin
-        cfg_read_pending <= 1'b1;
         read_address <= config_address;
         write_older <= cfg_write_pending;
       end else if (write_config) begin
         write_older <= 1'b0;
       end
       if (write_config) begin
-        cfg_write_pending <= 1'b1;
         write_address <= config_address;
         cfg_wdata <= s_axi_wdata[15:0];
+      end
+    end
+  end
+
+  always_ff @(posedge aclk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_state <= CONFIG_IDLE;
+      cfg_req <= 1'b0;
+      cfg_read_pending <= 1'b0;
+      cfg_write_pending <= 1'b0;
+      active_read <= 1'b0;
+    end else begin
+      if (read_queued) begin
+        cfg_read_pending <= 1'b1;
+      end
+      if (write_config) begin
+        cfg_write_pending <= 1'b1;
       end
 
       if (read_end) begin
@@ -536,6 +596,16 @@ module axil_regs #(
 
   assert property (@(posedge aclk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(read_end && write_end));
+
+  // Clock gates
+  assert property (@(posedge aclk) disable iff (!reset_seen || rst_n !== 1'b1)
+    write_fire && write_full |-> register_enable);
+
+  assert property (@(posedge aclk) disable iff (!reset_seen || rst_n !== 1'b1)
+    read_queued || write_config |-> config_enable);
+
+  assert property (@(posedge aclk) disable iff (!reset_seen || rst_n !== 1'b1)
+    $fell(trace_read) |-> trace_capture);
 
 `endif
 

@@ -12,6 +12,7 @@ module history_unit
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_mode,
 
   input  logic                     branch_valid,
   input  logic [2:0]               branch_lane,
@@ -36,32 +37,72 @@ module history_unit
   // Element table
   // --------------------------------------------------------------------------
 
-  logic [15:0] alpha [SLOTS][2];
-  logic [15:0] beta  [SLOTS][2];
-  logic [4:0]  shift [SLOTS][2];
+  logic [15:0] alpha_table [SLOTS][2];
+  logic [15:0] beta_table  [SLOTS][2];
+  logic [4:0]  shift_table [SLOTS][2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int e = 0; e < SLOTS; e++) begin
-        for (int s = 0; s < 2; s++) begin
-          alpha[e][s] <= '0;
-          beta[e][s]  <= '0;
-          shift[e][s] <= '0;
-        end
+  // Field 4 s + 0 is alpha, 4 s + 1 beta and 4 s + 2 shift of switch state s.
+  for (genvar e = 0; e < SLOTS; e++) begin : g_entry
+    logic       entry_write;
+    logic       shift_clk;
+    logic [4:0] shift [2];
+
+    assign entry_write = table_write & (table_entry == 3'(e));
+
+    for (genvar s = 0; s < 2; s++) begin : g_state
+      logic        alpha_clk;
+      logic        beta_clk;
+      logic [15:0] alpha;
+      logic [15:0] beta;
+
+      clock_gate u_gate_alpha (
+        .clk       (clk),
+        .enable    (entry_write & (table_field == 3'(4 * s))),
+        .test_mode (test_mode),
+        .gated_clk (alpha_clk)
+      );
+
+      clock_gate u_gate_beta (
+        .clk       (clk),
+        .enable    (entry_write & (table_field == 3'(4 * s + 1))),
+        .test_mode (test_mode),
+        .gated_clk (beta_clk)
+      );
+
+      always_ff @(posedge alpha_clk or negedge rst_n) begin
+        if (!rst_n)
+          alpha <= '0;
+        else
+          alpha <= table_data;
       end
-    end else if (table_write) begin
-      for (int e = 0; e < SLOTS; e++) begin
-        if (table_entry == 3'(e)) begin
-          case (table_field)
-            3'd0: alpha[e][0] <= table_data;
-            3'd1: beta[e][0]  <= table_data;
-            3'd2: shift[e][0] <= table_data[4:0];
-            3'd4: alpha[e][1] <= table_data;
-            3'd5: beta[e][1]  <= table_data;
-            3'd6: shift[e][1] <= table_data[4:0];
-            default: ;
-          endcase
-        end
+
+      always_ff @(posedge beta_clk or negedge rst_n) begin
+        if (!rst_n)
+          beta <= '0;
+        else
+          beta <= table_data;
+      end
+
+      assign alpha_table[e][s] = alpha;
+      assign beta_table[e][s]  = beta;
+      assign shift_table[e][s] = shift[s];
+    end
+
+    clock_gate u_gate_shift (
+      .clk       (clk),
+      .enable    (entry_write & (table_field[1:0] == 2'd2)),
+      .test_mode (test_mode),
+      .gated_clk (shift_clk)
+    );
+
+    always_ff @(posedge shift_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        shift[0] <= '0;
+        shift[1] <= '0;
+      end else if (table_field[2]) begin
+        shift[1] <= table_data[4:0];
+      end else begin
+        shift[0] <= table_data[4:0];
       end
     end
   end
@@ -81,7 +122,16 @@ module history_unit
       receive_valid <= branch_valid & (branch_lane == 3'(LANE));
   end
 
-  always_ff @(posedge clk) begin
+  logic receive_clk;
+
+  clock_gate u_gate_receive (
+    .clk       (clk),
+    .enable    (branch_valid & (branch_lane == 3'(LANE))),
+    .test_mode (test_mode),
+    .gated_clk (receive_clk)
+  );
+
+  always_ff @(posedge receive_clk) begin
     receive_slot  <= branch_slot;
     receive_value <= branch_value;
   end
@@ -124,8 +174,8 @@ module history_unit
     shift_select = '0;
     for (int e = 0; e < SLOTS; e++) begin
       if (first_slot == 3'(e)) begin
-        alpha_select = alpha[e][first_state];
-        shift_select = shift[e][first_state];
+        alpha_select = alpha_table[e][first_state];
+        shift_select = shift_table[e][first_state];
       end
     end
   end
@@ -135,7 +185,7 @@ module history_unit
     history_select = '0;
     for (int e = 0; e < SLOTS; e++) begin
       if (second_slot == 3'(e)) begin
-        beta_select    = beta[e][second_state];
+        beta_select    = beta_table[e][second_state];
         history_select = history[e*24 +: 24];
       end
     end
@@ -162,12 +212,11 @@ module history_unit
     end
   end
 
+  // The slot drives the history write enables of the lane, so it stays on
+  // the lane clock.
   always_ff @(posedge clk) begin
-    if (receive_valid) begin
-      slot         <= receive_slot;
-      state        <= first_state;
-      shift_amount <= shift_select;
-    end
+    if (receive_valid)
+      slot <= receive_slot;
   end
 
   // --------------------------------------------------------------------------
@@ -178,18 +227,38 @@ module history_unit
   logic signed [23:0] operand_value;
   logic signed [39:0] product;
   logic signed [39:0] first_product;
+  logic               operand_clk;
+  logic               product_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_operand (
+    .clk       (clk),
+    .enable    (receive_valid | valid_1),
+    .test_mode (test_mode),
+    .gated_clk (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     if (receive_valid) begin
+      state         <= first_state;
+      shift_amount  <= shift_select;
       operand_coef  <= alpha_select;
       operand_value <= receive_value;
-    end else if (valid_1) begin
+    end else begin
       operand_coef  <= beta_select;
       operand_value <= history_select;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The first product is also loaded at the valid_1 edge and overwritten at
+  // the valid_2 edge before it is used.
+  clock_gate u_gate_product (
+    .clk       (clk),
+    .enable    (valid_1 | valid_2),
+    .test_mode (test_mode),
+    .gated_clk (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     product       <= operand_coef * operand_value;
     first_product <= product;
   end
@@ -219,5 +288,80 @@ module history_unit
     else
       update_value = 24'h7F_FFFF;
   end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+
+  // The checks start one clock after the domain was first in reset at a
+  // clock edge. The state before that is arbitrary (unknown, or random in a
+  // two-state simulator), and $past reaches back one clock.
+  bit reset_held = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_held <= 1'b1;
+    end
+    reset_seen <= reset_held;
+  end
+
+  // Shift pair and operand state load on their own conditions
+  for (genvar e = 0; e < SLOTS; e++) begin : g_shift_check
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+      table_write && table_entry == 3'(e) && (table_field == 3'd2 || table_field == 3'd6)
+      |-> g_entry[e].u_gate_shift.enable);
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    receive_valid |-> u_gate_operand.enable);
+
+  // Receive, operand and product registers hold the value of the edge before
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    receive_valid |-> $past(u_gate_receive.enable));
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    valid_1 || valid_2 |-> $past(u_gate_operand.enable));
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    valid_2 || valid_3 |-> $past(u_gate_product.enable));
+
+  // Release 1.1 form of the alpha and beta registers
+  logic [15:0] model_alpha [SLOTS][2];
+  logic [15:0] model_beta  [SLOTS][2];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int e = 0; e < SLOTS; e++) begin
+        for (int s = 0; s < 2; s++) begin
+          model_alpha[e][s] <= '0;
+          model_beta[e][s]  <= '0;
+        end
+      end
+    end else if (table_write) begin
+      for (int e = 0; e < SLOTS; e++) begin
+        if (table_entry == 3'(e)) begin
+          case (table_field)
+            3'd0: model_alpha[e][0] <= table_data;
+            3'd1: model_beta[e][0]  <= table_data;
+            3'd4: model_alpha[e][1] <= table_data;
+            3'd5: model_beta[e][1]  <= table_data;
+            default: ;
+          endcase
+        end
+      end
+    end
+  end
+
+  for (genvar e = 0; e < SLOTS; e++) begin : g_table_check
+    for (genvar s = 0; s < 2; s++) begin : g_state
+      assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+        alpha_table[e][s] == model_alpha[e][s] && beta_table[e][s] == model_beta[e][s]);
+    end
+  end
+
+`endif
 
 endmodule

@@ -6,6 +6,7 @@
 module hub_port (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // Hub step input
   input  logic         hub_in_valid,
@@ -72,15 +73,50 @@ module hub_port (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_data <= '0;
-    end else if (accept) begin
-      entry_data <= hub_in_data;
+  // Entry and head gates
+  logic entry_enable;
+  logic head_enable;
+  logic head_clk;
+
+  // hub_in_valid arrives too late for a gate, so the entry gate opens on
+  // the registered ready and the entry keeps its load condition. Every gate
+  // is also open while the domain is in reset, so that the reset acts at
+  // clock edges as it does on a free clock. A simulation that starts in
+  // reset sees no falling edge of rst_n.
+  assign entry_enable = hub_in_ready | ~rst_n;
+  assign head_enable = (entry_full & ~head_full) | step_take | ~rst_n;
+
+  clock_gate u_gate_head (
+    .clk       (clk),
+    .enable    (head_enable),
+    .test_mode (test_mode),
+    .gated_clk (head_clk)
+  );
+
+  // The entry registers sit under 2 mm of pins, so one gate for each
+  // quarter keeps each gated tree short. The gate opens only with
+  // hub_in_ready, so hub_in_valid alone selects the new word, and the
+  // 126 selects see the port through its buffer tree without a gate.
+  for (genvar part = 0; part < 4; part++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate_entry (
+      .clk       (clk),
+      .enable    (entry_enable),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_data[32*part +: 32] <= '0;
+      end else if (hub_in_valid) begin
+        entry_data[32*part +: 32] <= hub_in_data[32*part +: 32];
+      end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       head_data <= '0;
     end else if (move) begin
@@ -94,7 +130,7 @@ module hub_port (
   // Consumers need the low 12 bits of the step tag only
   assign head_tag = head_data[125:114];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       probe_tag <= '0;
     end else if (step_take) begin
@@ -119,14 +155,30 @@ module hub_port (
   // A step in flight when the solver is isolated or reset never completes
   assign discard = iso_en | ~solver_rst_n;
 
+  // Each slot has its own gate and loads on every gated edge
   for (genvar k = 0; k < 6; k++) begin : g_row
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic [23:0] slot_word;
+    logic        slot_enable;
+    logic        slot_clk;
+
+    assign slot_enable = (probe_valid & (probe_row == 3'(k))) | ~rst_n;
+
+    clock_gate u_gate_slot (
+      .clk       (clk),
+      .enable    (slot_enable),
+      .test_mode (test_mode),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
       if (!rst_n) begin
-        word[24*k +: 24] <= '0;
-      end else if (probe_valid && probe_row == 3'(k)) begin
-        word[24*k +: 24] <= probe_data;
+        slot_word <= '0;
+      end else begin
+        slot_word <= probe_data;
       end
     end
+
+    assign word[24*k +: 24] = slot_word;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -158,11 +210,30 @@ module hub_port (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hub_out_data <= '0;
-    end else if (load_out) begin
-      hub_out_data <= word;
+  // hub_out_ready is too late for a gate, so the gate opens while a word
+  // waits and the register keeps its load condition.
+  // One gate for each quarter of the output pins, as for the entry. A gate
+  // opens only with word_complete, so the select leaves it out.
+  logic output_enable;
+
+  assign output_enable = word_complete | ~rst_n;
+
+  for (genvar part = 0; part < 4; part++) begin : g_output
+    logic output_clk;
+
+    clock_gate u_gate_output (
+      .clk       (clk),
+      .enable    (output_enable),
+      .test_mode (test_mode),
+      .gated_clk (output_clk)
+    );
+
+    always_ff @(posedge output_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        hub_out_data[36*part +: 36] <= '0;
+      end else if (~hub_out_valid | hub_out_ready) begin
+        hub_out_data[36*part +: 36] <= word[36*part +: 36];
+      end
     end
   end
 
@@ -202,6 +273,24 @@ module hub_port (
 
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     accept |-> !entry_full || move);
+
+  // Clock gates
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    hub_in_valid && hub_in_ready |-> entry_enable);
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    entry_full && (!head_full || step_take) |-> head_enable);
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    step_take |-> head_enable);
+
+  for (genvar k = 0; k < 6; k++) begin : g_slot_check
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+      probe_valid && probe_row == 3'(k) |=> word[24*k +: 24] == $past(probe_data));
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    word_complete && (!hub_out_valid || hub_out_ready) |-> output_enable);
 
 `endif
 

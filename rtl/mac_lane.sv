@@ -16,6 +16,7 @@ module mac_lane
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_mode,
 
   input  logic                issue_read,
   input  logic                issue_first,
@@ -96,11 +97,24 @@ module mac_lane
 
   always_ff @(posedge clk) begin
     bank_address <= issue_address;
-    bank_data    <= cfg_data;
     cmd_first    <= issue_first;
     cmd_slot     <= issue_slot;
     cmd_entry    <= cfg_entry;
     cmd_field    <= cfg_field;
+  end
+
+  // Configuration data
+  logic config_data_clk;
+
+  clock_gate u_gate_config_data (
+    .clk       (clk),
+    .enable    (cfg_valid),
+    .test_mode (test_mode),
+    .gated_clk (config_data_clk)
+  );
+
+  always_ff @(posedge config_data_clk) begin
+    bank_data <= cfg_data;
   end
 
   // --------------------------------------------------------------------------
@@ -108,11 +122,15 @@ module mac_lane
   // --------------------------------------------------------------------------
 
   logic [15:0] coef;
+  logic        read_valid;
+  logic        read_bank;
 
   sram_bank u_bank (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .access       (bank_access),
+    .read_pending (read_valid | read_bank),
     .write        (bank_write),
     .address      (bank_address),
     .write_data   (bank_data),
@@ -130,10 +148,8 @@ module mac_lane
   // Read tags
   // --------------------------------------------------------------------------
 
-  logic       read_valid;
   logic       read_first;
   logic [2:0] read_slot;
-  logic       read_bank;
   logic       data_valid;
   logic       data_start;
   logic       data_bank;
@@ -172,11 +188,10 @@ module mac_lane
   // Source registers
   // --------------------------------------------------------------------------
 
-  logic [23:0] history_current [HS];
-  logic [23:0] history_next    [HS];
-  logic [HS-1:0] switch_current;
-  logic [HS-1:0] switch_next;
   logic [HS*24-1:0] history_packed;
+  logic [HS*24-1:0] next_packed;
+  logic [HS-1:0]    switch_current;
+  logic [HS-1:0]    switch_next;
 
   logic        update_valid;
   logic [2:0]  update_slot;
@@ -184,43 +199,72 @@ module mac_lane
 
   // A history becomes current at the first read of its slot in a step, so
   // the update of the previous step may land until that read.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int j = 0; j < HS; j++) begin
-        history_current[j] <= '0;
-        history_next[j]    <= '0;
-      end
-      switch_current <= '0;
-      switch_next    <= '0;
-    end else begin
-      for (int j = 0; j < HS; j++) begin
-        if (read_valid && read_first && read_slot == 3'(j)) begin
-          history_current[j] <= history_next[j];
-          switch_current[j]  <= switch_next[j];
-        end
-        if (update_valid && update_slot == 3'(j))
-          history_next[j] <= update_value;
-      end
-      if (load_sources)
-        switch_next <= step_switches;
-    end
-  end
+  for (genvar j = 0; j < HS; j++) begin : g_history
+    logic        history_current_clk;
+    logic        history_next_clk;
+    logic [23:0] history_current;
+    logic [23:0] history_next;
+    logic        switch_state;
 
-  always_comb begin
-    for (int j = 0; j < HS; j++)
-      history_packed[j*24 +: 24] = history_current[j];
+    clock_gate u_gate_history_current (
+      .clk       (clk),
+      .enable    (read_valid & read_first & (read_slot == 3'(j))),
+      .test_mode (test_mode),
+      .gated_clk (history_current_clk)
+    );
+
+    clock_gate u_gate_history_next (
+      .clk       (clk),
+      .enable    (update_valid & (update_slot == 3'(j))),
+      .test_mode (test_mode),
+      .gated_clk (history_next_clk)
+    );
+
+    always_ff @(posedge history_current_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        history_current <= '0;
+        switch_state    <= 1'b0;
+      end else begin
+        history_current <= history_next;
+        switch_state    <= switch_next[j];
+      end
+    end
+
+    always_ff @(posedge history_next_clk or negedge rst_n) begin
+      if (!rst_n)
+        history_next <= '0;
+      else
+        history_next <= update_value;
+    end
+
+    assign history_packed[j*24 +: 24] = history_current;
+    assign next_packed[j*24 +: 24]    = history_next;
+    assign switch_current[j]          = switch_state;
   end
 
   // External sources are taken after the last read of the previous step,
   // so one register a slot is enough.
   logic [23:0] external [XW];
+  logic        sources_clk;
+
+  clock_gate u_gate_sources (
+    .clk       (clk),
+    .enable    (load_sources),
+    .test_mode (test_mode),
+    .gated_clk (sources_clk)
+  );
+
+  always_ff @(posedge sources_clk or negedge rst_n) begin
+    if (!rst_n)
+      switch_next <= '0;
+    else
+      switch_next <= step_switches;
+  end
 
   if (XS > 0) begin : g_external
-    always_ff @(posedge clk) begin
-      if (load_sources) begin
-        for (int j = 0; j < XS; j++)
-          external[j] <= step_sources[j*24 +: 24];
-      end
+    always_ff @(posedge sources_clk) begin
+      for (int j = 0; j < XS; j++)
+        external[j] <= step_sources[j*24 +: 24];
     end
   end else begin : g_no_external
     assign external[0] = '0;
@@ -235,14 +279,23 @@ module mac_lane
     for (int j = 0; j < K; j++) begin
       if (read_slot == 3'(j)) begin
         if (j < HS)
-          source_select = read_first ? history_next[j] : history_current[j];
+          source_select = read_first ? next_packed[j*24 +: 24] : history_packed[j*24 +: 24];
         else if (j < CS)
           source_select = external[j-HS];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic source_clk;
+
+  clock_gate u_gate_source (
+    .clk       (clk),
+    .enable    (read_valid),
+    .test_mode (test_mode),
+    .gated_clk (source_clk)
+  );
+
+  always_ff @(posedge source_clk) begin
     source <= source_select;
   end
 
@@ -253,19 +306,29 @@ module mac_lane
   logic signed [39:0] product;
 
   mac_multiplier u_mult (
-    .clk     (clk),
-    .coef    (coef),
-    .source  (source),
-    .product (product)
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .load_partial (data_valid),
+    .load_product (mult1_valid),
+    .coef         (coef),
+    .source       (source),
+    .product      (product)
   );
 
   logic signed [47:0] accumulate_base;
+  logic               accumulator_clk;
 
   assign accumulate_base = mult2_start ? 48'sd0 : $signed(lane_sum);
 
-  always_ff @(posedge clk) begin
-    if (mult2_valid)
-      lane_sum <= accumulate_base + 48'(product);
+  clock_gate u_gate_accumulator (
+    .clk       (clk),
+    .enable    (mult2_valid),
+    .test_mode (test_mode),
+    .gated_clk (accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk) begin
+    lane_sum <= accumulate_base + 48'(product);
   end
 
   // --------------------------------------------------------------------------
@@ -281,6 +344,7 @@ module mac_lane
   ) u_history (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .branch_valid    (branch_valid),
     .branch_lane     (branch_lane),
     .branch_slot     (branch_slot),
@@ -301,15 +365,131 @@ module mac_lane
   // Configuration read-back
   // --------------------------------------------------------------------------
 
+  logic read_back_clk;
+
+  clock_gate u_gate_read_back (
+    .clk       (clk),
+    .enable    (cmd_config | data_bank),
+    .test_mode (test_mode),
+    .gated_clk (read_back_clk)
+  );
+
   // Every access clears the register in every lane, then the addressed lane
   // loads its table field or, two cycles later, its bank word.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge read_back_clk or negedge rst_n) begin
     if (!rst_n)
       read_back <= '0;
     else if (cmd_config)
       read_back <= cmd_table_read ? table_read_data : 16'd0;
-    else if (data_bank)
+    else
       read_back <= coef;
   end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+
+  // The checks start one clock after the domain was first in reset at a
+  // clock edge. The state before that is arbitrary (unknown, or random in a
+  // two-state simulator), and $past reaches back one clock.
+  bit reset_held = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_held <= 1'b1;
+    end
+    reset_seen <= reset_held;
+  end
+
+  // Pipeline stages hold the value of the edge before when it is used
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    data_valid || data_bank |-> $past(u_bank.coefficient_enable));
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    data_valid |-> $past(u_gate_source.enable));
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    mult1_valid |-> $past(u_mult.u_gate_partial.enable));
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    mult2_valid |-> $past(u_mult.u_gate_product.enable));
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    mult2_valid && !mult2_start |-> $past(u_gate_accumulator.enable));
+
+  // Configuration data is written to the bank or the table one edge later
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    bank_write || cmd_table_write |-> $past(u_gate_config_data.enable));
+
+  // Release 1.1 form of the source and read-back registers
+  logic [23:0]   model_current [HS];
+  logic [23:0]   model_next    [HS];
+  logic [HS-1:0] model_switch_current;
+  logic [HS-1:0] model_switch_next;
+  logic [23:0]   model_external [XW];
+  logic [15:0]   model_read_back;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int j = 0; j < HS; j++) begin
+        model_current[j] <= '0;
+        model_next[j]    <= '0;
+      end
+      model_switch_current <= '0;
+      model_switch_next    <= '0;
+    end else begin
+      for (int j = 0; j < HS; j++) begin
+        if (read_valid && read_first && read_slot == 3'(j)) begin
+          model_current[j]        <= model_next[j];
+          model_switch_current[j] <= model_switch_next[j];
+        end
+        if (update_valid && update_slot == 3'(j))
+          model_next[j] <= update_value;
+      end
+      if (load_sources)
+        model_switch_next <= step_switches;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (load_sources) begin
+      for (int j = 0; j < XS; j++)
+        model_external[j] <= step_sources[j*24 +: 24];
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      model_read_back <= '0;
+    else if (cmd_config)
+      model_read_back <= cmd_table_read ? table_read_data : 16'd0;
+    else if (data_bank)
+      model_read_back <= coef;
+  end
+
+  for (genvar j = 0; j < HS; j++) begin : g_history_check
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+      g_history[j].history_current == model_current[j] && switch_current[j] == model_switch_current[j]);
+
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+      g_history[j].history_next == model_next[j]);
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    switch_next == model_switch_next);
+
+  // External sources have no reset, so they are compared where they are read
+  for (genvar j = 0; j < XS; j++) begin : g_external_check
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+      read_valid && read_slot == 3'(HS + j) |-> external[j] == model_external[j]);
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    read_back == model_read_back);
+
+`endif
 
 endmodule

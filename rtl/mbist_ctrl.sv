@@ -8,6 +8,7 @@ module mbist_ctrl #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
 
   // Request from the register port
   input  logic [1:0]       start_request,
@@ -131,11 +132,42 @@ module mbist_ctrl #(
 
   logic issue;
   logic march_end;
+  logic finish;
 
   assign issue = (state == MARCH);
   assign march_end = issue & last_op & address_end & (element == 3'd5);
 
+  // The last trail cycle of the last phase
+  assign finish = (state == TRAIL) & (timer != 3'd0) & (phase != PHASE_TRACE_A)
+                & ~((phase == PHASE_BANK) & trace_planned);
+
+  // busy opens the sequencer gate, so it stays on the free clock
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_seen <= 1'b0;
+      busy <= 1'b0;
+    end else begin
+      request_seen <= |start_request;
+      busy <= (start & ~refuse) | (busy & ~finish);
+    end
+  end
+
+  // Sequencer gate, open while a test runs or a request arrives. Both gates
+  // are also open during reset, so that the reset acts at clock edges as it
+  // does on a free clock.
+  logic sequence_enable;
+  logic sequence_clk;
+
+  assign sequence_enable = busy | (|start_request) | ~rst_n;
+
+  clock_gate u_gate_sequence (
+    .clk       (clk),
+    .enable    (sequence_enable),
+    .test_mode (test_mode),
+    .gated_clk (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       phase <= PHASE_BANK;
@@ -144,15 +176,11 @@ module mbist_ctrl #(
       element <= '0;
       second_op <= 1'b0;
       address <= '0;
-      request_seen <= 1'b0;
-      busy <= 1'b0;
       done <= 1'b0;
       refused <= 1'b0;
       bank_done <= 1'b0;
       trace_done <= 1'b0;
     end else begin
-      request_seen <= |start_request;
-
       case (state)
         IDLE: begin
           if (start) begin
@@ -161,7 +189,6 @@ module mbist_ctrl #(
             bank_done <= 1'b0;
             trace_done <= 1'b0;
             if (!refuse) begin
-              busy <= 1'b1;
               state <= LEAD;
               timer <= '0;
               phase <= start_request[0] ? PHASE_BANK : PHASE_TRACE_A;
@@ -227,7 +254,6 @@ module mbist_ctrl #(
               phase <= PHASE_TRACE_B;
               state <= LEAD;
             end else begin
-              busy <= 1'b0;
               done <= 1'b1;
               state <= IDLE;
             end
@@ -259,29 +285,50 @@ module mbist_ctrl #(
       trace_en <= 1'b0;
       bank_cmd_valid <= 1'b0;
       trace_cmd_valid <= 1'b0;
-      bank_cmd_write <= 1'b0;
-      bank_cmd_addr <= '0;
-      bank_cmd_data <= 1'b0;
       bank_clear <= 1'b0;
-      cmd_write <= 1'b0;
-      cmd_addr <= '0;
-      cmd_data <= 1'b0;
-      cmd_port <= 1'b0;
       bist_clear <= 1'b0;
     end else begin
       bank_en <= test_mode_on & (phase == PHASE_BANK);
       trace_en <= test_mode_on & (phase != PHASE_BANK);
       bank_cmd_valid <= issue & (phase == PHASE_BANK);
       trace_cmd_valid <= issue & (phase != PHASE_BANK);
+      bank_clear <= start & ~refuse;
+      bist_clear <= start & ~refuse;
+    end
+  end
+
+  // The command inputs change only while busy is set, and the command left
+  // when busy falls is the one that IDLE would give, so the command
+  // registers load on every gated edge.
+  logic command_enable;
+  logic command_clk;
+
+  assign command_enable = busy | ~rst_n;
+
+  clock_gate u_gate_command (
+    .clk       (clk),
+    .enable    (command_enable),
+    .test_mode (test_mode),
+    .gated_clk (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_cmd_write <= 1'b0;
+      bank_cmd_addr <= '0;
+      bank_cmd_data <= 1'b0;
+      cmd_write <= 1'b0;
+      cmd_addr <= '0;
+      cmd_data <= 1'b0;
+      cmd_port <= 1'b0;
+    end else begin
       bank_cmd_write <= op_is_write;
       bank_cmd_addr <= address[7:0];
       bank_cmd_data <= command_data;
-      bank_clear <= start & ~refuse;
       cmd_write <= op_is_write;
       cmd_addr <= address;
       cmd_data <= command_data;
       cmd_port <= phase == PHASE_TRACE_B;
-      bist_clear <= start & ~refuse;
     end
   end
 
@@ -321,6 +368,22 @@ module mbist_ctrl #(
 
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     trace_cmd_valid |-> trace_en);
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    busy == (state != IDLE));
+
+  // Clock gates
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    start || state != IDLE |-> sequence_enable);
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    bank_cmd_valid || trace_cmd_valid |-> $past(command_enable));
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    bank_cmd_valid || trace_cmd_valid |-> cmd_write == $past(op_is_write) && cmd_addr == $past(address)
+      && cmd_data == $past(command_data) && cmd_port == $past(phase == PHASE_TRACE_B)
+      && bank_cmd_write == $past(op_is_write) && bank_cmd_addr == $past(address[7:0])
+      && bank_cmd_data == $past(command_data));
 
 `endif
 

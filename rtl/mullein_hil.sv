@@ -141,6 +141,7 @@ module mullein_hil #(
   ) u_solver (
     .clk_solver     (clk_solver),
     .solver_rst_n   (solver_rst_n),
+    .test_mode      (test_mode),
     .step_valid     (step_valid),
     .step_data      (step_data),
     .probe_room     (probe_room),
@@ -207,6 +208,7 @@ module mullein_hil #(
   hub_port u_hub (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .test_mode      (test_mode),
     .hub_in_valid   (hub_in_valid),
     .hub_in_ready   (hub_in_ready),
     .hub_in_data    (hub_in_data),
@@ -257,6 +259,7 @@ module mullein_hil #(
   logic             trace_read;
   logic [2:0]       trace_read_index;
   logic [8:0]       trace_read_address;
+  logic             trace_capture;
   logic [31:0]      trace_read_data;
 
   axil_regs #(
@@ -264,6 +267,7 @@ module mullein_hil #(
   ) u_regs (
     .aclk               (aclk),
     .rst_n              (axi_rst_n),
+    .test_mode          (test_mode),
     .s_axi_awaddr       (s_axi_awaddr),
     .s_axi_awvalid      (s_axi_awvalid),
     .s_axi_awready      (s_axi_awready),
@@ -318,6 +322,7 @@ module mullein_hil #(
     .trace_read         (trace_read),
     .trace_read_index   (trace_read_index),
     .trace_read_address (trace_read_address),
+    .trace_capture      (trace_capture),
     .trace_read_data    (trace_read_data)
   );
 
@@ -330,6 +335,7 @@ module mullein_hil #(
   ) u_ring (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .test_mode      (test_mode),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
@@ -371,6 +377,7 @@ module mullein_hil #(
     .clk            (clk),
     .aclk           (aclk),
     .rst_n          (core_rst_n),
+    .test_mode      (test_mode),
     .trace_enable   (trace_enable),
     .probe_valid    (probe_valid),
     .probe_row      (probe_row),
@@ -380,6 +387,7 @@ module mullein_hil #(
     .read_enable    (trace_read),
     .read_index     (trace_read_index),
     .read_address   (trace_read_address),
+    .read_capture   (trace_capture),
     .read_data      (trace_read_data),
     .bist_hold      (trace_hold),
     .bist_en        (trace_en),
@@ -401,6 +409,7 @@ module mullein_hil #(
   ) u_mbist (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
     .start_request   (mbist_start),
     .solver_clk_en   (solver_clk_en),
     .solver_rst      (solver_rst),

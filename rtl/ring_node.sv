@@ -8,6 +8,7 @@ module ring_node #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Ring
   input  logic        ring_in_valid,
@@ -80,12 +81,24 @@ module ring_node #(
   logic [23:0] collect0;
   logic [23:0] collect1;
   logic        collect_done;
+  logic        collect_enable;
+  logic        collect_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every gate is also open during reset, so that the reset acts at clock
+  // edges as it does on a free clock.
+  assign collect_enable = probe_valid | ~rst_n;
+
+  clock_gate u_gate_collect (
+    .clk       (clk),
+    .enable    (collect_enable),
+    .test_mode (test_mode),
+    .gated_clk (collect_clk)
+  );
+
+  always_ff @(posedge collect_clk or negedge rst_n) begin
     if (!rst_n) begin
       collect0 <= '0;
       collect1 <= '0;
-      collect_done <= 1'b0;
     end else begin
       // Selects 6 and 7 name no probe and carry 0
       if (probe_valid && ring_probe0 > 3'd5) begin
@@ -98,6 +111,13 @@ module ring_node #(
       end else if (probe_valid && probe_row == ring_probe1) begin
         collect1 <= probe_data;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      collect_done <= 1'b0;
+    end else begin
       collect_done <= probe_valid & (probe_row == 3'd5);
     end
   end
@@ -127,7 +147,20 @@ module ring_node #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Waiting word gate
+  logic waiting_enable;
+  logic waiting_clk;
+
+  assign waiting_enable = collect_done | ~rst_n;
+
+  clock_gate u_gate_waiting (
+    .clk       (clk),
+    .enable    (waiting_enable),
+    .test_mode (test_mode),
+    .gated_clk (waiting_clk)
+  );
+
+  always_ff @(posedge waiting_clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting_stamp <= '0;
       waiting_value0 <= '0;
@@ -145,27 +178,54 @@ module ring_node #(
 
   logic        middle_valid;
   logic [63:0] middle_data;
+  logic        middle_enable;
+  logic        middle_clk;
+  logic        ring_out_enable;
+  logic        ring_out_clk;
+
+  // The data registers load only with a word, so ring_out_data holds the
+  // last word sent while ring_out_valid is low.
+  assign middle_enable = in_valid | waiting_valid | ~rst_n;
+  assign ring_out_enable = middle_valid | ~rst_n;
+
+  clock_gate u_gate_middle (
+    .clk       (clk),
+    .enable    (middle_enable),
+    .test_mode (test_mode),
+    .gated_clk (middle_clk)
+  );
+
+  clock_gate u_gate_ring_out (
+    .clk       (clk),
+    .enable    (ring_out_enable),
+    .test_mode (test_mode),
+    .gated_clk (ring_out_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       middle_valid <= 1'b0;
-      middle_data <= '0;
+      ring_out_valid <= 1'b0;
     end else begin
       middle_valid <= forward | inject;
-      if (forward) begin
-        middle_data <= in_data;
-      end else begin
-        middle_data <= {COUPLING, tile_id, waiting_stamp, waiting_value1, waiting_value0};
-      end
+      ring_out_valid <= middle_valid;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge middle_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ring_out_valid <= 1'b0;
+      middle_data <= '0;
+    end else if (forward) begin
+      middle_data <= in_data;
+    end else begin
+      middle_data <= {COUPLING, tile_id, waiting_stamp, waiting_value1, waiting_value0};
+    end
+  end
+
+  always_ff @(posedge ring_out_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ring_out_data <= '0;
     end else begin
-      ring_out_valid <= middle_valid;
       ring_out_data <= middle_data;
     end
   end
@@ -191,7 +251,20 @@ module ring_node #(
   assign capture = in_valid & (in_type == COUPLING) & coupled[in_source];
   assign capture_slot = in_stamp[0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Capture gate, open for every coupling word
+  logic capture_enable;
+  logic capture_clk;
+
+  assign capture_enable = (in_valid & (in_type == COUPLING)) | ~rst_n;
+
+  clock_gate u_gate_capture (
+    .clk       (clk),
+    .enable    (capture_enable),
+    .test_mode (test_mode),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int t = 0; t < 4; t++) begin
         entry_valid[t] <= '0;
@@ -321,6 +394,25 @@ module ring_node #(
 
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     inject |-> !forward && ring_enable);
+
+  // Clock gates
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    probe_valid && (ring_probe0 > 3'd5 || probe_row == ring_probe0) |-> collect_enable);
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    probe_valid && (ring_probe1 > 3'd5 || probe_row == ring_probe1) |-> collect_enable);
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    collect_done && ring_enable && (!waiting_valid || inject) |-> waiting_enable);
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    in_valid && in_type == COUPLING && coupled[in_source] |-> capture_enable);
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    middle_valid |-> $past(middle_enable));
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    ring_out_valid |-> ring_out_data == $past(middle_data));
 
 `endif
 

@@ -10,6 +10,7 @@ module solver_core
 ) (
   input  logic              clk_solver,
   input  logic              solver_rst_n,
+  input  logic              test_mode,
 
   input  logic              step_valid,
   input  logic [127:0]      step_data,
@@ -73,6 +74,7 @@ module solver_core
   ) u_seq (
     .clk             (clk_solver),
     .rst_n           (solver_rst_n),
+    .test_mode       (test_mode),
     .step_valid      (step_valid),
     .step_data       (step_data[113:0]),
     .probe_room      (probe_room),
@@ -148,6 +150,7 @@ module solver_core
     ) u_lane (
       .clk           (clk_solver),
       .rst_n         (solver_rst_n),
+      .test_mode     (test_mode),
       .issue_read    (issue_read),
       .issue_first   (issue_first),
       .issue_slot    (issue_slot),
@@ -187,6 +190,7 @@ module solver_core
   ) u_tree (
     .clk             (clk_solver),
     .rst_n           (solver_rst_n),
+    .test_mode       (test_mode),
     .lane_sums       (lane_sums),
     .row_valid       (row_valid),
     .row_index       (row_index),
@@ -205,5 +209,32 @@ module solver_core
 
   // Scan chains are stitched in the layout flow.
   assign scan_out = '0;
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+
+  // The checks start one clock after the domain was first in reset at a
+  // clock edge. The state before that is arbitrary (unknown, or random in a
+  // two-state simulator), and $past reaches back one clock.
+  bit reset_held = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk_solver) begin
+    if (!solver_rst_n) begin
+      reset_held <= 1'b1;
+    end
+    reset_seen <= reset_held;
+  end
+
+  // The tree takes each lane sum one edge after its last product
+  for (genvar l = 0; l < LANES; l++) begin : g_sum_check
+    assert property (@(posedge clk_solver) disable iff (!reset_seen || solver_rst_n !== 1'b1)
+      row_valid |-> $past(g_lane[l].u_lane.u_gate_accumulator.enable));
+  end
+
+`endif
 
 endmodule

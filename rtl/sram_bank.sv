@@ -6,8 +6,10 @@
 module sram_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        access,
+  input  logic        read_pending,
   input  logic        write,
   input  logic [7:0]  address,
   input  logic [15:0] write_data,
@@ -37,6 +39,8 @@ module sram_bank (
   logic [7:0] address_2;
   logic       data_1;
   logic       data_2;
+  logic       expect_1;
+  logic       expect_2;
 
   // The enable and the commands both take two stages, so a command may come
   // in the first cycle of bist_enable and in its last.
@@ -56,13 +60,29 @@ module sram_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Commands come only while bist_enable is set, and the last one leaves
+  // stage 2 and the expected data while enable_3 is still set.
+  logic test_command_enable;
+  logic test_command_clk;
+
+  assign test_command_enable = bist_enable | enable_1 | enable_2 | enable_3;
+
+  clock_gate u_gate_test_command (
+    .clk       (clk),
+    .enable    (test_command_enable),
+    .test_mode (test_mode),
+    .gated_clk (test_command_clk)
+  );
+
+  always_ff @(posedge test_command_clk) begin
     write_1   <= bist_write;
     write_2   <= write_1;
     address_1 <= bist_address;
     address_2 <= address_1;
     data_1    <= bist_data;
     data_2    <= data_1;
+    expect_1  <= data_2;
+    expect_2  <= expect_1;
   end
 
   // Functional enable is held low in the cycle before BIST_EN changes and in
@@ -99,8 +119,24 @@ module sram_bank (
     .A_BIST_BM   (16'hFFFF)
   );
 
+  // --------------------------------------------------------------------------
   // Read data register beside the macro
-  always_ff @(posedge clk) begin
+  // --------------------------------------------------------------------------
+
+  logic check_1;
+  logic coefficient_enable;
+  logic coefficient_clk;
+
+  assign coefficient_enable = read_pending | check_1;
+
+  clock_gate u_gate_coefficient (
+    .clk       (clk),
+    .enable    (coefficient_enable),
+    .test_mode (test_mode),
+    .gated_clk (coefficient_clk)
+  );
+
+  always_ff @(posedge coefficient_clk) begin
     read_data <= macro_dout;
   end
 
@@ -108,10 +144,7 @@ module sram_bank (
   // Sticky compare
   // --------------------------------------------------------------------------
 
-  logic check_1;
   logic check_2;
-  logic expect_1;
-  logic expect_2;
   logic failed;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -122,11 +155,6 @@ module sram_bank (
       check_1 <= valid_2 & ~write_2 & enable_2;
       check_2 <= check_1;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    expect_1 <= data_2;
-    expect_2 <= expect_1;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -153,5 +181,38 @@ module sram_bank (
 
   // The memory test controller qualifies this with its own done flag.
   assign bist_pass = compared & ~failed;
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+
+  // The checks start one clock after the domain was first in reset at a
+  // clock edge. The state before that is arbitrary (unknown, or random in a
+  // two-state simulator), and $past reaches back one clock.
+  bit reset_held = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_held <= 1'b1;
+    end
+    reset_seen <= reset_held;
+  end
+
+  // A compare uses the word read at the edge before
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    check_2 |-> $past(coefficient_enable));
+
+  // A test access uses stage 2, loaded over the two edges before
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    valid_2 && enable_2 |-> $past(test_command_enable) && $past(test_command_enable, 2));
+
+  // Expected data follows its read into the compare
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    check_1 || check_2 |-> $past(test_command_enable));
+
+`endif
 
 endmodule

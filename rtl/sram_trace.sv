@@ -7,6 +7,7 @@ module sram_trace (
   input  logic        clk,
   input  logic        aclk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Write port (A, clk)
   input  logic        write_enable,
@@ -16,6 +17,7 @@ module sram_trace (
   // Read port (B, aclk)
   input  logic        read_enable,
   input  logic [8:0]  read_address,
+  input  logic        read_capture,
   input  logic [31:0] bypass_data,
   output logic [31:0] read_data,
 
@@ -90,25 +92,47 @@ module sram_trace (
   // Read data register
   // --------------------------------------------------------------------------
 
-  // The register loads on every clk edge. A port B read issued at an aclk
-  // edge is captured one clk period later and sampled by the register port at
-  // the following aclk edge, so the loads at the edges in between are never
-  // seen. Reading the entry that port A writes on the same edge returns the
-  // written word from bypass_data instead of the macro's undefined output.
+  // A port B read issued at an aclk edge is captured one clk period later,
+  // while the register port waits in its read data state (read_capture), and
+  // sampled by the register port at the following aclk edge. A memory test
+  // read is captured in the cycle of check_issued. The register is clocked
+  // only in those cycles. Reading the entry that port A writes on the same
+  // edge returns the written word from bypass_data instead of the macro's
+  // undefined output.
   logic collision;
   logic collision_seen;
   logic select_a;
+  logic check_issued;
+  logic capture_enable;
+  logic capture_clk;
 
   assign collision = write_enable & read_enable & (write_address == read_address);
+
+  // Both gates are also open during reset, so that the reset acts at clock
+  // edges as it does on a free clock.
+  assign capture_enable = check_issued | read_capture | ~rst_n;
+
+  clock_gate u_gate_capture (
+    .clk       (clk),
+    .enable    (capture_enable),
+    .test_mode (test_mode),
+    .gated_clk (capture_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       collision_seen <= 1'b0;
       select_a <= 1'b0;
-      read_data <= '0;
     end else begin
       collision_seen <= collision;
       select_a <= bist_en & access_a;
+    end
+  end
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else begin
       if (collision_seen) begin
         read_data <= bypass_data;
       end else if (select_a) begin
@@ -123,25 +147,43 @@ module sram_trace (
   // Sticky compare
   // --------------------------------------------------------------------------
 
-  logic check_issued;
   logic expect_issued;
   logic check_loaded;
   logic expect_loaded;
   logic failed;
   logic compared;
+  logic compare_enable;
+  logic compare_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_issued <= 1'b0;
-      expect_issued <= 1'b0;
       check_loaded <= 1'b0;
+    end else begin
+      check_issued <= bist_en & bist_cmd_valid & ~bist_cmd_write;
+      check_loaded <= check_issued;
+    end
+  end
+
+  // The expected bit is used only from a read command on, so it loads only
+  // with the gate open.
+  assign compare_enable = bist_clear | bist_cmd_valid | check_issued | check_loaded | ~rst_n;
+
+  clock_gate u_gate_compare (
+    .clk       (clk),
+    .enable    (compare_enable),
+    .test_mode (test_mode),
+    .gated_clk (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expect_issued <= 1'b0;
       expect_loaded <= 1'b0;
       failed <= 1'b0;
       compared <= 1'b0;
     end else begin
-      check_issued <= bist_en & bist_cmd_valid & ~bist_cmd_write;
       expect_issued <= bist_cmd_data;
-      check_loaded <= check_issued;
       expect_loaded <= expect_issued;
       if (bist_clear) begin
         failed <= 1'b0;
@@ -193,6 +235,19 @@ module sram_trace (
 
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     $changed(bist_en) |-> $past(!write_enable && !read_enable) && !write_enable && !read_enable);
+
+  // Clock gates
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    check_loaded |-> $past(capture_enable));
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    bist_clear || check_loaded |-> compare_enable);
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    check_issued |-> $past(compare_enable));
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    check_loaded |-> $past(compare_enable));
 
 `endif
 

@@ -11,6 +11,7 @@ module step_seq
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
 
   input  logic                 step_valid,
   input  logic [113:0]         step_data,
@@ -155,7 +156,18 @@ module step_seq
       step_take <= start;
   end
 
-  always_ff @(posedge clk) begin
+  // start is deep and takes always-on inputs, so the gate opens on the
+  // idle flag that it contains and the registers keep their enable.
+  logic step_input_clk;
+
+  clock_gate u_gate_step_input (
+    .clk       (clk),
+    .enable    (~issuing),
+    .test_mode (test_mode),
+    .gated_clk (step_input_clk)
+  );
+
+  always_ff @(posedge step_input_clk) begin
     if (start) begin
       hub_sources   <= step_data[95:0];
       step_switches <= step_data[113:96];
@@ -214,7 +226,16 @@ module step_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic config_command_clk;
+
+  clock_gate u_gate_config_command (
+    .clk       (clk),
+    .enable    (cfg_req),
+    .test_mode (test_mode),
+    .gated_clk (config_command_clk)
+  );
+
+  always_ff @(posedge config_command_clk) begin
     if (serve) begin
       lane_cfg_lane  <= address_bank ? cfg_addr[10:8] : 3'(element % 5'(LANES));
       lane_cfg_entry <= 3'(element / 5'(LANES));
@@ -266,6 +287,11 @@ module step_seq
       lanes_data = lanes_data | lane_read_back[l*16 +: 16];
   end
 
+  logic cfg_last;
+  logic config_read_clk;
+
+  assign cfg_last = cfg_busy & (cfg_count == 3'(CFG_LATENCY - 1));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_busy  <= 1'b0;
@@ -273,7 +299,6 @@ module step_seq
       cfg_scale <= 1'b0;
       cfg_lanes <= 1'b0;
       cfg_ack   <= 1'b0;
-      cfg_rdata <= '0;
     end else begin
       if (serve) begin
         cfg_busy  <= 1'b1;
@@ -282,15 +307,69 @@ module step_seq
         cfg_lanes <= address_bank | address_element;
       end else if (cfg_busy) begin
         cfg_count <= cfg_count + 3'd1;
-        if (cfg_count == 3'(CFG_LATENCY - 1)) begin
-          cfg_busy  <= 1'b0;
-          cfg_ack   <= 1'b1;
-          cfg_rdata <= (cfg_lanes ? lanes_data : 16'd0) | (cfg_scale ? {11'd0, scale_read_data} : 16'd0);
+        if (cfg_last) begin
+          cfg_busy <= 1'b0;
+          cfg_ack  <= 1'b1;
         end
       end else if (cfg_ack && !cfg_req) begin
         cfg_ack <= 1'b0;
       end
     end
   end
+
+  clock_gate u_gate_config_read (
+    .clk       (clk),
+    .enable    (cfg_last),
+    .test_mode (test_mode),
+    .gated_clk (config_read_clk)
+  );
+
+  always_ff @(posedge config_read_clk or negedge rst_n) begin
+    if (!rst_n)
+      cfg_rdata <= '0;
+    else
+      cfg_rdata <= (cfg_lanes ? lanes_data : 16'd0) | (cfg_scale ? {11'd0, scale_read_data} : 16'd0);
+  end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+
+  // The checks start one clock after the domain was first in reset at a
+  // clock edge. The state before that is arbitrary (unknown, or random in a
+  // two-state simulator), and $past reaches back one clock.
+  bit reset_held = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_held <= 1'b1;
+    end
+    reset_seen <= reset_held;
+  end
+
+  // Step input and configuration registers load on their own conditions
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    start |-> u_gate_step_input.enable);
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    serve |-> u_gate_config_command.enable);
+
+  // Release 1.1 form of the read data register
+  logic [15:0] model_rdata;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      model_rdata <= '0;
+    else if (!serve && cfg_busy && cfg_count == 3'(CFG_LATENCY - 1))
+      model_rdata <= (cfg_lanes ? lanes_data : 16'd0) | (cfg_scale ? {11'd0, scale_read_data} : 16'd0);
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    cfg_rdata == model_rdata);
+
+`endif
 
 endmodule

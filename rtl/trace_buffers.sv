@@ -7,6 +7,7 @@ module trace_buffers (
   input  logic        clk,
   input  logic        aclk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Probe rows
   input  logic        trace_enable,
@@ -20,6 +21,7 @@ module trace_buffers (
   input  logic        read_enable,
   input  logic [2:0]  read_index,
   input  logic [8:0]  read_address,
+  input  logic        read_capture,
   output logic [31:0] read_data,
 
   // Memory test
@@ -49,17 +51,67 @@ module trace_buffers (
     if (!rst_n) begin
       write_valid <= 1'b0;
       write_row <= '0;
-      write_word <= '0;
-      bypass_word <= '0;
-      write_pointer <= '0;
     end else begin
       write_valid <= probe_valid & trace_enable;
       write_row <= probe_row;
+    end
+  end
+
+  // Write data, bypass and pointer gates, also open during reset so that
+  // the reset acts at clock edges as it does on a free clock
+  logic data_enable;
+  logic data_clk;
+  logic bypass_enable;
+  logic bypass_clk;
+  logic pointer_enable;
+  logic pointer_clk;
+
+  assign data_enable = probe_valid | ~rst_n;
+  assign bypass_enable = write_valid | ~rst_n;
+  assign pointer_enable = (write_valid & (write_row == 3'd5)) | ~rst_n;
+
+  clock_gate u_gate_data (
+    .clk       (clk),
+    .enable    (data_enable),
+    .test_mode (test_mode),
+    .gated_clk (data_clk)
+  );
+
+  clock_gate u_gate_bypass (
+    .clk       (clk),
+    .enable    (bypass_enable),
+    .test_mode (test_mode),
+    .gated_clk (bypass_clk)
+  );
+
+  clock_gate u_gate_pointer (
+    .clk       (clk),
+    .enable    (pointer_enable),
+    .test_mode (test_mode),
+    .gated_clk (pointer_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_word <= '0;
+    end else begin
       write_word <= {probe_stamp, probe_data};
+    end
+  end
+
+  always_ff @(posedge bypass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bypass_word <= '0;
+    end else begin
       bypass_word <= write_word;
-      if (write_valid && write_row == 3'd5) begin
-        write_pointer <= write_pointer + 9'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+    end else begin
+      write_pointer <= write_pointer + 9'd1;
     end
   end
 
@@ -81,11 +133,13 @@ module trace_buffers (
       .clk            (clk),
       .aclk           (aclk),
       .rst_n          (rst_n),
+      .test_mode      (test_mode),
       .write_enable   (write_select),
       .write_address  (write_pointer),
       .write_data     (write_word),
       .read_enable    (read_select),
       .read_address   (read_address),
+      .read_capture   (read_capture),
       .bypass_data    (bypass_word),
       .read_data      (buffer_data[k]),
       .bist_en        (bist_en),
@@ -111,5 +165,36 @@ module trace_buffers (
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+
+  // The checks start one clock after the domain was first in reset at a
+  // clock edge. The state before that is arbitrary (unknown, or random in a
+  // two-state simulator), and $past reaches back one clock.
+  bit reset_held;
+  bit reset_seen;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_held <= 1'b1;
+    end
+    reset_seen <= reset_held;
+  end
+
+  // Clock gates
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    write_valid |-> $past(data_enable));
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    write_valid && !bist_hold |=> bypass_word == $past(write_word));
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    write_valid && write_row == 3'd5 |=> write_pointer == $past(write_pointer) + 9'd1);
+
+`endif
 
 endmodule
