@@ -1,6 +1,6 @@
 // ============================================================================
 // clock_gate.sv
-// Latch-based clock gate for the solver clock
+// Latch-based clock gate with a test enable
 // ============================================================================
 
 module clock_gate (
