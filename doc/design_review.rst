@@ -164,3 +164,110 @@ Six cases were settled after the fixes above, each as a rule of the specificatio
      - Round half up before the shift in both.
      - model check against the network case
      - settled in the model, passes
+
+3 Release 1.2 clock gating
+==========================
+
+The plan for release 1.2 (clock gating for power) was reviewed in two rounds. The first read the requirements and the
+plan and found P1 to P3, which were fixed in the plan before the specification was written. The second read only the
+requirements and the new section 18 of the specification before any RTL was written, and found G1 to G9. Each finding is
+given below with its covering test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 28 18 13
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - State
+   * - P1
+     - Registers with different load conditions behind one gate lost their multiplexers, so every probe slot took every
+       probe row, every history slot the last history, and the tree stages moved once a row.
+     - high
+     - A multiplexer goes only where every flop behind the gate loads on exactly the same condition. A register of 16 or
+       more flops with its own condition gets its own gate (section 18.1).
+     - testbench ``workload``, ``network`` and ``registers`` on the RTL and on the final netlist (sign-off's bench and
+       gatesim), sign-off equivalence
+     - STATE_P1
+   * - P2
+     - Lane pipelines gated by "step active" froze row 17 in the turnaround, configuration read-back and the bank memory
+       test read through closed gates, and the first step after ``solver_run`` ran on reset sources.
+     - high
+     - Stages enabled by the registered valid of the stage before, set by any bank read. The sources' enable holds the
+       source-load and step-start strobes (section 18.5.3).
+     - testbench ``workload`` (back to back), ``power`` (power-down, power-up with read-back, first step), ``mbist``
+     - STATE_P2
+   * - P3
+     - A hub input gate enabled by "entry free" stays open with the solver off and costs about 0.6 mW of the 4.0 mW goal.
+     - medium
+     - The hub input gates are enabled by the registered ``hub_in_ready`` (section 18.6.1).
+     - solver-off power record by gate, hub protocol assertions with random valid and ready
+     - STATE_P3
+   * - G1
+     - The solver-off estimate of 2.5 mW summed only flop clock pins, gates and clock trunks, and left out the rest of
+       release 1.1's 4.35 mW outside the flops.
+     - medium
+     - Section 18.7 carries every term. The figure is measured, not estimated, by the solver-off power record.
+     - solver-off power record of the final layout, with its limit of 4.0 mW
+     - STATE_G1
+   * - G2
+     - Assertions written from load conditions cannot check registers that lost their multiplexer or never had one, so an
+       enable one cycle late passes every assertion.
+     - medium
+     - Those groups are asserted at the point of use (the gate was open at the edge that had to load the value) or against
+       a copy of the release 1.1 register (sections 18.5.9 and 18.6.7). Sign-off faults swap single enables.
+     - RTL assertions in every testbench run, sign-off faults of signoff/mullein_hil.toml
+     - STATE_G2
+   * - G3
+     - With ``test_mode`` as the test enable the gates are open in capture, so a stuck enable or latch cannot be seen by
+       scan.
+     - medium
+     - None. The work order fixes ``test_mode`` as the test enable, open in shift and capture. The enable cones and latches
+       are a known loss of scan coverage.
+     - none
+     - open, listed in the README
+   * - G4
+     - The argument that every latch is defined after reset covered ``clk`` and ``aclk`` only, not the solver gates behind
+       ``u_clk_sw``.
+     - medium
+     - The stopped solver clock rests low, so every solver latch is transparent and follows an enable held by
+       ``solver_rst`` (sections 18.4 and 18.5.7).
+     - four-state run of the testbench's power run on the final netlist (own check ``sim-power``, with a cut gate enable
+       as bad input)
+     - STATE_G4
+   * - G5
+     - Enables that cross the solver boundary or come from ``aclk`` lose up to 1 ns against the multiplexer selects they
+       replaced, and the plan claimed 6 ns of margin for all.
+     - medium
+     - The crossing enables are listed (sections 18.5.6 and 18.6.8), and the timing record lists each gate's enable slack
+       with the crossings marked.
+     - sign-off slack, timing record of the final layout
+     - STATE_G5
+   * - G6
+     - The OCV term of the enable budget counted one side only.
+     - low
+     - 0.21 ns, budget 7.17 ns (section 18.2).
+     - text
+     - fixed
+   * - G7
+     - ``probe_row`` drives enables but is gated, and several enables are deeper than one gate level.
+     - low
+     - Rules reworded: an enable register is ungated or loads at every edge at which its enable term rises, and enables
+       are short decodes checked by sign-off's setup check (section 18.1).
+     - sign-off slack
+     - STATE_G7
+   * - G8
+     - The hub slot words and ``write_pointer`` were marked as having had no multiplexer.
+     - low
+     - Marked "removed" (section 18.6).
+     - text
+     - fixed
+   * - G9
+     - Three section titles continued the text above them.
+     - low
+     - Blank lines added. The specification builds without a warning in docutils.
+     - docutils build of doc/
+     - fixed
