@@ -42,7 +42,7 @@ foreach macro {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} 
 
 # ------------------------------------------------------------------ cells
 # Scan flops stay out, because the layout flow swaps them in after the
-# floorplan. The clock gate and the clamps are instantiated and kept.
+# floorplan. The clock gates and the clamps are instantiated and kept.
 
 set_dont_use {
   sg13g2_sdf* sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
@@ -72,6 +72,9 @@ set kept [concat [get_cells -quiet u_iso.*] [get_cells -quiet u_clk_sw.*] [get_c
 if {[llength $kept] == 0} {
   error "no clamp or clock gate cells found under u_iso and u_clk_sw"
 }
+set gates [get_cells -quiet *.u_icg]
+puts "register clock gates: [llength $gates]"
+set kept [concat $kept $gates]
 set_dont_touch $kept
 puts "kept cells: [llength $kept]"
 

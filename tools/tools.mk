@@ -21,15 +21,6 @@ FLOW_ARGS  = --no-print-directory -f $(FLOW_HOME)/Makefile \
              NUM_CORES=$(THREADS)
 FLOW_MAKE  = $(MAKE) $(FLOW_ARGS) OPENROAD_EXE=$(LAYOUT_EXE)
 
-# laypnr 0.25.0 stops in write_abstract_lef with an internal error on the
-# routed tile (LPN-0009, index out of bounds in abstract_lef.rs), so
-# OpenROAD writes the abstract from the final DEF.
-ABSTRACT_EXE  = openroad
-ABSTRACT_MAKE = $(MAKE) $(FLOW_ARGS) OPENROAD_EXE=$(ABSTRACT_EXE)
-
-# Per-net layer ranges are the layout tool's own command.
-ROUTE_LAYERS_TCL = $(CURDIR)/tools/route_layers.tcl
-
 # ------------------------------------------------------------------ pictures
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit
@@ -42,3 +33,7 @@ LINT        = verilator --lint-only -Wall -Wno-fatal
 
 # Placed netlist against the RTL (tools/equivalence.sh DATABASE SYNTH_DIR WORK_DIR [break])
 EQUIVALENCE_RUN = tools/equivalence.sh
+
+# A second top that dumps every register of the tile, unpacked arrays
+# included (mk/analysis.mk)
+SIM_DUMP_ARGS = --top register_dump +vcd_arrays
