@@ -74,8 +74,8 @@ ci: bench place early equiv equiv-fails placed-checks unreached unreached-bad
 # ------------------------------------------------------------------ sign-off
 # Everything from the checkout to the ECO'd GDS and the views, then the whole
 # sign-off run on that layout, the project's own checks on its netlist and
-# views, the unreached macro runs, and the timing and power records of the
-# signing run.
+# views, the unreached macro runs, the timing and power records of the
+# signing run, and its pins and feed points against release 1.1's.
 
 FINAL_LAYOUT := $(ECO_RESULTS)
 
@@ -86,6 +86,7 @@ signoff: eco views
 	$(MAKE) --no-print-directory views-checks
 	$(MAKE) --no-print-directory unreached unreached-bad
 	$(MAKE) --no-print-directory timing-record timing-record-bad power-record power-record-bad
+	$(MAKE) --no-print-directory pins-record pins-record-bad
 
 # The release bars on the same build, after make signoff.
 

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# records.mk : timing and power records of the final layout
+# records.mk : timing, power and pin records of the final tile
 # ------------------------------------------------------------------------------
 
 RECORD_DIR        ?= build/records
@@ -59,15 +59,26 @@ timing-record-bad:
 	  scripts/expect_fail.sh "missing.spef" $(RECORD_OPENROAD) scripts/timing_record.tcl
 
 # ------------------------------------------------------------------ power
-# The workload split of sign-off's instance power table in mode func, and
-# the always-on power with the solver off, both at the typical corner.
+# The workload split of sign-off's instance power table in mode func, the
+# always-on power with the solver off, and the same with the ring carrying
+# the words of the other tiles, all at the typical corner. The solver-off
+# record fails above the always-on goal of release 1.2.
 
 RECORD_LIBS_typ = $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
                   $(SRAM_LIB)/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib \
                   $(SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 RECORD_SPEF_typ = $(RECORD_PARASITICS)/typ_1p20V_25C.spef
 
-POWER_SESSIONS := $(RECORD_DIR)/power/func.txt $(RECORD_DIR)/power/solver_off.txt
+RECORD_AON_LIMIT_MW    ?= 4.0
+POWER_MODES            := func solver_off ring_forward
+POWER_SDC_func          = constraints/$(TOP)_func.sdc
+POWER_SDC_solver_off    = constraints/$(TOP)_solver_off.sdc
+POWER_SDC_ring_forward  = constraints/$(TOP)_solver_off.sdc
+
+POWER_SESSIONS := $(POWER_MODES:%=$(RECORD_DIR)/power/%.txt)
+POWER_ENV       = RECORD_DEF=$(RECORD_LAYOUT)/6_final.def RECORD_SPEF=$(RECORD_SPEF_typ) \
+                  RECORD_TABLE=$(RECORD_POWER)/instances.tsv RECORD_LIBS="$(RECORD_LIBS_typ)" \
+                  RECORD_AON_LIMIT_MW=$(RECORD_AON_LIMIT_MW)
 
 .PHONY: power-record power-record-bad
 
@@ -79,12 +90,11 @@ $(RECORD_DIR)/power_record.txt: $(POWER_SESSIONS)
 
 $(RECORD_DIR)/power/%.txt: FORCE
 	@mkdir -p $(dir $@)
-	RECORD_MODE=$* RECORD_DEF=$(RECORD_LAYOUT)/6_final.def RECORD_SPEF=$(RECORD_SPEF_typ) \
-	  RECORD_TABLE=$(RECORD_POWER)/instances.tsv RECORD_LIBS="$(RECORD_LIBS_typ)" \
-	  RECORD_SDC=constraints/$(TOP)_$*.sdc RECORD_OUT=$@ \
+	RECORD_MODE=$* $(POWER_ENV) RECORD_SDC=$(POWER_SDC_$*) RECORD_OUT=$@ \
 	  $(RECORD_OPENROAD) scripts/power_record.tcl > $(@:.txt=.log) 2>&1 || { tail -3 $(@:.txt=.log); exit 1; }
 
-# A power table whose first row has lost its last field must fail.
+# A power table whose first row has lost its last field must fail, and so
+# must the solver-off record against a limit of 0.1 mW, far below the goal.
 
 power-record-bad:
 	@mkdir -p $(RECORD_DIR)/bad
@@ -92,3 +102,32 @@ power-record-bad:
 	RECORD_MODE=func RECORD_DEF=$(RECORD_LAYOUT)/6_final.def RECORD_TABLE=$(RECORD_DIR)/bad/instances.tsv \
 	  RECORD_LIBS="$(RECORD_LIBS_typ)" RECORD_SDC=constraints/$(TOP)_func.sdc RECORD_OUT=$(RECORD_DIR)/bad/func.txt \
 	  scripts/expect_fail.sh "unparsed line" $(RECORD_OPENROAD) scripts/power_record.tcl
+	RECORD_MODE=solver_off $(POWER_ENV) RECORD_AON_LIMIT_MW=0.1 RECORD_SDC=$(POWER_SDC_solver_off) \
+	  RECORD_OUT=$(RECORD_DIR)/bad/solver_off.txt \
+	  scripts/expect_fail.sh "over the limit of 0.100 mW" $(RECORD_OPENROAD) scripts/power_record.tcl
+
+# ------------------------------------------------------------------ pins
+# The abstract against that of release 1.1: outline, and the name, direction,
+# use, layers and rectangles of every pin. The supply pins are compared too,
+# because their TopMetal1 rectangles hold the feed points.
+
+PINS_LEF       ?= $(VIEWS)/$(TOP).lef
+PINS_REFERENCE ?= views/1.1/$(TOP).lef
+
+.PHONY: pins-record pins-record-bad
+
+pins-record: $(PINS_LEF)
+	PINS_LEF=$(PINS_LEF) PINS_REFERENCE=$(PINS_REFERENCE) tclsh scripts/compare_lef.tcl
+
+# One signal pin moved by a site width (0.48 um), and the switched
+# supply pin removed.
+
+pins-record-bad:
+	@mkdir -p $(RECORD_DIR)/bad
+	awk '$$1 == "PIN" {pin = $$2} pin == "hub_in_data[0]" && $$1 == "RECT" {$$2 += 0.48; $$4 += 0.48} \
+	  $$1 == "END" && $$2 == pin {pin = ""} {print}' $(PINS_REFERENCE) > $(RECORD_DIR)/bad/moved_pin.lef
+	PINS_LEF=$(RECORD_DIR)/bad/moved_pin.lef PINS_REFERENCE=$(PINS_REFERENCE) \
+	  scripts/expect_fail.sh "signal pin shapes" tclsh scripts/compare_lef.tcl
+	sed '/^  PIN VDD_SW$$/,/^  END VDD_SW$$/d' $(PINS_REFERENCE) > $(RECORD_DIR)/bad/no_switched_supply.lef
+	PINS_LEF=$(RECORD_DIR)/bad/no_switched_supply.lef PINS_REFERENCE=$(PINS_REFERENCE) \
+	  scripts/expect_fail.sh "supply pins" tclsh scripts/compare_lef.tcl

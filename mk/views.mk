@@ -26,7 +26,8 @@ VIEW_MAKE = $(FLOW_MAKE) $(VIEW_ENV) run
 # OpenROAD extracts and scales the corner parasitics, from the DEF.
 VIEW_OPENROAD_MAKE = $(MAKE) $(FLOW_ARGS) OPENROAD_EXE=openroad $(VIEW_ENV) run
 
-.PHONY: views views-update views-checks check-lef check-lef-bad views-compare views-compare-bad
+.PHONY: views views-update views-checks check-lef check-lef-bad views-compare views-compare-bad \
+        views-diff views-diff-bad
 
 views: $(VIEW_FILES)
 
@@ -129,3 +130,27 @@ views-compare-bad: $(VIEWS)/$(TOP)_func_slow.lib $(VIEWS)/$(TOP)_fast.spef $(VIE
 	  VIEW_MODEL=$(CURDIR)/$(VIEWS)/$(TOP)_func_slow.lib VIEW_COMPARE_DIR=$(CURDIR)/$(VIEWS)/bad/compare
 	VIEW_RUNS=func_fast VIEW_COMPARE_DIR=$(VIEWS)/bad/compare $(VIEW_COMPARE_ENV) \
 	  scripts/expect_fail.sh "VIEW COMPARE FAIL" tclsh flow/views_compare.tcl
+
+# ------------------------------------------------------------------ differences from a release
+# The models in VIEWS against a release's, arc by arc. The models are read
+# as they stand and are not rebuilt here, so that the views of another
+# build can be compared. A missing model fails the compare.
+
+VIEW_REFERENCE   ?= views/1.1
+VIEW_DIFF_REPORT ?= $(VIEWS)/diff_$(notdir $(VIEW_REFERENCE)).txt
+VIEW_DIFF_BAD    := $(VIEWS)/bad/lib_cut
+
+views-diff:
+	/usr/bin/time -f 'views diff: %e s' python3 scripts/compare_lib.py $(VIEWS) $(VIEW_REFERENCE) \
+	  $(VIEW_DIFF_REPORT) --top $(TOP) --runs $(VIEW_RUNS)
+
+# The reference against a copy of itself with one model cut at half its
+# length, inside the cell, so that the check needs no build.
+views-diff-bad:
+	rm -rf $(VIEW_DIFF_BAD)
+	mkdir -p $(VIEW_DIFF_BAD)
+	cp $(VIEW_RUNS:%=$(VIEW_REFERENCE)/$(TOP)_%.lib) $(VIEW_DIFF_BAD)/
+	lines=$$(wc -l < $(VIEW_REFERENCE)/$(TOP)_func_slow.lib); \
+	  head -n $$((lines / 2)) $(VIEW_REFERENCE)/$(TOP)_func_slow.lib > $(VIEW_DIFF_BAD)/$(TOP)_func_slow.lib
+	scripts/expect_fail.sh "LIB COMPARE FAIL .*end of file inside" python3 scripts/compare_lib.py \
+	  $(VIEW_REFERENCE) $(VIEW_DIFF_BAD) $(VIEW_DIFF_BAD).txt --top $(TOP) --runs $(VIEW_RUNS)

@@ -38,9 +38,9 @@ endif
 .PHONY: checks check-floorplan-start check-floorplan check-isolation check-upf check-upf-bad \
         sim-hooks sim-solver-off sim-reset-x sim-mbist sim-scan \
         checks-bad check-floorplan-bad check-isolation-bad sim-solver-off-bad sim-reset-x-bad \
-        sim-mbist-bad sim-scan-bad checks-case
+        sim-mbist-bad sim-scan-bad checks-case sim-power sim-power-bad
 
-checks: check-floorplan check-isolation check-upf sim-solver-off sim-reset-x sim-mbist sim-scan
+checks: check-floorplan check-isolation check-upf sim-solver-off sim-reset-x sim-mbist sim-scan sim-power
 
 # ------------------------------------------------------------------ layout
 
@@ -84,6 +84,16 @@ sim-reset-x:
 sim-mbist: sim-hooks
 	$(call mbist_sim,)
 
+# The testbench's power-down and power-up run in four states, where a clock
+# gate latch that is unknown at the solver's first clock edge after power-up
+# spreads to its registers and fails the run.
+power_sim = env SIM_RESULT=BENCH tools/run_sim.sh $(CHECK_DIR)/power$(1).log mullein_hil_tb 1 \
+  $(if $(filter rtl,$(SIM_DESIGN)),,rtl/mullein_pkg.sv) \
+  model/mullein_model_pkg.sv tb/mullein_hil_tb.sv +incdir+tb +test=power
+
+sim-power:
+	$(call power_sim,) $(SIM_SOURCES)
+
 sim-scan:
 	CHECK_NETLIST=$(SCAN_NETLIST) CHAIN_INCLUDE=$(CHECK_DIR)/scan/chains.svh $(CHECK_OPENROAD) scripts/chain_lengths.tcl
 	$(call scan_sim,) $(SCAN_NETLIST)
@@ -92,7 +102,8 @@ sim-scan:
 # Each check is run once on a copy of its input with one fault, and must
 # miss the named target there.
 
-checks-bad: check-floorplan-bad check-isolation-bad check-upf-bad sim-solver-off-bad sim-reset-x-bad sim-mbist-bad sim-scan-bad
+checks-bad: check-floorplan-bad check-isolation-bad check-upf-bad sim-solver-off-bad sim-reset-x-bad sim-mbist-bad sim-scan-bad \
+            sim-power-bad
 
 check-floorplan-bad:
 	@mkdir -p $(CHECK_DIR)/bad
@@ -196,6 +207,14 @@ sim-mbist-bad: sim-hooks
 	  $(call mbist_sim,_bad_bank_commands) +lost_bank_commands=1
 	scripts/expect_fail.sh "FAIL trace buffer 2 .* entry 0 after the test reads" \
 	  $(call mbist_sim,_bad_trace_commands) +lost_trace_commands=2
+
+# A solver clock gate whose enable is cut must fail the power run. The gate
+# of the adder tree's first stage takes every row of every step.
+POWER_BAD_GATE ?= ^u_solver\.u_tree\.u_gate_level_0\.
+
+sim-power-bad:
+	$(call bad_netlist,gate_floating,gate_floating,BAD_GATE='$(POWER_BAD_GATE)')
+	scripts/expect_fail.sh "BENCH FAIL" $(call power_sim,_bad_gate) $(CHECK_DIR)/bad/gate_floating.v
 
 # The swapped ports run with the chain table of the good netlist. Chains 0
 # and 1 of the tile are equally long, so only their own data tell them apart.

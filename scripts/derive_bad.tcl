@@ -261,6 +261,15 @@ switch $kind {
     }
     set target "[lindex $moved 0] and [expr {[llength $moved] - 1}] more"
   }
+  gate_floating {
+    # A clock gate whose enable is cut, so its latch holds an unknown value
+    set inst [first_inst [need_env BAD_GATE]]
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+      error "[plain_name $inst] is no clock gate"
+    }
+    set target [plain_name $inst]
+    [$inst findITerm GATE] disconnect
+  }
   default {
     error "unknown fault $kind"
   }

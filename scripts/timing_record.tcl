@@ -246,6 +246,46 @@ foreach entry [path_rows $side] {
 emit_section "worst $kind paths, $mode, $corner" \
   [format "%9s  %-12s %-6s %-6s %s" "slack" "check" "launch" "capture" "startpoint -> endpoint | limit"] $rows
 
+# ------------------------------------------------------------------ clock gate enables
+# The enable of every register clock gate, worst first. An enable that
+# starts on the other side of the solver boundary, or on the other clock,
+# is marked, because those paths cross the clamps or the strip.
+
+set enables {}
+foreach inst [sta::network_leaf_instances] {
+  if {[get_property $inst ref_name] eq "sg13g2_slgcp_1"} {
+    lappend enables [get_pins "[get_full_name $inst]/GATE"]
+  }
+}
+if {[llength $enables] == 0} {
+  fail "no clock gate found"
+}
+set gate_rows {}
+foreach end [find_timing_paths -path_delay $side -to $enables -group_path_count [llength $enables] \
+               -endpoint_path_count 1 -sort_by_slack] {
+  set start [get_full_name [get_property $end startpoint]]
+  set gate [instance_of [get_full_name [get_property $end endpoint]]]
+  set notes {}
+  if {[string match "u_solver.*" $start] != [string match "u_solver.*" $gate]} {
+    lappend notes "across the solver boundary"
+  }
+  if {[clock_name [get_property $end startpoint_clock]] ne [clock_name [get_property $end endpoint_clock]]} {
+    lappend notes "from [clock_name [get_property $end startpoint_clock]]"
+  }
+  lappend gate_rows [list [get_property $end slack] $start $gate [join $notes ", "]]
+}
+set gate_rows [lsort -real -index 0 $gate_rows]
+set marked [lsearch -all -inline -not -exact -index 3 $gate_rows ""]
+set shown {}
+foreach row [concat [lrange $gate_rows 0 9] $marked] {
+  if {[lsearch -exact $shown $row] < 0} {
+    lappend shown $row
+  }
+}
+emit_section "clock gate enables, $kind, $mode, $corner: [llength $gate_rows] of [llength $enables] gates timed" \
+  [format "%9s  %s" "slack" "startpoint -> gate | note"] \
+  [lmap row $shown {format "%9.3f  %s -> %s | %s" {*}$row}]
+
 # ------------------------------------------------------------------ clock insertion
 # Each register's latency is taken midway between its early and late
 # arrival, which is the reference of the port budgets. The early minimum

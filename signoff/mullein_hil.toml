@@ -36,3 +36,42 @@ plusargs = [
   "+test=trace +buffer=5 +fault_buffer=5 +stuck_at=1",
   "+test=bank +lane=1 +fault_lane=1",
 ]
+
+# ---------------------------------------------------------------- goals of release 1.2
+# Clock gating for power, with timing and skew held near release 1.1's
+# (50.60 mW, +0.181 ns, +0.042 ns, 0.186 ns and 0.269 ns there).
+[[goal]]
+figure = "power_mw"
+max    = 38.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.15
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.03
+
+[[goal]]
+figure = "port_skew_ns"
+max    = 0.25
+
+[[goal]]
+figure = "clock_skew_ns"
+max    = 0.5
+
+# ---------------------------------------------------------------- faults of the clock gates
+# A gate enable taken from the wrong slot, the wrong cycle or the wrong
+# stage must fail the testbench, where no assertion on a load condition
+# could see it.
+[[fault]]
+patch = "tests/cases/faults/probe_slot_enable.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/source_enable.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/tree_stage_enable.patch"
+fails = "bench"
