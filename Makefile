@@ -19,13 +19,14 @@ SDC_SOURCES := $(SDC) $(filter-out $(SDC),$(wildcard constraints/*.sdc))
 FLOW_SDC    := $(if $(wildcard constraints/$(TOP)_flow.sdc),constraints/$(TOP)_flow.sdc,$(SDC))
 FLOORPLAN_SOURCES := flow/config.mk $(addprefix flow/,outline.tcl floorplan.tcl scan_swap.tcl pins.tcl \
                      tracks.tcl fastroute.tcl pdn.tcl domains.tcl bank_straps.tcl floorplan_def.tcl)
-PLACE_SOURCES     := flow/config.mk $(addprefix flow/,scan_stitch.tcl domains.tcl place_repair.tcl fastroute.tcl \
+PLACE_SOURCES     := flow/config.mk $(addprefix flow/,scan_stitch.tcl domains.tcl place_repair.tcl clock_gates.tcl test_enable.tcl fastroute.tcl \
                      place_report.tcl picture.tcl)
-CTS_SOURCES       := flow/config.mk $(addprefix flow/,fence_legalize.tcl domains.tcl cts_repair.tcl)
+CTS_SOURCES       := flow/config.mk $(addprefix flow/,fence_legalize.tcl domains.tcl cts_repair.tcl test_enable.tcl \
+                     gate_balance.tcl)
 ROUTE_SOURCES     := flow/config.mk $(addprefix flow/,route_repair.tcl route_antennas.tcl fence_legalize.tcl \
                      domains.tcl fastroute.tcl)
 FINAL_SOURCES     := flow/config.mk $(addprefix flow/,final_supplies.tcl domains.tcl final_report.tcl picture.tcl)
-ECO_SOURCES       := flow/config.mk $(addprefix flow/,eco.tcl fence_legalize.tcl domains.tcl final_supplies.tcl \
+ECO_SOURCES       := flow/config.mk $(addprefix flow/,eco.tcl gate_balance.tcl fence_legalize.tcl domains.tcl final_supplies.tcl \
                      final_report.tcl)
 
 NETLIST := $(FLOW_BUILD)/synth/$(TOP).v
@@ -41,7 +42,8 @@ VIEWS        := build/views
 
 # A stage runs again when the checksums of its inputs change. Each stamp
 # is rewritten only when its contents differ, so dates alone never start
-# a stage.
+# a stage. Each stage removes only its own results, because a later stage
+# whose inputs come out equal is not run again and keeps its own.
 define checksum
 	@mkdir -p $(dir $@)
 	@{ sha256sum $(1); echo "$(2)"; } > $@.new
@@ -78,7 +80,7 @@ $(FLOW_BUILD)/floorplan.sha256: $(NETLIST) FORCE
 	$(call checksum,$(NETLIST) $(SDC_SOURCES) $(FLOORPLAN_SOURCES) tools/tools.mk,)
 
 $(FLOORPLAN_DB): $(FLOW_BUILD)/floorplan.sha256
-	rm -rf $(RESULTS)/[1-9]_* $(FLOW_BUILD)/orfs/logs $(FLOW_BUILD)/orfs/reports
+	rm -rf $(RESULTS)/[12]_*
 	/usr/bin/time -f 'floorplan: %e s' $(FLOW_MAKE) do-yosys do-1_synth do-floorplan
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/floorplan_def.tcl RUN_LOG_NAME_STEM=2_floorplan_def
 
@@ -105,7 +107,7 @@ $(FLOW_BUILD)/cts.sha256: $(PLACE_DB) FORCE
 	$(call checksum,$(PLACE_DB) $(CTS_SOURCES) tools/tools.mk,)
 
 $(CTS_DB): $(FLOW_BUILD)/cts.sha256
-	rm -f $(RESULTS)/4_* $(RESULTS)/[56]_*
+	rm -f $(RESULTS)/4_*
 	/usr/bin/time -f 'cts: %e s' $(FLOW_MAKE) do-cts
 
 cts: $(CTS_DB)
@@ -116,7 +118,7 @@ $(FLOW_BUILD)/route.sha256: $(CTS_DB) FORCE
 	$(call checksum,$(CTS_DB) $(ROUTE_SOURCES) tools/tools.mk,)
 
 $(ROUTE_DB): $(FLOW_BUILD)/route.sha256
-	rm -f $(RESULTS)/[56]_*
+	rm -f $(RESULTS)/5_*
 	/usr/bin/time -f 'route: %e s' $(FLOW_MAKE) do-route
 
 route: $(ROUTE_DB)
@@ -170,3 +172,4 @@ clean:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/orfs $(FLOW_BUILD)/*.sha256 $(VIEWS)
 include mk/checks.mk
 include scripts/checks.mk
+include mk/analysis.mk

@@ -17,8 +17,9 @@ proc inside_box {inst box} {
   return [expr {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]}]
 }
 
-# Buffers and inverters of the always-on clock trees, found forward from
-# the clk and aclk ports; the solver's clock gate ends the walk.
+# Buffers, inverters and register clock gates of the always-on clock
+# trees, found forward from the clk and aclk ports; the solver's clock
+# gate and the gates inside the fence end the walk.
 proc always_on_clock_cells {} {
   set block [ord::get_db_block]
   set found {}
@@ -33,8 +34,13 @@ proc always_on_clock_cells {} {
     set nets [lassign $nets net]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [dict exists $found $inst]
-          || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      if {![$iterm isInputSignal] || [dict exists $found $inst]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      set gate [expr {$master eq "sg13g2_slgcp_1" && ![string match "u_clk_sw*" [$inst getName]]
+                      && [$inst getGroup] eq "NULL"}]
+      if {!$gate && ![regexp {^sg13g2_(buf|inv)_} $master]} {
         continue
       }
       dict set found $inst 1

@@ -8,7 +8,23 @@ set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] fence_legalize.tcl]
 
 set block [ord::get_db_block]
-set hold_margin 0.05
+set ::hold_margin 0.08
+set hold_margin $::hold_margin
+
+# Endpoints within the hold margin by the timer's worst paths, and with the
+# setup slack for a delay cell (about 0.5 ns at the slow corner). Sign-off's
+# extraction read hold up to 0.05 ns lower than this one at SRAM inputs
+# (runs g11 and g13), so the repair keeps 0.08 ns in hand.
+proc hold_misses {} {
+  set pins {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+    set pin [get_property $end endpoint]
+    if {[get_property $end slack] < $::hold_margin && [get_property $pin slack_max] > 0.6} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return [lsort -unique $pins]
+}
 
 # ------------------------------------------------------------------ parasitics
 # The platform's rules hold one model, so both corners take the same
@@ -33,7 +49,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # only when it shows something.
 
 for {set round 1} {$round <= 2} {incr round} {
-  if {$round == 2 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+  if {$round == 2 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
+      && [llength [hold_misses]] == 0} {
     break
   }
 
@@ -95,12 +112,85 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     utl::info FLW 982 "ECO: $split trace-row buffers"
 
+    # stale hold cells
+    # Hold cells from the tree stage were sized on placement parasitics and
+    # the clock of that stage, and some are no longer needed (run g7: 1.16
+    # ns of hold cells on the path from hub_in_valid to a hub input register
+    # whose hold had 0.14 ns to spare with them). A cell whose path keeps
+    # more hold slack than the cell's own delay at the fast corner goes,
+    # and hold is repaired again on the extraction.
+    set stale {}
+    foreach inst [$block getInsts] {
+      if {![string match hold* [$inst getName]] || ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set input [get_pins "[$inst getName]/A"]
+      set output [get_pins "[$inst getName]/X"]
+      set delay [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+      if {[get_property $output slack_min] > $delay + $hold_margin} {
+        lappend stale [$inst getName]
+      }
+    }
+    if {[llength $stale] > 0} {
+      remove_buffers {*}$stale
+    }
+    utl::info FLW 987 "ECO: [llength $stale] hold cells removed, their hold slack being above their delay"
+
     repair_timing -hold -hold_margin $hold_margin -verbose
   }
+
+  # leftover hold
+  # Repair can leave a few endpoints, most of them SRAM address inputs with
+  # up to 0.85 ns of hold behind a register that drives six macros (run g7:
+  # write_pointer[1] at -0.07 ns). Each gets a delay cell of its own.
+  set delayed 0
+  foreach pin [hold_misses] {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] \
+      -buffer_name hold_delay -net_name hold_delay
+    incr delayed
+  }
+  utl::info FLW 986 "ECO round $round: $delayed hold endpoints got a delay cell"
+  # Repair can leave a buffer or inverter whose output drives nothing (run
+  # g9: one inverter of a rebuffered chain), which no extraction annotates.
+  # It goes, and the nets at its inputs are routed again.
+  set dead_nets {}
+  set dead 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set used 0
+    set inputs {}
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set used [expr {$used || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0}]
+        lappend outputs $net
+      } else {
+        lappend inputs [$net getName]
+      }
+    }
+    if {!$used} {
+      lappend dead_nets {*}$inputs
+      odb::dbInst_destroy $inst
+      foreach net $outputs {
+        odb::dbNet_destroy $net
+      }
+      incr dead
+    }
+  }
+  utl::info FLW 988 "ECO round $round: $dead buffers and inverters without loads removed"
+
   # Sign-off reads more via resistance than this extraction even with the
   # LEF's values (2,038 against 1,340 ohm on one trace command net of run f2),
-  # so the ECO repairs slew at half the limit.
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  # so the ECO repairs slew at half the limit. It also read 314 fF on a net
+  # that this extraction kept under the load limit less 20% (run g13), so
+  # load is repaired with 30% in hand.
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 30 -verbose
 
   # legalization
   # Only the new and resized cells may move. Everything else is locked
@@ -127,6 +217,16 @@ for {set round 1} {$round <= 2} {incr round} {
   # routing
   # Every net on a changed cell loses its wires and is routed again.
   set touched {}
+  foreach name $dead_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict exists $touched $name]} {
+      continue
+    }
+    dict set touched $name 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

@@ -6,6 +6,8 @@
 # that timing-driven placement leaves on long nets (the clamp enable, the
 # trace read data) are chains of the smallest cells. Repair strips and
 # rebuilds them here, ahead of detailed placement.
+source [file join [file dirname [info script]] clock_gates.tcl]
+source [file join [file dirname [info script]] test_enable.tcl]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 report_worst_slack -max -digits 3

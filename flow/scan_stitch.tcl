@@ -33,8 +33,8 @@ proc single_input {inst} {
   return NULL
 }
 
-# The clock of a flop is the port or clock gate found behind its clock
-# pin, through any buffers and inverters.
+# The clock of a flop is the port or the solver's supply gate found behind
+# its clock pin, through any buffers, inverters and register clock gates.
 proc clock_of {inst} {
   set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL"} {
@@ -47,7 +47,11 @@ proc clock_of {inst} {
     }
     set cell [$source getInst]
     if {[string match "sg13g2_*lgcp*" [[$cell getMaster] getName]]} {
-      return gated
+      if {[string match "u_clk_sw*" [$cell getName]]} {
+        return gated
+      }
+      set net [[$cell findITerm CLK] getNet]
+      continue
     }
     if {![is_buffer $cell]} {
       return none
