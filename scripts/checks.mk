@@ -186,8 +186,8 @@ sim-solver-off-bad: sim-hooks
 sim-reset-x-bad:
 	$(call bad_netlist,reset_lost,reset_lost,)
 	scripts/expect_fail.sh "FAIL s_axi_bvalid is" $(call reset_x_sim,_bad_regs) $(CHECK_DIR)/bad/reset_lost.v
-	$(call bad_netlist,reset_lost,hub_reset_lost,BAD_PORT="hub_out_data[7]")
-	scripts/expect_fail.sh "FAIL hub_out_data is" $(call reset_x_sim,_bad_hub) $(CHECK_DIR)/bad/hub_reset_lost.v
+	$(call bad_netlist,reset_lost,hub_reset_lost,BAD_PORT="hub_out_valid")
+	scripts/expect_fail.sh "FAIL hub_out_valid is" $(call reset_x_sim,_bad_hub) $(CHECK_DIR)/bad/hub_reset_lost.v
 	$(call bad_netlist,reset_lost,ring_reset_lost,BAD_REGISTER='^u_regs\.couple_mask\[2\]')
 	scripts/expect_fail.sh "FAIL RING reads" $(call reset_x_sim,_bad_ring) $(CHECK_DIR)/bad/ring_reset_lost.v
 	$(call bad_netlist,reset_lost,scale_reset_lost,BAD_REGISTER='^u_solver\.u_tree\.scale\[0\]\[2\]')
