@@ -49,6 +49,19 @@ if {$width < $least_width} {
 set width  [expr {ceil($width / $site_width) * $site_width}]
 set height [expr {ceil($width / 1.5 / $row_height) * $row_height}]
 
+# The outline was frozen with the RTL of release 1.0 at the size derived
+# above from its netlist. Later releases keep it, pins and supply taps
+# included, so that a chip takes each as a drop-in replacement. Release
+# 1.2's netlist is smaller, since its gates removed load multiplexers.
+set frozen_width  2235.84
+set frozen_height 1493.10
+if {$width > $frozen_width || $height > $frozen_height} {
+  utl::error FLW 903 [format "the netlist needs a core of %.2f x %.2f um, beyond the frozen %.2f x %.2f um" \
+    $width $height $frozen_width $frozen_height]
+}
+set width  $frozen_width
+set height $frozen_height
+
 # ------------------------------------------------------------------ die
 
 set margin_x [expr {21 * $site_width}]
