@@ -318,12 +318,13 @@ if {$mode eq "func"} {
 
   # The constraints put a driver before each clock pin, so the arrival at
   # the first cell of each tree is listed too. Taken off the register
-  # figures, it leaves the insertion delay from the pin.
+  # figures, it leaves the insertion delay from the pin. An antenna diode
+  # on the pin's net (release 1.2) is no load of the tree.
   set rows {}
   foreach clock {clk aclk} {
     set loads {}
     foreach iterm [[[find_port $block $clock] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
+      if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
         lappend loads "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
       }
     }
