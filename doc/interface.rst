@@ -213,7 +213,9 @@ Bits       Field        Contents
 =========  ===========  ===============================================================
 
 A forwarded word leaves on ``ring_out_data`` unchanged, two cycles after its input register took it and three cycles after
-it was at ``ring_in_data``. Removal, injection and capture follow the specification, section 6.
+it was at ``ring_in_data``. Removal, injection and capture follow the specification, section 6. ``ring_out_data`` has a
+meaning only while ``ring_out_valid`` = 1. In the other cycles it holds the last word sent (0 after reset), where release
+1.1 showed the word waiting for injection.
 
 6 Trace entry
 =============

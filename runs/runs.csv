@@ -39,3 +39,11 @@ bc1,2026-12-24,64db915,sign-off,4,0.181,0.000,0.042,,0,854860,40240,release 1.1 
 bc2,2026-12-24,7ef0a2a,eco,4,0.181,0.000,0.042,,,854860,40240,release 1.1 ECO with new clock sinks on leaf nets only: clock skew 0.293 -> 0.269 ns; port skew 0.209 -> 0.186 ns; frozen; slack; clocks; electrical pass; 41 cells added; 0 moved; 281 nets rerouted; run bc2
 so8,2026-12-24,c0a3649,sign-off,4,0.181,0.000,0.042,,0,854860,40240,make signoff from a clean clone in 100 min: SIGNOFF PASS for release 1.0 (31 pass; DEF equal to f4) and release 1.1 (32 pass; 41 cells added; 0 moved; 281 nets rerouted); own checks pass; 62 bad inputs caught; run so8
 rel4,2026-12-24,c0a3649,release,4,0.181,0.000,0.042,,0,854860,40240,make release on the so8 build: SIGNOFF PASS with the release bars for releases 1.0 and 1.1; 16.4 min; run rel4
+fd1,2026-12-24,a226929,sign-off,4,0.136,0.000,0.026,,0,857493,40240,release 1.1 folded into the RTL and laid out again: SIGNOFF PASS (31 pass) after the exceptions record was renewed; own checks pass; 51.36 mW; run fd1
+g1,2026-12-24,9902b65,analysis,4,,,,,,,,register power and change counts before gating: 6644 flops; 31.13 mW of register power; 77% change at most once a row; run g1
+g2,2026-12-24,,eco,4,-0.146,,-0.048,,,,34618,first gated layout: 18.08 mW; port skew 0.216; clock skew 0.382; hub_in_valid paths miss in solver_off; run g2
+g7,2026-12-24,,eco,4,0.043,,-0.071,,,,,hub input select on hub_in_valid; trace gates 0.2 ns behind their macros: 20.05 mW; clock skew 0.561; run g2
+g10,2026-12-24,,eco,4,-0.138,,0.024,,,,,stale hold cells removed in the ECO: 17.45 mW; port skew 0.328; run g2
+g13,2026-12-24,,eco,4,-0.008,,-0.008,,,,,gates aligned at the tree; ECO hold margin 0.08: 17.46 mW; port skew 0.327; clock skew 0.491; solver-off 3.20 mW; run g2
+g16,2026-12-24,bb9713f,eco,4,-0.078,,0.055,,,832811,34635,frozen outline of release 1.0: 18.11 mW; solver-off 3.52 mW; port skew 0.388; clock skew 0.683; run g2
+so9,2026-12-25,1eeec36,sign-off,4,-0.078,,0.055,,0,832811,34635,make signoff from a clean clone in 50 min: SIGNOFF OPEN (30 pass; slack and goals open in tb/pending); DEF equal to g16; own checks pass; 36 bad inputs caught; 18.11 mW; solver-off 3.52 mW; run so9
