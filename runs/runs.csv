@@ -47,3 +47,4 @@ g10,2026-12-24,,eco,4,-0.138,,0.024,,,,,stale hold cells removed in the ECO: 17.
 g13,2026-12-24,,eco,4,-0.008,,-0.008,,,,,gates aligned at the tree; ECO hold margin 0.08: 17.46 mW; port skew 0.327; clock skew 0.491; solver-off 3.20 mW; run g2
 g16,2026-12-24,bb9713f,eco,4,-0.078,,0.055,,,832811,34635,frozen outline of release 1.0: 18.11 mW; solver-off 3.52 mW; port skew 0.388; clock skew 0.683; run g2
 so9,2026-12-25,1eeec36,sign-off,4,-0.078,,0.055,,0,832811,34635,make signoff from a clean clone in 50 min: SIGNOFF OPEN (30 pass; slack and goals open in tb/pending); DEF equal to g16; own checks pass; 36 bad inputs caught; 18.11 mW; solver-off 3.52 mW; run so9
+rel5,2026-12-25,3bd4f9f,release,4,-0.078,,0.055,,0,832811,34635,make release on the so9 build: SIGNOFF FAIL (30 pass; slack and goals fail, the release bars admit nothing open); 9 min; run so9

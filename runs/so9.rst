@@ -33,6 +33,10 @@ solver outputs unknown and after reset, the memory test, the scan flush, the fou
 view checks, the unreached-macro runs on the RTL, the timing, power and pins records (the solver-off power at 3.515 mW
 against 4.0 mW). All 36 bad inputs were caught.
 
+``make release`` on the same build (run rel5, 9 minutes) ended SIGNOFF FAIL on slack and goals, since the release bars
+admit no open item. Its other 30 checks passed, among them coverage (99.4% lines, 98.6% branches), mutants (29 of 30 and
+18 of 20) and DRC at the release bars.
+
 2 Release 1.1 against release 1.2
 =================================
 

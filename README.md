@@ -18,7 +18,9 @@ under the north band, the clamp rows on the fence, and the fenced solver region 
 Release 1.2 is **not signed off**. `make signoff` from a clean checkout of commit 1eeec36 (run so9, 50 min) ended
 SIGNOFF OPEN (30 checks pass, slack and goals open), and every own check passed with each of its 36 bad inputs caught, with the setup slack of the hub input paths in `solver_off` and the goals for setup slack, port register skew
 and clock skew missed and listed in tb/pending with their figures and causes. Its power goals are met: 18.11 mW for the
-workload against 38.0 mW, and 3.52 mW always-on with the solver off against 4.0 mW.
+workload against 38.0 mW, and 3.52 mW always-on with the solver off against 4.0 mW. `make release` on that build (run
+rel5, 9 min) ended SIGNOFF FAIL on the same two checks, because the release bars admit nothing open; its other 30 checks,
+coverage, mutants and DRC among them, passed.
 
 Releases 1.0 and 1.1 are signed off. They are rebuilt from commit c625320 (check it out and run `make signoff`), whose
 README gives their figures and runs (so8, rel4). This head no longer holds release 1.1's ECO variant: its memory test fix
