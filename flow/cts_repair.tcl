@@ -36,8 +36,9 @@ estimate_parasitics -placement
 # ns before to 0.43 ns after the clock's mean arrival, which broke the port
 # register skew, and hub input registers clocked late took hold cells into
 # their setup-critical input paths (run g10). Every register gate is
-# brought towards its clock's mean here, and again on the extraction of
-# the routed tile in the ECO stage.
+# brought towards its clock's mean here. A second alignment on the
+# extraction of the routed tile (run g14) broke SRAM input holds and was
+# left out.
 
 source [file join [file dirname [info script]] gate_balance.tcl]
 set gates [register_gates]

@@ -8,18 +8,17 @@ set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] fence_legalize.tcl]
 
 set block [ord::get_db_block]
-set ::hold_margin 0.08
-set hold_margin $::hold_margin
+set hold_margin 0.08
 
 # Endpoints within the hold margin by the timer's worst paths, and with the
 # setup slack for a delay cell (about 0.5 ns at the slow corner). Sign-off's
 # extraction read hold up to 0.05 ns lower than this one at SRAM inputs
 # (runs g11 and g13), so the repair keeps 0.08 ns in hand.
-proc hold_misses {} {
+proc hold_misses {margin} {
   set pins {}
   foreach end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
     set pin [get_property $end endpoint]
-    if {[get_property $end slack] < $::hold_margin && [get_property $pin slack_max] > 0.6} {
+    if {[get_property $end slack] < $margin && [get_property $pin slack_max] > 0.6} {
       lappend pins [get_full_name $pin]
     }
   }
@@ -50,7 +49,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 for {set round 1} {$round <= 2} {incr round} {
   if {$round == 2 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
-      && [llength [hold_misses]] == 0} {
+      && [llength [hold_misses $hold_margin]] == 0} {
     break
   }
 
@@ -144,12 +143,14 @@ for {set round 1} {$round <= 2} {incr round} {
   # up to 0.85 ns of hold behind a register that drives six macros (run g7:
   # write_pointer[1] at -0.07 ns). Each gets a delay cell of its own.
   set delayed 0
-  foreach pin [hold_misses] {
+  foreach pin [hold_misses $hold_margin] {
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] \
       -buffer_name hold_delay -net_name hold_delay
     incr delayed
   }
   utl::info FLW 986 "ECO round $round: $delayed hold endpoints got a delay cell"
+
+  # cells without loads
   # Repair can leave a buffer or inverter whose output drives nothing (run
   # g9: one inverter of a rebuffered chain), which no extraction annotates.
   # It goes, and the nets at its inputs are routed again.

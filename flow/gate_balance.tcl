@@ -100,9 +100,8 @@ proc register_gates {} {
 # to a net that the tree builder sized, and in a trial with moves in every
 # pass (run g12) the added loads made the upper nets slower and the moves
 # fed on each other. A gate whose registers are early gets one buffer a
-# 0.08 ns, three at most. Returns the clock nets whose loads changed.
+# 0.08 ns, three at most.
 proc align_gates {gates tolerance} {
-  set nets {}
   set moved 0
   set delayed 0
   foreach entry $gates {
@@ -112,7 +111,6 @@ proc align_gates {gates tolerance} {
     if {$offset > 2 * $tolerance} {
       set parent [parent_net [$clock_pin getNet]]
       if {$parent ne "NULL"} {
-        lappend nets [[$clock_pin getNet] getName] [$parent getName]
         $clock_pin disconnect
         $clock_pin connect $parent
         incr moved
@@ -127,7 +125,6 @@ proc align_gates {gates tolerance} {
     }
   }
   utl::info FLW 974 "[llength $gates] register gates: $moved clock pins moved up, $delayed buffers added"
-  return $nets
 }
 
 proc report_gate_offsets {gates} {
