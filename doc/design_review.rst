@@ -225,7 +225,7 @@ given below with its covering test or run.
      - With ``test_mode`` as the test enable the gates are open in capture, so a stuck enable or latch cannot be seen by
        scan.
      - medium
-     - None. The work order fixes ``test_mode`` as the test enable, open in shift and capture. The enable cones and latches
+     - None. The plan of release 1.2 fixes ``test_mode`` as the test enable, open in shift and capture. The enable cones and latches
        are a known loss of scan coverage.
      - none
      - open, listed in the README
