@@ -6,9 +6,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco.odb 6_0_eco.sdc
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] fence_legalize.tcl]
+source [file join [file dirname [info script]] eco_clock.tcl]
 
 set block [ord::get_db_block]
 set hold_margin 0.08
+set trace_row_reach 250
 
 # Endpoints within the hold margin by the timer's worst paths, and with the
 # setup slack for a delay cell (about 0.5 ns at the slow corner). Sign-off's
@@ -44,11 +46,14 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # ------------------------------------------------------------------ rounds
 # Round 1 repairs hold and then slew, load and fanout. Hold repair can
 # weaken a driver whose net the routed extraction then reads too slow, so a
-# second round repairs what the extraction after round 1 still shows, and
-# only when it shows something.
+# later round repairs what the extraction after the round before still
+# shows, and only when it shows something. The routing of round 2 can
+# itself take hold under the margin (run g18: 0.054 ns on the extraction,
+# 0.029 ns at sign-off, at a trace macro's B_ADDR[6]), so a third round
+# may follow.
 
-for {set round 1} {$round <= 2} {incr round} {
-  if {$round == 2 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
+for {set round 1} {$round <= 3} {incr round} {
+  if {$round > 1 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
       && [llength [hold_misses $hold_margin]] == 0} {
     break
   }
@@ -65,6 +70,38 @@ for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
 
   if {$round == 1} {
+    # clock offsets
+    align_solver_branch 0.06
+    trim_trace_holds 0.12
+    align_gate_extremes 0.18
+
+    # stale hold cells
+    # Hold cells from the tree stage were sized on placement parasitics and
+    # the clock of that stage, and some are no longer needed (run g7: 1.16
+    # ns of hold cells on the path from hub_in_valid to a hub input register
+    # whose hold had 0.14 ns to spare with them). A cell whose path keeps
+    # more hold slack than the cell's own delay at the fast corner goes,
+    # and hold is repaired again on the extraction. They go before the
+    # trace rows are buffered, since a cell removed in front of a macro pin
+    # joins the pin to the net behind it (run g16 left buffer 4's A_DIN[20]
+    # on a net from the strip that fed buffer 1 too).
+    set stale {}
+    foreach inst [$block getInsts] {
+      if {![string match hold* [$inst getName]] || ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set input [get_pins "[$inst getName]/A"]
+      set output [get_pins "[$inst getName]/X"]
+      set delay [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+      if {[get_property $output slack_min] > $delay + $hold_margin} {
+        lappend stale [$inst getName]
+      }
+    }
+    if {[llength $stale] > 0} {
+      remove_buffers {*}$stale
+    }
+    utl::info FLW 987 "ECO: [llength $stale] hold cells removed, their hold slack being above their delay"
+
     # trace rows
     # A net into trace buffers of both rows would reach row 2's south-facing
     # pins from a driver above row 1 (run f3: 0.45 ns of slew against 0.38
@@ -85,8 +122,28 @@ for {set round 1} {$round <= 2} {incr round} {
         }
         dict lappend sides [$inst getOrient] $iterm
       }
-      if {[dict size $sides] < 2} {
+      if {[dict size $sides] == 0} {
         continue
+      }
+      # A single row gets its buffer too when the driver stands far from its
+      # pins (run g17: 0.39 ns of slew against 0.38 on B_REN of buffer 4, from
+      # a driver in the strip over a route of 1.5 mm round the macros).
+      if {[dict size $sides] == 1} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver $iterm
+          }
+        }
+        if {$driver eq "NULL"} {
+          continue
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        lassign [[lindex [dict values $sides] 0 0] getAvgXY] found pin_x pin_y
+        set dbu [$block getDbUnitsPerMicron]
+        if {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / $dbu < $::trace_row_reach} {
+          continue
+        }
       }
       foreach {orient iterms} $sides {
         set pins {}
@@ -111,31 +168,15 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     utl::info FLW 982 "ECO: $split trace-row buffers"
 
-    # stale hold cells
-    # Hold cells from the tree stage were sized on placement parasitics and
-    # the clock of that stage, and some are no longer needed (run g7: 1.16
-    # ns of hold cells on the path from hub_in_valid to a hub input register
-    # whose hold had 0.14 ns to spare with them). A cell whose path keeps
-    # more hold slack than the cell's own delay at the fast corner goes,
-    # and hold is repaired again on the extraction.
-    set stale {}
-    foreach inst [$block getInsts] {
-      if {![string match hold* [$inst getName]] || ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-        continue
-      }
-      set input [get_pins "[$inst getName]/A"]
-      set output [get_pins "[$inst getName]/X"]
-      set delay [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
-      if {[get_property $output slack_min] > $delay + $hold_margin} {
-        lappend stale [$inst getName]
-      }
-    }
-    if {[llength $stale] > 0} {
-      remove_buffers {*}$stale
-    }
-    utl::info FLW 987 "ECO: [llength $stale] hold cells removed, their hold slack being above their delay"
-
-    repair_timing -hold -hold_margin $hold_margin -verbose
+    # The largest delay cells are barred from this repair: it met a hold
+    # margin that lacked 0.03 ns with 0.52 ns of them at the fast corner,
+    # 1.28 ns at the slow one, on the inputs from hub_in_data (run g16), and
+    # so missed setup there in solver_off. Hold cells also keep the setup
+    # slack that the goal asks for, with sign-off's extraction in hand.
+    set large_delay_cells [get_lib_cells {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
+    set_dont_use $large_delay_cells
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0.3 -verbose
+    unset_dont_use $large_delay_cells
   }
 
   # leftover hold
