@@ -171,8 +171,9 @@ for {set round 1} {$round <= 3} {incr round} {
     # The largest delay cells are barred from this repair: it met a hold
     # margin that lacked 0.03 ns with 0.52 ns of them at the fast corner,
     # 1.28 ns at the slow one, on the inputs from hub_in_data (run g16), and
-    # so missed setup there in solver_off. Hold cells also keep the setup
-    # slack that the goal asks for, with sign-off's extraction in hand.
+    # so missed setup there in solver_off. The repair is asked to keep 0.3 ns
+    # of setup slack, the goal's 0.15 ns with that much more for sign-off's
+    # extraction (runs g17 to g19 did not show whether it bound).
     set large_delay_cells [get_lib_cells {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
     set_dont_use $large_delay_cells
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0.3 -verbose
