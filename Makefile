@@ -50,7 +50,7 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts route final layout eco views clean FORCE
+.PHONY: all synth floorplan place cts route final layout eco eco-picture views clean FORCE
 all: place
 
 # ------------------------------------------------------------------ constraints
@@ -161,6 +161,13 @@ $(ECO_GDS): $(FLOW_BUILD)/eco.sha256
 	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/final_report.tcl RUN_LOG_NAME_STEM=6_final_report
 
 eco: $(ECO_GDS)
+
+# The picture of the final layout, after the ECO, as committed in doc/.
+$(FLOW_BUILD)/eco_layout.png: $(ECO_GDS) flow/picture.tcl
+	PICTURE_DEF=$(CURDIR)/$(ECO_RESULTS)/6_final.def PICTURE_FILE=$(CURDIR)/$@ \
+	  $(PICTURE) flow/picture.tcl > $(FLOW_BUILD)/eco_picture.log 2>&1
+
+eco-picture: $(FLOW_BUILD)/eco_layout.png
 
 # ------------------------------------------------------------------ hand-off views
 
