@@ -48,3 +48,6 @@ g13,2026-12-24,,eco,4,-0.008,,-0.008,,,,,gates aligned at the tree; ECO hold mar
 g16,2026-12-24,bb9713f,eco,4,-0.078,,0.055,,,832811,34635,frozen outline of release 1.0: 18.11 mW; solver-off 3.52 mW; port skew 0.388; clock skew 0.683; run g2
 so9,2026-12-25,1eeec36,sign-off,4,-0.078,,0.055,,0,832811,34635,make signoff from a clean clone in 50 min: SIGNOFF OPEN (30 pass; slack and goals open in tb/pending); DEF equal to g16; own checks pass; 36 bad inputs caught; 18.11 mW; solver-off 3.52 mW; run so9
 rel5,2026-12-25,3bd4f9f,release,4,-0.078,,0.055,,0,832811,34635,make release on the so9 build: SIGNOFF FAIL (30 pass; slack and goals fail, the release bars admit nothing open); 9 min; run so9
+g17,2026-12-25,,eco,4,0.239,,0.062,,,,,ECO on g16's route (uncommitted trial of 90687ed): solver branch 4 buffers at u_clk_sw; trace holding buffers trimmed; hold repair without the largest delay cells: 18.06 mW; port skew 0.165; clock skew 0.605; electrical fails (trace buffer 4 A_DIN[20] and B_REN slew); run g17
+g18,2026-12-25,,eco,4,0.248,,0.029,,,,,g17 with early gates buffered (uncommitted trial of 90687ed) and stale hold cells before the trace rows: 18.06 mW; port skew 0.146; clock skew 0.436; electrical pass; hold 0.0007 ns short; run g17
+g19,2026-12-25,90687ed,eco,4,0.245,,0.072,,,,,g18 with a third ECO round: 18.06 mW; port skew 0.149; clock skew 0.448; every goal met on the subset; run g17
