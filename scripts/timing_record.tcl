@@ -105,7 +105,9 @@ lappend report "mode $mode, corner $corner" "layout $def" "parasitics $spef" "co
 
 # ------------------------------------------------------------------ solver branch
 # Register clock pins behind the solver clock gate, found by walking the
-# gated clock through the tree's buffers and inverters.
+# gated clock through the tree's buffers and inverters and through the
+# register clock gates of the solver domain (before run so10 the walk
+# stopped at those gates, so their registers counted as always-on).
 
 set gates {}
 foreach inst [$block getInsts] {
@@ -134,6 +136,13 @@ while {[llength $pending] > 0} {
         if {[$output getNet] ne "NULL"} {
           lappend pending [$output getNet]
         }
+      }
+    } elseif {[is_clock_gate_cell $cell] && [[$iterm getMTerm] getName] eq "CLK"} {
+      # the gate itself is clocked behind u_clk_sw as well
+      dict set gated_sinks [plain_name $cell] 1
+      set gated_clock [[$cell findITerm GCLK] getNet]
+      if {$gated_clock ne "NULL"} {
+        lappend pending $gated_clock
       }
     } else {
       dict set gated_sinks [plain_name $cell] 1
