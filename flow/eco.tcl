@@ -141,7 +141,7 @@ for {set round 1} {$round <= 3} {incr round} {
         lassign [$driver getAvgXY] found driver_x driver_y
         lassign [[lindex [dict values $sides] 0 0] getAvgXY] found pin_x pin_y
         set dbu [$block getDbUnitsPerMicron]
-        if {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / $dbu < $::trace_row_reach} {
+        if {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / $dbu < $trace_row_reach} {
           continue
         }
       }

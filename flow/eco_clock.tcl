@@ -10,41 +10,17 @@
 # 0.1 ns (run g16). The solver's registers were thereby clocked 0.26 ns before
 # the always-on ones at the slow corner, which took the clock skew to 0.68 ns
 # and the port register skew to 0.39 ns, and made the mean clock arrival that
-# port budgets count from differ between the modes by as much. Two offsets
-# are therefore corrected here on the extraction, each at one place of the
-# tree only, so that the registers behind it keep their skew to each other.
+# port budgets count from differ between the modes by as much. Three offsets
+# are therefore corrected here on the extraction (runs g17 to g19), each at
+# one place of the tree, so that the registers behind it keep their skew to
+# each other.
 
 source [file join [file dirname [info script]] gate_balance.tcl]
 
-# Register clock pins below a net, through buffers, inverters and clock gates;
-# antenna diodes on the clock nets are no registers.
-proc tree_registers {net} {
+# Register clock pins and clock gates below a net, walked through buffers,
+# inverters and gates; antenna diodes on the clock nets are neither.
+proc tree_walk {net} {
   set pins {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^sg13g2_(buf|inv)_} $master] || ($master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK")} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      } elseif {![string match RM_* $master] && ![string match sg13g2_antenna* $master]} {
-        lappend pins "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  return $pins
-}
-
-# Names of the clock gates below a net, through buffers, inverters and gates.
-proc tree_gates {net} {
   set gates {}
   set nets [list $net]
   while {[llength $nets] > 0} {
@@ -55,19 +31,30 @@ proc tree_gates {net} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {$master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
+      set gate [expr {$master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"}]
+      if {$gate} {
         lappend gates [$inst getName]
-      } elseif {![regexp {^sg13g2_(buf|inv)_} $master]} {
-        continue
       }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
+      if {$gate || [regexp {^sg13g2_(buf|inv)_} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
         }
+      } elseif {![string match RM_* $master] && ![string match sg13g2_antenna* $master]} {
+        lappend pins "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
       }
     }
   }
-  return $gates
+  return [list $pins $gates]
+}
+
+proc tree_registers {net} {
+  return [lindex [tree_walk $net] 0]
+}
+
+proc tree_gates {net} {
+  return [lindex [tree_walk $net] 1]
 }
 
 proc driver_of {net} {
