@@ -283,7 +283,16 @@ foreach end [find_timing_paths -path_delay $side -to $enables -group_path_count 
   }
   lappend gate_rows [list [get_property $end slack] $start $gate [join $notes ", "]]
 }
-set gate_rows [lsort -real -index 0 $gate_rows]
+# In shift both clocks time some enables, so a gate can end two paths:
+# each gate keeps its worst (before run so10 both were counted, and the
+# shift section read 262 of 223 gates).
+set worst_rows {}
+foreach row [lsort -real -index 0 $gate_rows] {
+  if {![dict exists $worst_rows [lindex $row 2]]} {
+    dict set worst_rows [lindex $row 2] $row
+  }
+}
+set gate_rows [lsort -real -index 0 [dict values $worst_rows]]
 set marked [lsearch -all -inline -not -exact -index 3 $gate_rows ""]
 set shown {}
 foreach row [concat [lrange $gate_rows 0 9] $marked] {
