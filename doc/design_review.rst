@@ -191,7 +191,7 @@ given below with its covering test or run.
        more flops with its own condition gets its own gate (section 18.1).
      - testbench ``workload``, ``network`` and ``registers`` on the RTL and on the final netlist (sign-off's bench and
        gatesim), sign-off equivalence
-     - passes: every run of the locked testbench on the RTL (sign-off bench in runs g16 and so9); netlist runs (gatesim) and equivalence in run so9
+     - passes: every run of the locked testbench on the RTL (sign-off bench in runs so9 and so10); netlist runs (gatesim) and equivalence in runs so9 and so10
    * - P2
      - Lane pipelines gated by "step active" froze row 17 in the turnaround, configuration read-back and the bank memory
        test read through closed gates, and the first step after ``solver_run`` ran on reset sources.
@@ -205,14 +205,14 @@ given below with its covering test or run.
      - medium
      - The hub input gates are enabled by the registered ``hub_in_ready`` (section 18.6.1).
      - solver-off power record by gate, hub protocol assertions with random valid and ready
-     - passes: the four hub input gates have an enable duty of 0 with the solver off and draw about 2 uW each with their registers (power record of layout g16)
+     - passes: the four hub input gates have an enable duty of 0 with the solver off and draw about 2 uW each with their registers (power record of layout g19, run so10)
    * - G1
      - The solver-off estimate of 2.5 mW summed only flop clock pins, gates and clock trunks, and left out the rest of
        release 1.1's 4.35 mW outside the flops.
      - medium
      - Section 18.7 carries every term. The figure is measured, not estimated, by the solver-off power record.
      - solver-off power record of the final layout, with its limit of 4.0 mW
-     - passes: 3.52 mW against 4.0 mW (power record of layout g16, its limit line PASS)
+     - passes: 3.50 mW against 4.0 mW (power record of layout g19 in run so10, its limit line PASS)
    * - G2
      - Assertions written from load conditions cannot check registers that lost their multiplexer or never had one, so an
        enable one cycle late passes every assertion.
@@ -220,7 +220,7 @@ given below with its covering test or run.
      - Those groups are asserted at the point of use (the gate was open at the edge that had to load the value) or against
        a copy of the release 1.1 register (sections 18.5.9 and 18.6.7). Sign-off faults swap single enables.
      - RTL assertions in every testbench run, sign-off faults of signoff/mullein_hil.toml
-     - assertions in the RTL pass in every testbench run; the three faults are in sign-off's faults check of run so9
+     - assertions in the RTL pass in every testbench run; the three faults are caught by sign-off's faults check of runs so9 and so10
    * - G3
      - With ``test_mode`` as the test enable the gates are open in capture, so a stuck enable or latch cannot be seen by
        scan.
@@ -237,7 +237,7 @@ given below with its covering test or run.
        ``solver_rst`` (sections 18.4 and 18.5.7).
      - four-state run of the testbench's power run on the final netlist (own check ``sim-power``, with a cut gate enable
        as bad input)
-     - passes on the netlists of layouts g13 and g16 (run so9); the cut enable is caught
+     - passes on the netlists of layouts g13, g16 (run so9) and g19 (run so10); the cut enable is caught
    * - G5
      - Enables that cross the solver boundary or come from ``aclk`` lose up to 1 ns against the multiplexer selects they
        replaced, and the plan claimed 6 ns of margin for all.
@@ -245,7 +245,7 @@ given below with its covering test or run.
      - The crossing enables are listed (sections 18.5.6 and 18.6.8), and the timing record lists each gate's enable slack
        with the crossings marked.
      - sign-off slack, timing record of the final layout
-     - passes: every gate enable has at least 3.16 ns of setup slack, the crossing ones at least 4.34 ns (timing record of layout g16)
+     - passes: every gate enable has at least 3.19 ns of setup slack, the crossing ones at least 4.60 ns (timing record of layout g19, run so10)
    * - G6
      - The OCV term of the enable budget counted one side only.
      - low
@@ -258,7 +258,7 @@ given below with its covering test or run.
      - Rules reworded: an enable register is ungated or loads at every edge at which its enable term rises, and enables
        are short decodes checked by sign-off's setup check (section 18.1).
      - sign-off slack
-     - passes: no gate enable is among the paths that miss (layout g16)
+     - passes: no path misses setup or hold in any mode (layout g19, run so10)
    * - G8
      - The hub slot words and ``write_pointer`` were marked as having had no multiplexer.
      - low

@@ -427,21 +427,22 @@ Release 1.2 gates the clocks of registers that are idle in most cycles (specific
 register map, outline, pins and supply taps are those of release 1.1: the abstract equals release 1.1's in size, pins and
 supply pins (the project's pins record). Releases 1.0 and 1.1 are no longer built from this repository's head: checking
 out commit c625320 and running ``make signoff`` rebuilds both. The figures of sections 1 to 15 are release 1.0's where
-this section gives newer ones. What changes for a chip is given below, from layout g16 and its sign-off (run so9).
+this section gives newer ones. What changes for a chip is given below, from layout g19 and its sign-off (run so10).
 
 - Power. The workload draws 18.1 mW (4.3 mW on ``VDD_AON``, 13.8 mW on ``VDD_SW``) against 50.6 mW. With the solver off,
-  both clocks running and every data input still at its idle level, the always-on domain draws 3.52 mW, and 3.54 mW with
+  both clocks running and every data input still at its idle level, the always-on domain draws 3.50 mW, and 3.53 mW with
   the ring forwarding three words a step (estimates at the typical corner from propagated activity). By the same method
   release 1.1 reads 11.89 mW. The power record holds the split by supply, by clock gate and by unit.
-- Clock insertion. The tree now runs through 223 gates and is about 1.2 ns deeper at the slow corner: the models give
-  ``clk`` 3.42 to 4.16 ns and ``aclk`` 3.71 to 3.79 ns at the slow corner (release 1.1: 2.38 to 2.65 and 2.53 to 2.60 ns),
-  1.45 to 1.63 ns and 1.52 to 1.61 ns at the fast corner. A chip that balances its tree to the tile must take the new
-  figures from ``views/``. ``make views-diff`` lists every arc against ``views/1.1``. The clock-to-output and setup and
-  hold arcs move with the insertion, by up to about 1.5 ns at the slow corner.
+- Clock insertion. The tree now runs through 223 gates and is 1.3 to 1.5 ns deeper at the slow corner: the models give
+  ``clk`` 3.65 to 4.10 ns and ``aclk`` 3.69 to 3.80 ns at the slow corner (release 1.1: 2.38 to 2.65 and 2.53 to 2.60 ns),
+  1.47 to 1.69 ns and 1.52 to 1.61 ns at the fast corner. The solver's registers are clocked at the always-on registers'
+  mean at the slow corner and about 0.1 ns after it at the fast one (section 18.4 of the specification). A chip that
+  balances its tree to the tile must take the new figures from ``views/``. ``make views-diff`` lists every arc against
+  ``views/1.1``: the clock-to-output, setup and hold arcs move with the insertion and the input paths' hold cells, by up
+  to 2.6 ns at the slow corner (the hold arc of ``ring_in_data[63]``).
 - Test. ``test_mode`` = 1 opens every register gate as well as ``u_clk_sw``, so shift and capture see free clocks. The
   gates' enables and latches are therefore not tested by scan. The chains are those of the folded release 1.1 design
   (8 x 561, 556, 728, 727 and 155 flops).
-- Timing. Worst setup at the slow corner is +0.197 ns in ``func`` and -0.078 ns in ``solver_off`` (hub input paths),
-  worst hold +0.055 ns, port register skew 0.388 ns and clock skew 0.683 ns (sign-off of layout g16). These misses are
-  open (README).
+- Timing. Worst setup at the slow corner is +0.252 ns in ``func``, +0.245 ns in ``solver_off`` and +13.91 ns in
+  ``shift``; worst hold +0.072 ns, port register skew 0.149 ns and clock skew 0.448 ns (sign-off of layout g19, run so10).
 - Ring. ``ring_out_data`` holds the last word sent while ``ring_out_valid`` = 0 (interface, section 5).

@@ -62,9 +62,9 @@ Run    ECO change                                               Setup   Hold    
 g17    solver branch: 4 buffers (offset 0.320 to -0.004 ns on   +0.239  +0.062  18.06   0.165   0.605   continue
        the extraction); 5 trace holding buffers removed; hold
        repair without the largest delay cells
-g18    g17, and the two early gates (memory test command, trace  +0.248  +0.029  18.06   0.146   0.436   continue
-       buffer 4 compare) one buffer each; stale hold cells
-       before the trace rows; 161 trace-row buffers
+g18    g17, and the two early gates (memory test command,       +0.248  +0.029  18.06   0.146   0.436   continue
+       trace buffer 4 compare) one buffer each; stale hold
+       cells before the trace rows; 161 trace-row buffers
 g19    g18 and a third ECO round                                +0.245  +0.072  18.06   0.149   0.448   final
 =====  =======================================================  ======  ======  ======  ======  ======  =============
 

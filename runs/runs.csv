@@ -51,3 +51,5 @@ rel5,2026-12-25,3bd4f9f,release,4,-0.078,,0.055,,0,832811,34635,make release on 
 g17,2026-12-25,,eco,4,0.239,,0.062,,,,,ECO on g16's route (uncommitted trial of 90687ed): solver branch 4 buffers at u_clk_sw; trace holding buffers trimmed; hold repair without the largest delay cells: 18.06 mW; port skew 0.165; clock skew 0.605; electrical fails (trace buffer 4 A_DIN[20] and B_REN slew); run g17
 g18,2026-12-25,,eco,4,0.248,,0.029,,,,,g17 with early gates buffered (uncommitted trial of 90687ed) and stale hold cells before the trace rows: 18.06 mW; port skew 0.146; clock skew 0.436; electrical pass; hold 0.0007 ns short; run g17
 g19,2026-12-25,90687ed,eco,4,0.245,,0.072,,,,,g18 with a third ECO round: 18.06 mW; port skew 0.149; clock skew 0.448; every goal met on the subset; run g17
+so10,2026-12-25,ae31ac1,sign-off,4,0.245,,0.072,,0,833360,34635,make signoff from a clean clone in 60 min: SIGNOFF PASS (32 pass); DEF equal to g19; own checks pass; 36 bad inputs caught; 18.06 mW; solver-off 3.50 mW; port skew 0.149; clock skew 0.448; run so10
+rel6,2026-12-25,ae31ac1,release,4,0.245,,0.072,,0,833360,34635,make release on the so10 build: SIGNOFF PASS (32 pass at the release bars); 10 min; run so10
