@@ -168,10 +168,10 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     utl::info FLW 982 "ECO: $split trace-row buffers"
 
-    # The largest delay cells are barred from this repair: it met a hold
-    # margin that lacked 0.03 ns with 0.52 ns of them at the fast corner,
-    # 1.28 ns at the slow one, on the inputs from hub_in_data (run g16), and
-    # so missed setup there in solver_off. The repair is asked to keep 0.3 ns
+    # The largest delay cells are barred from this repair: where a hold
+    # margin lacked a few hundredths of a ns, it put 0.52 ns of them at the
+    # fast corner, 1.28 ns at the slow one, on inputs from hub_in_data (run
+    # g16), which so missed setup in solver_off. The repair is asked to keep 0.3 ns
     # of setup slack, the goal's 0.15 ns with that much more for sign-off's
     # extraction (runs g17 to g19 did not show whether it bound).
     set large_delay_cells [get_lib_cells {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
