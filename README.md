@@ -21,7 +21,9 @@ ended SIGNOFF PASS with 32 checks passed (frozen and levels not applicable), and
 36 bad inputs caught. `signoff run --release` on that build (`make release`, run rel6) passed as well. Every goal of the
 release is met: 18.06 mW for the workload against 38.0 mW, 3.50 mW always-on with the solver off against 4.0 mW, setup
 +0.245 ns in every mode, hold +0.072 ns, port register skew 0.149 ns and clock skew 0.448 ns. tb/pending is empty. The
-layout is that of run g19 (final DEF sha256 15ca68b8...), which the clean run rebuilt bit for bit.
+layout is that of run g19 (final DEF sha256 15ca68b8...), which the clean run rebuilt bit for bit. Later commits change
+the ECO scripts only in form (the same DEF was written again) and the timing record's count of gate enables in shift
+(run record so10).
 
 Releases 1.0 and 1.1 are signed off. They are rebuilt from commit c625320 (check it out and run `make signoff`), whose
 README gives their figures and runs (so8, rel4). This head no longer holds release 1.1's ECO variant: its memory test fix
