@@ -129,12 +129,7 @@ for {set round 1} {$round <= 3} {incr round} {
       # pins (run g17: 0.39 ns of slew against 0.38 on B_REN of buffer 4, from
       # a driver in the strip over a route of 1.5 mm round the macros).
       if {[dict size $sides] == 1} {
-        set driver NULL
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set driver $iterm
-          }
-        }
+        set driver [net_driver $net]
         if {$driver eq "NULL"} {
           continue
         }

@@ -53,11 +53,9 @@ proc tree_registers {net} {
   return [lindex [tree_walk $net] 0]
 }
 
-proc tree_gates {net} {
-  return [lindex [tree_walk $net] 1]
-}
-
-proc driver_of {net} {
+# The driving pin of a net (named apart from scan_stitch.tcl's driver_of,
+# which answers a different question).
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return $iterm
@@ -140,7 +138,7 @@ proc trim_trace_holds {after} {
     set registers [tree_registers [[$gate findITerm GCLK] getNet]]
     set target [expr {[pin_arrival $wrapper.u_mem/B_CLK] + $after}]
     while {1} {
-      set driver [driver_of [[$gate findITerm CLK] getNet]]
+      set driver [net_driver [[$gate findITerm CLK] getNet]]
       if {$driver eq "NULL" || ![string match gate_delay* [[$driver getInst] getName]]} {
         break
       }
@@ -172,9 +170,10 @@ proc trim_trace_holds {after} {
 # few gates change, and hold is repaired after this on the new clock.
 proc align_gate_extremes {tolerance} {
   set block [ord::get_db_block]
-  set mean [mean_arrival [tree_registers [[$block findBTerm clk] getNet]]]
+  lassign [tree_walk [[$block findBTerm clk] getNet]] clock_pins clock_gates
+  set mean [mean_arrival $clock_pins]
   set gates {}
-  foreach gate [tree_gates [[$block findBTerm clk] getNet]] {
+  foreach gate $clock_gates {
     set name [string map {\\ {}} $gate]
     if {![string match u_clk_sw* $name] && ![regexp {\.u_gate_capture\.} $name]} {
       lappend gates $gate
@@ -200,7 +199,7 @@ proc align_gate_extremes {tolerance} {
       if {$parent eq "NULL" || [llength [$parent getITerms]] > 8} {
         continue
       }
-      set driver [driver_of $parent]
+      set driver [net_driver $parent]
       set driver_pin "[string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]"
       set gain [expr {[pin_arrival $name/CLK] - [pin_arrival $driver_pin]}]
       if {$early - $gain < -2 * $tolerance} {
