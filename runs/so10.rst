@@ -52,8 +52,9 @@ its reset, which is release 1.0's mutant 108). The testbench is locked for this 
 
 The timing record of this build was written again at commit 32ba7f3, whose script counts each gate enable once in shift;
 its figures are otherwise those of the make signoff run. The commits after ae31ac1 change, besides documents, the form of
-the ECO scripts (ba4d208 and 5d6b487: one tree walk, comments), each time run again on the g19 route with the same final
-DEF, sha256 ``15ca68b8...``, and on the so10 build itself by ``make eco-picture``, and the timing record's script.
+the ECO scripts (ba4d208, 5d6b487 and cc8fc04: one tree walk, comments, one driver helper), each time run again on the
+g19 route with the same final DEF, sha256 ``15ca68b8...``, and on the so10 build itself by ``make eco-picture``, and the
+timing record's script.
 
 2 Release 1.1 against release 1.2
 =================================
