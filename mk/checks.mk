@@ -75,7 +75,7 @@ ci: bench place early equiv equiv-fails placed-checks unreached unreached-bad
 # Everything from the checkout to the ECO'd GDS and the views, then the whole
 # sign-off run on that layout, the project's own checks on its netlist and
 # views, the unreached macro runs, the timing and power records of the
-# signing run, and its pins and feed points against release 1.1's.
+# signing run, and its pins and feed points against release 1.2's.
 
 FINAL_LAYOUT := $(ECO_RESULTS)
 
