@@ -14,7 +14,7 @@ include tools/tools.mk
 # ------------------------------------------------------------------ inputs
 
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC := $(if $(wildcard constraints/$(TOP)_func.sdc),constraints/$(TOP)_func.sdc,$(FLOW_BUILD)/placeholder.sdc)
+SDC := $(if $(wildcard constraints/$(TOP)_130_func.sdc),constraints/$(TOP)_130_func.sdc,$(FLOW_BUILD)/placeholder.sdc)
 SDC_SOURCES := $(SDC) $(filter-out $(SDC),$(wildcard constraints/*.sdc))
 FLOW_SDC    := $(if $(wildcard constraints/$(TOP)_flow.sdc),constraints/$(TOP)_flow.sdc,$(SDC))
 FLOORPLAN_SOURCES := flow/config.mk $(addprefix flow/,outline.tcl floorplan.tcl scan_swap.tcl pins.tcl \
@@ -58,7 +58,7 @@ all: place
 
 $(FLOW_BUILD)/placeholder.sdc:
 	@mkdir -p $(dir $@)
-	printf 'create_clock -name clk -period 8.695 [get_ports clk]\ncreate_clock -name aclk -period 17.39 [get_ports aclk]\n' > $@
+	printf 'create_clock -name clk -period 7.692 [get_ports clk]\ncreate_clock -name aclk -period 15.384 [get_ports aclk]\n' > $@
 
 # ------------------------------------------------------------------ synthesis
 

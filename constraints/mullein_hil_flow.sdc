@@ -1,6 +1,6 @@
 # ==============================================================================
 # mullein_hil_flow.sdc
-# Layout constraints: functional budgets, test inputs free
+# Layout constraints: functional budgets at 130 MHz, test inputs free
 # ==============================================================================
 
 # A flow that reads a copy of this file sets CONSTRAINTS_DIR to this folder.
@@ -11,14 +11,11 @@ if {[info exists ::env(CONSTRAINTS_DIR)]} {
 }
 
 # ---------------------------------------------------------------- clocks
-set clk_period  8.695
-set aclk_period [expr {2 * $clk_period}]
+# The layout is built for the 130 MHz grade and signed off at both grades.
+source [file join $constraints_dir mullein_hil_grade_130.sdc]
 source [file join $constraints_dir mullein_hil_clocks.sdc]
 
 # ---------------------------------------------------------------- ports
-set hub_share  0.65
-set ring_share 0.45
-set axi_share  0.50
 set scan_share 0.50
 source [file join $constraints_dir mullein_hil_ports.sdc]
 

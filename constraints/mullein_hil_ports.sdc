@@ -2,6 +2,9 @@
 # mullein_hil_ports.sdc
 # Port drive, load, budgets and reset inputs
 # ==============================================================================
+# Read after a grade or mode file has set clk_period, aclk_period, hub_delay,
+# ring_delay, axi_delay and scan_share.
+# ==============================================================================
 
 # ---------------------------------------------------------------- electrical
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -17,7 +20,6 @@ set axi_clock  [at_mean_arrival aclk]
 # ---------------------------------------------------------------- hub interface (clk)
 set hub_inputs  [get_ports {hub_in_valid hub_in_data[*] hub_out_ready}]
 set hub_outputs [get_ports {hub_in_ready hub_out_valid hub_out_data[*]}]
-set hub_delay   [expr {$hub_share * $clk_period}]
 
 set_input_delay  {*}$core_clock -max $hub_delay $hub_inputs
 set_input_delay  {*}$core_clock -min 0          $hub_inputs
@@ -27,7 +29,6 @@ set_output_delay {*}$core_clock -min 0          $hub_outputs
 # ---------------------------------------------------------------- coupling ring (clk)
 set ring_inputs  [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
-set ring_delay   [expr {$ring_share * $clk_period}]
 
 set_input_delay  {*}$core_clock -max $ring_delay $ring_inputs
 set_input_delay  {*}$core_clock -min 0           $ring_inputs
@@ -37,7 +38,6 @@ set_output_delay {*}$core_clock -min 0           $ring_outputs
 # ---------------------------------------------------------------- register port (aclk)
 set axi_inputs  [get_ports -filter "direction == input"  s_axi_*]
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
-set axi_delay   [expr {$axi_share * $aclk_period}]
 
 set_input_delay  {*}$axi_clock -max $axi_delay $axi_inputs
 set_input_delay  {*}$axi_clock -min 0          $axi_inputs

@@ -25,8 +25,8 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # ---------------------------------------------------------------- ports
-set hub_share  0.50
-set ring_share 0.50
-set axi_share  0.50
+set hub_delay  [expr {0.50 * $clk_period}]
+set ring_delay [expr {0.50 * $clk_period}]
+set axi_delay  [expr {0.50 * $aclk_period}]
 set scan_share 0.50
 source [file join $constraints_dir mullein_hil_ports.sdc]

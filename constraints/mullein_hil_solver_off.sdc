@@ -1,6 +1,6 @@
 # ==============================================================================
 # mullein_hil_solver_off.sdc
-# Solver supply off, clamps closed, solver clock stopped
+# Solver supply off at 115 MHz
 # ==============================================================================
 
 # A flow that reads a copy of this file sets CONSTRAINTS_DIR to this folder.
@@ -10,31 +10,5 @@ if {[info exists ::env(CONSTRAINTS_DIR)]} {
     set constraints_dir [file dirname [info script]]
 }
 
-# ---------------------------------------------------------------- clocks
-set clk_period  8.695
-set aclk_period [expr {2 * $clk_period}]
-source [file join $constraints_dir mullein_hil_clocks.sdc]
-
-# ---------------------------------------------------------------- test inputs
-# Test mode off: resets come from their synchronizers, the clamps follow iso_en
-# and the solver clock gate follows solver_clk_en.
-set_case_analysis 0 [get_ports test_mode]
-
-# Scan enable off: every scan flop captures its functional input.
-set_case_analysis 0 [get_ports scan_en]
-
-# ---------------------------------------------------------------- solver off
-# Clamps closed: iso_en is set before VDD_SW opens, so every clamp input B
-# (the inverted enable) is 0 and every bit leaving the solver reads 0.
-set_case_analysis 0 [get_pins {u_iso.g_bit[*].u_clamp/B}]
-
-# Solver clock stopped: solver_clk_en is cleared before VDD_SW opens and the
-# test enable is 0, so the gate holds the solver clock low.
-set_case_analysis 0 [get_pins {u_clk_sw.u_icg/GATE}]
-
-# ---------------------------------------------------------------- ports
-set hub_share  0.65
-set ring_share 0.45
-set axi_share  0.50
-set scan_share 0.50
-source [file join $constraints_dir mullein_hil_ports.sdc]
+set grade 115
+source [file join $constraints_dir mullein_hil_mode_solver_off.sdc]

@@ -6,6 +6,19 @@
 include = ["signoff/mullein_hil.limits.toml", "signoff/mullein_hil_common.toml"]
 design  = "design.json"
 
+# ---------------------------------------------------------------- modes at 115 MHz
+[[mode]]
+name = "func"
+sdc  = ["constraints/mullein_hil_func.sdc"]
+
+[[mode]]
+name = "solver_off"
+sdc  = ["constraints/mullein_hil_solver_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mullein_hil_shift.sdc"]
+
 # ---------------------------------------------------------------- files
 # A saved layout is judged with -D layout=FOLDER.
 [vars]

@@ -6,19 +6,6 @@
 # aclk is clk divided by two outside the tile, with coincident rising edges.
 related_clocks = [["clk", "aclk"]]
 
-# ---------------------------------------------------------------- modes
-[[mode]]
-name = "func"
-sdc  = ["constraints/mullein_hil_func.sdc"]
-
-[[mode]]
-name = "solver_off"
-sdc  = ["constraints/mullein_hil_solver_off.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/mullein_hil_shift.sdc"]
-
 # ---------------------------------------------------------------- ports
 # Scan ports carry half a period in the functional modes too: chains 0 to 10
 # shift on clk and chain 11 on aclk, and the chip ties them off in use.
