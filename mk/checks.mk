@@ -2,7 +2,10 @@
 # checks.mk : landing checks and sign-off runs
 # ------------------------------------------------------------------------------
 
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+# The same layout is judged at the requirements' 115 MHz and at the 130 MHz
+# grade of release 1.3.
+SIGNOFF_CONFIG     := signoff/$(TOP).toml
+SIGNOFF_CONFIG_130 := signoff/$(TOP)_130.toml
 CI_BUILD       := build/ci
 CI_PLACED_DEF  := $(FLOW_BUILD)/3_place.def
 
@@ -15,10 +18,11 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/bench
 
 # ------------------------------------------------------------------ placed design
-# Constraints of every mode against the placed database.
+# Constraints of every mode at both grades against the placed database.
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED_DEF) --out $(CI_BUILD)/early
+	signoff run $(SIGNOFF_CONFIG_130) --early $(CI_PLACED_DEF) --out $(CI_BUILD)/early_130
 
 # Placed netlist against the RTL, and once with a swapped gate, which must fail.
 
@@ -73,24 +77,27 @@ ci: bench place early equiv equiv-fails placed-checks unreached unreached-bad
 
 # ------------------------------------------------------------------ sign-off
 # Everything from the checkout to the ECO'd GDS and the views, then the whole
-# sign-off run on that layout, the project's own checks on its netlist and
-# views, the unreached macro runs, the timing and power records of the
-# signing run, and its pins and feed points against release 1.2's.
+# sign-off run on that layout at each grade, the project's own checks on its
+# netlist and views, the unreached macro runs, the timing and power records
+# of both signing runs, and the pins and feed points against release 1.2's.
 
 FINAL_LAYOUT := $(ECO_RESULTS)
 
 signoff: eco views
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) --out build/signoff/$(TOP)
+	signoff run $(SIGNOFF_CONFIG_130) -D layout=$(FINAL_LAYOUT) --out build/signoff/$(TOP)_130
 	$(MAKE) --no-print-directory checks checks-bad PLACED_DEF=$(FINAL_LAYOUT)/6_final.def \
 	  SIM_NETLIST=$(FINAL_LAYOUT)/6_final.v SCAN_NETLIST=$(FINAL_LAYOUT)/6_final.v
 	$(MAKE) --no-print-directory views-checks
 	$(MAKE) --no-print-directory unreached unreached-bad
 	$(MAKE) --no-print-directory timing-record timing-record-bad power-record power-record-bad
+	$(MAKE) --no-print-directory timing-record timing-record-bad power-record power-record-bad GRADE=130
 	$(MAKE) --no-print-directory pins-record pins-record-bad
 
-# The release bars on the same build, after make signoff.
+# The release bars of both configurations on the same build, after make signoff.
 
 release:
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) --release --out build/signoff/$(TOP)_release
+	signoff run $(SIGNOFF_CONFIG_130) -D layout=$(FINAL_LAYOUT) --release --out build/signoff/$(TOP)_130_release
 
 include mk/records.mk

@@ -2,10 +2,15 @@
 # records.mk : timing, power and pin records of the final tile
 # ------------------------------------------------------------------------------
 
-RECORD_DIR        ?= build/records
+# GRADE=130 takes the 130 MHz constraints and that configuration's sign-off
+# run; scan shift has one constraint file for both grades.
+GRADE             ?= 115
+GRADE_TAG          = $(if $(filter 130,$(GRADE)),_130,)
+RECORD_DIR        ?= build/records$(GRADE_TAG)
 RECORD_LAYOUT     ?= $(ECO_RESULTS)
-RECORD_PARASITICS ?= build/signoff/$(TOP)/parasitics
-RECORD_POWER      ?= build/signoff/$(TOP)/power
+RECORD_PARASITICS ?= build/signoff/$(TOP)$(GRADE_TAG)/parasitics
+RECORD_POWER      ?= build/signoff/$(TOP)$(GRADE_TAG)/power
+record_sdc         = constraints/$(TOP)$(if $(filter shift,$(1)),,$(GRADE_TAG))_$(1).sdc
 RECORD_OPENROAD    = openroad -exit -no_init -threads 1
 RECORD_MODES      := func solver_off shift
 RECORD_CORNERS    := slow fast
@@ -45,7 +50,7 @@ $(RECORD_DIR)/timing/%.txt: FORCE
 	RECORD_CORNER=$(firstword $(subst _, ,$*)) RECORD_MODE=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*) \
 	  RECORD_DEF=$(RECORD_LAYOUT)/6_final.def RECORD_SPEF=$(RECORD_SPEF_$(firstword $(subst _, ,$*))) \
 	  RECORD_LIBS="$(RECORD_LIBS_$(firstword $(subst _, ,$*)))" \
-	  RECORD_SDC=constraints/$(TOP)_$(patsubst $(firstword $(subst _, ,$*))_%,%,$*).sdc RECORD_OUT=$@ \
+	  RECORD_SDC=$(call record_sdc,$(patsubst $(firstword $(subst _, ,$*))_%,%,$*)) RECORD_OUT=$@ \
 	  $(RECORD_OPENROAD) scripts/timing_record.tcl > $(@:.txt=.log) 2>&1 || { tail -3 $(@:.txt=.log); exit 1; }
 
 # ------------------------------------------------------------------ bad input
@@ -55,25 +60,26 @@ timing-record-bad:
 	@mkdir -p $(RECORD_DIR)/bad
 	RECORD_CORNER=slow RECORD_MODE=func RECORD_DEF=$(RECORD_LAYOUT)/6_final.def \
 	  RECORD_SPEF=$(RECORD_DIR)/bad/missing.spef RECORD_LIBS="$(RECORD_LIBS_slow)" \
-	  RECORD_SDC=constraints/$(TOP)_func.sdc RECORD_OUT=$(RECORD_DIR)/bad/slow_func.txt \
+	  RECORD_SDC=$(call record_sdc,func) RECORD_OUT=$(RECORD_DIR)/bad/slow_func.txt \
 	  scripts/expect_fail.sh "missing.spef" $(RECORD_OPENROAD) scripts/timing_record.tcl
 
 # ------------------------------------------------------------------ power
 # The workload split of sign-off's instance power table in mode func, the
 # always-on power with the solver off, and the same with the ring carrying
 # the words of the other tiles, all at the typical corner. The solver-off
-# record fails above the always-on goal of release 1.2.
+# record fails above the always-on goal of the grade (release 1.2 at 115 MHz,
+# release 1.3 at 130 MHz).
 
 RECORD_LIBS_typ = $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
                   $(SRAM_LIB)/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib \
                   $(SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 RECORD_SPEF_typ = $(RECORD_PARASITICS)/typ_1p20V_25C.spef
 
-RECORD_AON_LIMIT_MW    ?= 4.0
+RECORD_AON_LIMIT_MW    ?= $(if $(filter 130,$(GRADE)),4.5,4.0)
 POWER_MODES            := func solver_off ring_forward
-POWER_SDC_func          = constraints/$(TOP)_func.sdc
-POWER_SDC_solver_off    = constraints/$(TOP)_solver_off.sdc
-POWER_SDC_ring_forward  = constraints/$(TOP)_solver_off.sdc
+POWER_SDC_func          = $(call record_sdc,func)
+POWER_SDC_solver_off    = $(call record_sdc,solver_off)
+POWER_SDC_ring_forward  = $(call record_sdc,solver_off)
 
 POWER_SESSIONS := $(POWER_MODES:%=$(RECORD_DIR)/power/%.txt)
 POWER_ENV       = RECORD_DEF=$(RECORD_LAYOUT)/6_final.def RECORD_SPEF=$(RECORD_SPEF_typ) \
@@ -100,7 +106,7 @@ power-record-bad:
 	@mkdir -p $(RECORD_DIR)/bad
 	sed '2s/\t[^\t]*$$//' $(RECORD_POWER)/instances.tsv > $(RECORD_DIR)/bad/instances.tsv
 	RECORD_MODE=func RECORD_DEF=$(RECORD_LAYOUT)/6_final.def RECORD_TABLE=$(RECORD_DIR)/bad/instances.tsv \
-	  RECORD_LIBS="$(RECORD_LIBS_typ)" RECORD_SDC=constraints/$(TOP)_func.sdc RECORD_OUT=$(RECORD_DIR)/bad/func.txt \
+	  RECORD_LIBS="$(RECORD_LIBS_typ)" RECORD_SDC=$(call record_sdc,func) RECORD_OUT=$(RECORD_DIR)/bad/func.txt \
 	  scripts/expect_fail.sh "unparsed line" $(RECORD_OPENROAD) scripts/power_record.tcl
 	RECORD_MODE=solver_off $(POWER_ENV) RECORD_AON_LIMIT_MW=0.1 RECORD_SDC=$(POWER_SDC_solver_off) \
 	  RECORD_OUT=$(RECORD_DIR)/bad/solver_off.txt \

@@ -15,7 +15,8 @@ VIEW_SDC_DIR    := $(VIEWS)/constraints
 VIEW_CONSTRAINTS = $(patsubst constraints/%,$(VIEW_SDC_DIR)/%,$(wildcard constraints/*.sdc))
 COMMITTED_VIEWS := $(TOP).lef $(VIEW_RUNS:%=$(TOP)_%.lib)
 
-VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .pg.v $(VIEW_CORNERS:%=_%.spef) _func.sdc _solver_off.sdc _shift.sdc) \
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .pg.v $(VIEW_CORNERS:%=_%.spef) _func.sdc _solver_off.sdc _shift.sdc \
+              _130_func.sdc _130_solver_off.sdc) \
               $(VIEW_RUNS:%=$(VIEWS)/$(TOP)_%.lib)
 
 VIEW_ENV  = FLOW_VARIANT=$(VIEW_VARIANT) LOG_DIR=$(CURDIR)/$(VIEWS)/logs VIEW_DIR=$(CURDIR)/$(VIEWS) \
@@ -57,7 +58,8 @@ $(VIEWS)/$(TOP).lef: $(VIEW_GDS) flow/config.mk flow/views_abstract.tcl flow/vie
 # ------------------------------------------------------------------ constraints and timing models
 # Each timing model is written in a session of its own with one corner
 # loaded, from constraints without the driving cells, which would
-# otherwise count into every arc of the model.
+# otherwise count into every arc of the model. The models are written at
+# the 130 MHz grade; the constraints are handed off for both grades.
 
 $(VIEW_SDC_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(dir $@)
@@ -73,7 +75,7 @@ $(VIEWS)/$(TOP)_$(1)_$(2).lib: $(VIEW_CONSTRAINTS) $(VIEWS)/$(TOP)_$(2).spef flo
                                flow/views_banner.tcl flow/views_session.tcl
 	/usr/bin/time -f 'views $(1) $(2): %e s' $(VIEW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl \
 	  RUN_LOG_NAME_STEM=views_$(1)_$(2) VIEW_KIND=model VIEW_MODE=$(1) VIEW_CORNER=$(2) \
-	  VIEW_SDC=$(CURDIR)/$(VIEW_SDC_DIR)/$(TOP)_$(1).sdc
+	  VIEW_SDC=$(CURDIR)/$(VIEW_SDC_DIR)/$(TOP)_130_$(1).sdc
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
 
@@ -115,7 +117,7 @@ VIEW_COMPARE_ENV       = VIEW_DIR=$(VIEWS) VIEW_KIND=table VIEW_COMPARE_LIMIT_PS
 define view_compare
 $(VIEWS)/compare/$(1)_$(2).tsv: $(VIEWS)/$(TOP)_$(1)_$(2).lib flow/views_compare.tcl flow/views_session.tcl
 	$(VIEW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/views_compare.tcl RUN_LOG_NAME_STEM=views_compare_$(1)_$(2) \
-	  VIEW_KIND=measure VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(CURDIR)/$(VIEW_SDC_DIR)/$(TOP)_$(1).sdc
+	  VIEW_KIND=measure VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(CURDIR)/$(VIEW_SDC_DIR)/$(TOP)_130_$(1).sdc
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_compare,$(mode),$(corner)))))
 
@@ -126,7 +128,7 @@ views-compare: $(VIEW_RUNS:%=$(VIEWS)/compare/%.tsv)
 views-compare-bad: $(VIEWS)/$(TOP)_func_slow.lib $(VIEWS)/$(TOP)_fast.spef $(VIEW_CONSTRAINTS)
 	rm -rf $(VIEWS)/bad/compare
 	$(VIEW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/views_compare.tcl RUN_LOG_NAME_STEM=views_compare_bad \
-	  VIEW_KIND=measure VIEW_MODE=func VIEW_CORNER=fast VIEW_SDC=$(CURDIR)/$(VIEW_SDC_DIR)/$(TOP)_func.sdc \
+	  VIEW_KIND=measure VIEW_MODE=func VIEW_CORNER=fast VIEW_SDC=$(CURDIR)/$(VIEW_SDC_DIR)/$(TOP)_130_func.sdc \
 	  VIEW_MODEL=$(CURDIR)/$(VIEWS)/$(TOP)_func_slow.lib VIEW_COMPARE_DIR=$(CURDIR)/$(VIEWS)/bad/compare
 	VIEW_RUNS=func_fast VIEW_COMPARE_DIR=$(VIEWS)/bad/compare $(VIEW_COMPARE_ENV) \
 	  scripts/expect_fail.sh "VIEW COMPARE FAIL" tclsh flow/views_compare.tcl
