@@ -53,3 +53,5 @@ g18,2026-12-25,,eco,4,0.248,,0.029,,,,,g17 with early gates buffered (uncommitte
 g19,2026-12-25,90687ed,eco,4,0.245,,0.072,,,,,g18 with a third ECO round: 18.06 mW; port skew 0.149; clock skew 0.448; every goal met on the subset; run g17
 so10,2026-12-25,ae31ac1,sign-off,4,0.245,,0.072,,0,833360,34635,make signoff from a clean clone in 60 min: SIGNOFF PASS (32 pass); DEF equal to g19; own checks pass; 36 bad inputs caught; 18.06 mW; solver-off 3.50 mW; port skew 0.149; clock skew 0.448; run so10
 rel6,2026-12-25,ae31ac1,release,4,0.245,,0.072,,0,833360,34635,make release on the so10 build: SIGNOFF PASS (32 pass at the release bars); 10 min; run so10
+base130,2026-12-25,db25c04,sign-off slack,4,-0.750,-147.1,,,,,,release 1.2 layout g19 timed at 130 MHz: 472 endpoints miss (trace read 192 at -0.696; hub input 245 at -0.688; bank to multiplier 18 at -0.366; hub outputs 8 at -0.120); run base130
+place130,2026-12-25,db25c04,placement,4,-0.484,-18.69,,,,,,release 1.2 RTL placed for 130 MHz with ideal clocks: only the trace read misses (187 endpoints); run base130
