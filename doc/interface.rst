@@ -12,8 +12,8 @@ both within the always-on strip. The ports of ``mullein_hil`` are given in the f
 ==================  =====  =====  =========  ===================================================================
 Port                Dir    Width  Clock      Function
 ==================  =====  =====  =========  ===================================================================
-``clk``             in     1                 core clock, 8.695 ns
-``aclk``            in     1                 register port clock, 17.39 ns, ``clk`` divided by 2
+``clk``             in     1                 core clock, 8.695 ns, or 7.692 ns at the 130 MHz grade
+``aclk``            in     1                 register port clock, ``clk`` divided by 2, 17.39 ns or 15.384 ns
 ``rst_n``           in     1      clk        core reset, active low
 ``aresetn``         in     1      aclk       register port reset, active low
 ``hub_in_valid``    in     1      clk        step input valid
@@ -61,6 +61,12 @@ While the ``aclk`` domain is in reset every ready and valid output of the regist
 ``solver_run`` = 1, ``iso_en`` = 0, ``solver_clk_en`` = 1, ``solver_rst`` = 0 and both the core and solver domains are out of
 reset. ``hub_out_valid`` and ``ring_out_valid`` are 0 while the core domain is in reset.
 
+The hub holds at most two step words. Every hub input is registered at its pin, and ``hub_in_ready`` is formed without
+``hub_in_valid``, as if every cycle with ready high ended in a handshake. Ready can therefore be low for one cycle while the
+hub holds only one word, and it is high again in the cycle after ``step_take`` frees a place. ``hub_out_valid`` falls at
+the edge that ends an output handshake, and a next word is offered one cycle later at the earliest, so ``hub_out_valid`` is
+low for at least one cycle between two words. These rules hold from release 1.3 at both clock grades.
+
 The latencies at the ports are given in the following table, in cycles of the port's clock. They count from the
 handshake cycle, in which valid and ready are both high, to the first cycle of the result.
 
@@ -68,22 +74,27 @@ handshake cycle, in which valid and ready are both high, to the first cycle of t
 From                                       To                                              Cycles
 =========================================  ==============================================  ============================
 word at ``ring_in_*``                      the same word at ``ring_out_*``                 3 ``clk``
-``hub_in`` handshake                       step offered to the solver                      2 ``clk``, head entry free
-``hub_in`` handshake                       ``hub_out_valid`` of its probe word             6 K + 15 ``clk`` (51 at four
+``hub_in`` handshake                       step offered to the solver                      3 ``clk``, head entry free
+``hub_in`` handshake                       ``hub_out_valid`` of its probe word             6 K + 16 ``clk`` (52 at four
                                                                                            lanes), every start
                                                                                            condition met
 last probe row at the clamps               ``hub_out_valid``                               2 ``clk``, output register
                                                                                            free
+``hub_out`` handshake                      ``hub_out_valid`` of the next word              2 ``clk``, next word complete
 both ``s_axi_awvalid``, ``s_axi_wvalid``   ``s_axi_awready`` = ``s_axi_wready``            1 ``aclk``
 AW and W handshake, register               ``s_axi_bvalid``                                1 ``aclk``
 AW and W handshake, CFG_DATA               ``s_axi_bvalid``                                6 ``aclk``, solver idle
 AR handshake, register                     ``s_axi_rvalid``                                1 ``aclk``
-AR handshake, trace window                 ``s_axi_rvalid``                                3 ``aclk``
+AR handshake, trace window                 ``s_axi_rvalid``                                4 ``aclk``
 AR handshake, CFG_DATA                     ``s_axi_rvalid``                                6 ``aclk``, solver idle
 =========================================  ==============================================  ============================
 
 A step input waits in the hub while a start condition of the specification, section 3.1, is missing, and an indirect access
 waits while the solver drains a step or serves an earlier access, so these two latencies are least values.
+
+Release 1.3 made the first two hub latencies one ``clk`` cycle longer (2 and 6 K + 15 before), the output handshake to the
+next word one cycle longer (1 before) and the trace window read one ``aclk`` cycle longer (3 before), at both clock grades.
+The trace read data is captured at the ``aclk`` edge after the buffer's read edge (specification, section 19.5).
 
 2 Registers
 ===========
