@@ -271,3 +271,98 @@ given below with its covering test or run.
      - Blank lines added. The specification builds without a warning in docutils.
      - docutils build of doc/
      - fixed
+
+4 Release 1.3 speed grade at 130 MHz
+====================================
+
+The plan for release 1.3 was reviewed before the specification was written, and found H1 (the turnaround bound) and H2
+(the memory test reads of the trace buffers at 7.692 ns). Section 19 of the specification was then read against the
+plan, the RTL of release 1.2 and the locked testbenches before any RTL was changed, by working concrete cases cycle by
+cycle, and found H3 to H10. Each finding is given below with its covering test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 28 18 13
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - State
+   * - H1
+     - The 17-cycle turnaround from a step's last coefficient read (t0) to the next step's first product in an
+       accumulator (t0 + 17) already used the whole bound. The five cycles between 156 and 161 are step length, so a
+       register added anywhere in the loop would move the first accumulate to t0 + 18, and neither the step-length goal
+       nor the testbench's step count would see it.
+     - high
+     - No stage is added in the loop (section 19.8). Any later stage there is paid for by starting the next step
+       earlier. Assertions hold last read to first accumulate at 17 cycles or fewer.
+     - assertions of section 19.8 in every testbench run; workload run bit-exact against the model
+     - open
+   * - H2
+     - The memory test reads of the trace buffers run on ``clk`` (6.95 ns late-derated clock-to-output), and a compare
+       behind the read select one ``clk`` period later missed setup by about 0.8 ns on 6 x 32 endpoints at 7.692 ns.
+     - medium
+     - Two-cycle capture of every trace macro read, with the select inside the two cycles, and no port reading in the
+       cycle after its own read (section 19.6).
+     - sign-off setup at 130 MHz on the ``read_data`` endpoints (timing record); memory test runs of both testbenches
+       on the RTL and the final netlist with their bad inputs
+     - open
+   * - H3
+     - The capture stage moved every step one ``clk`` later after its hub handshake, so the testbench's trace collision
+       sweep, which computes the colliding read from 6 K + 15 cycles, would see each switch one offset late.
+     - high
+     - The head register loads the capture register directly when the entry is empty, so handshake to head stays 2
+       cycles and the probe word 6 K + 15 (section 19.3).
+     - testbench ``trace`` (collision sweep, all six buffers, both ``clk`` phases); hub assertions
+     - open
+   * - H4
+     - An empty cycle after every trace test read made each trace phase 7,680 cycles long, and the memory test then
+       outlasted the 3,216 status reads that the memory fault testbench allows (release 1.2 finishes at read 3,208).
+     - high
+     - No empty cycle. The last March element, the only one with back-to-back reads, alternates the port on
+       consecutive reads in a trace phase, so the length stays 5,120 cycles a phase (section 19.6).
+     - memory fault testbench ``trace`` and ``bank`` runs; testbench ``mbist``
+     - open
+   * - H5
+     - The worst path of run base130 (-0.750 ns) seemed to lie outside the four path classes.
+     - medium
+     - Sign-off's timer reads the hub input class 0.06 ns worse than the project's session on the same layout and
+       parasitics, and names ``hub_in_valid`` to ``u_hub.entry_data[72]``, a hub input path (section 19.2).
+     - path classes of run base130
+     - fixed
+   * - H6
+     - The clock tree was given as goals without its derivation from the sink map, although the budgets of section
+       19.1 rest on it.
+     - medium
+     - Derivation in section 19.12 from the sink map of the first release 1.3 placement.
+     - tree-stage and sign-off clock figures of the release 1.3 layout
+     - open
+   * - H7
+     - The two-cycle exception was written on ``clk`` alone, and a hold multiplier without ``-end`` moves the check by an
+       ``aclk`` period on register port reads.
+     - low
+     - ``set_multicycle_path 2 -setup -end`` and ``1 -hold -end`` through the trace macros' outputs to their own
+       wrapper's ``read_data``, for launches on both clocks (section 19.9).
+     - sign-off exceptions and sdc checks at both grades
+     - open
+   * - H8
+     - The new always-on gate enables left out the domain's reset term that section 18.6.10 requires.
+     - low
+     - ``~rst_n`` in every new enable.
+     - four-state runs of the testbench
+     - open
+   * - H9
+     - The interface text said ``hub_in_ready`` falls for one cycle while one word is held; with the new rule it
+       alternates, and the capture flops clock in every cycle with the buffer empty.
+     - low
+     - Interface text corrected, power estimate given for the workload only.
+     - text; power record
+     - open
+   * - H10
+     - Section 9 still said that each trace wrapper compares one cycle after the read.
+     - low
+     - Section 9 points to section 19.6.
+     - text
+     - open
