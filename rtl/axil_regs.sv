@@ -264,14 +264,16 @@ module axil_regs #(
   // Read channel
   // --------------------------------------------------------------------------
 
-  // READ_TRACE_DATA is the only state with bit 2 set, so the trace capture
-  // gates take their enable straight from a flop.
+  // The trace buffer output gets a whole aclk period, so a trace read waits
+  // one aclk cycle between the macro's read and the data. READ_TRACE_WAIT is
+  // the only state with bit 2 set and bit 0 clear.
   typedef enum logic [2:0] {
     READ_IDLE        = 3'b000,
     READ_TRACE_ISSUE = 3'b001,
     READ_CONFIG      = 3'b010,
     READ_RESPOND     = 3'b011,
-    READ_TRACE_DATA  = 3'b100
+    READ_TRACE_WAIT  = 3'b100,
+    READ_TRACE_DATA  = 3'b101
   } read_state_t;
 
   read_state_t read_state;
@@ -285,7 +287,7 @@ module axil_regs #(
   logic        read_end_error;
 
   assign read_fire = s_axi_arvalid & s_axi_arready;
-  assign trace_capture = read_state[2];
+  assign trace_capture = read_state[2] & ~read_state[0];
 
   // Trace window: probe k, entry i at 0x4000 + 0x800*k + 4*i
   assign trace_index = s_axi_araddr[13:11];
@@ -388,6 +390,10 @@ module axil_regs #(
 
         READ_TRACE_ISSUE: begin
           trace_read <= 1'b0;
+          read_state <= READ_TRACE_WAIT;
+        end
+
+        READ_TRACE_WAIT: begin
           read_state <= READ_TRACE_DATA;
         end
 
@@ -596,6 +602,13 @@ module axil_regs #(
 
   assert property (@(posedge aclk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(read_end && write_end));
+
+  // One wait cycle between the trace read and its data
+  assert property (@(posedge aclk) disable iff (!reset_seen || rst_n !== 1'b1)
+    read_state == READ_TRACE_WAIT |-> $past(read_state) == READ_TRACE_ISSUE);
+
+  assert property (@(posedge aclk) disable iff (!reset_seen || rst_n !== 1'b1)
+    read_state == READ_TRACE_WAIT |=> read_state == READ_TRACE_DATA);
 
   // Clock gates
   assert property (@(posedge aclk) disable iff (!reset_seen || rst_n !== 1'b1)

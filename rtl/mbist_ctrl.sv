@@ -54,10 +54,11 @@ module mbist_ctrl #(
   // --------------------------------------------------------------------------
 
   // Functional trace reads are refused from the first held cycle, but one
-  // accepted just before still reaches its macro two cycles later. Two lead
-  // cycles and the registered enable put the test mode three cycles after the
-  // hold, and the hold outlasts it by one.
-  localparam logic [2:0] LEAD_CYCLES = 3'd2;
+  // accepted just before still reaches its macro two cycles later and is
+  // captured two cycles after that. Three lead cycles and the registered
+  // enable raise the test mode at that capture edge, and the hold outlasts
+  // it by one.
+  localparam logic [2:0] LEAD_CYCLES = 3'd3;
   localparam logic [2:0] DRAIN_CYCLES = 3'd4;
 
   localparam logic [1:0] PHASE_BANK = 2'd0;
@@ -273,9 +274,15 @@ module mbist_ctrl #(
 
   logic test_mode_on;
   logic command_data;
+  logic command_port;
 
   assign test_mode_on = (state == SETTLE) | (state == MARCH) | (state == DRAIN);
   assign command_data = op_is_write ? write_value : read_value;
+
+  // A trace read is captured two edges after it, so no port may read on
+  // consecutive edges. The final element, the only one that reads back to
+  // back, therefore reads odd addresses through the other port.
+  assign command_port = (phase == PHASE_TRACE_B) ^ ((element == 3'd5) & address[0]);
 
   // The banks get their own copy of the command, so that no command net
   // has loads in both supply domains and no buffer is shared across them.
@@ -328,7 +335,7 @@ module mbist_ctrl #(
       cmd_write <= op_is_write;
       cmd_addr <= address;
       cmd_data <= command_data;
-      cmd_port <= phase == PHASE_TRACE_B;
+      cmd_port <= command_port;
     end
   end
 
@@ -372,6 +379,10 @@ module mbist_ctrl #(
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     busy == (state != IDLE));
 
+  // No trace port reads on two consecutive edges
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    trace_cmd_valid && !cmd_write |=> !(trace_cmd_valid && !cmd_write && cmd_port == $past(cmd_port)));
+
   // Clock gates
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     start || state != IDLE |-> sequence_enable);
@@ -381,7 +392,7 @@ module mbist_ctrl #(
 
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     bank_cmd_valid || trace_cmd_valid |-> cmd_write == $past(op_is_write) && cmd_addr == $past(address)
-      && cmd_data == $past(command_data) && cmd_port == $past(phase == PHASE_TRACE_B)
+      && cmd_data == $past(command_data) && cmd_port == $past(command_port)
       && bank_cmd_write == $past(op_is_write) && bank_cmd_addr == $past(address[7:0])
       && bank_cmd_data == $past(command_data));
 

@@ -17,7 +17,7 @@ module sram_trace (
   // Read port (B, aclk)
   input  logic        read_enable,
   input  logic [8:0]  read_address,
-  input  logic        read_capture,
+  input  logic        read_second,
   input  logic [31:0] bypass_data,
   output logic [31:0] read_data,
 
@@ -28,6 +28,8 @@ module sram_trace (
   input  logic [8:0]  bist_cmd_addr,
   input  logic        bist_cmd_data,
   input  logic        bist_cmd_port,
+  input  logic        bist_issued_port,
+  input  logic        bist_issued_data,
   input  logic        bist_clear,
   output logic        bist_fail
 );
@@ -92,17 +94,19 @@ module sram_trace (
   // Read data register
   // --------------------------------------------------------------------------
 
-  // A port B read issued at an aclk edge is captured one clk period later,
-  // while the register port waits in its read data state (read_capture), and
-  // sampled by the register port at the following aclk edge. A memory test
-  // read is captured in the cycle of check_issued. The register is clocked
-  // only in those cycles. Reading the entry that port A writes on the same
-  // edge returns the written word from bypass_data instead of the macro's
-  // undefined output.
+  // The macro needs more than one clk period from its clock to its output, so
+  // every read is captured at the second clk edge after the macro's read
+  // edge, under a two-cycle exception. A register port read (port B, aclk)
+  // is captured at the next aclk edge (read_second), a memory test read two
+  // edges after its command (check_held). The port and the collision flag
+  // that select the source are those of the read being captured. A read of
+  // the entry that port A writes on the same edge returns the written word
+  // from bypass_data instead of the macro's undefined output.
   logic collision;
   logic collision_seen;
   logic select_a;
   logic check_issued;
+  logic check_held;
   logic capture_enable;
   logic capture_clk;
 
@@ -110,7 +114,7 @@ module sram_trace (
 
   // Both gates are also open during reset, so that the reset acts at clock
   // edges as it does on a free clock.
-  assign capture_enable = check_issued | read_capture | ~rst_n;
+  assign capture_enable = check_held | read_second | ~rst_n;
 
   clock_gate u_gate_capture (
     .clk       (clk),
@@ -119,13 +123,17 @@ module sram_trace (
     .gated_clk (capture_clk)
   );
 
+  // collision_seen keeps the outcome of the read edge until the capture
+  // edge, and the test mode clears it before the first test read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       collision_seen <= 1'b0;
       select_a <= 1'b0;
     end else begin
-      collision_seen <= collision;
-      select_a <= bist_en & access_a;
+      if (read_enable || bist_en) begin
+        collision_seen <= collision;
+      end
+      select_a <= bist_en & ~bist_issued_port;
     end
   end
 
@@ -158,16 +166,18 @@ module sram_trace (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_issued <= 1'b0;
+      check_held <= 1'b0;
       check_loaded <= 1'b0;
     end else begin
       check_issued <= bist_en & bist_cmd_valid & ~bist_cmd_write;
-      check_loaded <= check_issued;
+      check_held <= check_issued;
+      check_loaded <= check_held;
     end
   end
 
-  // The expected bit is used only from a read command on, so it loads only
-  // with the gate open.
-  assign compare_enable = bist_clear | bist_cmd_valid | check_issued | check_loaded | ~rst_n;
+  // The expected bit follows its read one stage behind the shared command
+  // stage, so the gate is open at every edge from the command to the compare.
+  assign compare_enable = bist_clear | check_issued | check_held | check_loaded | ~rst_n;
 
   clock_gate u_gate_compare (
     .clk       (clk),
@@ -183,7 +193,7 @@ module sram_trace (
       failed <= 1'b0;
       compared <= 1'b0;
     end else begin
-      expect_issued <= bist_cmd_data;
+      expect_issued <= bist_issued_data;
       expect_loaded <= expect_issued;
       if (bist_clear) begin
         failed <= 1'b0;
@@ -236,6 +246,52 @@ module sram_trace (
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     $changed(bist_en) |-> $past(!write_enable && !read_enable) && !write_enable && !read_enable);
 
+  // Read edges of the macro. A register port read takes effect at an aclk
+  // edge, which is a clk edge at which aclk is sampled low.
+  logic test_read_a;
+  logic test_read_b;
+  logic port_read_b;
+
+  assign test_read_a = bist_en & access_a & ~bist_cmd_write;
+  assign test_read_b = bist_en & access_b & ~bist_cmd_write;
+  assign port_read_b = read_enable & ~aclk;
+
+  // Two-cycle read path. read_data loads only at the second clk edge after a
+  // read edge of its own macro, and every test read is captured there.
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    capture_enable && rst_n && !test_mode |-> $past(test_read_a || test_read_b || port_read_b, 2));
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    $past(test_read_a || test_read_b, 2) |-> capture_enable);
+
+  // No port reads in the cycle after its own read, so its output holds
+  // until the capture
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    test_read_a |=> !test_read_a);
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    test_read_b || port_read_b |=> !(test_read_b || port_read_b));
+
+  // The capture takes the source of the read two edges before, and that
+  // port's output has not changed since the edge after the read
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    capture_enable && rst_n && !test_mode |-> select_a == $past(test_read_a, 2)
+      && collision_seen == $past(collision, 2));
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    $past(test_read_a, 2) |-> dout_a === $past(dout_a));
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    $past(test_read_b || port_read_b, 2) |-> dout_b === $past(dout_b));
+
+  // A colliding read is captured two edges later, from the written word
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    $past(collision, 2) |-> bypass_data == $past(write_data, 2));
+
+  // The expected bit reaches the compare with its read
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    check_loaded |-> expect_loaded == $past(bist_cmd_data, 3));
+
   // Clock gates
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     check_loaded |-> $past(capture_enable));
@@ -244,7 +300,7 @@ module sram_trace (
     bist_clear || check_loaded |-> compare_enable);
 
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
-    check_issued |-> $past(compare_enable));
+    check_held |-> $past(compare_enable));
 
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     check_loaded |-> $past(compare_enable));

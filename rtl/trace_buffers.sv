@@ -116,6 +116,38 @@ module trace_buffers (
   end
 
   // --------------------------------------------------------------------------
+  // Capture timing
+  // --------------------------------------------------------------------------
+
+  // read_capture is an aclk level that starts at the aclk edge after the
+  // macro's read and lasts two clk cycles, so read_second is high only in
+  // the second of them and the capture falls on the next aclk edge.
+  logic read_second;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_second <= 1'b0;
+    end else begin
+      read_second <= read_capture & ~read_second;
+    end
+  end
+
+  // Port and expected bit of the test command at the macros one edge ago,
+  // shared by the six wrappers
+  logic issued_port;
+  logic issued_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issued_port <= 1'b0;
+      issued_data <= 1'b0;
+    end else begin
+      issued_port <= bist_cmd_port;
+      issued_data <= bist_cmd_data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Buffers
   // --------------------------------------------------------------------------
 
@@ -124,32 +156,36 @@ module trace_buffers (
   for (genvar k = 0; k < BUFFERS; k++) begin : g_buffer
     logic write_select;
     logic read_select;
+    logic capture_select;
 
     // Writes stop while the memory test holds the macros
     assign write_select = write_valid & (write_row == 3'(k)) & ~bist_hold;
     assign read_select = read_enable & (read_index == 3'(k));
+    assign capture_select = read_second & (read_index == 3'(k));
 
     sram_trace u_buffer (
-      .clk            (clk),
-      .aclk           (aclk),
-      .rst_n          (rst_n),
-      .test_mode      (test_mode),
-      .write_enable   (write_select),
-      .write_address  (write_pointer),
-      .write_data     (write_word),
-      .read_enable    (read_select),
-      .read_address   (read_address),
-      .read_capture   (read_capture),
-      .bypass_data    (bypass_word),
-      .read_data      (buffer_data[k]),
-      .bist_en        (bist_en),
-      .bist_cmd_valid (bist_cmd_valid),
-      .bist_cmd_write (bist_cmd_write),
-      .bist_cmd_addr  (bist_cmd_addr),
-      .bist_cmd_data  (bist_cmd_data),
-      .bist_cmd_port  (bist_cmd_port),
-      .bist_clear     (bist_clear),
-      .bist_fail      (bist_fail[k])
+      .clk              (clk),
+      .aclk             (aclk),
+      .rst_n            (rst_n),
+      .test_mode        (test_mode),
+      .write_enable     (write_select),
+      .write_address    (write_pointer),
+      .write_data       (write_word),
+      .read_enable      (read_select),
+      .read_address     (read_address),
+      .read_second      (capture_select),
+      .bypass_data      (bypass_word),
+      .read_data        (buffer_data[k]),
+      .bist_en          (bist_en),
+      .bist_cmd_valid   (bist_cmd_valid),
+      .bist_cmd_write   (bist_cmd_write),
+      .bist_cmd_addr    (bist_cmd_addr),
+      .bist_cmd_data    (bist_cmd_data),
+      .bist_cmd_port    (bist_cmd_port),
+      .bist_issued_port (issued_port),
+      .bist_issued_data (issued_data),
+      .bist_clear       (bist_clear),
+      .bist_fail        (bist_fail[k])
     );
   end
 
@@ -184,6 +220,10 @@ module trace_buffers (
     end
     reset_seen <= reset_held;
   end
+
+  // read_second marks the second clk cycle of the capture level alone
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    read_second |-> $past(read_capture) && !$past(read_second) && read_capture);
 
   // Clock gates
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
