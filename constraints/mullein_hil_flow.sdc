@@ -19,6 +19,9 @@ source [file join $constraints_dir mullein_hil_clocks.sdc]
 set scan_share 0.50
 source [file join $constraints_dir mullein_hil_ports.sdc]
 
+# ---------------------------------------------------------------- trace read path
+source [file join $constraints_dir mullein_hil_trace.sdc]
+
 # ---------------------------------------------------------------- test inputs
 # test_mode and scan_en are left free and timed like scan ports, so that repair
 # sees the shift and bypass paths and buffers the scan enable. The sign-off

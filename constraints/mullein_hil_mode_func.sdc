@@ -20,6 +20,9 @@ set_case_analysis 0 [get_ports test_mode]
 # Scan enable off: every scan flop captures its functional input.
 set_case_analysis 0 [get_ports scan_en]
 
+# ---------------------------------------------------------------- trace read path
+source [file join $constraints_dir mullein_hil_trace.sdc]
+
 # ---------------------------------------------------------------- ports
 set scan_share 0.50
 source [file join $constraints_dir mullein_hil_ports.sdc]

@@ -29,6 +29,9 @@ set_case_analysis 0 [get_pins {u_iso.g_bit[*].u_clamp/B}]
 # test enable is 0, so the gate holds the solver clock low.
 set_case_analysis 0 [get_pins {u_clk_sw.u_icg/GATE}]
 
+# ---------------------------------------------------------------- trace read path
+source [file join $constraints_dir mullein_hil_trace.sdc]
+
 # ---------------------------------------------------------------- ports
 set scan_share 0.50
 source [file join $constraints_dir mullein_hil_ports.sdc]
