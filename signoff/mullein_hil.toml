@@ -88,3 +88,48 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/tree_stage_enable.patch"
 fails = "bench"
+
+# ---------------------------------------------------------------- faults of the trace read path
+# The two-cycle read path of the trace buffers rests on assertions in the
+# wrappers, the trace block, the register port and the memory test
+# controller. Each patch breaks one rule of that path, and the assertions
+# that hold the rule must fail the testbench.
+[[fault]]
+patch = "tests/cases/faults/trace_capture_first_edge.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/trace_read_second_level.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/trace_port_alternation.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/trace_select_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/trace_collision_every_edge.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/trace_bypass_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/trace_expect_stage.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/trace_compare_gate.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/trace_wait_from_idle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/trace_wait_repeated.patch"
+fails = "bench"
