@@ -94,7 +94,9 @@ waits while the solver drains a step or serves an earlier access, so these two l
 
 Release 1.3 made the first two hub latencies one ``clk`` cycle longer (2 and 6 K + 15 before), the output handshake to the
 next word one cycle longer (1 before) and the trace window read one ``aclk`` cycle longer (3 before), at both clock grades.
-The trace read data is captured at the ``aclk`` edge after the buffer's read edge (specification, section 19.5).
+The buffer still reads at the first ``aclk`` edge after the AR handshake, which is the edge that decides between the old
+and the new word of an entry being written (section 7). Its output gets a whole ``aclk`` period and is captured at the next
+``aclk`` edge, so the response comes one ``aclk`` cycle later than before (specification, section 19.5).
 
 2 Registers
 ===========
@@ -143,6 +145,11 @@ Field                 Meaning
 ``ring_overflow``     an own ring word was dropped (sticky)
 ``ring_late``         a step waited only for its coupling words (sticky)
 ====================  ========================================================================================
+
+A memory test takes 2,570 ``clk`` cycles for the banks and 5,130 for each port of the trace buffers, 12,830 for both
+tests, counted from the first ``clk`` edge after the ``aclk`` edge that takes the MBIST_CONTROL write to the edge that sets
+``done``. Release 1.3 made each of the three phases one cycle longer. While the trace buffers are tested, the last March
+element of each phase reads odd entries through the other port, so both ports are read in each phase.
 
 EVENTS bits are set in the ``clk`` domain and cleared by ``rst_n``, or by a write of 1 to the bit. A bit set in the same
 cycle as its clearing write stays set.
