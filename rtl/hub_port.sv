@@ -42,49 +42,60 @@ module hub_port (
   // Step input buffer
   // --------------------------------------------------------------------------
 
-  // Two entries: the entry register sits under the pins and only ever loads
-  // from them, and the head register feeds the solver.
+  // The capture stage under the pins is a pipeline register, so the buffer
+  // still holds two words: the entry and the head, which feeds the solver.
+  logic         capture_valid;
+  logic [127:0] capture_data;
   logic         entry_full;
   logic [127:0] entry_data;
   logic         head_full;
   logic [127:0] head_data;
   logic         accept;
+  logic         bypass;
   logic         move;
   logic         entry_full_next;
   logic         head_full_next;
   logic         accept_enable;
+  logic [1:0]   words_next;
 
   assign accept = hub_in_valid & hub_in_ready;
+  assign bypass = capture_valid & ~entry_full & (~head_full | step_take);
   assign move = entry_full & (~head_full | step_take);
-  assign entry_full_next = accept | (entry_full & ~move);
-  assign head_full_next = move | (head_full & ~step_take);
+  assign entry_full_next = (capture_valid & ~bypass) | (entry_full & ~move);
+  assign head_full_next = move | bypass | (head_full & ~step_take);
 
   assign accept_enable = solver_run & ~iso_en & solver_clk_en & ~solver_rst & solver_rst_n;
 
+  // hub_in_valid is too late for the ready, so a cycle with ready high
+  // counts as a word in the capture stage.
+  assign words_next = 2'(hub_in_ready) + 2'(entry_full_next) + 2'(head_full_next);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      capture_valid <= 1'b0;
       entry_full <= 1'b0;
       head_full <= 1'b0;
       hub_in_ready <= 1'b0;
     end else begin
+      capture_valid <= accept;
       entry_full <= entry_full_next;
       head_full <= head_full_next;
-      hub_in_ready <= accept_enable & ~(entry_full_next & head_full_next);
+      hub_in_ready <= accept_enable & (words_next <= 2'd1);
     end
   end
 
-  // Entry and head gates
+  // Capture, entry and head gates
+  logic capture_enable;
   logic entry_enable;
   logic head_enable;
   logic head_clk;
 
-  // hub_in_valid arrives too late for a gate, so the entry gate opens on
-  // the registered ready and the entry keeps its load condition. Every gate
-  // is also open while the domain is in reset, so that the reset acts at
-  // clock edges as it does on a free clock. A simulation that starts in
-  // reset sees no falling edge of rst_n.
-  assign entry_enable = hub_in_ready | ~rst_n;
-  assign head_enable = (entry_full & ~head_full) | step_take | ~rst_n;
+  // Every gate is also open while the domain is in reset, so that the reset
+  // acts at clock edges as it does on a free clock. A simulation that starts
+  // in reset sees no falling edge of rst_n.
+  assign capture_enable = hub_in_ready | ~rst_n;
+  assign entry_enable = capture_valid | ~rst_n;
+  assign head_enable = ((entry_full | capture_valid) & ~head_full) | step_take | ~rst_n;
 
   clock_gate u_gate_head (
     .clk       (clk),
@@ -93,10 +104,28 @@ module hub_port (
     .gated_clk (head_clk)
   );
 
-  // The entry registers sit under 2 mm of pins, so one gate for each
-  // quarter keeps each gated tree short. The gate opens only with
-  // hub_in_ready, so hub_in_valid alone selects the new word, and the
-  // 126 selects see the port through its buffer tree without a gate.
+  // The capture and entry registers sit under 2 mm of pins, so one gate for
+  // each quarter keeps each gated tree short. hub_in_valid and hub_in_data
+  // reach no gate and no select on their way to the capture flops.
+  for (genvar part = 0; part < 4; part++) begin : g_capture
+    logic capture_clk;
+
+    clock_gate u_gate_capture (
+      .clk       (clk),
+      .enable    (capture_enable),
+      .test_mode (test_mode),
+      .gated_clk (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        capture_data[32*part +: 32] <= '0;
+      end else begin
+        capture_data[32*part +: 32] <= hub_in_data[32*part +: 32];
+      end
+    end
+  end
+
   for (genvar part = 0; part < 4; part++) begin : g_entry
     logic entry_clk;
 
@@ -110,15 +139,18 @@ module hub_port (
     always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
         entry_data[32*part +: 32] <= '0;
-      end else if (hub_in_valid) begin
-        entry_data[32*part +: 32] <= hub_in_data[32*part +: 32];
+      end else begin
+        entry_data[32*part +: 32] <= capture_data[32*part +: 32];
       end
     end
   end
 
+  // bypass and move never meet, because bypass needs an empty entry
   always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       head_data <= '0;
+    end else if (bypass) begin
+      head_data <= capture_data;
     end else if (move) begin
       head_data <= entry_data;
     end
@@ -150,7 +182,7 @@ module hub_port (
   logic         discard;
 
   assign last_row = probe_valid & (probe_row == 3'd5);
-  assign load_out = word_complete & (~hub_out_valid | hub_out_ready);
+  assign load_out = word_complete & ~hub_out_valid;
 
   // A step in flight when the solver is isolated or reset never completes
   assign discard = iso_en | ~solver_rst_n;
@@ -210,13 +242,12 @@ module hub_port (
     end
   end
 
-  // hub_out_ready is too late for a gate, so the gate opens while a word
-  // waits and the register keeps its load condition.
-  // One gate for each quarter of the output pins, as for the entry. A gate
-  // opens only with word_complete, so the select leaves it out.
+  // hub_out_ready only clears hub_out_valid, so the data loads one cycle
+  // after a handshake at the earliest and never while a word is offered.
+  // One gate for each quarter of the output pins, as for the input.
   logic output_enable;
 
-  assign output_enable = word_complete | ~rst_n;
+  assign output_enable = load_out | ~rst_n;
 
   for (genvar part = 0; part < 4; part++) begin : g_output
     logic output_clk;
@@ -231,7 +262,7 @@ module hub_port (
     always_ff @(posedge output_clk or negedge rst_n) begin
       if (!rst_n) begin
         hub_out_data[36*part +: 36] <= '0;
-      end else if (~hub_out_valid | hub_out_ready) begin
+      end else begin
         hub_out_data[36*part +: 36] <= word[36*part +: 36];
       end
     end
@@ -256,9 +287,62 @@ module hub_port (
     reset_seen <= reset_held;
   end
 
+  // Step input buffer
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     step_take |-> head_full);
 
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    accept |-> !entry_full || move);
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    capture_valid |-> !entry_full || move);
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    !(bypass && move));
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    2'(capture_valid) + 2'(entry_full) + 2'(head_full) <= 2'd2);
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    hub_in_ready |-> 2'(capture_valid) + 2'(entry_full) + 2'(head_full) <= 2'd1);
+
+  // A word held in the capture flops is never a second transfer
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    capture_valid == $past(accept));
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    !$past(hub_in_ready) |-> $stable(capture_data));
+
+  // Transfer order model
+  // Every handshake is counted in, every load of the head counted out, and
+  // the words between must be exactly those in the capture stage and the
+  // entry. Each head load must give the oldest word not yet loaded.
+  logic [127:0] sent_word [4];
+  logic [1:0]   sent_in;
+  logic [1:0]   sent_out;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      sent_in <= '0;
+      sent_out <= '0;
+    end else begin
+      if (accept) begin
+        sent_word[sent_in] <= hub_in_data;
+        sent_in <= sent_in + 2'd1;
+      end
+      if (bypass || move) begin
+        sent_out <= sent_out + 2'd1;
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    sent_in - sent_out == 2'(capture_valid) + 2'(entry_full));
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    bypass || move |=> head_data == $past(sent_word[sent_out]));
+
+  // Probe word
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     step_take |-> pending == 2'd0);
 
@@ -268,18 +352,25 @@ module hub_port (
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     last_row && !discard |-> pending != 2'd0);
 
+  // Output register
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     hub_out_valid && !hub_out_ready |=> hub_out_valid && $stable(hub_out_data));
 
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
-    accept |-> !entry_full || move);
+    hub_out_valid && hub_out_ready |=> !hub_out_valid);
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    hub_out_valid |=> $stable(hub_out_data));
 
   // Clock gates
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
-    hub_in_valid && hub_in_ready |-> entry_enable);
+    capture_enable == (hub_in_ready || !rst_n));
 
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
-    entry_full && (!head_full || step_take) |-> head_enable);
+    capture_valid |-> entry_enable);
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    bypass || move |-> head_enable);
 
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     step_take |-> head_enable);
@@ -290,7 +381,7 @@ module hub_port (
   end
 
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
-    word_complete && (!hub_out_valid || hub_out_ready) |-> output_enable);
+    load_out |-> output_enable);
 
 `endif
 
