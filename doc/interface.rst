@@ -62,10 +62,12 @@ While the ``aclk`` domain is in reset every ready and valid output of the regist
 reset. ``hub_out_valid`` and ``ring_out_valid`` are 0 while the core domain is in reset.
 
 The hub holds at most two step words. Every hub input is registered at its pin, and ``hub_in_ready`` is formed without
-``hub_in_valid``, as if every cycle with ready high ended in a handshake. Ready can therefore be low for one cycle while the
-hub holds only one word, and it is high again in the cycle after ``step_take`` frees a place. ``hub_out_valid`` falls at
-the edge that ends an output handshake, and a next word is offered one cycle later at the earliest, so ``hub_out_valid`` is
-low for at least one cycle between two words. These rules hold from release 1.3 at both clock grades.
+``hub_in_valid``, as if every cycle with ready high ended in a handshake. Ready is high in every cycle while the hub holds
+no word and low while it holds two. While it holds one word and no handshake happens, ready alternates between high and low
+from cycle to cycle. With two words held, ready is high again in the cycle after ``step_take`` frees a place.
+``hub_out_valid`` falls at the edge that ends an output handshake, and a next word is offered one cycle later at the
+earliest, so ``hub_out_valid`` is low for at least one cycle between two words. These rules hold from release 1.3 at both
+clock grades.
 
 The latencies at the ports are given in the following table, in cycles of the port's clock. They count from the
 handshake cycle, in which valid and ready are both high, to the first cycle of the result.
@@ -74,8 +76,8 @@ handshake cycle, in which valid and ready are both high, to the first cycle of t
 From                                       To                                              Cycles
 =========================================  ==============================================  ============================
 word at ``ring_in_*``                      the same word at ``ring_out_*``                 3 ``clk``
-``hub_in`` handshake                       step offered to the solver                      3 ``clk``, head entry free
-``hub_in`` handshake                       ``hub_out_valid`` of its probe word             6 K + 16 ``clk`` (52 at four
+``hub_in`` handshake                       step offered to the solver                      2 ``clk``, head entry free
+``hub_in`` handshake                       ``hub_out_valid`` of its probe word             6 K + 15 ``clk`` (51 at four
                                                                                            lanes), every start
                                                                                            condition met
 last probe row at the clamps               ``hub_out_valid``                               2 ``clk``, output register
@@ -92,8 +94,8 @@ AR handshake, CFG_DATA                     ``s_axi_rvalid``                     
 A step input waits in the hub while a start condition of the specification, section 3.1, is missing, and an indirect access
 waits while the solver drains a step or serves an earlier access, so these two latencies are least values.
 
-Release 1.3 made the first two hub latencies one ``clk`` cycle longer (2 and 6 K + 15 before), the output handshake to the
-next word one cycle longer (1 before) and the trace window read one ``aclk`` cycle longer (3 before), at both clock grades.
+Release 1.3 keeps the hub input latencies of release 1.2 and made the output handshake to the next word one ``clk`` cycle
+longer (1 before) and the trace window read one ``aclk`` cycle longer (3 before), at both clock grades.
 The trace read data is captured at the ``aclk`` edge after the buffer's read edge (specification, section 19.5).
 
 2 Registers
