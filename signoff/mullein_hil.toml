@@ -88,3 +88,47 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/tree_stage_enable.patch"
 fails = "bench"
+
+# ---------------------------------------------------------------- faults of the hub port
+# Each breaks one rule of the capture stage, the step buffer or the output
+# register. Some leave the probe words intact and are caught only by the
+# port's assertions, which fail the run as well.
+[[fault]]
+patch = "tests/cases/faults/hub_capture_valid_ready.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/hub_capture_gate.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/hub_ready_count.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/hub_bypass_move.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/hub_bypass_entry_data.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/hub_entry_gate.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/hub_head_gate.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/hub_out_ready_load.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/hub_output_gate.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/hub_output_gate_row.patch"
+fails = "bench"
