@@ -235,6 +235,141 @@ module solver_core
       row_valid |-> $past(g_lane[l].u_lane.u_gate_accumulator.enable));
   end
 
+  // Turnaround bound
+  // The count is 0 at t0, the cycle after issue_read in which the lanes'
+  // command registers hold the last read of a step. The bound is checked for
+  // every step whose other start inputs were ready in the cycle that the
+  // turnaround first allows, and in every cycle of the wait, so a start
+  // that comes late for any reason fails.
+  localparam int TURNAROUND_BOUND = 17;
+
+  logic        last_read_issued;
+  logic        turnaround_counting;
+  logic        start_expected;
+  logic [5:0]  turnaround_count;
+  logic        first_accumulate;
+  int unsigned bound_checks;
+
+  assign first_accumulate = g_lane[0].u_lane.mult2_valid & g_lane[0].u_lane.mult2_start;
+
+  always @(posedge clk_solver or negedge solver_rst_n) begin
+    if (!solver_rst_n) begin
+      last_read_issued    <= 1'b0;
+      turnaround_counting <= 1'b0;
+      start_expected      <= 1'b0;
+      turnaround_count    <= '0;
+    end else begin
+      last_read_issued <= u_seq.issue_now & u_seq.last_read;
+
+      if (turnaround_count != 6'd63)
+        turnaround_count <= turnaround_count + 6'd1;
+
+      if (last_read_issued) begin
+        turnaround_counting <= 1'b1;
+        start_expected      <= 1'b0;
+        turnaround_count    <= '0;
+      end else if (turnaround_counting && start_expected && first_accumulate) begin
+        turnaround_counting <= 1'b0;
+      end else if (turnaround_counting && u_seq.start_allowed) begin
+        start_expected <= u_seq.start_inputs;
+      end
+    end
+  end
+
+  assert property (@(posedge clk_solver) disable iff (!reset_seen || solver_rst_n !== 1'b1)
+    turnaround_counting && start_expected |-> turnaround_count <= 6'(TURNAROUND_BOUND));
+
+  initial bound_checks = 0;
+
+  always @(posedge clk_solver) begin
+    if (reset_seen && solver_rst_n === 1'b1 && turnaround_counting && start_expected && first_accumulate)
+      bound_checks <= bound_checks + 1;
+  end
+
+  // Drain count against the loop
+  // The last element's history write ends the loop of the pipeline table,
+  // and the sequencer's drain count must end with it. A stage added in the
+  // tree, scale, broadcast or history path moves the write, not the count.
+  localparam int LAST_LANE = (ELEMENTS - 1) % LANES;
+  localparam int LAST_SLOT = (ELEMENTS - 1) / LANES;
+
+  logic        last_history_write;
+  int unsigned drain_checks;
+
+  assign last_history_write = g_lane[LAST_LANE].u_lane.update_valid
+                            & (g_lane[LAST_LANE].u_lane.update_slot == 3'(LAST_SLOT));
+
+  assert property (@(posedge clk_solver) disable iff (!reset_seen || solver_rst_n !== 1'b1)
+    last_history_write == (u_seq.drain == 5'd1));
+
+  initial drain_checks = 0;
+
+  always @(posedge clk_solver) begin
+    if (reset_seen && solver_rst_n === 1'b1 && last_history_write)
+      drain_checks <= drain_checks + 1;
+  end
+
+  // Source freshness
+  // Each history slot must be written by the previous step's update before
+  // the first read of the step takes it. The reset value counts as written.
+  int unsigned fresh_checks [LANES];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_fresh_check
+    localparam int HS = history_slots(LANES, l);
+
+    logic          first_read;
+    logic [HS-1:0] written;
+
+    assign first_read = g_lane[l].u_lane.read_valid & g_lane[l].u_lane.read_first;
+
+    always @(posedge clk_solver or negedge solver_rst_n) begin
+      if (!solver_rst_n) begin
+        written <= '1;
+      end else begin
+        for (int j = 0; j < HS; j++) begin
+          if (g_lane[l].u_lane.update_valid && g_lane[l].u_lane.update_slot == 3'(j))
+            written[j] <= 1'b1;
+          else if (first_read && g_lane[l].u_lane.read_slot == 3'(j))
+            written[j] <= 1'b0;
+        end
+      end
+    end
+
+    for (genvar j = 0; j < HS; j++) begin : g_slot
+      assert property (@(posedge clk_solver) disable iff (!reset_seen || solver_rst_n !== 1'b1)
+        first_read && g_lane[l].u_lane.read_slot == 3'(j) |-> written[j]);
+    end
+
+    initial fresh_checks[l] = 0;
+
+    always @(posedge clk_solver) begin
+      if (reset_seen && solver_rst_n === 1'b1 && first_read && g_lane[l].u_lane.read_slot < 3'(HS))
+        fresh_checks[l] <= fresh_checks[l] + 1;
+    end
+  end
+
+  // Check counts
+  // Printed when the solver falls idle and the steps checked have at least
+  // doubled since the last note, so that every run shows the checks reached.
+  logic        idle_before;
+  int unsigned drain_noted;
+
+  initial drain_noted = 0;
+
+  always @(posedge clk_solver) begin
+    idle_before <= solver_idle;
+    if (reset_seen && solver_rst_n === 1'b1 && solver_idle && !idle_before && drain_checks >= 2 * drain_noted
+        && drain_checks != 0) begin
+      int unsigned fresh_total;
+      fresh_total = 0;
+      for (int l = 0; l < LANES; l++)
+        fresh_total += fresh_checks[l];
+      drain_noted <= drain_checks;
+      $display("NOTE turnaround checks: bound %0d, start %0d, drain %0d, source slots %0d",
+               bound_checks, u_seq.start_checks, drain_checks, fresh_total);
+    end
+  end
+
 `endif
 
 endmodule

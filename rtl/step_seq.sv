@@ -370,6 +370,43 @@ module step_seq
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     cfg_rdata == model_rdata);
 
+  // Turnaround term of the start condition
+  // The first read of the next step may issue 13 cycles after the last read
+  // of a step, so that its first product reaches the accumulator within the
+  // turnaround bound of 17 cycles. The start itself is checked: never
+  // before, and at that cycle whenever every other start input is ready.
+  localparam int START_AFTER_LAST = 13;
+
+  logic        start_inputs;
+  logic        start_allowed;
+  logic [4:0]  since_last_read;
+  int unsigned start_checks;
+
+  assign start_inputs  = step_valid & probe_room & couple_ready & ~bist_block & ~cfg_pending & ~cfg_busy;
+  assign start_allowed = (since_last_read == 5'(START_AFTER_LAST));
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      since_last_read <= 5'd31;
+    else if (issue_now && last_read)
+      since_last_read <= 5'd1;
+    else if (since_last_read != 5'd31)
+      since_last_read <= since_last_read + 5'd1;
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    since_last_read < 5'(START_AFTER_LAST) |-> !start);
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    start_allowed |-> start == start_inputs);
+
+  initial start_checks = 0;
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n === 1'b1 && start_allowed && start_inputs)
+      start_checks <= start_checks + 1;
+  end
+
 `endif
 
 endmodule
