@@ -88,3 +88,23 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/tree_stage_enable.patch"
 fails = "bench"
+
+# ---------------------------------------------------------------- faults of the turnaround
+# A stage added in the loop, or a start later than the turnaround allows,
+# must fail the testbench through the turnaround assertions of the sequencer
+# and the solver core.
+[[fault]]
+patch = "tests/cases/faults/turnaround_broadcast_stage.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/turnaround_late_start.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/turnaround_issue_stage.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/turnaround_stale_source.patch"
+fails = "bench"
