@@ -90,15 +90,19 @@ patch = "tests/cases/faults/tree_stage_enable.patch"
 fails = "bench"
 
 # ---------------------------------------------------------------- faults of the turnaround
-# A stage added in the loop, or a start later than the turnaround allows,
-# must fail the testbench through the turnaround assertions of the sequencer
-# and the solver core.
+# A stage added in the loop, or a start away from the cycle that the
+# turnaround allows, must fail the testbench through the turnaround
+# assertions of the sequencer and the solver core.
 [[fault]]
 patch = "tests/cases/faults/turnaround_broadcast_stage.patch"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/turnaround_late_start.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/turnaround_early_start.patch"
 fails = "bench"
 
 [[fault]]
