@@ -177,3 +177,27 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/hub_output_gate_row.patch"
 fails = "bench"
+
+# ---------------------------------------------------------------- faults of the turnaround
+# A stage added in the loop, or a start away from the cycle that the
+# turnaround allows, must fail the testbench through the turnaround
+# assertions of the sequencer and the solver core.
+[[fault]]
+patch = "tests/cases/faults/turnaround_broadcast_stage.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/turnaround_late_start.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/turnaround_early_start.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/turnaround_issue_stage.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/turnaround_stale_source.patch"
+fails = "bench"
