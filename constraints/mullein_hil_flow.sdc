@@ -32,9 +32,11 @@ set test_delay  [expr {$scan_share * $clk_period}]
 set_input_delay {*}$core_clock -max $test_delay $test_inputs
 set_input_delay {*}$core_clock -min 0           $test_inputs
 
-# ---------------------------------------------------------------- test feed-through
-# False path from test_mode through the clamp enables to the solver scan
-# outputs. Every sign-off mode holds test_mode by case analysis, so this
-# edge is never timed there, and with both ends at half a period it would
-# otherwise steer repair and hide the register paths in the flow's WNS.
-set_false_path -from [get_ports test_mode] -to [get_ports {scan_out[*]}]
+# ---------------------------------------------------------------- test mode
+# False path from test_mode. It is a static pin that every sign-off mode holds
+# by case analysis, so its own edges are never timed there. At 130 MHz its
+# paths through the reset bypass to the asynchronous resets and through the
+# clamp enables to the scan outputs miss half a period, and would otherwise
+# steer repair and hide the register paths in the flow's WNS. The reset pins'
+# paths through the bypass stay timed.
+set_false_path -from [get_ports test_mode]
