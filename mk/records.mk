@@ -54,7 +54,8 @@ $(RECORD_DIR)/timing/%.txt: FORCE
 	  $(RECORD_OPENROAD) scripts/timing_record.tcl > $(@:.txt=.log) 2>&1 || { tail -3 $(@:.txt=.log); exit 1; }
 
 # ------------------------------------------------------------------ bad input
-# A session whose SPEF is missing must fail.
+# A session whose SPEF is missing must fail, and so must the trace buffers'
+# test clock check when it asks for 100 ns of slack beyond the offset.
 
 timing-record-bad:
 	@mkdir -p $(RECORD_DIR)/bad
@@ -62,6 +63,10 @@ timing-record-bad:
 	  RECORD_SPEF=$(RECORD_DIR)/bad/missing.spef RECORD_LIBS="$(RECORD_LIBS_slow)" \
 	  RECORD_SDC=$(call record_sdc,func) RECORD_OUT=$(RECORD_DIR)/bad/slow_func.txt \
 	  scripts/expect_fail.sh "missing.spef" $(RECORD_OPENROAD) scripts/timing_record.tcl
+	RECORD_CORNER=slow RECORD_MODE=func RECORD_DEF=$(RECORD_LAYOUT)/6_final.def \
+	  RECORD_SPEF=$(RECORD_SPEF_slow) RECORD_LIBS="$(RECORD_LIBS_slow)" RECORD_TEST_CLOCK_MARGIN=100 \
+	  RECORD_SDC=$(call record_sdc,func) RECORD_OUT=$(RECORD_DIR)/bad/slow_func_margin.txt \
+	  scripts/expect_fail.sh "test clock offset" $(RECORD_OPENROAD) scripts/timing_record.tcl
 
 # ------------------------------------------------------------------ power
 # The workload split of sign-off's instance power table in mode func, the

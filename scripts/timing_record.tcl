@@ -453,6 +453,69 @@ if {$mode eq "func"} {
     [format "%-14s %9s %9s" crossing setup hold] $rows
 }
 
+# ------------------------------------------------------------------ trace buffer test clocks
+# A memory test read of port B is launched by B_BIST_CLK (clk), but the
+# macro's Liberty has arcs to B_DOUT from B_CLK (aclk) alone, so the timer
+# times those reads from the B_CLK pin. The difference between the two pins'
+# arrivals must fit in the slack that the timer reads through B_DOUT: setup
+# at the slow corner against a later test clock, hold at the fast corner
+# against an earlier one. A_CLK and A_BIST_CLK both carry clk and are listed.
+
+# RECORD_TEST_CLOCK_MARGIN (ns, default 0) asks for more slack than the
+# offset, which the record's bad input uses.
+if {$mode eq "func"} {
+  set test_clock_margin [expr {[info exists ::env(RECORD_TEST_CLOCK_MARGIN)] ? $::env(RECORD_TEST_CLOCK_MARGIN) : 0.0}]
+  set side [expr {$corner eq "slow" ? "max" : "min"}]
+  set rows {}
+  set trace_cells [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_2P_512x32*"]
+  if {[llength $trace_cells] == 0} {
+    fail "no trace buffer macro found"
+  }
+  foreach cell $trace_cells {
+    set arrival {}
+    set outputs {}
+    foreach pin [get_pins -of_objects $cell] {
+      set port [get_property $pin lib_pin_name]
+      if {$port in {A_CLK A_BIST_CLK B_CLK B_BIST_CLK}} {
+        set early [get_property $pin arrival_min_rise]
+        set late  [get_property $pin arrival_max_rise]
+        if {$early eq "" || $late eq ""} {
+          fail "no clock arrival at [get_full_name $pin]"
+        }
+        dict set arrival $port [expr {($early + $late) / 2.0}]
+      } elseif {[string match B_DOUT* $port]} {
+        lappend outputs $pin
+      }
+    }
+    if {[dict size $arrival] != 4 || [llength $outputs] == 0} {
+      fail "clock or output pins of [get_full_name $cell] not found"
+    }
+    set ends [find_timing_paths -through $outputs -path_delay $side -group_path_count 1 -endpoint_path_count 1 \
+                -sort_by_slack]
+    if {[llength $ends] == 0} {
+      fail "no $side path through the B_DOUT pins of [get_full_name $cell]"
+    }
+    set slack [get_property [lindex $ends 0] slack]
+    set offset [expr {[dict get $arrival B_BIST_CLK] - [dict get $arrival B_CLK]}]
+    set need [expr {($side eq "max" ? max(0.0, $offset) : max(0.0, -$offset)) + $test_clock_margin}]
+    set verdict [expr {$slack > $need ? "fits" : "MISSES"}]
+    if {$slack <= $need} {
+      set record_failure "test clock offset of [get_full_name $cell] ([format %.3f $offset] ns, margin $test_clock_margin ns) exceeds its $side slack ([format %.3f $slack] ns)"
+    }
+    lappend rows [format "%-44s %7.3f %7.3f %7.3f %7.3f %8.3f %8.3f  %s" [get_full_name $cell] \
+      [dict get $arrival A_CLK] [dict get $arrival A_BIST_CLK] [dict get $arrival B_CLK] [dict get $arrival B_BIST_CLK] \
+      $offset $slack $verdict]
+  }
+  emit_section "trace buffer clock pins (ns), $corner: B_BIST_CLK - B_CLK against the $side slack through B_DOUT" \
+    [format "%-44s %7s %7s %7s %7s %8s %8s  %s" macro A_CLK A_BIST B_CLK B_BIST offset slack verdict] $rows
+  if {[info exists record_failure]} {
+    set fd [open $out w]
+    puts $fd [join $report \n]
+    close $fd
+    fail $record_failure
+  }
+}
+
 # ------------------------------------------------------------------ report
 
 set fd [open $out w]
