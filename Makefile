@@ -22,7 +22,7 @@ FLOORPLAN_SOURCES := flow/config.mk $(addprefix flow/,outline.tcl floorplan.tcl 
 PLACE_SOURCES     := flow/config.mk $(addprefix flow/,scan_stitch.tcl domains.tcl place_repair.tcl clock_gates.tcl test_enable.tcl fastroute.tcl \
                      place_report.tcl picture.tcl)
 CTS_SOURCES       := flow/config.mk $(addprefix flow/,clock_tree.tcl fence_legalize.tcl domains.tcl cts_repair.tcl \
-                     test_enable.tcl gate_balance.tcl)
+                     test_enable.tcl gate_balance.tcl fastroute.tcl)
 ROUTE_SOURCES     := flow/config.mk $(addprefix flow/,route_repair.tcl route_antennas.tcl fence_legalize.tcl \
                      domains.tcl fastroute.tcl)
 FINAL_SOURCES     := flow/config.mk $(addprefix flow/,final_supplies.tcl domains.tcl final_report.tcl picture.tcl)

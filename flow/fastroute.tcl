@@ -2,7 +2,9 @@
 # fastroute.tcl : global routing layers and capacity
 # ------------------------------------------------------------------------------
 
-set_routing_layers -signal Metal2-TopMetal1
+# Clock nets above the leaves (trunks and the solver's distribution) keep
+# to Metal4 and up, so that they route as the tree stage prices them.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
 
 # On the tracks of tracks.tcl a cut of 0.3 on Metal2 and Metal3 routes
 # clean. TopMetal1 keeps its whole capacity, because global routing
