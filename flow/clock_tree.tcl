@@ -198,6 +198,7 @@ foreach pin [all_registers -clock_pins] {
 set solver_x [expr {$sum / $count}]
 $solver_gate setLocation [expr {round($solver_x * $dbu)}] [expr {round($gate_row * $dbu)}]
 $solver_gate setPlacementStatus PLACED
+set ::solver_gate $solver_gate
 utl::info FLW 945 [format "%s placed at the fence, x = %.1f um, the mean of %d solver registers" \
   [plain_name $solver_gate] $solver_x $count]
 

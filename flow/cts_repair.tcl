@@ -9,27 +9,6 @@ source $::env(TILE_SDC)
 source [file join [file dirname [info script]] test_enable.tcl]
 estimate_parasitics -placement
 
-# ------------------------------------------------------------------ aclk against clk
-# The tree builder balances each clock alone, and the gated solver branch
-# makes the clk tree about 1.3 ns deeper than the small aclk tree. The two
-# clocks are timed together, so buffers go in at the aclk root until its
-# registers see the clk registers' mean arrival.
-
-set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow]}]
-set added 0
-while {$gap > 0.05 && $added < 30} {
-  set root [[[ord::get_db_block] findBTerm aclk] getNet]
-  insert_buffer -net [$root getName] -buffer_cell sg13g2_buf_4 \
-    -buffer_name aclk_delay -net_name aclk_delay
-  estimate_parasitics -placement
-  set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow]}]
-  incr added
-}
-utl::info FLW 970 [format "aclk root: %d buffers added, mean arrival %.3f ns before clk" $added $gap]
-source $::env(TILE_SDC)
-source [file join [file dirname [info script]] test_enable.tcl]
-estimate_parasitics -placement
-
 # ------------------------------------------------------------------ gated branches
 # The tree builder balances gated branches against the ungated registers
 # coarsely: in run g11 the registers behind single gates spread from 0.32
@@ -75,6 +54,53 @@ foreach gate [[ord::get_db_block] getInsts] {
   incr held $added
 }
 utl::info FLW 973 "trace read gates held back by $held buffers"
+
+# ------------------------------------------------------------------ branches on global routes
+# The builder balances on placement estimates. Once routed, the always-on
+# leaves in the crowded north band read later than priced, while the
+# solver's distribution on the upper layers holds (layout k2: 0.11 ns
+# apart at global route, 0.16 ns on the routed extraction). The balance
+# is therefore read again here on a global route of the whole tile. The
+# solver branch, the only branch with a single root, gets buffers at its
+# gate's clock pin, one at a time and read again each time, while it
+# leads the always-on registers by more than 0.03 ns, four at most. The
+# route stage routes everything anew.
+
+proc branch_means {} {
+  set solver {}
+  set always_on {}
+  dict for {pin time} [dict get [::clock_arrival::sinks clk] slow] {
+    set inst [[ord::get_db_block] findInst [string map {\\ {}} [get_full_name [$pin instance]]]]
+    if {[in_solver_group $inst]} {
+      lappend solver $time
+    } else {
+      lappend always_on $time
+    }
+  }
+  set aclk [dict values [dict get [::clock_arrival::sinks aclk] slow]]
+  return [lmap times [list $solver $always_on $aclk] {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+}
+
+proc solver_lead {label} {
+  global_route -congestion_iterations 30
+  estimate_parasitics -global_routing
+  lassign [branch_means] solver always_on aclk
+  utl::info FLW 977 [format "%s, global route, slow corner: clk solver %.3f ns, always-on %.3f ns, aclk %.3f ns" \
+    $label $solver $always_on $aclk]
+  return [expr {$always_on - $solver}]
+}
+
+set solver_gate [plain_name $::solver_gate]
+set added 0
+set lead [solver_lead "tree"]
+while {$lead > 0.03 && $added < 4} {
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $solver_gate/CLK] \
+    -buffer_name clk_solver_delay -net_name clk_solver_delay
+  incr added
+  set lead [solver_lead "$added buffers at the solver gate"]
+}
+detailed_placement
+estimate_parasitics -placement
 
 # ------------------------------------------------------------------ repair
 # Slew and load are repaired with a margin first, because long nets on
