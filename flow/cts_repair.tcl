@@ -25,36 +25,6 @@ align_gates $gates 0.06
 estimate_parasitics -placement
 report_gate_offsets $gates
 
-# ------------------------------------------------------------------ trace read gates
-# A trace read register takes the macro's 6.6 ns read data on clk, while
-# the macro's read port runs on aclk. Behind its clock gate the tree
-# builder clocked it before the macro (run g4: -0.49 ns of slack), so
-# buffers go in at each read gate's clock pin until its earliest register
-# is clocked 0.12 ns after the macro. Their hold is safe, since read data
-# follows the macro's clock by more than 1 ns at the fast corner.
-
-set held 0
-foreach gate [[ord::get_db_block] getInsts] {
-  set name [string map {\\ {}} [$gate getName]]
-  if {![regexp {^(u_trace\.g_buffer\[\d+\]\.u_buffer)\.u_gate_capture\.} $name -> wrapper]} {
-    continue
-  }
-  set target [expr {[pin_arrival $wrapper.u_mem/B_CLK] + 0.12}]
-  set registers [gated_registers $gate]
-  for {set added 0} {$added < 6} {incr added} {
-    if {[tcl::mathfunc::min {*}[lmap pin $registers {pin_arrival $pin}]] >= $target} {
-      break
-    }
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $name/CLK] \
-      -buffer_name gate_delay -net_name gate_delay
-    estimate_parasitics -placement
-  }
-  utl::info FLW 972 [format "%s: %d buffers, registers from %.3f ns, target %.3f ns" $name $added \
-    [tcl::mathfunc::min {*}[lmap pin $registers {pin_arrival $pin}]] $target]
-  incr held $added
-}
-utl::info FLW 973 "trace read gates held back by $held buffers"
-
 # ------------------------------------------------------------------ branches on global routes
 # The builder balances on placement estimates. Once routed, the always-on
 # leaves in the crowded north band read later than priced, while the

@@ -75,7 +75,7 @@ proc offset_of {entry} {
   return [expr {[mean_arrival $registers] - $::gate_target($clock)}]
 }
 
-# Every register gate but u_clk_sw and the trace read gates, with its clock
+# Every register gate but u_clk_sw, with its clock
 # and registers, and the mean arrival of each clock over every register
 # clock pin, by the same measure (the late arrival with the derate).
 proc register_gates {} {
@@ -85,8 +85,7 @@ proc register_gates {} {
   set gates {}
   foreach gate [[ord::get_db_block] getInsts] {
     set name [string map {\\ {}} [$gate getName]]
-    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || [string match u_clk_sw* $name]
-        || [regexp {\.u_gate_capture\.} $name]} {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || [string match u_clk_sw* $name]} {
       continue
     }
     set clock [expr {[string match u_regs.* $name] ? "aclk" : "clk"}]
