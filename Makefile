@@ -26,7 +26,7 @@ CTS_SOURCES       := flow/config.mk $(addprefix flow/,clock_tree.tcl fence_legal
 ROUTE_SOURCES     := flow/config.mk $(addprefix flow/,route_repair.tcl route_antennas.tcl fence_legalize.tcl \
                      domains.tcl fastroute.tcl)
 FINAL_SOURCES     := flow/config.mk $(addprefix flow/,final_supplies.tcl domains.tcl final_report.tcl picture.tcl)
-ECO_SOURCES       := flow/config.mk $(addprefix flow/,eco.tcl eco_clock.tcl gate_balance.tcl fence_legalize.tcl \
+ECO_SOURCES       := flow/config.mk $(addprefix flow/,eco.tcl fence_legalize.tcl \
                      domains.tcl final_supplies.tcl final_report.tcl)
 
 NETLIST := $(FLOW_BUILD)/synth/$(TOP).v

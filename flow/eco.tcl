@@ -6,7 +6,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco.odb 6_0_eco.sdc
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] fence_legalize.tcl]
-source [file join [file dirname [info script]] eco_clock.tcl]
 
 set block [ord::get_db_block]
 set hold_margin 0.08
@@ -25,6 +24,17 @@ proc hold_misses {margin} {
     }
   }
   return [lsort -unique $pins]
+}
+
+# The driving pin of a net (named apart from scan_stitch.tcl's driver_of,
+# which answers a different question).
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
 }
 
 # ------------------------------------------------------------------ parasitics
@@ -70,11 +80,6 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
 
   if {$round == 1} {
-    # clock offsets
-    align_solver_branch 0.06
-    trim_trace_holds 0.12
-    align_gate_extremes 0.18
-
     # stale hold cells
     # Hold cells from the tree stage were sized on placement parasitics and
     # the clock of that stage, and some are no longer needed (run g7: 1.16
