@@ -29,6 +29,11 @@ synth = "$layout/1_2_yosys.v"
 def   = "$layout/6_final.def"
 gds   = "$layout/6_final.gds"
 
+# ---------------------------------------------------------------- power
+# The workload run at the bench's period of 115 MHz.
+[power]
+workload = "test=workload"
+
 # ---------------------------------------------------------------- hand-off views
 # The abstract and the timing models are committed; make views rebuilds them.
 [[rebuilt]]

@@ -34,6 +34,12 @@ synth = "$layout/1_2_yosys.v"
 def   = "$layout/6_final.def"
 gds   = "$layout/6_final.gds"
 
+# ---------------------------------------------------------------- power
+# The workload run at the grade's period, which the bench takes ahead of the
+# period of design.json.
+[power]
+workload = "test=workload +period_ns=7.692"
+
 # ---------------------------------------------------------------- hand-off views
 # The abstract and the timing models are built at this grade.
 [[rebuilt]]

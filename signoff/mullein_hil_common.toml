@@ -56,9 +56,6 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 #   VDD_AON  x at 1/8, 3/8, 5/8, 7/8 of the core width, at the strip's mid-height
 #   VDD_SW   the centres of the solver region's quadrants
 #   VSS      x at 1/6, 1/2, 5/6, at the strip's and the solver region's mid-heights
-[power]
-workload = "test=workload"
-
 [power.sources]
 VDD_AON = [
   ["TopMetal1",  280.18, 1185.03],
