@@ -158,7 +158,7 @@ set ::trunk_cell   sg13g2_buf_16
 set ::trunk_cells  {}
 set ::trunk_held   {}
 set trunk_layers   Metal5-TopMetal1
-set aclk_stage_spacing 276.0
+set aclk_stage_spacing 304.0
 
 # ------------------------------------------------------------------ solver clock gate
 # The gate whose clock comes straight from the clk port and whose output

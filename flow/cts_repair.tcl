@@ -15,15 +15,11 @@ estimate_parasitics -placement
 # ns before to 0.43 ns after the clock's mean arrival, which broke the port
 # register skew, and hub input registers clocked late took hold cells into
 # their setup-critical input paths (run g10). Every register gate is
-# brought towards its clock's mean here. A second alignment on the
-# extraction of the routed tile (run g14) broke SRAM input holds and was
-# left out.
+# brought towards its clock's mean once the branches are read on a global
+# route, below. A second alignment on the extraction of the routed tile
+# (run g14) broke SRAM input holds and was left out.
 
 source [file join [file dirname [info script]] gate_balance.tcl]
-set gates [register_gates]
-align_gates $gates 0.06
-estimate_parasitics -placement
-report_gate_offsets $gates
 
 # ------------------------------------------------------------------ trace read gates
 # A trace read register takes the macro's 6.6 ns read data on clk, while
@@ -58,13 +54,19 @@ utl::info FLW 973 "trace read gates held back by $held buffers"
 # ------------------------------------------------------------------ branches on global routes
 # The builder balances on placement estimates. Once routed, the always-on
 # leaves in the crowded north band read later than priced, while the
-# solver's distribution on the upper layers holds (layout k2: 0.11 ns
-# apart at global route, 0.16 ns on the routed extraction). The balance
+# solver's distribution on the upper layers holds: in layout k3 the
+# always-on registers stood 0.12 ns after the solver's at global route,
+# and 0.05 ns further after them on the routed extraction. The balance
 # is therefore read again here on a global route of the whole tile. The
 # solver branch, the only branch with a single root, gets buffers at its
 # gate's clock pin, one at a time and read again each time, while it
-# leads the always-on registers by more than 0.03 ns, four at most. The
-# route stage routes everything anew.
+# leads the always-on registers by more than 0.03 ns, four at most. A
+# buffer moves it about 0.1 ns at the slow corner. Sign-off's slow
+# extraction then reads the solver 0.045 ns later against the always-on
+# registers than the global route (layout k4: 0.03 ns after them), and
+# the ECO corrects a solver branch only when it leads. Register gates are
+# then brought to their clock's mean on the same global route. The route
+# stage routes everything anew.
 
 proc branch_means {} {
   set solver {}
@@ -99,6 +101,9 @@ while {$lead > 0.03 && $added < 4} {
   incr added
   set lead [solver_lead "$added buffers at the solver gate"]
 }
+set gates [register_gates]
+align_gates $gates 0.06
+report_gate_offsets $gates
 detailed_placement
 estimate_parasitics -placement
 
