@@ -114,4 +114,5 @@ entry registers of one gate at +0.094 ns. The register gates were aligned on the
 spread to 0.11 ns on sign-off's extraction.
 
 Not run: the other sign-off checks (power, IR drop, DRC, LVS and the rest) and the 115 MHz configuration on these
-layouts. The detailed route of k6 left no DRC violation.
+layouts. The detailed route of k6 left one spacing violation on TopMetal1, on a signal net into trace buffer 5, and the ECO's
+routing left none; the routing and DRC checks were not run.
