@@ -102,7 +102,7 @@ while {$lead > 0.03 && $added < 4} {
   set lead [solver_lead "$added buffers at the solver gate"]
 }
 set gates [register_gates]
-align_gates $gates 0.06
+align_gates $gates 0.04
 report_gate_offsets $gates
 detailed_placement
 estimate_parasitics -placement

@@ -1,10 +1,10 @@
 ==================================================
-Runs k1 to k6: the designed clock tree at 130 MHz
+Runs k1 to k7: the designed clock tree at 130 MHz
 ==================================================
 
 Release 1.3 asks for a tree about 1 ns shallower than that of release 1.2, balanced at the tree stage so that it stays
 balanced once routed. Runs k1 to k6 built the tree stage anew on the release 1.2 netlist synthesized and placed at 130
-MHz (constraints/mullein_hil_flow.sdc), each through make cts, route and eco at 4 threads. Runs k4 and k6 were judged
+MHz (constraints/mullein_hil_flow.sdc), each through make cts, route and eco at 4 threads. Runs k4, k6 and k7 were judged
 by sign-off's slack, clocks and electrical checks at 130 MHz (signoff/mullein_hil_130.toml) on the ECO'd layout.
 
 1 The tree of release 1.2 at 130 MHz
@@ -42,7 +42,8 @@ Metal5 and TopMetal1, and every clock net above the leaves on Metal4 to TopMetal
 centre of its registers, 3,039 um with a ``sg13g2_buf_16`` every 304 um (11 stages after the root). The builder then
 grows the rest on ``sg13g2_buf_4``, ``_8`` and ``_16`` with clusters of 8. After the tree, ``flow/cts_repair.tcl``
 routes the tile globally, adds ``sg13g2_buf_16`` at the clock pin of ``u_clk_sw`` while the solver registers lead the
-always-on registers by more than 0.03 ns, and brings the register gates to their clock's mean on that route.
+always-on registers by more than 0.03 ns, and brings the register gates within 0.04 ns of their clock's mean on that
+route.
 
 The layer values that the estimates use are those of the platform: Metal5 0.684 ohm/um and 0.086 fF/um, TopMetal1
 0.0128 ohm/um and 0.111 fF/um, against 2.49 ohm/um and 0.145 fF/um for a clock wire priced by default. A 480 um
@@ -66,7 +67,8 @@ k3     clock nets above leaves on Metal4 and up,       not read              2.2
        balance on a global route, 1 buffer
 k4     2 buffers (lead over 0.03 ns)                   2.35 / 2.20 / 2.23    2.32 / 2.31 / 2.30    1.87 / 1.89 / 1.85
 k6     11 ``aclk`` stages, gates aligned on the        2.35 / 2.20 / 2.14    2.32 / 2.29 / 2.21    1.87 / 1.90 / 1.76
-       global route
+       global route within 0.06 ns
+k7     gates aligned within 0.04 ns                    not read              not read              not read
 =====  ==============================================  ====================  ====================  ====================
 
 The routed column is the flow's own extraction of the detailed route, before the ECO. Global routing made the solver
@@ -102,8 +104,11 @@ endpoints, -0.538 ns), the hub inputs (70, -0.343 ns), one memory test compare i
 least 0.10 ns. Hold (0.039 ns) is met after the ECO's repair; before it, on the flow's extraction of the routed tile, hold missed by
 up to 0.54 ns (k6), in k4 at the trace buffers' inputs, whose hold at the slow corner is 0.84 ns.
 
-The ECO's clock corrections found nothing to do on k6: the solver branch stood 0.065 ns after the always-on registers
-on its extraction (it corrects a solver branch that leads by more than 0.06 ns), no trace read holding buffer could go,
+In k7 the misses are the same classes: the compare inside a trace buffer at -0.579 ns, the trace read data at -0.567
+ns and the hub inputs at -0.177 ns; the memory test writes keep their 0.10 ns.
+
+The ECO's clock corrections found nothing to do on k6 and k7: the solver branch stood 0.065 ns after the always-on registers
+on its extraction (k7: 0.038 ns; it corrects a solver branch that leads by more than 0.06 ns), no trace read holding buffer could go,
 and no register gate stood more than 0.18 ns from the mean. On k4 it had added one buffer at ``u_hub.u_gate_head``.
 
 On sign-off's parasitics the 272 hub entry and output registers stand 0.128 ns before to 0.094 ns after the ``clk``
@@ -114,5 +119,5 @@ entry registers of one gate at +0.094 ns. The register gates were aligned on the
 spread to 0.11 ns on sign-off's extraction.
 
 Not run: the other sign-off checks (power, IR drop, DRC, LVS and the rest) and the 115 MHz configuration on these
-layouts. The detailed route of k6 left one spacing violation on TopMetal1, on a signal net into trace buffer 5, and the ECO's
-routing left none; the routing and DRC checks were not run.
+layouts. The detailed route of k6 left one spacing violation on TopMetal1, on a signal net into trace buffer 5, and
+that of k7 none; the last round of each ECO left none.
