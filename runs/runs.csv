@@ -53,5 +53,6 @@ g18,2026-12-25,,eco,4,0.248,,0.029,,,,,g17 with early gates buffered (uncommitte
 g19,2026-12-25,90687ed,eco,4,0.245,,0.072,,,,,g18 with a third ECO round: 18.06 mW; port skew 0.149; clock skew 0.448; every goal met on the subset; run g17
 so10,2026-12-25,ae31ac1,sign-off,4,0.245,,0.072,,0,833360,34635,make signoff from a clean clone in 60 min: SIGNOFF PASS (32 pass); DEF equal to g19; own checks pass; 36 bad inputs caught; 18.06 mW; solver-off 3.50 mW; port skew 0.149; clock skew 0.448; run so10
 rel6,2026-12-25,ae31ac1,release,4,0.245,,0.072,,0,833360,34635,make release on the so10 build: SIGNOFF PASS (32 pass at the release bars); 10 min; run so10
-k4,2026-12-25,ff3fab6,eco,4,-0.567,-52.690,0.049,,0,,,designed clock tree at 130 MHz (2 solver buffers at the tree stage): sign-off subset at 130 MHz; clock latency 2.512; clock skew 0.442; port skew 0.140; misses are trace read and hub input paths; run k6
-k6,2026-12-25,645fd59,eco,4,-0.538,-56.310,0.039,,0,,,k4 with 11 aclk trunk stages and gates aligned on the global route: clock latency 2.428; clock skew 0.311; port skew 0.143; ECO clock corrections none; hub registers -0.128 to +0.094 off the clk mean; run k6
+k4,2026-12-25,ff3fab6,eco,4,-0.567,-52.690,0.049,,0,,,designed clock tree at 130 MHz (2 solver buffers at the tree stage): sign-off subset at 130 MHz; clock latency 2.512; clock skew 0.442; port skew 0.140; misses are trace read and hub input paths; run k7
+k6,2026-12-25,645fd59,eco,4,-0.538,-56.310,0.039,,0,,,k4 with 11 aclk trunk stages and gates aligned on the global route: clock latency 2.428; clock skew 0.311; port skew 0.143; ECO clock corrections none; hub registers -0.128 to +0.094 off the clk mean; run k7
+k7,2026-12-25,b666501,eco,4,-0.579,,0.062,,0,,,k6 with register gates aligned within 0.04 ns on the global route: clock latency 2.426; clock skew 0.329; port skew 0.132; ECO clock corrections none; hub registers -0.130 to +0.048 off the clk mean; run k7
