@@ -68,7 +68,7 @@ k3     clock nets above leaves on Metal4 and up,       not read              2.2
 k4     2 buffers (lead over 0.03 ns)                   2.35 / 2.20 / 2.23    2.32 / 2.31 / 2.30    1.87 / 1.89 / 1.85
 k6     11 ``aclk`` stages, gates aligned on the        2.35 / 2.20 / 2.14    2.32 / 2.29 / 2.21    1.87 / 1.90 / 1.76
        global route within 0.06 ns
-k7     gates aligned within 0.04 ns                    not read              not read              not read
+k7     gates aligned within 0.04 ns                    2.35 / 2.21 / 2.14    2.32 / 2.30 / 2.21    1.87 / 1.91 / 1.76
 =====  ==============================================  ====================  ====================  ====================
 
 The routed column is the flow's own extraction of the detailed route, before the ECO. Global routing made the solver
