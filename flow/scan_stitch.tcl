@@ -2,6 +2,10 @@
 # scan_stitch.tcl : twelve chains by domain, clock and place
 # ------------------------------------------------------------------------------
 
+# The hub port registers go under their pins first, so that the chains are
+# stitched at their final places.
+source [file join [file dirname [info script]] port_registers.tcl]
+
 set block [ord::get_db_block]
 set solver_chains 9
 set longest_chain 800
