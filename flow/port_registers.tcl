@@ -22,7 +22,79 @@ proc pin_x {bterm} {
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
-# Registers, and gates ahead of them, that belong under each hub pin
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+}
+
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc output_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+# An input pin's cells: buffers from the pin, at most one gate, and the
+# registers whose D they reach.
+proc input_cells {net {gates 0} {depth 0}} {
+  set cells {}
+  if {$depth > 6} {
+    return $cells
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        lappend cells $inst
+      }
+    } elseif {[is_buffer $inst] || $gates == 0} {
+      set below {}
+      foreach output [output_nets $inst] {
+        lappend below {*}[input_cells $output [expr {$gates + ![is_buffer $inst]}] [expr {$depth + 1}]]
+      }
+      if {[llength $below] > 0} {
+        lappend cells $inst {*}$below
+      }
+    }
+  }
+  return $cells
+}
+
+# An output pin's cells: its register and the buffers after it.
+proc output_cells {net} {
+  set cells {}
+  for {set depth 0} {$depth < 6} {incr depth} {
+    set inst [net_driver_inst $net]
+    if {$inst eq "NULL"} {
+      return {}
+    }
+    lappend cells $inst
+    if {[is_register $inst]} {
+      return $cells
+    }
+    if {![is_buffer $inst]} {
+      return {}
+    }
+    set net [[lindex [lmap iterm [$inst getITerms] { if {![$iterm isInputSignal]} continue; set iterm }] 0] getNet]
+  }
+  return {}
+}
+
+# Registers, and the cells between them and the pin, under each hub pin
 set placed {}
 set columns {}
 foreach bterm [lsort -command {apply {{a b} { expr {[pin_x $a] - [pin_x $b]} }}} [$block getBTerms]] {
@@ -30,35 +102,12 @@ foreach bterm [lsort -command {apply {{a b} { expr {[pin_x $a] - [pin_x $b]} }}}
   if {![regexp {^hub_} $name] || [$bterm getNet] eq "NULL"} {
     continue
   }
-  set cells {}
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      if {[$iterm isOutputSignal] && [is_register $inst]} {
-        lappend cells $inst
-      }
-      continue
-    }
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    if {[is_register $inst]} {
-      lappend cells $inst
-      continue
-    }
-    # one gate between the pin and a register
-    foreach output [$inst getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-        continue
-      }
-      foreach load [[$output getNet] getITerms] {
-        if {[$load isInputSignal] && [is_register [$load getInst]] && [[$load getMTerm] getName] eq "D"} {
-          lappend cells $inst [$load getInst]
-        }
-      }
-    }
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set cells [output_cells [$bterm getNet]]
+  } else {
+    set cells [input_cells [$bterm getNet]]
   }
-  set cells [lmap inst $cells { if {[dict exists $placed [$inst getName]]} continue; set inst }]
+  set cells [lmap inst [lsort -unique $cells] { if {[dict exists $placed [$inst getName]]} continue; set inst }]
   foreach inst $cells {
     dict set placed [$inst getName] 1
   }
