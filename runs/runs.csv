@@ -58,3 +58,7 @@ place130,2026-12-25,db25c04,placement,4,-0.484,-18.69,,,,,,release 1.2 RTL place
 k4,2026-12-25,ff3fab6,eco,4,-0.567,-52.690,0.049,,0,,,designed clock tree at 130 MHz (2 solver buffers at the tree stage): sign-off subset at 130 MHz; clock latency 2.512; clock skew 0.442; port skew 0.140; misses are trace read and hub input paths; run k7
 k6,2026-12-25,645fd59,eco,4,-0.538,-56.310,0.039,,0,,,k4 with 11 aclk trunk stages and gates aligned on the global route: clock latency 2.428; clock skew 0.311; port skew 0.143; ECO clock corrections none; hub registers -0.128 to +0.094 off the clk mean; run k7
 k7,2026-12-25,b666501,eco,4,-0.579,,0.062,,0,,,k6 with register gates aligned within 0.04 ns on the global route: clock latency 2.426; clock skew 0.329; port skew 0.132; ECO clock corrections none; hub registers -0.130 to +0.048 off the clk mean; run k7
+l1,2026-12-25,ae8561c,eco,4,0.305,,0.043,,,,,first release 1.3 layout at 130 MHz: trace read registers 0.4 ns late from the release 1.2 holding rule (clock skew 0.637); ECO clock corrections find nothing; 17.03 mW at 115 MHz; run l1
+l2,2026-12-25,af498ba,eco,4,-0.039,,0.037,,,,,trace read gates aligned and ECO clock corrections retired: hub_in_data[19] capture flop far from its pin; 19.16 mW; run l1
+l3,2026-12-25,44d52ba,eco,4,0.104,,0.024,,,,,clock tree of run k7: hold and port skew (0.264) miss at hub capture flops left where placement put them; clock skew 0.422; latency 2.512; run l1
+l4,2026-12-25,8fa58af,eco,4,0.274,,0.039,,,,,hub port registers under their pins: every release 1.3 goal met on the subset at 130 MHz (latency 2.903; clock skew 0.292; port skew 0.134; 19.92 mW); run l1
