@@ -89,9 +89,10 @@ proc trunk_buffer {name location loads {layers ""} {held 0}} {
 # The tree builder and the repairs move, resize and rebuffer cells that
 # were put in by hand, so each trunk cell is held once the trunk stands.
 # The legalizer may still shift it to the nearest free site, which is at
-# most a few microns from its planned point. The nets of the clk trunk
-# stay free, so that the builder can delay the shallower branch of the
-# two channels to balance it; the nets of a plain chain are held.
+# most a few microns from its planned point. The nets of the north root,
+# the feet and the taps stay free, so that the builder can grow its trees
+# from them and delay the shallower branches. The other trunk nets and
+# those of a plain chain are held.
 proc hold_trunk {} {
   foreach odb $::trunk_cells {
     set_dont_touch [get_cells [plain_name $odb]]
@@ -203,19 +204,20 @@ utl::info FLW 945 [format "%s placed at the fence, x = %.1f um, the mean of %d s
   [plain_name $solver_gate] $solver_x $count]
 
 # ------------------------------------------------------------------ clk trunk
-# The root buffer stands under the pin. It drives the two channel heads
-# along the north band, and each head drives its foot down the channel.
-# The west or east foot, whichever is nearer, drives the solver clock
-# gate; each foot also takes the clk loads of its half of the channels
-# and the south band. The north band's loads stay on the port, where the
-# tree builder balances them against the trunk.
+# Two root buffers stand under the pin, one for the west head and one
+# for the east head and the taps of the north band. Each head drives its
+# foot down the channel. The west or east foot, whichever is nearer, drives the solver
+# clock gate; each foot also takes the clk loads of its half of the
+# channels and the south band.
 
 lassign [port_location clk] pin_x pin_y
 set west_loads {}
 set east_loads {}
+set north_loads {}
 foreach iterm [clock_loads $clk_net] {
   lassign [load_location $iterm] x y
   if {[$iterm getInst] ne $solver_gate && $y >= $strip_top} {
+    lappend north_loads [list [pin_name $iterm] $x $y]
     continue
   }
   set nearer [expr {abs($x - $west_x) <= abs($x - $east_x) ? "west" : "east"}]
@@ -224,11 +226,47 @@ foreach iterm [clock_loads $clk_net] {
 
 set west_foot [trunk_buffer clk_trunk_west_foot [list $west_x $foot_y] $west_loads]
 set east_foot [trunk_buffer clk_trunk_east_foot [list $east_x $foot_y] $east_loads]
-set west_head [trunk_buffer clk_trunk_west_head [list $west_x $head_y] [pin_name [$west_foot findITerm A]] $trunk_layers]
-set east_head [trunk_buffer clk_trunk_east_head [list $east_x $head_y] [pin_name [$east_foot findITerm A]] $trunk_layers]
+set west_head [trunk_buffer clk_trunk_west_head [list $west_x $head_y] [pin_name [$west_foot findITerm A]] $trunk_layers 1]
+set east_head [trunk_buffer clk_trunk_east_head [list $east_x $head_y] [pin_name [$east_foot findITerm A]] $trunk_layers 1]
+
+# ------------------------------------------------------------------ north band taps
+# Left on the port, the north band's loads were reached through a chain
+# of weak buffers at the pin and leaves wandering along the band, which
+# read 0.15 ns later on the global route than priced (layout l4). The band
+# is therefore cut into spans of the tap spacing, and each span's loads
+# hang on a tap at their centre, fed from the root on Metal5.
+
+set tap_spacing 200.0
+set west_edge [tcl::mathfunc::min {*}[lmap load $north_loads {lindex $load 1}]]
+set spans {}
+foreach load $north_loads {
+  lassign $load pin x y
+  dict lappend spans [expr {int(($x - $west_edge) / $tap_spacing)}] $load
+}
+set taps {}
+dict for {span loads} $spans {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    set sum_x [expr {$sum_x + [lindex $load 1]}]
+    set sum_y [expr {$sum_y + [lindex $load 2]}]
+  }
+  set centre [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+  set tap [trunk_buffer clk_tap_$span $centre [lmap load $loads {lindex $load 0}]]
+  lappend taps [pin_name [$tap findITerm A]]
+  utl::info FLW 948 [format "clk tap %d at x = %.1f, y = %.1f um: %d loads" $span {*}$centre [llength $loads]]
+}
+
+# The solver's way, from the pin to the west head, is held, since a tree
+# of the builder's on it added two stages to the deepest branch (layout
+# l4). The east head and the taps stand on a second root beside it,
+# whose net the builder delays to balance them against the solver.
 set root [trunk_buffer clk_trunk_root [list $pin_x [expr {$pin_y - 20.0}]] \
-  [list [pin_name [$west_head findITerm A]] [pin_name [$east_head findITerm A]]] $trunk_layers]
-utl::info FLW 946 "clk trunk: root, two heads and two feet; [llength $west_loads] loads on the west foot, [llength $east_loads] on the east foot"
+  [pin_name [$west_head findITerm A]] $trunk_layers 1]
+set north [trunk_buffer clk_trunk_north [list [expr {$pin_x + 20.0}] [expr {$pin_y - 20.0}]] \
+  [list [pin_name [$east_head findITerm A]] {*}$taps]]
+utl::info FLW 946 "clk trunk: two roots, two heads, two feet and [llength $taps] taps; [llength $west_loads] loads\
+  on the west foot, [llength $east_loads] on the east foot, [llength $north_loads] on the taps"
 
 # ------------------------------------------------------------------ aclk trunk
 # aclk reaches its registers in the north band and the read ports of the
