@@ -58,3 +58,6 @@ place130,2026-12-25,db25c04,placement,4,-0.484,-18.69,,,,,,release 1.2 RTL place
 k4,2026-12-25,ff3fab6,eco,4,-0.567,-52.690,0.049,,0,,,designed clock tree at 130 MHz (2 solver buffers at the tree stage): sign-off subset at 130 MHz; clock latency 2.512; clock skew 0.442; port skew 0.140; misses are trace read and hub input paths; run k7
 k6,2026-12-25,645fd59,eco,4,-0.538,-56.310,0.039,,0,,,k4 with 11 aclk trunk stages and gates aligned on the global route: clock latency 2.428; clock skew 0.311; port skew 0.143; ECO clock corrections none; hub registers -0.128 to +0.094 off the clk mean; run k7
 k7,2026-12-25,b666501,eco,4,-0.579,,0.062,,0,,,k6 with register gates aligned within 0.04 ns on the global route: clock latency 2.426; clock skew 0.329; port skew 0.132; ECO clock corrections none; hub registers -0.130 to +0.048 off the clk mean; run k7
+tn1,2026-12-25,8fa58af,eco,4,0.008,,0.050,,,,,l4 with the north band's clk loads on nine taps fed from the root (change not kept): clock latency 2.910; clock skew 0.287; port skew 0.136; 20.36 mW; the builder's tree on the root net kept two stages ahead of the west head and the two solver buffers; run tn1
+tn2,2026-12-25,8d6f4f2,eco,4,0.214,,0.067,,0,,,the west head on its own held root and the taps and east head on a second root: clock latency 2.533 (l4 2.903); clock skew 0.328; port skew 0.143; 20.43 mW; one solver buffer; hub registers -0.116 to +0.001 off the clk mean; run tn1
+tn3,2026-12-25,8d6f4f2,eco,4,-0.164,,0.034,,0,,,tn2 with a buf_1 at the clock pin of hub port registers leading the clk mean by 0.04 ns (change not kept): clock latency 2.512; hub registers -0.063 to +0.018; setup misses at u_rst_core to u_regs.s_axi_rdata[19] through a data path with 1.3 ns slews; run tn1
