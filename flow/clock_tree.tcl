@@ -206,9 +206,9 @@ utl::info FLW 945 [format "%s placed at the fence, x = %.1f um, the mean of %d s
 # ------------------------------------------------------------------ clk trunk
 # Two root buffers stand under the pin, one for the west head and one
 # for the east head and the taps of the north band. Each head drives its
-# foot down the channel. The west or east foot, whichever is nearer, drives the solver
-# clock gate; each foot also takes the clk loads of its half of the
-# channels and the south band.
+# foot down the channel. The west or east foot, whichever is nearer,
+# drives the solver clock gate; each foot also takes the clk loads of its
+# half of the channels and the south band.
 
 lassign [port_location clk] pin_x pin_y
 set west_loads {}
@@ -230,11 +230,10 @@ set west_head [trunk_buffer clk_trunk_west_head [list $west_x $head_y] [pin_name
 set east_head [trunk_buffer clk_trunk_east_head [list $east_x $head_y] [pin_name [$east_foot findITerm A]] $trunk_layers 1]
 
 # ------------------------------------------------------------------ north band taps
-# Left on the port, the north band's loads were reached through a chain
-# of weak buffers at the pin and leaves wandering along the band, which
-# read 0.15 ns later on the global route than priced (layout l4). The band
-# is therefore cut into spans of the tap spacing, and each span's loads
-# hang on a tap at their centre, fed from the root on Metal5.
+# Left on the port, the north band's loads hung on a chain of eleven
+# weak buffers at the pin and on leaves that wandered along the band
+# (layout l4). The band is therefore cut into spans of the tap spacing,
+# and each span's loads hang on a tap at their centre.
 
 set tap_spacing 200.0
 set west_edge [tcl::mathfunc::min {*}[lmap load $north_loads {lindex $load 1}]]
