@@ -62,3 +62,6 @@ l1,2026-12-25,ae8561c,eco,4,0.305,,0.043,,,,,first release 1.3 layout at 130 MHz
 l2,2026-12-25,af498ba,eco,4,-0.039,,0.037,,,,,trace read gates aligned and ECO clock corrections retired: hub_in_data[19] capture flop far from its pin; 19.16 mW; run l1
 l3,2026-12-25,44d52ba,eco,4,0.104,,0.024,,,,,clock tree of run k7: hold and port skew (0.264) miss at hub capture flops left where placement put them; clock skew 0.422; latency 2.512; run l1
 l4,2026-12-25,8fa58af,eco,4,0.274,,0.039,,,,,hub port registers under their pins: every release 1.3 goal met on the subset at 130 MHz (latency 2.903; clock skew 0.292; port skew 0.134; 19.92 mW); run l1
+tn1,2026-12-25,8fa58af,eco,4,0.008,,0.050,,,,,l4 with the north band's clk loads on nine taps fed from the root (change not kept): clock latency 2.910; clock skew 0.287; port skew 0.136; 20.36 mW; the builder's tree on the root net kept two stages ahead of the west head and the two solver buffers; run tn1
+tn2,2026-12-25,8d6f4f2,eco,4,0.214,,0.067,,0,,,the west head on its own held root and the taps and east head on a second root: clock latency 2.533 (l4 2.903); clock skew 0.328; port skew 0.143; 20.43 mW; one solver buffer; hub registers -0.116 to +0.001 off the clk mean; run tn1
+tn3,2026-12-25,8d6f4f2,eco,4,-0.164,,0.034,,0,,,tn2 with a buf_1 at the clock pin of hub port registers leading the clk mean by 0.04 ns (change not kept): clock latency 2.512; hub registers -0.063 to +0.018; setup misses at u_rst_core to u_regs.s_axi_rdata[19] through a data path with 1.3 ns slews; run tn1
