@@ -74,9 +74,11 @@ The tile has two clock pins, given in the following table. Both clocks must run 
 ========  ========================  ======================================================================
 Clock     Functional                Requirement
 ========  ========================  ======================================================================
-``clk``   115 MHz (8.695 ns)        core clock of the hub, ring, trace write, memory test and solver
-``aclk``  57.5 MHz (17.39 ns)       ``clk`` divided by 2 in the chip, rising edges coincident with every
-                                    other ``clk`` rising edge at the tile pins
+``clk``   115 MHz (8.695 ns), or    core clock of the hub, ring, trace write, memory test and solver
+          130 MHz (7.692 ns) from
+          release 1.3
+``aclk``  57.5 MHz (17.39 ns), or   ``clk`` divided by 2 in the chip, rising edges coincident with every
+          65 MHz (15.384 ns)        other ``clk`` rising edge at the tile pins
 ========  ========================  ======================================================================
 
 The two clocks are timed together, without clock groups, because registers cross between them in one ``clk`` period. The
@@ -446,3 +448,32 @@ this section gives newer ones. What changes for a chip is given below, from layo
 - Timing. Worst setup at the slow corner is +0.252 ns in ``func``, +0.245 ns in ``solver_off`` and +13.91 ns in
   ``shift``; worst hold +0.072 ns, port register skew 0.149 ns and clock skew 0.448 ns (sign-off of layout g19, run so10).
 - Ring. ``ring_out_data`` holds the last word sent while ``ring_out_valid`` = 0 (interface, section 5).
+
+18 Release 1.3
+==============
+
+Release 1.3 adds the 130 MHz speed grade (``clk`` 7.692 ns, ``aclk`` 15.384 ns, still ``clk`` divided by 2) to the
+requirements' 115 MHz, with one layout signed off at both (specification, section 19). Function, register map, ports,
+outline, pins and supply taps are those of release 1.2, and the abstract equals release 1.2's in outline, pins and supply
+pins (the project's pins record against ``views/1.2``). Release 1.2 is rebuilt from commit 0ed2fe3. What changes for a
+chip is given below, from the final layout of release 1.3 (run tn2) and its sign-off.
+
+- Port budgets. At 130 MHz the chip's outside delays keep their values in nanoseconds: hub 5.65 ns (73.5% of the
+  period), ring 3.9 ns (50.7%) and register port 8.7 ns (56.5% of ``aclk``), counted from the mean clock arrival at the
+  registers as before. At 115 MHz the shares of section 5 stand. Constraints for both grades are handed off
+  (``mullein_hil_func.sdc``, ``mullein_hil_solver_off.sdc`` and ``mullein_hil_shift.sdc`` at 115 MHz,
+  ``mullein_hil_130_func.sdc`` and ``mullein_hil_130_solver_off.sdc`` at 130 MHz; scan shift is the same at both).
+- Hub pins. Every hub input is captured by a flop under its pin, and every hub output and ``hub_in_ready`` comes from a
+  flop under its pin. The hub protocol at the pins is unchanged, with two exceptions that a hub must allow:
+  ``hub_in_ready`` can alternate from cycle to cycle while the tile holds one step word, and ``hub_out_valid`` is low
+  for at least one cycle between two probe words (interface, section 1). Step input to probe word stays 6 K + 15 cycles.
+- Register port. A read of the trace window answers after 4 ``aclk`` cycles (3 before). Other reads and writes keep
+  their latencies.
+- Clock insertion. The tree is designed from the sink map (specification, section 19.12): a trunk of
+  ``sg13g2_buf_16`` on Metal5 and TopMetal1, and ``aclk`` reached at the same depth without a delay chain. Sign-off reads
+  a largest mean arrival of 2.53 ns at the slow corner (release 1.2: about 4.0 ns). The timing models of ``views/``
+  are written at 130 MHz, and ``make views-diff`` lists every arc against ``views/1.2``.
+- Memory test. The trace buffers' test reads are compared two ``clk`` cycles after each read, and the last March
+  element alternates the port from read to read; the test takes the same number of cycles as in release 1.2 (three more
+  in all). Nothing changes at the register port.
+- Power. The workload draws about 20.4 mW at 130 MHz and 17.6 mW at 115 MHz (typical corner, sign-off's estimate).
