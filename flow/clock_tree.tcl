@@ -235,7 +235,13 @@ set east_head [trunk_buffer clk_trunk_east_head [list $east_x $head_y] [pin_name
 # (layout l4). The band is therefore cut into spans of the tap spacing,
 # and each span's loads hang on a tap at their centre.
 
+# The taps and the aclk trunk run with the solver off, and their
+# sg13g2_buf_16 took the always-on power with the solver off over its
+# goal (layout tn2: 4.685 mW at 130 MHz against 4.5), so they are built
+# from sg13g2_buf_8; the clk trunk that sets the solver's depth keeps the
+# strongest buffer.
 set tap_spacing 200.0
+set ::trunk_cell sg13g2_buf_8
 set west_edge [tcl::mathfunc::min {*}[lmap load $north_loads {lindex $load 1}]]
 set spans {}
 foreach load $north_loads {
@@ -260,6 +266,7 @@ dict for {span loads} $spans {
 # of the builder's on it added two stages to the deepest branch (layout
 # l4). The east head and the taps stand on a second root beside it,
 # whose net the builder delays to balance them against the solver.
+set ::trunk_cell sg13g2_buf_16
 set root [trunk_buffer clk_trunk_root [list $pin_x [expr {$pin_y - 20.0}]] \
   [pin_name [$west_head findITerm A]] $trunk_layers 1]
 set north [trunk_buffer clk_trunk_north [list [expr {$pin_x + 20.0}] [expr {$pin_y - 20.0}]] \
@@ -271,13 +278,15 @@ utl::info FLW 946 "clk trunk: two roots, two heads, two feet and [llength $taps]
 # aclk reaches its registers in the north band and the read ports of the
 # trace buffers, both close to its pin, yet it is timed together with
 # clk, whose solver branch is the deepest of the tile. Its trunk
-# therefore takes the same channels, cells and layers as the clk trunk:
+# therefore takes the same channels and layers as the clk trunk, on the
+# taps' sg13g2_buf_8:
 # from the pin down the west channel, along the south band, up the east
 # channel and back along the north band to the centre of its registers,
 # with a buffer every planned spacing. Its delay then follows that of
 # the clk trunk from corner to corner and from estimate to routed wire.
 # The builder grows the aclk tree from the last stage.
 
+set ::trunk_cell sg13g2_buf_8
 set aclk_net [port_net aclk]
 set sum_x 0.0
 set sum_y 0.0
