@@ -114,3 +114,36 @@ not kept. The path needs its own repair before the hub buffer can be taken up ag
 The clock power rose by 0.5 mW with the nine taps and the builder's delay on the north root. Not run on these
 layouts: the other sign-off checks (DRC, LVS, antennas, IR drop and the rest), the 115 MHz configuration, and the
 simulations.
+
+5 Run tp1: always-on power with the solver off
+==============================================
+
+The project's power record of layout tn2 read 4.685 mW on ``VDD_AON`` with the solver off at 130 MHz, over the goal of
+4.5 mW (4.145 mW at 115 MHz). Its clock part was 3.308 mW against 2.32 mW at 115 MHz in release 1.2 (2.62 mW scaled to
+130 MHz), while the gates with their registers (0.725 mW) and the ungated registers (0.983 mW) were where release 1.2
+put them. The difference lay in the parts of the designed tree that run with the solver off: the nine north-band taps
+and the eleven stages of the ``aclk`` trunk, all ``sg13g2_buf_16``. Run tp1 (commit ecad21a) builds both from
+``sg13g2_buf_8`` and keeps the ``clk`` trunk that sets the solver's depth. Its figures at 130 MHz (sign-off subset and
+the power record) are given in the following table.
+
+================================  ===============  ===============  ===========
+Figure                            tn2              tp1              goal
+================================  ===============  ===============  ===========
+always-on power, solver off       4.685 mW         4.300 mW         4.5 mW
+workload power                    20.43 mW         19.59 mW         22.0 mW
+clock_latency_ns                  2.533            2.447            3.0
+clock_skew_ns                     0.328            0.308            0.45
+port_skew_ns                      0.143            0.170            0.25
+setup, worst mode                 +0.214           +0.428           +0.10
+hold                              +0.067           +0.039           +0.03
+hub registers, slow               -0.116 / +0.001  -0.058 / +0.071  0.1
+hub registers, typical            -0.103 / -0.001  -0.048 / +0.023  0.1
+hub registers, fast               -0.073 / +0.006  -0.037 / +0.004  0.1
+``aclk`` mean less ``clk`` mean   n/r              +0.028 / -0.023  
+(slow / typical)                                   (fast -0.047)
+================================  ===============  ===============  ===========
+
+Layout tp1 is the final layout of release 1.3. Every hub port register now stands within 0.1 ns of the ``clk`` mean at
+every corner, so the miss of section 4 is gone; the hub figures are read from sign-off's sink arrivals against the mean
+of all ``clk`` sinks. The slack of the path from ``u_rst_core.stage_second`` to ``u_regs.s_axi_rdata`` remains as
+described in section 4.
