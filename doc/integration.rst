@@ -456,7 +456,7 @@ Release 1.3 adds the 130 MHz speed grade (``clk`` 7.692 ns, ``aclk`` 15.384 ns, 
 requirements' 115 MHz, with one layout signed off at both (specification, section 19). Function, register map, ports,
 outline, pins and supply taps are those of release 1.2, and the abstract equals release 1.2's in outline, pins and supply
 pins (the project's pins record against ``views/1.2``). Release 1.2 is rebuilt from commit 0ed2fe3. What changes for a
-chip is given below, from the final layout of release 1.3 (run tn2) and its sign-off.
+chip is given below, from the final layout of release 1.3 (run tp1) and its sign-off.
 
 - Port budgets. At 130 MHz the chip's outside delays keep their values in nanoseconds: hub 5.65 ns (73.5% of the
   period), ring 3.9 ns (50.7%) and register port 8.7 ns (56.5% of ``aclk``), counted from the mean clock arrival at the
@@ -471,9 +471,11 @@ chip is given below, from the final layout of release 1.3 (run tn2) and its sign
   their latencies.
 - Clock insertion. The tree is designed from the sink map (specification, section 19.12): a trunk of
   ``sg13g2_buf_16`` on Metal5 and TopMetal1, and ``aclk`` reached at the same depth without a delay chain. Sign-off reads
-  a largest mean arrival of 2.53 ns at the slow corner (release 1.2: about 4.0 ns). The timing models of ``views/``
+  a largest mean arrival of 2.45 ns at the slow corner (release 1.2: about 4.0 ns), with the ``aclk`` mean within 0.05
+  ns of the ``clk`` mean at every corner. The timing models of ``views/``
   are written at 130 MHz, and ``make views-diff`` lists every arc against ``views/1.2``.
 - Memory test. The trace buffers' test reads are compared two ``clk`` cycles after each read, and the last March
   element alternates the port from read to read; the test takes the same number of cycles as in release 1.2 (three more
   in all). Nothing changes at the register port.
-- Power. The workload draws about 20.4 mW at 130 MHz and 17.6 mW at 115 MHz (typical corner, sign-off's estimate).
+- Power. The workload draws 19.6 mW at 130 MHz and 17.3 mW at 115 MHz (typical corner, sign-off's estimate). With the
+  solver off the always-on domain draws 4.30 mW at 130 MHz and 3.80 mW at 115 MHz (the project's power record).

@@ -1,60 +1,119 @@
 # mullein-hil
 
-mullein-hil is one network-solver tile of a power-electronics hardware-in-the-loop simulator, in IHP SG13G2 at 115 MHz.
+mullein-hil is one network-solver tile of a power-electronics hardware-in-the-loop simulator, in IHP SG13G2 at 115 MHz
+and, from release 1.3, at a 130 MHz speed grade.
 Each step it multiplies a fixed 24 x 24 network inverse by 18 element histories and six external sources, updates the
 histories from the branch voltages, and hands six probe voltages to the I/O hub, to six trace buffers and, as coupling
 sources, to the neighbouring tiles on a ring. The tile is flat, with a switched solver supply (`VDD_SW`: the fenced
 southern region with four lanes, their coefficient banks, the adder tree and the step sequencer) and an always-on strip
 along the north edge (`VDD_AON`: register port, trace buffers, hub registers, ring node, memory test and clamps).
-Release 1.2 gates the clocks of registers that are idle in most cycles.
+Release 1.2 gates the clocks of registers that are idle in most cycles, and release 1.3 closes the same tile at 130 MHz.
 
-![Layout of release 1.2](doc/layout.png)
+![Layout of release 1.3](doc/layout.png)
 
-The picture is layout g19 of release 1.2 after its ECO, drawn by `make eco-picture` on the build of run so10 (commit
-ae31ac1): two rows of trace buffers under the north band, the clamp rows on the fence, and the fenced solver region with
-the four banks at the south edge.
+The picture is layout tp1 of release 1.3 after its ECO (final DEF sha256 8f392ad2...), drawn by `make eco-picture` on the
+build of commit ecad21a: the hub port registers along the north edge, two rows of trace buffers under the north band,
+the clamp rows on the fence, and the fenced solver region with the four banks at the south edge.
 
 ## Status
 
-Release 1.2 is **signed off**. `make signoff` from a clean checkout of commit ae31ac1 (run so10, 60 min at 8 threads)
-ended SIGNOFF PASS with 32 checks passed (frozen and levels not applicable), and every own check passed with each of its
-36 bad inputs caught. `signoff run --release` on that build (`make release`, run rel6) passed as well. Every goal of the
-release is met: 18.06 mW for the workload against 38.0 mW, 3.50 mW always-on with the solver off against 4.0 mW, setup
-+0.245 ns in every mode, hold +0.072 ns, port register skew 0.149 ns and clock skew 0.448 ns. tb/pending is empty. The
-layout is that of run g19 (final DEF sha256 15ca68b8...), which the clean run rebuilt bit for bit. Later commits change
-the ECO scripts only in form (the same DEF was written again) and the timing record's count of gate enables in shift
-(run record so10).
+Release 1.3 is **SIGNOFF_VERDICT_PLACEHOLDER**
 
-Releases 1.0 and 1.1 are signed off. They are rebuilt from commit c625320 (check it out and run `make signoff`), whose
-README gives their figures and runs (so8, rel4). This head no longer holds release 1.1's ECO variant: its memory test fix
-is part of the RTL, and the unreached-macro runs are own checks of the RTL.
+Release 1.2 is signed off at 115 MHz and is rebuilt from commit 0ed2fe3 (check it out and run `make signoff`), whose README
+gives its figures and runs (so10, rel6); its abstract and timing models stay in `views/1.2` for comparison. Releases 1.0
+and 1.1 are rebuilt from commit c625320 (runs so8, rel4).
 
-The targets of the requirements are compared with the measured results of release 1.2 in the following table. Each figure
-names its run; runs/ holds the run table and a record of each run that decided something.
+The targets of the requirements are compared with the measured results of release 1.3 in the following table, at 115
+MHz unless a row says otherwise. Each figure names its run; runs/ holds the run table and a record of each run that
+decided something.
 
-| target | requirement | measured (release 1.2) | run |
+| target | requirement | measured (release 1.3, layout tp1) | run |
 |---|---|---|---|
-| core clock, all modes, slow and fast corners, 5% OCV | 115 MHz, 0.26 ns setup and 0.05 ns hold uncertainty | setup +0.252 ns in func, +0.245 ns in solver_off, +13.91 ns in shift; hold +0.072 ns | so10 |
-| step length | 24 ceil(24/L) + 17 = 161 cycles at L = 4 | 156 cycles back to back | so10 (bench, goals) |
-| die area goal | at most 3,420,000 um2 | 3,419,600 um2, outline of release 1.0 | so10 (goals) |
-| lanes and macros | 4 to 8 lanes, LANES + 6 macros | 4 lanes, 10 macros | so10 |
-| cells | about 31,000 planned, ceiling 62,000 | 34,635 logic cells, 50,467 placed | so10 |
-| outline | 3:2, long side north | die 2256.0 x 1515.8 um, core 2235.8 x 1493.1 um | pins record, floorplan check |
-| hub, ring, register port budgets | 65%, 45%, 50% of the period outside | SDC budgets from the mean clock arrival, met in every mode; port register skew 0.149 ns | so10 |
-| pins | hub and register port north, ring in west and out east in the always-on strip | equal to release 1.1's abstract | pins record in so10 |
-| layers | Metal1 to TopMetal1 | no wire, via or pin on TopMetal2 | so10 (routing) |
-| supply taps | four a rail, six for VSS | feed points of release 1.1, supply pins equal to its abstract | so10 (ir), pins record |
-| static IR drop | 1.6% at the workload power (2% at 1.25 times) | VDD_AON 0.141%, VDD_SW 0.143%, VSS 0.145% | so10 |
-| power, heaviest workload | | 18.06 mW (4.26 always-on, 13.81 solver); 3.50 mW always-on with the solver off | so10 (power, power record) |
-| DRC, LVS | no violation | 0 DRC violations, LVS 11 of 11 | so10 |
-| scan | twelve chains, at most 800 flops, one domain and clock each | 8 x 561, 556 solver, 728 + 727 always-on clk, 155 aclk | own checks in so10 |
-| isolation | every solver output through an always-on clamp | 60 clamps, no direct read | own checks in so10 |
-| testbench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.4% lines, 98.6% branches; 29 of 30 and 18 of 20 mutants with both testbenches; the three gate-enable faults caught | so10 |
+| core clock, all modes, slow and fast corners, 5% OCV | 115 MHz, 0.26 ns setup and 0.05 ns hold uncertainty | setup +1.432 ns (every mode), hold +0.039 ns | tp1 record |
+| speed grade | 130 MHz with the chip's outside delays in ns | setup +0.428 ns (every mode), hold +0.039 ns | tp1 record |
+| step length | 24 ceil(24/L) + 17 = 161 cycles at L = 4 | 156 cycles back to back; turnaround held at 17 cycles by assertion | bench |
+| die area goal | at most 3,420,000 um2 | 3,419,600 um2, outline of release 1.0 | placement |
+| lanes and macros | 4 to 8 lanes, LANES + 6 macros | 4 lanes, 10 macros | |
+| cells | about 31,000 planned, ceiling 62,000 | 35,626 synthesized, 34,197 logic cells | l4f |
+| outline | 3:2, long side north | die 2256.0 x 1515.8 um, equal to release 1.2's abstract | pins record |
+| hub, ring, register port budgets | 65%, 45%, 50% of the period outside (115 MHz); 5.65, 3.9, 8.7 ns (130 MHz) | SDC budgets from the mean clock arrival, met in every mode; port register skew 0.170 ns | tp1 |
+| pins | hub and register port north, ring in west and out east in the always-on strip | equal to release 1.2's abstract | pins record |
+| layers | Metal1 to TopMetal1 | no wire, via or pin on TopMetal2 | l4f (routing) |
+| supply taps | four a rail, six for VSS | feed points of release 1.2, supply pins equal to its abstract | pins record |
+| static IR drop | 1.6% at the workload power (2% at 1.25 times) | 0.177% worst (layout l4) | l4f |
+| power, heaviest workload | | 17.33 mW at 115 MHz, 19.59 mW at 130 MHz | tp1 record |
+| DRC, LVS | no violation | 0 DRC violations, LVS 11 of 11 (layout l4) | l4f |
+| scan | twelve chains, at most 800 flops, one domain and clock each | always-on ``clk`` chains at 796 and 795 flops | own checks |
+| isolation | every solver output through an always-on clamp | 60 clamps, no direct read | own checks |
+| testbench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.1% lines, 98.3% branches; 29 of 30 and 17 of 20 mutants (layout l4's run) | l4f |
 
-The acceptance runs of the requirements stand in `make signoff` on the netlist of the final layout: the four-state run with
-the solver outputs unknown, the four-state run after reset, the memory test of all ten macros and the scan flush, each
-with its bad inputs (run so10). The four-state power-down and power-up run of the testbench on the netlist is added for
-the clock gate latches.
+Runs l4f and so11 are sign-off runs of this release: l4f the whole sign-off at 130 MHz on layout l4, which differs from
+the final layout tp1 only in the tree stage, and so11 the signing run of `make signoff` from a clean checkout.
+
+## Release 1.3
+
+Release 1.3 closes the same tile at a 130 MHz speed grade (`clk` 7.692 ns, `aclk` 15.384 ns), with function, register
+map, ports, outline, pins, supply taps and the locked testbench of release 1.2. One final layout is signed off twice: at
+115 MHz under the requirements' limits (`signoff/mullein_hil.toml`) and at 130 MHz under the grade's limits
+(`signoff/mullein_hil_130.toml`), whose outside delays stay in nanoseconds. The plan is the specification's section 19,
+reviewed before the RTL (design review, section 4). The constraints take the period and the outside delays from a grade
+file (`constraints/mullein_hil_grade_115.sdc`, `_130.sdc`), and the layout is built for 130 MHz.
+
+Run base130 timed release 1.2 at the grade: 472 endpoints missed, by up to 0.750 ns, in four classes (run record
+base130). Each class was removed at its cause:
+
+- Hub inputs. Every hub input is captured by a flop under its pin, with no load enable, gated by the registered ready;
+  the entry loads from the capture stage, and the head loads it directly when the entry is empty, so the latencies at
+  the pins are those of release 1.2. `flow/port_registers.tcl` places the 549 cells between the hub pins and their
+  registers under the pins before the chains are stitched (run record l1).
+- Hub outputs. `hub_out_ready` only clears the valid flop in its own cycle, and the output flops load only while it is
+  0.
+- Trace reads. Every trace macro read is captured two `clk` cycles after its read edge under a two-cycle exception
+  (specification 19.9) that assertions hold; the register port's trace window read takes 4 `aclk` cycles (3 before),
+  and the memory test alternates the port in its last March element so that it is no longer.
+- Clock tree. A designed trunk of `sg13g2_buf_16` on Metal5 and TopMetal1 from the pin down both channels, nine taps
+  of `sg13g2_buf_8` along the north band, `u_clk_sw` at the fence and an `aclk` trunk of the same depth (runs k1 to k7,
+  tn1 to tn3 and tp1). The
+  ECO's clock offset corrections of release 1.2 found nothing to correct on the designed tree and were retired with
+  `flow/eco_clock.tcl` (run record l1).
+
+Assertions hold the turnaround at 17 cycles from the last read to the next step's first accumulate, and the two-cycle
+path, the hub transfer rules and the memory test's port alternation; 25 deliberate faults, each caught by the testbench,
+show that they fail (specification 19.8, 19.13). The goals of the release are compared in the following table (layout
+tp1, sign-off record runs of commit ecad21a unless stated).
+
+| figure | release 1.2 at 115 MHz | goal at 130 MHz | release 1.3 at 130 MHz | release 1.3 at 115 MHz (goal of 1.2) |
+|---|---|---|---|---|
+| worst setup, every mode, slow corner | +0.245 ns | at least +0.10 ns | +0.428 ns | +1.432 ns (+0.15) |
+| worst hold, every mode | +0.072 ns | at least +0.03 ns | +0.039 ns | +0.039 ns (+0.03) |
+| largest mean clock arrival, slow corner | about 4.0 ns | at most 3.0 ns | 2.447 ns | 2.447 ns |
+| clock skew | 0.448 ns | at most 0.45 ns | 0.308 ns | 0.308 ns (0.5) |
+| port register skew | 0.149 ns | at most 0.25 ns | 0.170 ns | 0.170 ns (0.25) |
+| workload power (power_mw) | 18.06 mW | at most 22.0 mW | 19.59 mW | 17.33 mW (38.0) |
+| always-on power, solver off (power record) | 3.50 mW | at most 4.5 mW | 4.30 mW | 3.80 mW (4.0) |
+| outline, pins, supply feed points | | equal to release 1.2 | equal (pins record) | equal |
+
+The clock figures come from run tp1's sign-off subset at 130 MHz (run record tn1, section 5); setup, hold and power from
+the record runs. The always-on power with the solver off of layout tn2 was 4.685 mW at 130 MHz, over the goal, until the
+north-band taps and the `aclk` trunk moved to `sg13g2_buf_8` (run tp1). The integration notes (section 18) say what changes for a chip.
+
+Open and listed plainly for release 1.3:
+
+- The hub port registers stand within 0.1 ns of the `clk` mean at every corner on tp1 (-0.058 to +0.071 ns at the slow
+  corner), read from sign-off's sink arrivals; no check of the project's holds that rule, so a later layout can lose it
+  unseen (tn2 missed it by 0.016 ns).
+- The path from `u_rst_core.stage_second` to `u_regs.s_axi_rdata` carries 0.6 to 1.3 ns slews after repair, and its
+  slack moved between -0.164 and +0.428 ns over runs l3 to tp1; it was the worst setup path of layouts l3 to tn3.
+- Mutants 16 (the memory test's command port inverted) and 90 (the DRAIN case of the memory test's timer) survive
+  besides release 1.2's 100 and 109 (run l4f); the locked testbench cannot be changed, so they stand.
+- The trace buffers' memory test relies on the kit's model holding a port's output through a write with the read
+  enable low (specification 19.6), which no datasheet figure confirms. A memory test read of port B is timed from the
+  B_CLK pin, so the timing record checks the arrival offset against B_BIST_CLK.
+- The four-state runs check function on the final netlist; the turnaround assertions exist only in the RTL.
+- Clock tree walks stand in several scripts (flow/gate_balance.tcl, flow/cts_repair.tcl, the power and timing records,
+  flow/domains.tcl), and the tree stage's balance rests on a global route of the whole tile.
+- Release 1.2's open items on test (gate enables and latches untested by scan, review finding G3), on `ring_out_data`'s
+  idle value, and on the estimates of SPEF, power and IR stand unchanged.
 
 ## Release 1.2
 
