@@ -299,7 +299,8 @@ cycle, and found H3 to H10. Each finding is given below with its covering test o
      - No stage is added in the loop (section 19.8). Any later stage there is paid for by starting the next step
        earlier. Assertions hold last read to first accumulate at 17 cycles or fewer.
      - assertions of section 19.8 in every testbench run; workload run bit-exact against the model
-     - open
+     - passes: the four turnaround assertions in every run of the testbench (sign-off bench of runs l4f and tp1;
+       workload run 199 bounds checked), five turnaround faults caught (specification 19.8)
    * - H2
      - The memory test reads of the trace buffers run on ``clk`` (6.95 ns late-derated clock-to-output), and a compare
        behind the read select one ``clk`` period later missed setup by about 0.8 ns on 6 x 32 endpoints at 7.692 ns.
@@ -308,7 +309,9 @@ cycle, and found H3 to H10. Each finding is given below with its covering test o
        cycle after its own read (section 19.6).
      - sign-off setup at 130 MHz on the ``read_data`` endpoints (timing record); memory test runs of both testbenches
        on the RTL and the final netlist with their bad inputs
-     - open
+     - passes: sign-off setup at 130 MHz on the ``read_data`` endpoints (run tp1, worst setup +0.428 ns over the tile),
+       the memory fault testbench's trace runs and the testbench's ``mbist`` run on the RTL, and the gate-level runs on
+       layout l4 (run l4f)
    * - H3
      - The capture stage moved every step one ``clk`` later after its hub handshake, so the testbench's trace collision
        sweep, which computes the colliding read from 6 K + 15 cycles, would see each switch one offset late.
@@ -316,7 +319,7 @@ cycle, and found H3 to H10. Each finding is given below with its covering test o
      - The head register loads the capture register directly when the entry is empty, so handshake to head stays 2
        cycles and the probe word 6 K + 15 (section 19.3).
      - testbench ``trace`` (collision sweep, all six buffers, both ``clk`` phases); hub assertions
-     - open
+     - passes: testbench ``trace`` with all six probes at the release 1.2 offsets (sign-off bench of runs l4f and tp1)
    * - H4
      - An empty cycle after every trace test read made each trace phase 7,680 cycles long, and the memory test then
        outlasted the 3,216 status reads that the memory fault testbench allows (release 1.2 finishes at read 3,208).
@@ -324,7 +327,7 @@ cycle, and found H3 to H10. Each finding is given below with its covering test o
      - No empty cycle. The last March element, the only one with back-to-back reads, alternates the port on
        consecutive reads in a trace phase, so the length stays 5,120 cycles a phase (section 19.6).
      - memory fault testbench ``trace`` and ``bank`` runs; testbench ``mbist``
-     - open
+     - passes: the memory fault testbench's trace runs reach done at status read 3,208 of 3,216, as in release 1.2
    * - H5
      - The worst path of run base130 (-0.750 ns) seemed to lie outside the four path classes.
      - medium
@@ -338,7 +341,7 @@ cycle, and found H3 to H10. Each finding is given below with its covering test o
      - medium
      - Derivation in section 19.12 from the sink map of the first release 1.3 placement.
      - tree-stage and sign-off clock figures of the release 1.3 layout
-     - open
+     - fixed: section 19.12 and run records k7 and tn1
    * - H7
      - The two-cycle exception was written on ``clk`` alone, and a hold multiplier without ``-end`` moves the check by an
        ``aclk`` period on register port reads.
@@ -346,23 +349,24 @@ cycle, and found H3 to H10. Each finding is given below with its covering test o
      - ``set_multicycle_path 2 -setup -end`` and ``1 -hold -end`` through the trace macros' outputs to their own
        wrapper's ``read_data``, for launches on both clocks (section 19.9).
      - sign-off exceptions and sdc checks at both grades
-     - open
+     - passes: sign-off exceptions and sdc checks at both grades (runs l4f and tp1), 192 setup and 192 hold paths
+       matched; the timing record checks the B_CLK to B_BIST_CLK offset
    * - H8
      - The new always-on gate enables left out the domain's reset term that section 18.6.10 requires.
      - low
      - ``~rst_n`` in every new enable.
      - four-state runs of the testbench
-     - open
+     - passes: gate-level runs of sign-off from random and all-ones starts on layout l4 (run l4f)
    * - H9
      - The interface text said ``hub_in_ready`` falls for one cycle while one word is held; with the new rule it
        alternates, and the capture flops clock in every cycle with the buffer empty.
      - low
      - Interface text corrected, power estimate given for the workload only.
      - text; power record
-     - open
+     - fixed (interface section 1, specification 19.11)
    * - H10
      - Section 9 still said that each trace wrapper compares one cycle after the read.
      - low
      - Section 9 points to section 19.6.
      - text
-     - open
+     - fixed

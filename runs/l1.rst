@@ -56,5 +56,9 @@ goal    +0.10       +0.03      3.0        0.45        0.25       22.0
 3 What was not checked
 ======================
 
-DRC, LVS, antennas, IR drop, equivalence, the gate-level runs and the faults were not run on l1 to l3. The full sign-off
-at 130 MHz on l4 and the checks at 115 MHz are recorded with the release's signing run.
+DRC, LVS, antennas, IR drop, equivalence, the gate-level runs and the faults were not run on l1 to l3. Run l4f is the
+whole sign-off at 130 MHz on layout l4 (commit d049603, 62 minutes): every check passed but ``record``, which had no
+row for the new configuration yet (SIGNOFF FAIL, 30 passed; frozen, levels and faults not applicable, since the faults
+stand in the 115 MHz configuration). It read DRC 0, LVS 11 of 11, IR drop 0.177%, coverage 99.1% of lines and 98.3% of
+branches, mutants 29 of 30 and 17 of 20 (survivors 16, 90, 100 and 109), and every goal of release 1.3 met. At 115 MHz
+l4 read 17.63 mW, setup +1.277 ns and hold +0.039 ns (subset).

@@ -66,3 +66,4 @@ tn1,2026-12-25,8fa58af,eco,4,0.008,,0.050,,,,,l4 with the north band's clk loads
 tn2,2026-12-25,8d6f4f2,eco,4,0.214,,0.067,,0,,,the west head on its own held root and the taps and east head on a second root: clock latency 2.533 (l4 2.903); clock skew 0.328; port skew 0.143; 20.43 mW; one solver buffer; hub registers -0.116 to +0.001 off the clk mean; run tn1
 tn3,2026-12-25,8d6f4f2,eco,4,-0.164,,0.034,,0,,,tn2 with a buf_1 at the clock pin of hub port registers leading the clk mean by 0.04 ns (change not kept): clock latency 2.512; hub registers -0.063 to +0.018; setup misses at u_rst_core to u_regs.s_axi_rdata[19] through a data path with 1.3 ns slews; run tn1
 tp1,2026-12-25,ecad21a,eco,4,0.428,,0.039,,,,,tn2 with the north-band taps and the aclk trunk on sg13g2_buf_8: solver-off always-on 4.300 mW at 130 MHz (tn2 4.685); 19.59 mW; latency 2.447; clock skew 0.308; port skew 0.170; every hub register within 0.1 ns of the clk mean; final layout of release 1.3; run tn1
+l4f,2026-12-25,d049603,sign-off 130,4,0.274,,0.039,,0,827011,34197,whole sign-off at 130 MHz on layout l4: SIGNOFF FAIL on record alone (no row for mullein_hil_130 yet); 30 checks pass; DRC 0; LVS 11/11; IR 0.177%; mutants 29/30 and 17/20; every 1.3 goal met; 62 min; run l1

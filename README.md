@@ -185,7 +185,7 @@ The test command, which `.ci/run` calls on every landing, is
     make ci
 
 It runs the lock, design, testbench, coverage and mutant checks of sign-off, the flow from synthesis through global
-placement, an early sign-off of the placed design in every mode, the equivalence of the placed netlist with the RTL (and
+placement at 130 MHz, an early sign-off of the placed design in every mode at both grades, the equivalence of the placed netlist with the RTL (and
 once with a swapped gate, which must fail), and the floorplan, scan and isolation checks of the placed design with their
 bad inputs, and the unreached-macro runs on the RTL with their bad input. It takes about ten minutes at 8 threads.
 
@@ -194,18 +194,18 @@ Other targets are listed below.
 | target | result |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the layout stages, each restarting from the saved database of the stage before; a stage runs again only when the checksum of its inputs changes |
-| `make eco` | the scripted ECO on the routed database (clock offset corrections, hold, trace-row buffers, slew and load on extracted parasitics) |
+| `make eco` | the scripted ECO on the routed database (hold, trace-row buffers, slew and load on extracted parasitics) |
 | `make eco-picture` | the picture of the final layout after the ECO (doc/layout.png) |
 | `make views` | hand-off views in build/views/ (see the release section) |
 | `make views-checks`, `views-update` | the abstract against the final DEF and the timing models against flat timing, each with a bad input; copying the rebuilt LEF and Liberty into views/ |
 | `make checks`, `make checks-bad` | the project's own checks on a layout and its netlist (floorplan, isolation, power intent, four-state runs, memory test, scan flush), and each on a bad input, where it must fail |
-| `make timing-record`, `power-record` | the worst paths, insertion delays, port register skew and clock gate enable slacks, and the power by supply net, clock gate and unit with the solver on, off and off with the ring forwarding, of the signing run (the solver-off power is held to 4.0 mW) |
-| `make signoff` | everything from a clean checkout to the ECO'd GDS and the views, then the whole sign-off run, the own checks and the records |
-| `make release` | the release bars of sign-off on the build of `make signoff` |
+| `make timing-record`, `power-record` | the worst paths, insertion delays, port register skew and clock gate enable slacks, and the power by supply net, clock gate and unit with the solver on, off and off with the ring forwarding, of the signing run at each grade (`GRADE=130` for 130 MHz; the solver-off power is held to 4.0 mW at 115 MHz and 4.5 mW at 130 MHz) |
+| `make signoff` | everything from a clean checkout to the ECO'd GDS and the views, then the whole sign-off run at 115 MHz and at 130 MHz, the own checks and the records of both grades |
+| `make release` | the release bars of both configurations on the build of `make signoff` |
 | `make unreached`, `unreached-bad` | the second testbench with one bank's and one trace buffer's test commands held off, on the RTL, and on a copy without the compared bits, where each must fail (part of `make ci`) |
 | `make sim-power`, `sim-power-bad` | the testbench's power-down and power-up run in four states on the final netlist, and on a copy with one gate enable cut (part of `make checks`) |
-| `make pins-record`, `pins-record-bad` | the abstract's outline, pins and supply pins against release 1.1's (views/1.1), and two bad copies |
-| `make views-diff`, `views-diff-bad` | every timing model arc against release 1.1's, and a cut model that must fail |
+| `make pins-record`, `pins-record-bad` | the abstract's outline, pins and supply pins against release 1.2's (views/1.2), and two bad copies |
+| `make views-diff`, `views-diff-bad` | every timing model arc against release 1.2's, and a cut model that must fail |
 | `make register-activity`, `register-activity-bad` | register power from sign-off's instance table against change counts of the testbench's workload and power runs (run g1) |
 
 ## Documents
