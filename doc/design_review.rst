@@ -299,7 +299,7 @@ cycle, and found H3 to H10. Each finding is given below with its covering test o
      - No stage is added in the loop (section 19.8). Any later stage there is paid for by starting the next step
        earlier. Assertions hold last read to first accumulate at 17 cycles or fewer.
      - assertions of section 19.8 in every testbench run; workload run bit-exact against the model
-     - passes: the four turnaround assertions in every run of the testbench (sign-off bench of runs l4f and tp1;
+     - passes: the four turnaround assertions in every run of the testbench (sign-off bench of runs l4f, tp1 and so12;
        workload run 199 bounds checked), five turnaround faults caught (specification 19.8)
    * - H2
      - The memory test reads of the trace buffers run on ``clk`` (6.95 ns late-derated clock-to-output), and a compare
@@ -319,7 +319,7 @@ cycle, and found H3 to H10. Each finding is given below with its covering test o
      - The head register loads the capture register directly when the entry is empty, so handshake to head stays 2
        cycles and the probe word 6 K + 15 (section 19.3).
      - testbench ``trace`` (collision sweep, all six buffers, both ``clk`` phases); hub assertions
-     - passes: testbench ``trace`` with all six probes at the release 1.2 offsets (sign-off bench of runs l4f and tp1)
+     - passes: testbench ``trace`` with all six probes at the release 1.2 offsets (sign-off bench of runs l4f, tp1 and so12)
    * - H4
      - An empty cycle after every trace test read made each trace phase 7,680 cycles long, and the memory test then
        outlasted the 3,216 status reads that the memory fault testbench allows (release 1.2 finishes at read 3,208).
@@ -349,14 +349,14 @@ cycle, and found H3 to H10. Each finding is given below with its covering test o
      - ``set_multicycle_path 2 -setup -end`` and ``1 -hold -end`` through the trace macros' outputs to their own
        wrapper's ``read_data``, for launches on both clocks (section 19.9).
      - sign-off exceptions and sdc checks at both grades
-     - passes: sign-off exceptions and sdc checks at both grades (runs l4f and tp1), 192 setup and 192 hold paths
+     - passes: sign-off exceptions and sdc checks at both grades (runs l4f, tp1 and so12), 192 setup and 192 hold paths
        matched; the timing record checks the B_CLK to B_BIST_CLK offset
    * - H8
      - The new always-on gate enables left out the domain's reset term that section 18.6.10 requires.
      - low
      - ``~rst_n`` in every new enable.
      - four-state runs of the testbench
-     - passes: gate-level runs of sign-off from random and all-ones starts on layout l4 (run l4f)
+     - passes: gate-level runs of sign-off from random and all-ones starts on layouts l4 and tp1 (runs l4f and so12)
    * - H9
      - The interface text said ``hub_in_ready`` falls for one cycle while one word is held; with the new rule it
        alternates, and the capture flops clock in every cycle with the buffer empty.

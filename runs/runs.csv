@@ -67,3 +67,6 @@ tn2,2026-12-25,8d6f4f2,eco,4,0.214,,0.067,,0,,,the west head on its own held roo
 tn3,2026-12-25,8d6f4f2,eco,4,-0.164,,0.034,,0,,,tn2 with a buf_1 at the clock pin of hub port registers leading the clk mean by 0.04 ns (change not kept): clock latency 2.512; hub registers -0.063 to +0.018; setup misses at u_rst_core to u_regs.s_axi_rdata[19] through a data path with 1.3 ns slews; run tn1
 tp1,2026-12-25,ecad21a,eco,4,0.428,,0.039,,,,,tn2 with the north-band taps and the aclk trunk on sg13g2_buf_8: solver-off always-on 4.300 mW at 130 MHz (tn2 4.685); 19.59 mW; latency 2.447; clock skew 0.308; port skew 0.170; every hub register within 0.1 ns of the clk mean; final layout of release 1.3; run tn1
 l4f,2026-12-25,d049603,sign-off 130,4,0.274,,0.039,,0,827011,34197,whole sign-off at 130 MHz on layout l4: SIGNOFF FAIL on record alone (no row for mullein_hil_130 yet); 30 checks pass; DRC 0; LVS 11/11; IR 0.177%; mutants 29/30 and 17/20; every 1.3 goal met; 62 min; run l1
+so11,2026-12-25,4bdd670,sign-off,4,1.217,,0.067,,,,,make signoff from a clean clone on layout tn2: stopped during the 115 MHz run once the power record read tn2's solver-off always-on power at 4.685 mW (130 MHz) over the goal; run tn1
+so12,2026-12-25,373f03d,sign-off,4,0.428,,0.039,,0,831919,34197,make signoff from a clean clone in 95 min: SIGNOFF PASS at 115 MHz (32 pass) and at 130 MHz (31 pass); DEF equal to tp1; own checks pass; 41 bad inputs caught; 19.59 mW at 130 MHz and 17.33 at 115; solver-off 4.30 and 3.80 mW; run so12
+rel7,2026-12-25,373f03d,release,4,0.428,,0.039,,0,831919,34197,make release on the so12 build: SIGNOFF PASS at the release bars at 115 MHz (32 pass) and 130 MHz (31 pass); 23 min (first attempt: faults check failed on a full disk); run so12

@@ -17,7 +17,13 @@ the clamp rows on the fence, and the fenced solver region with the four banks at
 
 ## Status
 
-Release 1.3 is **SIGNOFF_VERDICT_PLACEHOLDER**
+Release 1.3 is **signed off** at both grades. `make signoff` from a clean checkout of commit 373f03d (run so12, 95 min
+at 8 threads) ended SIGNOFF PASS for configuration `mullein_hil` at 115 MHz (32 checks passed, frozen and levels not
+applicable) and for `mullein_hil_130` at 130 MHz (31 passed; frozen, levels and faults not applicable, since the faults
+stand in the 115 MHz configuration), and every own check passed with each of its 41 bad inputs caught. `signoff run --release` of both configurations on that build (`make release`, run rel7, 23 min) passed as well.
+Every goal of the release is met at 130 MHz and release 1.2's goals hold at 115 MHz (table in the release 1.3 section).
+tb/pending is empty. The layout is that of run tp1 (final DEF sha256 8f392ad2...), which the clean run rebuilt bit for
+bit. Later commits change documents only.
 
 Release 1.2 is signed off at 115 MHz and is rebuilt from commit 0ed2fe3 (check it out and run `make signoff`), whose README
 gives its figures and runs (so10, rel6); its abstract and timing models stay in `views/1.2` for comparison. Releases 1.0
@@ -34,21 +40,23 @@ decided something.
 | step length | 24 ceil(24/L) + 17 = 161 cycles at L = 4 | 156 cycles back to back; turnaround held at 17 cycles by assertion | bench |
 | die area goal | at most 3,420,000 um2 | 3,419,600 um2, outline of release 1.0 | placement |
 | lanes and macros | 4 to 8 lanes, LANES + 6 macros | 4 lanes, 10 macros | |
-| cells | about 31,000 planned, ceiling 62,000 | 35,626 synthesized, 34,197 logic cells | l4f |
+| cells | about 31,000 planned, ceiling 62,000 | 35,626 synthesized, 34,197 logic cells | so12 |
 | outline | 3:2, long side north | die 2256.0 x 1515.8 um, equal to release 1.2's abstract | pins record |
 | hub, ring, register port budgets | 65%, 45%, 50% of the period outside (115 MHz); 5.65, 3.9, 8.7 ns (130 MHz) | SDC budgets from the mean clock arrival, met in every mode; port register skew 0.170 ns | tp1 |
 | pins | hub and register port north, ring in west and out east in the always-on strip | equal to release 1.2's abstract | pins record |
-| layers | Metal1 to TopMetal1 | no wire, via or pin on TopMetal2 | l4f (routing) |
+| layers | Metal1 to TopMetal1 | no wire, via or pin on TopMetal2 | so12 (routing) |
 | supply taps | four a rail, six for VSS | feed points of release 1.2, supply pins equal to its abstract | pins record |
-| static IR drop | 1.6% at the workload power (2% at 1.25 times) | 0.177% worst (layout l4) | l4f |
+| static IR drop | 1.6% at the workload power (2% at 1.25 times) | 0.139% worst at 115 MHz | so12 |
 | power, heaviest workload | | 17.33 mW at 115 MHz, 19.59 mW at 130 MHz | tp1 record |
-| DRC, LVS | no violation | 0 DRC violations, LVS 11 of 11 (layout l4) | l4f |
+| DRC, LVS | no violation | 0 DRC violations, LVS 11 of 11 | so12 |
 | scan | twelve chains, at most 800 flops, one domain and clock each | always-on ``clk`` chains at 796 and 795 flops | own checks |
 | isolation | every solver output through an always-on clamp | 60 clamps, no direct read | own checks |
-| testbench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.1% lines, 98.3% branches; 29 of 30 and 17 of 20 mutants (layout l4's run) | l4f |
+| testbench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.5% lines, 98.7% branches; 29 of 30 and 17 of 20 mutants; 28 deliberate faults caught | so12 |
 
-Runs l4f and so11 are sign-off runs of this release: l4f the whole sign-off at 130 MHz on layout l4, which differs from
-the final layout tp1 only in the tree stage, and so11 the signing run of `make signoff` from a clean checkout.
+Runs l4f and so12 are sign-off runs of this release: l4f the whole sign-off at 130 MHz on layout l4, which differs from
+the final layout tp1 only in the tree stage, and so12 the signing run of `make signoff` from a clean checkout. Run so11,
+the same on layout tn2, was stopped when the project's power record read that layout's always-on power with the solver
+off over its goal (run record tn1, section 5).
 
 ## Release 1.3
 
@@ -105,7 +113,7 @@ Open and listed plainly for release 1.3:
 - The path from `u_rst_core.stage_second` to `u_regs.s_axi_rdata` carries 0.6 to 1.3 ns slews after repair, and its
   slack moved between -0.164 and +0.428 ns over runs l3 to tp1; it was the worst setup path of layouts l3 to tn3.
 - Mutants 16 (the memory test's command port inverted) and 90 (the DRAIN case of the memory test's timer) survive
-  besides release 1.2's 100 and 109 (run l4f); the locked testbench cannot be changed, so they stand.
+  besides release 1.2's 100 and 109 (runs l4f and so12); the locked testbench cannot be changed, so they stand.
 - The trace buffers' memory test relies on the kit's model holding a port's output through a write with the read
   enable low (specification 19.6), which no datasheet figure confirms. A memory test read of port B is timed from the
   B_CLK pin, so the timing record checks the arrival offset against B_BIST_CLK.
@@ -114,6 +122,8 @@ Open and listed plainly for release 1.3:
   flow/domains.tcl), and the tree stage's balance rests on a global route of the whole tile.
 - Release 1.2's open items on test (gate enables and latches untested by scan, review finding G3), on `ring_out_data`'s
   idle value, and on the estimates of SPEF, power and IR stand unchanged.
+- Sign-off's equivalence check notes that 444 of 22,863 compare points rest on 20,000 random cycles rather than a proof
+  (run so12).
 
 ## Release 1.2
 
