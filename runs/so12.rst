@@ -1,6 +1,6 @@
-==================================================
+===================================================
 Run so12: signing run of release 1.3 at both grades
-==================================================
+===================================================
 
 ``make signoff THREADS=8`` ran from a clean clone of commit 373f03d, with ``build/`` a link to an empty folder, in 95
 minutes. It rebuilt the tile from the RTL to the ECO'd GDS and the views, and wrote the final DEF of run tp1 again (sha256
