@@ -60,7 +60,9 @@ region, of the always-on ``clk`` registers and of the ``aclk`` registers at the 
 =====  ==============================================  ====================  ====================  ====================
 Run    Change                                          Tree stage (ns)       Global route (ns)     Routed (ns)
 =====  ==============================================  ====================  ====================  ====================
-k1     trunk cells fixed in place                      stopped: a fixed trunk cell overlapped the ``aclk`` root
+k1     trunk cells fixed in place; stopped, a      not read              not read              not read
+       fixed trunk cell overlapped the ``aclk``
+       root
 k2     trunk cells held but legalized, 12 ``aclk``     2.33 / 2.35 / 2.32    2.24 / 2.43 / 2.36    1.82 / 1.99 / 1.85
        stages
 k3     clock nets above leaves on Metal4 and up,       not read              2.23 / 2.30 / 2.30    1.78 / 1.89 / 1.85

@@ -1,6 +1,6 @@
-=========================================================
+==========================================================
 Runs l1 to l4: the first layouts of release 1.3 at 130 MHz
-=========================================================
+==========================================================
 
 Layouts l1 to l4 are the release 1.3 RTL (hub capture and output stages, two-cycle trace reads, turnaround assertions)
 built for 130 MHz with the designed clock tree, each by ``make eco`` at 8 threads in about 6 minutes from synthesis (3
