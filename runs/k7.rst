@@ -60,7 +60,7 @@ region, of the always-on ``clk`` registers and of the ``aclk`` registers at the 
 =====  ==============================================  ====================  ====================  ====================
 Run    Change                                          Tree stage (ns)       Global route (ns)     Routed (ns)
 =====  ==============================================  ====================  ====================  ====================
-k1     trunk cells fixed in place; stopped, a      not read              not read              not read
+k1     trunk cells fixed in place; stopped, a          not read              not read              not read
        fixed trunk cell overlapped the ``aclk``
        root
 k2     trunk cells held but legalized, 12 ``aclk``     2.33 / 2.35 / 2.32    2.24 / 2.43 / 2.36    1.82 / 1.99 / 1.85
