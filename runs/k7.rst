@@ -91,11 +91,11 @@ clock_latency_ns                 2.512        2.428        3.0
 ``clk`` mean, slow / fast        2.426/1.044  2.428/1.046
 always-on mean, slow / fast      2.403/1.011  2.380/1.001
 ``aclk`` mean, slow / fast       2.512/1.105  2.415/1.064
-clock_skew_ns                    0.442        0.311       0.45
-port_skew_ns                     0.140        0.143       0.25
-clock_slew_ps (typical)          65.3         66.2       150
-hold_slack_ns                    0.049        0.039       0.03
-setup_slack_ns                   -0.567       -0.538      0.10
+clock_skew_ns                    0.442        0.311        0.45
+port_skew_ns                     0.140        0.143        0.25
+clock_slew_ps (typical)          65.3         66.2         150
+hold_slack_ns                    0.049        0.039        0.03
+setup_slack_ns                   -0.567       -0.538       0.10
 ===============================  ===========  ===========  ======
 
 Every endpoint of k6 with less than 0.10 ns of setup at the slow corner (268 in ``func``, 214 of them missing) lies in
