@@ -61,10 +61,10 @@ proc load_location {iterm} {
   return [centre_of [$iterm getInst]]
 }
 
-# A buffer of the trunk at a planned point, snapped to the rows, driving
-# the given load pins. Where its net runs along the trunk, the net is
-# kept on the trunk layers.
-proc trunk_buffer {name location loads {layers ""} {held 0}} {
+# A buffer of the given cell at a planned point, snapped to the rows,
+# driving the given load pins. Where its net runs along the trunk, the net
+# is kept on the trunk layers.
+proc trunk_buffer {name cell location loads {layers ""} {held 0}} {
   lassign $location x y
   set row   [lindex [$::block getRows] 0]
   set site  [[$row getSite] getWidth]
@@ -72,7 +72,7 @@ proc trunk_buffer {name location loads {layers ""} {held 0}} {
   set origin_y [[$::block getCoreArea] yMin]
   set x [expr {round($x * $::dbu / $site) * $site}]
   set y [expr {$origin_y + round(($y * $::dbu - $origin_y) / $pitch) * $pitch}]
-  set inst [insert_buffer -buffer_cell $::trunk_cell -load_pins [get_pins $loads] \
+  set inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] \
     -location [list [um $x] [um $y]] -buffer_name $name -net_name $name]
   set odb [$::block findInst [get_full_name $inst]]
   $odb setLocation $x $y
@@ -151,11 +151,16 @@ utl::info FLW 943 [format "channels at x = %.1f and %.1f um, trunk heads at y = 
   $west_x $east_x $head_y $foot_y]
 
 # ------------------------------------------------------------------ trunk cells and layers
-# Trunks use the strongest buffer. Metal5 carries them across the strip
-# and TopMetal1 down the channels, both several times less resistive
-# than the lower layers, and the estimates price them there.
+# The clk trunk, which sets the solver's depth, uses the strongest buffer.
+# The north-band taps and the aclk trunk run with the solver off, and on
+# sg13g2_buf_16 they took the always-on power with the solver off over
+# its goal (layout tn2: 4.685 mW at 130 MHz against 4.5), so they use
+# sg13g2_buf_8. Metal5 carries the trunks across the strip and TopMetal1
+# down the channels, both several times less resistive than the lower
+# layers, and the estimates price them there.
 
-set ::trunk_cell   sg13g2_buf_16
+set trunk_cell     sg13g2_buf_16
+set tap_cell       sg13g2_buf_8
 set ::trunk_cells  {}
 set ::trunk_held   {}
 set trunk_layers   Metal5-TopMetal1
@@ -224,10 +229,10 @@ foreach iterm [clock_loads $clk_net] {
   lappend ${nearer}_loads [pin_name $iterm]
 }
 
-set west_foot [trunk_buffer clk_trunk_west_foot [list $west_x $foot_y] $west_loads]
-set east_foot [trunk_buffer clk_trunk_east_foot [list $east_x $foot_y] $east_loads]
-set west_head [trunk_buffer clk_trunk_west_head [list $west_x $head_y] [pin_name [$west_foot findITerm A]] $trunk_layers 1]
-set east_head [trunk_buffer clk_trunk_east_head [list $east_x $head_y] [pin_name [$east_foot findITerm A]] $trunk_layers 1]
+set west_foot [trunk_buffer clk_trunk_west_foot $trunk_cell [list $west_x $foot_y] $west_loads]
+set east_foot [trunk_buffer clk_trunk_east_foot $trunk_cell [list $east_x $foot_y] $east_loads]
+set west_head [trunk_buffer clk_trunk_west_head $trunk_cell [list $west_x $head_y] [pin_name [$west_foot findITerm A]] $trunk_layers 1]
+set east_head [trunk_buffer clk_trunk_east_head $trunk_cell [list $east_x $head_y] [pin_name [$east_foot findITerm A]] $trunk_layers 1]
 
 # ------------------------------------------------------------------ north band taps
 # Left on the port, the north band's loads hung on a chain of eleven
@@ -235,13 +240,7 @@ set east_head [trunk_buffer clk_trunk_east_head [list $east_x $head_y] [pin_name
 # (layout l4). The band is therefore cut into spans of the tap spacing,
 # and each span's loads hang on a tap at their centre.
 
-# The taps and the aclk trunk run with the solver off, and their
-# sg13g2_buf_16 took the always-on power with the solver off over its
-# goal (layout tn2: 4.685 mW at 130 MHz against 4.5), so they are built
-# from sg13g2_buf_8; the clk trunk that sets the solver's depth keeps the
-# strongest buffer.
 set tap_spacing 200.0
-set ::trunk_cell sg13g2_buf_8
 set west_edge [tcl::mathfunc::min {*}[lmap load $north_loads {lindex $load 1}]]
 set spans {}
 foreach load $north_loads {
@@ -257,7 +256,7 @@ dict for {span loads} $spans {
     set sum_y [expr {$sum_y + [lindex $load 2]}]
   }
   set centre [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
-  set tap [trunk_buffer clk_tap_$span $centre [lmap load $loads {lindex $load 0}]]
+  set tap [trunk_buffer clk_tap_$span $tap_cell $centre [lmap load $loads {lindex $load 0}]]
   lappend taps [pin_name [$tap findITerm A]]
   utl::info FLW 948 [format "clk tap %d at x = %.1f, y = %.1f um: %d loads" $span {*}$centre [llength $loads]]
 }
@@ -266,10 +265,9 @@ dict for {span loads} $spans {
 # of the builder's on it added two stages to the deepest branch (layout
 # l4). The east head and the taps stand on a second root beside it,
 # whose net the builder delays to balance them against the solver.
-set ::trunk_cell sg13g2_buf_16
-set root [trunk_buffer clk_trunk_root [list $pin_x [expr {$pin_y - 20.0}]] \
+set root [trunk_buffer clk_trunk_root $trunk_cell [list $pin_x [expr {$pin_y - 20.0}]] \
   [pin_name [$west_head findITerm A]] $trunk_layers 1]
-set north [trunk_buffer clk_trunk_north [list [expr {$pin_x + 20.0}] [expr {$pin_y - 20.0}]] \
+set north [trunk_buffer clk_trunk_north $trunk_cell [list [expr {$pin_x + 20.0}] [expr {$pin_y - 20.0}]] \
   [list [pin_name [$east_head findITerm A]] {*}$taps]]
 utl::info FLW 946 "clk trunk: two roots, two heads, two feet and [llength $taps] taps; [llength $west_loads] loads\
   on the west foot, [llength $east_loads] on the east foot, [llength $north_loads] on the taps"
@@ -279,14 +277,12 @@ utl::info FLW 946 "clk trunk: two roots, two heads, two feet and [llength $taps]
 # trace buffers, both close to its pin, yet it is timed together with
 # clk, whose solver branch is the deepest of the tile. Its trunk
 # therefore takes the same channels and layers as the clk trunk, on the
-# taps' sg13g2_buf_8:
-# from the pin down the west channel, along the south band, up the east
-# channel and back along the north band to the centre of its registers,
-# with a buffer every planned spacing. Its delay then follows that of
-# the clk trunk from corner to corner and from estimate to routed wire.
+# taps' cell: from the pin down the west channel, along the south band,
+# up the east channel and back along the north band to the centre of its
+# registers, with a buffer every planned spacing. Its wire delay then
+# follows that of the clk trunk from estimate to routed wire.
 # The builder grows the aclk tree from the last stage.
 
-set ::trunk_cell sg13g2_buf_8
 set aclk_net [port_net aclk]
 set sum_x 0.0
 set sum_y 0.0
@@ -334,7 +330,7 @@ set loads [lmap iterm [clock_loads $aclk_net] {pin_name $iterm}]
 for {set stage $stages} {$stage >= 0} {incr stage -1} {
   set point [route_point $route $lengths [expr {$length * $stage / $stages}]]
   set layers [expr {$stage == $stages ? "" : $trunk_layers}]
-  set cell [trunk_buffer aclk_trunk_$stage $point $loads $layers [expr {$stage < $stages}]]
+  set cell [trunk_buffer aclk_trunk_$stage $tap_cell $point $loads $layers [expr {$stage < $stages}]]
   set loads [list [pin_name [$cell findITerm A]]]
 }
 utl::info FLW 947 [format "aclk trunk: %d stages over %.0f um, %.0f um apart" [expr {$stages + 1}] $length \
