@@ -23,7 +23,8 @@ applicable) and for `mullein_hil_130` at 130 MHz (31 passed; frozen, levels and 
 stand in the 115 MHz configuration), and every own check passed with each of its 41 bad inputs caught. `signoff run --release` of both configurations on that build (`make release`, run rel7, 23 min) passed as well.
 Every goal of the release is met at 130 MHz and release 1.2's goals hold at 115 MHz (table in the release 1.3 section).
 tb/pending is empty. The layout is that of run tp1 (final DEF sha256 8f392ad2...), which the clean run rebuilt bit for
-bit. Later commits change documents only.
+bit. Later commits change documents, and the clock tree script in form only (commit 86b1d92: the tree
+stage wrote the same database again, and the final DEF is unchanged).
 
 Release 1.2 is signed off at 115 MHz and is rebuilt from commit 0ed2fe3 (check it out and run `make signoff`), whose README
 gives its figures and runs (so10, rel6); its abstract and timing models stay in `views/1.2` for comparison. Releases 1.0
