@@ -71,6 +71,14 @@ cp -r "$synth_dir/stages" "$work/in/stages"
   echo "constants: {scan_en: 0, test_mode: 0}"
   echo "hints: ['in/stages']"
   echo "threads: 4"
+  # The swapped gate of the bad input is searched from a reset: from any
+  # power-up, eqcheck found it in one run and ended undecided (exit 2,
+  # asking for the reset) in another on the same netlist. The check of
+  # the real netlist keeps every power-up.
+  if [ "$mode" = "break" ]; then
+    echo "reset: {rst_n: 0, aresetn: 0}"
+    echo "reset_cycles: 8"
+  fi
   echo "budget_wall_s: 1200"
   echo "report_json: 'report.json'"
   echo "log_file: 'eqcheck.log'"
