@@ -125,6 +125,9 @@ Open and listed plainly for release 1.3:
   idle value, and on the estimates of SPEF, power and IR stand unchanged.
 - Sign-off's equivalence check notes that 444 of 22,863 compare points rest on 20,000 random cycles rather than a proof
   (run so12).
+- The project's own equivalence check of the placed netlist proves it from every power-up, but its bad input (one
+  swapped gate) is searched from a reset since commit ef6249e: from any power-up the equivalence tool found that gate in
+  one CI run and ended undecided in another on the same netlist (tools/README.rst, section 5).
 
 ## Release 1.2
 
