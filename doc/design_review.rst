@@ -370,3 +370,69 @@ cycle, and found H3 to H10. Each finding is given below with its covering test o
      - Section 9 points to section 19.6.
      - text
      - fixed
+
+5 Releases 1.4 and 1.4.1 spare cells and a metal-only change
+============================================================
+
+The plan for releases 1.4 and 1.4.1 was reviewed before the specification was written, by working the spare cells, the
+metal-only rewiring of the 222 gates' test enables, shift and capture, the solver-off mode, the frozen check and the
+fault measurement through it. It found E1 to E5, which section 20 of the specification fixes. Release 1.4.1 is also the
+fix of finding G3 (section 3). Each finding is given below with its covering test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 28 18 13
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - State
+   * - E1
+     - A ``test_mode`` buffer in the south band that drives only test enables (the trace write gates of row 2) was to
+       take ``scan_en`` from the nearest ``scan_en`` net, which can be a solver net inside the fence. With the solver
+       off that net floats, so the trace write clocks go unknown and the buffer draws crowbar current, against the
+       acceptance case and the clamp rule.
+     - high
+     - The root of each domain's gate test enable subtree takes ``scan_en`` only from a leaf net of its own domain that
+       feeds flops behind one of its gates, and no other pin moves (section 20.2.1).
+     - isolation check on the changed layout with its bad input; four-state run with every solver output unknown on the
+       changed netlist
+     - open: release 1.4.1 not yet built
+   * - E2
+     - Behind a gate whose flops keep their load multiplexers (each history and source slot, and the shared gates), a
+       stuck-at-1 on the enable only adds edges at which every flop reloads its own value, so no pattern detects it. The
+       24 slot gates alone hold the figure to 420 of 444 (94.6%), under the goal of 95%.
+     - medium
+     - The goal counts only the faults not proven redundant, and the equivalence tool proves each redundant fault on a
+       netlist copy with that pin tied (section 20.3).
+     - scan capture simulation with its fault table and redundancy proofs, and its bad input
+     - open: release 1.4.1 not yet built
+   * - E3
+     - Repair splits the scan enable loads into leaf nets of eight, the kit's fanout limit, so one more test enable or
+       buffer input makes nine, and a metal-only change can add or resize no cell to repair that.
+     - medium
+     - Designed ``scan_en`` and ``test_mode`` trees with leaves of at most six loads, kept from repair, and no net of
+       the change above eight loads (sections 20.1.5 and 20.2.1).
+     - sign-off's fanout check on the changed layout at both grades; the spares record with its bad input
+     - open: release 1.4 not yet built
+   * - E4
+     - The frozen check compared the change with a release 1.4 rebuilt by make. A tool update or a rebuild that differs
+       moves a cell, the check still passes against that rebuild, and the new masks no longer fit the wafers built on
+       the released base.
+     - medium
+     - A base record of every instance and of each mask is committed at release with its generator. A change starts only
+       from a rebuild that equals it and stops otherwise (section 20.1.8).
+     - the change flow's comparison of the rebuilt start with the base record, with a moved cell as its bad input
+     - open: release 1.4 not yet built
+   * - E5
+     - A stuck-at forced on an enable net also reaches the valid chain that the net belongs to, so release 1.4 shows
+       detections with the test enables on ``test_mode``, and the bad input (one test enable left on ``test_mode``) can
+       pass.
+     - medium
+     - A fault ties the ``GATE`` pin of one gate in a netlist copy, and the bad input is a gate whose enable net has
+       other loads (section 20.3).
+     - scan capture simulation on release 1.4's netlist (no detection) and on the bad input (its enable faults
+       undetected)
+     - open: release 1.4 not yet built
