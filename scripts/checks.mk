@@ -35,12 +35,12 @@ SIM_SOURCES = $(SIM_NETLIST)
 SIM_HOOKS   = $(CHECK_DIR)/hooks
 endif
 
-.PHONY: checks check-floorplan-start check-floorplan check-isolation check-upf check-upf-bad \
-        sim-hooks sim-solver-off sim-reset-x sim-mbist sim-scan \
+.PHONY: checks check-floorplan-start check-floorplan check-isolation check-spares check-upf check-upf-bad \
+        check-spares-bad sim-hooks sim-solver-off sim-reset-x sim-mbist sim-scan \
         checks-bad check-floorplan-bad check-isolation-bad sim-solver-off-bad sim-reset-x-bad \
         sim-mbist-bad sim-scan-bad checks-case sim-power sim-power-bad
 
-checks: check-floorplan check-isolation check-upf sim-solver-off sim-reset-x sim-mbist sim-scan sim-power
+checks: check-floorplan check-isolation check-spares check-upf sim-solver-off sim-reset-x sim-mbist sim-scan sim-power
 
 # ------------------------------------------------------------------ layout
 
@@ -52,6 +52,9 @@ check-floorplan:
 
 check-isolation:
 	CHECK_DEF=$(PLACED_DEF) $(CHECK_OPENROAD) scripts/check_isolation.tcl
+
+check-spares:
+	CHECK_DEF=$(PLACED_DEF) $(CHECK_OPENROAD) scripts/check_spares.tcl
 
 # The power intent is read by the layout tool on the netlist.
 check-upf:
@@ -102,7 +105,7 @@ sim-scan:
 # Each check is run once on a copy of its input with one fault, and must
 # miss the named target there.
 
-checks-bad: check-floorplan-bad check-isolation-bad check-upf-bad sim-solver-off-bad sim-reset-x-bad sim-mbist-bad sim-scan-bad \
+checks-bad: check-floorplan-bad check-isolation-bad check-spares-bad check-upf-bad sim-solver-off-bad sim-reset-x-bad sim-mbist-bad sim-scan-bad \
             sim-power-bad
 
 check-floorplan-bad:
@@ -130,6 +133,17 @@ check-isolation-bad:
 	BAD_KIND=supply_swap CHECK_DEF=$(PLACED_DEF) BAD_DEF=$(CHECK_DIR)/bad/supply_swap.def $(CHECK_OPENROAD) scripts/derive_bad.tcl
 	CHECK_DEF=$(CHECK_DIR)/bad/supply_swap.def \
 	  scripts/expect_fail.sh "power pins on the wrong net" $(CHECK_OPENROAD) scripts/check_isolation.tcl
+
+# A spare gate whose output joins a logic net, and the solver group whose
+# loss leaves cells farthest from the others.
+check-spares-bad:
+	BAD_KIND=spare_joined CHECK_DEF=$(PLACED_DEF) BAD_DEF=$(CHECK_DIR)/bad/spare_joined.def $(CHECK_OPENROAD) scripts/derive_bad.tcl
+	CHECK_DEF=$(CHECK_DIR)/bad/spare_joined.def \
+	  scripts/expect_fail.sh "spare outputs with a load" $(CHECK_OPENROAD) scripts/check_spares.tcl
+	BAD_KIND=spare_group_removed CHECK_DEF=$(PLACED_DEF) BAD_DEF=$(CHECK_DIR)/bad/spare_group_removed.def \
+	  $(CHECK_OPENROAD) scripts/derive_bad.tcl
+	CHECK_DEF=$(CHECK_DIR)/bad/spare_group_removed.def \
+	  scripts/expect_fail.sh "reach in the solver fence" $(CHECK_OPENROAD) scripts/check_spares.tcl
 
 check-upf-bad:
 	@mkdir -p $(CHECK_DIR)/bad

@@ -270,6 +270,113 @@ switch $kind {
     set target [plain_name $inst]
     [$inst findITerm GATE] disconnect
   }
+  spare_joined {
+    # A spare gate's output joins the net of the nearest logic input, as a
+    # change would that used the spare and left it in the base record
+    set spare [first_inst [expr {[info exists ::env(BAD_SPARE)] ? $::env(BAD_SPARE) : {^spare_.*_nand2$}}]]
+    set target [plain_name $spare]
+    lassign [centre_of $spare] spare_x spare_y
+    set nearest NULL
+    set best inf
+    foreach inst [$block getInsts] {
+      if {[string match spare_* [plain_name $inst]] || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      lassign [centre_of $inst] x y
+      set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+      if {$distance >= $best} {
+        continue
+      }
+      foreach iterm [signal_pins $inst input] {
+        if {[$iterm getNet] ne "NULL"} {
+          set nearest $iterm
+          set best $distance
+          break
+        }
+      }
+    }
+    if {$nearest eq "NULL"} {
+      error "no logic input found near $target"
+    }
+    set output [lindex [signal_pins $spare output] 0]
+    $output disconnect
+    $output connect [$nearest getNet]
+    append target " on [plain_name [$nearest getNet]]"
+  }
+  spare_group_removed {
+    # The solver group whose loss leaves cells farthest from any other
+    # group is removed with its tie nets. The distance to a group is taken
+    # to its farthest cell, as the spares record takes it.
+    set members [dict create]
+    set cells {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP}} {
+        continue
+      }
+      if {[regexp {^(spare_solver_\d+)_} [plain_name $inst] -> key]} {
+        dict lappend members $key $inst
+      } elseif {[$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq "solver"} {
+        lappend cells [centre_of $inst]
+      }
+    }
+    if {[dict size $members] < 2} {
+      error "fewer than two solver spare groups"
+    }
+    set places {}
+    dict for {key insts} $members {
+      set sums [lmap inst $insts {
+        lassign [centre_of $inst] x y
+        list [expr {$x + $y}] [expr {$x - $y}] [expr {$y - $x}] [expr {-$x - $y}]
+      }]
+      lappend places [list $key {*}[lmap index {0 1 2 3} {tcl::mathfunc::min {*}[lmap sum $sums {lindex $sum $index}]}]]
+    }
+    set loss [dict create]
+    foreach cell $cells {
+      lassign $cell x y
+      set first inf
+      set second inf
+      set nearest ""
+      foreach place $places {
+        lassign $place key pp pm mp mm
+        set distance [expr {max($x + $y - $pp, $x - $y - $pm, $y - $x - $mp, -$x - $y - $mm)}]
+        if {$distance < $first} {
+          set second $first
+          set first $distance
+          set nearest $key
+        } elseif {$distance < $second} {
+          set second $distance
+        }
+      }
+      if {![dict exists $loss $nearest] || $second > [dict get $loss $nearest]} {
+        dict set loss $nearest $second
+      }
+    }
+    set key [expr {[info exists ::env(BAD_GROUP)] ? $::env(BAD_GROUP) : [lindex [lsort -real -decreasing -stride 2 -index 1 $loss] 0]}]
+    if {![dict exists $members $key]} {
+      error "no spare group named $key"
+    }
+    set target $key
+    if {[dict exists $loss $key]} {
+      append target [format " (its cells then lie up to %.1f um from a group)" [expr {[dict get $loss $key] / double($dbu)}]]
+    }
+    set nets {}
+    foreach inst [dict get $members $key] {
+      foreach iterm [signal_pins $inst output] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+    foreach inst [dict get $members $key] {
+      odb::dbInst_destroy $inst
+    }
+    foreach net [lsort -unique $nets] {
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
   default {
     error "unknown fault $kind"
   }
