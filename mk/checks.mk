@@ -79,7 +79,8 @@ ci: bench place early equiv equiv-fails placed-checks unreached unreached-bad
 # Everything from the checkout to the ECO'd GDS and the views, then the whole
 # sign-off run on that layout at each grade, the project's own checks on its
 # netlist and views, the unreached macro runs, the timing and power records
-# of both signing runs, and the pins and feed points against release 1.2's.
+# of both signing runs, the pins and feed points against release 1.2's, and
+# the base record of the final layout, read back and once with a moved cell.
 
 FINAL_LAYOUT := $(ECO_RESULTS)
 
@@ -93,6 +94,7 @@ signoff: eco views
 	$(MAKE) --no-print-directory timing-record timing-record-bad power-record power-record-bad
 	$(MAKE) --no-print-directory timing-record timing-record-bad power-record power-record-bad GRADE=130
 	$(MAKE) --no-print-directory pins-record pins-record-bad
+	$(MAKE) --no-print-directory base-record base-record-check base-record-bad BASE_RECORD=$(BASE_OUT)
 
 # The release bars of both configurations on the same build, after make signoff.
 

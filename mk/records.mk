@@ -142,3 +142,32 @@ pins-record-bad:
 	sed '/^  PIN VDD_SW$$/,/^  END VDD_SW$$/d' $(PINS_REFERENCE) > $(RECORD_DIR)/bad/no_switched_supply.lef
 	PINS_LEF=$(RECORD_DIR)/bad/no_switched_supply.lef PINS_REFERENCE=$(PINS_REFERENCE) \
 	  scripts/expect_fail.sh "supply pins" tclsh scripts/compare_lef.tcl
+
+# ------------------------------------------------------------------ base record
+# Every instance's name, master, location and orientation on the final
+# layout, fill included. The record of release 1.4 is committed as written
+# by base-record; a metal-only change starts only from a layout that equals
+# it, and base-record-check stops on any difference.
+
+BASE_LAYOUT ?= $(RECORD_LAYOUT)/6_final.def
+BASE_RECORD ?= views/1.4/$(TOP).base
+BASE_OUT    ?= $(RECORD_DIR)/base/$(TOP).base
+
+.PHONY: base-record base-record-check base-record-bad
+
+base-record:
+	@mkdir -p $(RECORD_DIR)
+	BASE_MODE=write BASE_DEF=$(BASE_LAYOUT) BASE_RECORD=$(BASE_OUT) $(RECORD_OPENROAD) scripts/base_record.tcl \
+	  > $(RECORD_DIR)/base_record.log 2>&1 || { tail -3 $(RECORD_DIR)/base_record.log; exit 1; }
+	@tail -1 $(RECORD_DIR)/base_record.log
+
+base-record-check:
+	BASE_DEF=$(BASE_LAYOUT) BASE_RECORD=$(BASE_RECORD) $(RECORD_OPENROAD) scripts/base_record.tcl
+
+# One hub register moved by a site.
+base-record-bad:
+	@mkdir -p $(RECORD_DIR)/bad
+	BAD_KIND=cell_moved CHECK_DEF=$(BASE_LAYOUT) BAD_DEF=$(RECORD_DIR)/bad/cell_moved.def \
+	  $(RECORD_OPENROAD) scripts/derive_bad.tcl
+	BASE_DEF=$(RECORD_DIR)/bad/cell_moved.def BASE_RECORD=$(BASE_RECORD) \
+	  scripts/expect_fail.sh "instances moved" $(RECORD_OPENROAD) scripts/base_record.tcl

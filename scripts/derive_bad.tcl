@@ -270,6 +270,15 @@ switch $kind {
     set target [plain_name $inst]
     [$inst findITerm GATE] disconnect
   }
+  cell_moved {
+    # One standard cell one site to the east, as a rebuild that differs
+    # from the base would place it
+    set inst [first_inst [expr {[info exists ::env(BAD_INSTANCE)] ? $::env(BAD_INSTANCE) : {^u_hub\.}}]]
+    set target [plain_name $inst]
+    set site [[lindex [$block getRows] 0] getSite]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + [$site getWidth]}] $y
+  }
   spare_joined {
     # A spare gate's output joins the net of the nearest logic input, as a
     # change would that used the spare and left it in the base record
