@@ -33,7 +33,8 @@ RECORD_SPEF_fast = $(RECORD_PARASITICS)/fast_1p32V_m40C.spef
 
 # ------------------------------------------------------------------ sessions
 # One session for each corner and mode: setup paths at the slow corner, hold
-# paths at the fast one, and the clock figures in the functional mode.
+# paths at the fast one, and the clock figures and the hub port registers in
+# the functional mode.
 
 RECORD_SESSIONS := $(foreach corner,$(RECORD_CORNERS),$(RECORD_MODES:%=$(RECORD_DIR)/timing/$(corner)_%.txt))
 
@@ -55,7 +56,8 @@ $(RECORD_DIR)/timing/%.txt: FORCE
 
 # ------------------------------------------------------------------ bad input
 # A session whose SPEF is missing must fail, and so must the trace buffers'
-# test clock check when it asks for 100 ns of slack beyond the offset.
+# test clock check when it asks for 100 ns of slack beyond the offset, and the
+# hub port registers against a limit of 1 ps.
 
 timing-record-bad:
 	@mkdir -p $(RECORD_DIR)/bad
@@ -67,6 +69,10 @@ timing-record-bad:
 	  RECORD_SPEF=$(RECORD_SPEF_slow) RECORD_LIBS="$(RECORD_LIBS_slow)" RECORD_TEST_CLOCK_MARGIN=100 \
 	  RECORD_SDC=$(call record_sdc,func) RECORD_OUT=$(RECORD_DIR)/bad/slow_func_margin.txt \
 	  scripts/expect_fail.sh "test clock offset" $(RECORD_OPENROAD) scripts/timing_record.tcl
+	RECORD_CORNER=fast RECORD_MODE=func RECORD_DEF=$(RECORD_LAYOUT)/6_final.def \
+	  RECORD_SPEF=$(RECORD_SPEF_fast) RECORD_LIBS="$(RECORD_LIBS_fast)" RECORD_HUB_CLOCK_LIMIT=0.001 \
+	  RECORD_SDC=$(call record_sdc,func) RECORD_OUT=$(RECORD_DIR)/bad/fast_func_hub.txt \
+	  scripts/expect_fail.sh "hub port register" $(RECORD_OPENROAD) scripts/timing_record.tcl
 
 # ------------------------------------------------------------------ power
 # The workload split of sign-off's instance power table in mode func, the

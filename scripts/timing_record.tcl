@@ -53,6 +53,7 @@ proc emit_section {title header rows} {
 }
 
 set report {}
+set failures {}
 
 # ------------------------------------------------------------------ inputs
 
@@ -432,6 +433,74 @@ if {$mode eq "func"} {
   emit_section "port register skew (ns), $corner" \
     [format "%-6s %6s %8s %8s %8s %8s %10s  %s" clock regs min max spread mean "from mean" farthest] $rows
 
+  # ---------------------------------------------------------------- hub port registers
+  # The capture and output flops under the hub pins are the registers that
+  # a timed path joins to a hub port. Each must be clocked within the limit
+  # of the clk mean, because the hub's time inside covers setup and hold at
+  # once. RECORD_HUB_CLOCK_LIMIT (ns) replaces the limit for the record's
+  # bad input.
+
+  set hub_limit [expr {[info exists ::env(RECORD_HUB_CLOCK_LIMIT)] ? $::env(RECORD_HUB_CLOCK_LIMIT) : 0.1}]
+  set hub_inputs  [get_ports -filter "direction == input" hub_*]
+  set hub_outputs [get_ports -filter "direction == output" hub_*]
+  if {[llength $hub_inputs] == 0 || [llength $hub_outputs] == 0} {
+    fail "no hub input or output port found"
+  }
+  set hub_registers [dict create input {} output {}]
+  foreach end [find_timing_paths -from $hub_inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+                 -unique_paths_to_endpoint] {
+    set name [instance_of [get_full_name [get_property $end endpoint]]]
+    if {$name ne ""} {
+      dict lappend hub_registers input $name
+    }
+  }
+  foreach end [find_timing_paths -to $hub_outputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1000000] {
+    set name [instance_of [get_full_name [get_property $end startpoint]]]
+    if {$name ne ""} {
+      dict lappend hub_registers output $name
+    }
+  }
+
+  set clk_arrival [dict create]
+  dict for {key entries} $latency {
+    if {[lindex $key 0] eq "clk"} {
+      foreach entry $entries {
+        dict set clk_arrival [lindex $entry 0] [lindex $entry 1]
+      }
+    }
+  }
+  set clk_mean [dict get $means clk]
+  set rows {}
+  foreach side {input output} {
+    set names [lsort -unique [dict get $hub_registers $side]]
+    if {[llength $names] == 0} {
+      fail "no hub $side register found"
+    }
+    set gaps {}
+    set farthest ""
+    set distance -1.0
+    foreach name $names {
+      if {![dict exists $clk_arrival $name]} {
+        fail "hub $side register $name has no clk arrival"
+      }
+      set gap [expr {[dict get $clk_arrival $name] - $clk_mean}]
+      lappend gaps $gap
+      if {abs($gap) > $distance} {
+        set distance [expr {abs($gap)}]
+        set farthest $name
+      }
+    }
+    set verdict [expr {$distance <= $hub_limit ? "within" : "MISSES"}]
+    if {$distance > $hub_limit} {
+      lappend failures [format "hub port register %s is %.3f ns from the clk mean at the %s corner, beyond %.3f ns" \
+        $farthest $distance $corner $hub_limit]
+    }
+    lappend rows [format "%-8s %6d %8.3f %8.3f %10.3f %7.3f  %-7s %s" $side [llength $names] \
+      [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps] $distance $hub_limit $verdict $farthest]
+  }
+  emit_section [format "hub port registers, clock arrival from the clk mean of %.3f ns, %s" $clk_mean $corner] \
+    [format "%-8s %6s %8s %8s %10s %7s  %-7s %s" side regs min max "from mean" limit verdict farthest] $rows
+
   # ---------------------------------------------------------------- clock crossings
   # Worst slack of the paths between the two clocks, which bounds how far
   # the chip may move one clock pin against the other.
@@ -500,7 +569,7 @@ if {$mode eq "func"} {
     set need [expr {($side eq "max" ? max(0.0, $offset) : max(0.0, -$offset)) + $test_clock_margin}]
     set verdict [expr {$slack > $need ? "fits" : "MISSES"}]
     if {$slack <= $need} {
-      set record_failure "test clock offset of [get_full_name $cell] ([format %.3f $offset] ns, margin $test_clock_margin ns) exceeds its $side slack ([format %.3f $slack] ns)"
+      lappend failures "test clock offset of [get_full_name $cell] ([format %.3f $offset] ns, margin $test_clock_margin ns) exceeds its $side slack ([format %.3f $slack] ns)"
     }
     lappend rows [format "%-44s %7.3f %7.3f %7.3f %7.3f %8.3f %8.3f  %s" [get_full_name $cell] \
       [dict get $arrival A_CLK] [dict get $arrival A_BIST_CLK] [dict get $arrival B_CLK] [dict get $arrival B_BIST_CLK] \
@@ -508,12 +577,6 @@ if {$mode eq "func"} {
   }
   emit_section "trace buffer clock pins (ns), $corner: B_BIST_CLK - B_CLK against the $side slack through B_DOUT" \
     [format "%-44s %7s %7s %7s %7s %8s %8s  %s" macro A_CLK A_BIST B_CLK B_BIST offset slack verdict] $rows
-  if {[info exists record_failure]} {
-    set fd [open $out w]
-    puts $fd [join $report \n]
-    close $fd
-    fail $record_failure
-  }
 }
 
 # ------------------------------------------------------------------ report
@@ -522,5 +585,11 @@ set fd [open $out w]
 puts $fd [join $report \n]
 close $fd
 puts [join $report \n]
+if {[llength $failures] > 0} {
+  foreach failure $failures {
+    puts "TIMING RECORD FAIL: $failure"
+  }
+  exit 1
+}
 puts "TIMING RECORD PASS: $out"
 exit 0
