@@ -3,16 +3,17 @@
 # ------------------------------------------------------------------------------
 
 # GRADE=130 takes the 130 MHz constraints and that configuration's sign-off
-# run; scan shift has one constraint file for both grades.
+# run; scan shift has one constraint file for both grades, which the scan_en
+# session reads as well.
 GRADE             ?= 115
 GRADE_TAG          = $(if $(filter 130,$(GRADE)),_130,)
 RECORD_DIR        ?= build/records$(GRADE_TAG)
 RECORD_LAYOUT     ?= $(ECO_RESULTS)
 RECORD_PARASITICS ?= build/signoff/$(TOP)$(GRADE_TAG)/parasitics
 RECORD_POWER      ?= build/signoff/$(TOP)$(GRADE_TAG)/power
-record_sdc         = constraints/$(TOP)$(if $(filter shift,$(1)),,$(GRADE_TAG))_$(1).sdc
+record_sdc         = constraints/$(TOP)$(if $(filter shift scan_en,$(1)),_shift,$(GRADE_TAG)_$(1)).sdc
 RECORD_OPENROAD    = openroad -exit -no_init -threads 1
-RECORD_MODES      := func solver_off shift
+RECORD_MODES      := func solver_off shift scan_en
 RECORD_CORNERS    := slow fast
 
 # ------------------------------------------------------------------ corners
@@ -34,7 +35,8 @@ RECORD_SPEF_fast = $(RECORD_PARASITICS)/fast_1p32V_m40C.spef
 # ------------------------------------------------------------------ sessions
 # One session for each corner and mode: setup paths at the slow corner, hold
 # paths at the fast one, and the clock figures and the hub port registers in
-# the functional mode.
+# the functional mode. The scan_en session times scan_en in shift with the
+# port free, setup and hold at each corner.
 
 RECORD_SESSIONS := $(foreach corner,$(RECORD_CORNERS),$(RECORD_MODES:%=$(RECORD_DIR)/timing/$(corner)_%.txt))
 
@@ -56,8 +58,9 @@ $(RECORD_DIR)/timing/%.txt: FORCE
 
 # ------------------------------------------------------------------ bad input
 # A session whose SPEF is missing must fail, and so must the trace buffers'
-# test clock check when it asks for 100 ns of slack beyond the offset, and the
-# hub port registers against a limit of 1 ps.
+# test clock check when it asks for 100 ns of slack beyond the offset, the
+# hub port registers against a limit of 1 ps, and the scan_en session with
+# scan_en arriving a whole shift period after the clk mean.
 
 timing-record-bad:
 	@mkdir -p $(RECORD_DIR)/bad
@@ -73,6 +76,10 @@ timing-record-bad:
 	  RECORD_SPEF=$(RECORD_SPEF_fast) RECORD_LIBS="$(RECORD_LIBS_fast)" RECORD_HUB_CLOCK_LIMIT=0.001 \
 	  RECORD_SDC=$(call record_sdc,func) RECORD_OUT=$(RECORD_DIR)/bad/fast_func_hub.txt \
 	  scripts/expect_fail.sh "hub port register" $(RECORD_OPENROAD) scripts/timing_record.tcl
+	RECORD_CORNER=slow RECORD_MODE=scan_en RECORD_DEF=$(RECORD_LAYOUT)/6_final.def \
+	  RECORD_SPEF=$(RECORD_SPEF_slow) RECORD_LIBS="$(RECORD_LIBS_slow)" RECORD_SCAN_EN_SHARE=1.0 \
+	  RECORD_SDC=$(call record_sdc,scan_en) RECORD_OUT=$(RECORD_DIR)/bad/slow_scan_en.txt \
+	  scripts/expect_fail.sh "scan_en setup" $(RECORD_OPENROAD) scripts/timing_record.tcl
 
 # ------------------------------------------------------------------ power
 # The workload split of sign-off's instance power table in mode func, the

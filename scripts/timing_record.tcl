@@ -101,8 +101,29 @@ if {[llength [all_clocks]] == 0} {
   fail "$sdc defines no clock"
 }
 
+# Sign-off's shift mode holds scan_en at 1, so no mode times its
+# transitions. The scan_en session reads the shift constraints, frees the
+# port and gives it the budget of the scan ports, half the shift period
+# at most and 0 at least from the clk mean. RECORD_SCAN_EN_SHARE changes
+# the half for the record's bad input.
+if {$mode eq "scan_en"} {
+  set scan_en_share [expr {[info exists ::env(RECORD_SCAN_EN_SHARE)] ? $::env(RECORD_SCAN_EN_SHARE) : 0.5}]
+  if {[catch {
+    set shift_period [get_property [get_clocks clk] period]
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival clk] -max [expr {$scan_en_share * $shift_period}] [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+  } message]} {
+    fail "cannot free scan_en in $sdc: $message"
+  }
+}
+
 lappend report "mode $mode, corner $corner" "layout $def" "parasitics $spef" "constraints $sdc" \
   "liberty [join [lmap lib $libs {file tail $lib}] {, }]"
+if {$mode eq "scan_en"} {
+  lappend report [format "scan_en free, input delay %.3f ns max and 0 min from the clk mean, period %.3f ns" \
+    [expr {$scan_en_share * $shift_period}] $shift_period]
+}
 
 # ------------------------------------------------------------------ solver branch
 # Register clock pins behind the solver clock gate, found by walking the
@@ -245,65 +266,68 @@ proc limit_of {row} {
   return [join [concat [list $limit] $notes] "; "]
 }
 
-set side [expr {$corner eq "slow" ? "max" : "min"}]
-set kind [expr {$corner eq "slow" ? "setup" : "hold"}]
-set rows {}
-foreach entry [path_rows $side] {
-  set row [lindex $entry 0]
-  lappend rows [format "%9.3f  %-12s %-6s %-6s %s -> %s | %s" [dict get $row slack] [dict get $row check] \
-    [dict get $row launch] [dict get $row capture] [dict get $row start] [dict get $row end] [limit_of $row]]
-}
-emit_section "worst $kind paths, $mode, $corner" \
-  [format "%9s  %-12s %-6s %-6s %s" "slack" "check" "launch" "capture" "startpoint -> endpoint | limit"] $rows
+# The scan_en session lists its own paths alone.
+if {$mode ne "scan_en"} {
+  set side [expr {$corner eq "slow" ? "max" : "min"}]
+  set kind [expr {$corner eq "slow" ? "setup" : "hold"}]
+  set rows {}
+  foreach entry [path_rows $side] {
+    set row [lindex $entry 0]
+    lappend rows [format "%9.3f  %-12s %-6s %-6s %s -> %s | %s" [dict get $row slack] [dict get $row check] \
+      [dict get $row launch] [dict get $row capture] [dict get $row start] [dict get $row end] [limit_of $row]]
+  }
+  emit_section "worst $kind paths, $mode, $corner" \
+    [format "%9s  %-12s %-6s %-6s %s" "slack" "check" "launch" "capture" "startpoint -> endpoint | limit"] $rows
 
-# ------------------------------------------------------------------ clock gate enables
-# The enable of every register clock gate, worst first. An enable that
-# starts on the other side of the solver boundary, or on the other clock,
-# is marked, because those paths cross the clamps or the strip.
+  # ---------------------------------------------------------------- clock gate enables
+  # The enable of every register clock gate, worst first. An enable that
+  # starts on the other side of the solver boundary, or on the other clock,
+  # is marked, because those paths cross the clamps or the strip.
 
-set enables {}
-foreach inst [sta::network_leaf_instances] {
-  if {[get_property $inst ref_name] eq "sg13g2_slgcp_1"} {
-    lappend enables [get_pins "[get_full_name $inst]/GATE"]
+  set enables {}
+  foreach inst [sta::network_leaf_instances] {
+    if {[get_property $inst ref_name] eq "sg13g2_slgcp_1"} {
+      lappend enables [get_pins "[get_full_name $inst]/GATE"]
+    }
   }
-}
-if {[llength $enables] == 0} {
-  fail "no clock gate found"
-}
-set gate_rows {}
-foreach end [find_timing_paths -path_delay $side -to $enables -group_path_count [llength $enables] \
-               -endpoint_path_count 1 -sort_by_slack] {
-  set start [get_full_name [get_property $end startpoint]]
-  set gate [instance_of [get_full_name [get_property $end endpoint]]]
-  set notes {}
-  if {[string match "u_solver.*" $start] != [string match "u_solver.*" $gate]} {
-    lappend notes "across the solver boundary"
+  if {[llength $enables] == 0} {
+    fail "no clock gate found"
   }
-  if {[clock_name [get_property $end startpoint_clock]] ne [clock_name [get_property $end endpoint_clock]]} {
-    lappend notes "from [clock_name [get_property $end startpoint_clock]]"
+  set gate_rows {}
+  foreach end [find_timing_paths -path_delay $side -to $enables -group_path_count [llength $enables] \
+                 -endpoint_path_count 1 -sort_by_slack] {
+    set start [get_full_name [get_property $end startpoint]]
+    set gate [instance_of [get_full_name [get_property $end endpoint]]]
+    set notes {}
+    if {[string match "u_solver.*" $start] != [string match "u_solver.*" $gate]} {
+      lappend notes "across the solver boundary"
+    }
+    if {[clock_name [get_property $end startpoint_clock]] ne [clock_name [get_property $end endpoint_clock]]} {
+      lappend notes "from [clock_name [get_property $end startpoint_clock]]"
+    }
+    lappend gate_rows [list [get_property $end slack] $start $gate [join $notes ", "]]
   }
-  lappend gate_rows [list [get_property $end slack] $start $gate [join $notes ", "]]
-}
-# In shift both clocks time some enables, so a gate can end two paths:
-# each gate keeps its worst (before run so10 both were counted, and the
-# shift section read 262 of 223 gates).
-set worst_rows {}
-foreach row [lsort -real -index 0 $gate_rows] {
-  if {![dict exists $worst_rows [lindex $row 2]]} {
-    dict set worst_rows [lindex $row 2] $row
+  # In shift both clocks time some enables, so a gate can end two paths:
+  # each gate keeps its worst (before run so10 both were counted, and the
+  # shift section read 262 of 223 gates).
+  set worst_rows {}
+  foreach row [lsort -real -index 0 $gate_rows] {
+    if {![dict exists $worst_rows [lindex $row 2]]} {
+      dict set worst_rows [lindex $row 2] $row
+    }
   }
-}
-set gate_rows [lsort -real -index 0 [dict values $worst_rows]]
-set marked [lsearch -all -inline -not -exact -index 3 $gate_rows ""]
-set shown {}
-foreach row [concat [lrange $gate_rows 0 9] $marked] {
-  if {[lsearch -exact $shown $row] < 0} {
-    lappend shown $row
+  set gate_rows [lsort -real -index 0 [dict values $worst_rows]]
+  set marked [lsearch -all -inline -not -exact -index 3 $gate_rows ""]
+  set shown {}
+  foreach row [concat [lrange $gate_rows 0 9] $marked] {
+    if {[lsearch -exact $shown $row] < 0} {
+      lappend shown $row
+    }
   }
+  emit_section "clock gate enables, $kind, $mode, $corner: [llength $gate_rows] of [llength $enables] gates timed" \
+    [format "%9s  %s" "slack" "startpoint -> gate | note"] \
+    [lmap row $shown {format "%9.3f  %s -> %s | %s" {*}$row}]
 }
-emit_section "clock gate enables, $kind, $mode, $corner: [llength $gate_rows] of [llength $enables] gates timed" \
-  [format "%9s  %s" "slack" "startpoint -> gate | note"] \
-  [lmap row $shown {format "%9.3f  %s -> %s | %s" {*}$row}]
 
 # ------------------------------------------------------------------ clock insertion
 # Each register's latency is taken midway between its early and late
@@ -577,6 +601,89 @@ if {$mode eq "func"} {
   }
   emit_section "trace buffer clock pins (ns), $corner: B_BIST_CLK - B_CLK against the $side slack through B_DOUT" \
     [format "%-44s %7s %7s %7s %7s %8s %8s  %s" macro A_CLK A_BIST B_CLK B_BIST offset slack verdict] $rows
+}
+
+# ------------------------------------------------------------------ scan enable
+# scan_en to the SCE pin of every scan flop and every register gate, setup
+# and hold at the session's corner. Each pin is counted by the port behind
+# it, so a gate whose test enable is test_mode is listed and not timed.
+
+if {$mode eq "scan_en"} {
+  set sources [dict create]
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SCE]
+    if {$iterm ne "NULL"} {
+      dict set sources [plain_name $inst] [source_port $iterm]
+    }
+  }
+  set pins [dict create flop {} gate {}]
+  set counts [dict create]
+  foreach inst [sta::network_leaf_instances] {
+    set cell [get_property $inst ref_name]
+    set name [string map {\\ {}} [get_full_name $inst]]
+    if {![dict exists $sources $name]} {
+      continue
+    }
+    set kind [expr {[regexp {lgcp} $cell] ? "gate" : "flop"}]
+    set source [dict get $sources $name]
+    dict incr counts "$kind $source"
+    if {$source ne "scan_en"} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $inst] {
+      if {[get_property $pin lib_pin_name] eq "SCE"} {
+        dict lappend pins $kind $pin
+      }
+    }
+  }
+  if {[dict size $counts] == 0} {
+    fail "no SCE pin found"
+  }
+  emit_section "SCE pins by the port behind them, $corner" [format "%-6s %-12s %6s" kind source pins] \
+    [lmap key [lsort [dict keys $counts]] {format "%-6s %-12s %6d" {*}$key [dict get $counts $key]}]
+
+  set rows {}
+  foreach kind {flop gate} {
+    set targets [dict get $pins $kind]
+    set label [expr {$kind eq "flop" ? "scan flop SE" : "gate SCE"}]
+    if {[llength $targets] == 0} {
+      if {$kind eq "flop"} {
+        fail "no scan flop SCE pin is driven from scan_en"
+      }
+      lappend rows [format "%-13s %-6s %6d %6s %9s %8s  %s" $label - 0 - - - \
+        "no register gate takes scan_en (their test enable is test_mode), so only SE pins are timed"]
+      continue
+    }
+    foreach side {max min} check {setup hold} {
+      set ends [find_timing_paths -from [get_ports scan_en] -to $targets -path_delay $side \
+                  -group_path_count [llength $targets] -endpoint_path_count 1 -sort_by_slack]
+      set timed [dict create]
+      set negative 0
+      foreach end $ends {
+        dict set timed [get_full_name [get_property $end endpoint]] 1
+        if {[get_property $end slack] < 0} {
+          incr negative
+        }
+      }
+      if {[dict size $timed] < [llength $targets]} {
+        lappend failures "[expr {[llength $targets] - [dict size $timed]}] $label pins on scan_en have no $check path from it"
+      }
+      if {[llength $ends] == 0} {
+        lappend rows [format "%-13s %-6s %6d %6d %9s %8s  %s" $label $check [llength $targets] 0 - - -]
+        continue
+      }
+      set worst [lindex $ends 0]
+      set slack [get_property $worst slack]
+      if {$slack < 0} {
+        lappend failures [format "scan_en %s to %s pins misses by %.3f ns at %s (%d pins)" $check $label \
+          [expr {-$slack}] [get_full_name [get_property $worst endpoint]] $negative]
+      }
+      lappend rows [format "%-13s %-6s %6d %6d %9.3f %8d  %s" $label $check [llength $targets] [dict size $timed] \
+        $slack $negative [get_full_name [get_property $worst endpoint]]]
+    }
+  }
+  emit_section "scan_en to SCE pins, shift at [format %.0f [expr {1000.0 / $shift_period}]] MHz, $corner" \
+    [format "%-13s %-6s %6s %6s %9s %8s  %s" pins check count timed "worst" negative "worst endpoint"] $rows
 }
 
 # ------------------------------------------------------------------ report
