@@ -29,10 +29,11 @@ for {set index 0} {$index < $count} {incr index} {
   incr chained $length
 }
 
-# Every flop must be shifted, or the flush says nothing about it
+# Every flop must be shifted, or the flush says nothing about it. Spare
+# flops have no scan pins and are in no chain.
 set flops 0
 foreach inst [$block getInsts] {
-  incr flops [is_flop $inst]
+  incr flops [expr {[is_flop $inst] && ![is_spare_name [plain_name $inst]]}]
 }
 report_target "flops on no chain" [expr {$flops - $chained}] 0 [expr {$flops == $chained}]
 

@@ -108,7 +108,7 @@ foreach inst [$block getInsts] {
   }
   # Repair and the tree builder add cells without a module in their names,
   # so after placement only named units, registers and macros count.
-  if {$member && ![is_solver_name $name]} {
+  if {$member && ![is_solver_name $name] && ![is_spare_name $name]} {
     set other_unit [regexp {^u_[a-z_0-9]+[./]} $name]
     set storage [expr {[is_flop $inst] || [[$inst getMaster] isBlock]}]
     if {$stage eq "floorplan" || $other_unit || $storage} {
@@ -484,7 +484,8 @@ if {$stage eq "floorplan"} {
   foreach inst [$block getInsts] {
     if {[is_scan_flop $inst]} {
       lappend scan_flops $inst
-    } elseif {[is_flop $inst] && ![[$inst getMaster] isBlock] && ![is_clock_gate_cell $inst]} {
+    } elseif {[is_flop $inst] && ![[$inst getMaster] isBlock] && ![is_clock_gate_cell $inst] &&
+              ![is_spare_name [plain_name $inst]]} {
       incr plain_flops
     }
   }

@@ -94,6 +94,12 @@ proc is_solver_name {name} {
   return [regexp {^u_solver[./]} $name]
 }
 
+# Spare cells are placed, tied and left out of the chains on purpose, and
+# the spares record holds them to their own rules.
+proc is_spare_name {name} {
+  return [string match spare_* $name]
+}
+
 proc centre_of {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -350,8 +356,9 @@ proc clamp_data_net {clamp} {
 
 # Sign-off writes its SPEF with a slash divider, and the flat names of the
 # layout hold dots, so the divider is set for the read only. Inputs that
-# reach no cell have no wire to annotate, and only they may be missing.
-# Returns an empty string, or what went wrong.
+# reach no cell and the open outputs of spare cells have no wire to
+# annotate, and only they may be missing. Returns an empty string, or what
+# went wrong.
 proc read_signoff_spef {block spef} {
   if {[catch {
     sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
@@ -370,6 +377,12 @@ proc read_signoff_spef {block spef} {
     set name [string trim $line]
     if {$name eq "" || [string match "Found *" $name]} {
       continue
+    }
+    if {[regexp {^(spare_[^/]+)/([^/]+)$} $name -> instance pin]} {
+      set inst [$block findInst $instance]
+      if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL" && [[$inst findITerm $pin] getNet] eq "NULL"} {
+        continue
+      }
     }
     set bterm [find_port $block $name]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] > 0} {

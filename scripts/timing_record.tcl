@@ -337,6 +337,7 @@ if {$mode ne "scan_en"} {
 if {$mode eq "func"} {
   set latency {}
   set stopped 0
+  set spare_flops 0
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set instance [$pin instance]
     set cell [get_property $instance ref_name]
@@ -344,6 +345,10 @@ if {$mode eq "func"} {
       continue
     }
     set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0 && [string match spare_* [get_full_name $instance]]} {
+      incr spare_flops
+      continue
+    }
     if {[llength $clocks] != 1} {
       incr stopped
       continue
@@ -394,6 +399,9 @@ if {$mode eq "func"} {
   }
   emit_section "clock insertion delay (ns), $corner" \
     [format "%-6s %-10s %6s %8s %8s %8s %10s %10s" clock branch regs min mean max "early min" "late max"] $rows
+  if {$spare_flops > 0} {
+    lappend report "$spare_flops spare flops with a tied clock pin are no sinks of either tree"
+  }
 
   # Mean over every register of a clock, the reference of the port budgets
   foreach clock {clk aclk} {
