@@ -212,9 +212,11 @@ Other targets are listed below.
 | `make eco-picture` | the picture of the final layout after the ECO (doc/layout.png) |
 | `make views` | hand-off views in build/views/ (see the release section) |
 | `make views-checks`, `views-update` | the abstract against the final DEF and the timing models against flat timing, each with a bad input; copying the rebuilt LEF and Liberty into views/ |
-| `make checks`, `make checks-bad` | the project's own checks on a layout and its netlist (floorplan, isolation, power intent, four-state runs, memory test, scan flush), and each on a bad input, where it must fail |
-| `make timing-record`, `power-record` | the worst paths, insertion delays, port register skew and clock gate enable slacks, and the power by supply net, clock gate and unit with the solver on, off and off with the ring forwarding, of the signing run at each grade (`GRADE=130` for 130 MHz; the solver-off power is held to 4.0 mW at 115 MHz and 4.5 mW at 130 MHz) |
-| `make signoff` | everything from a clean checkout to the ECO'd GDS and the views, then the whole sign-off run at 115 MHz and at 130 MHz, the own checks and the records of both grades |
+| `make checks`, `make checks-bad` | the project's own checks on a layout and its netlist (floorplan, isolation, spares, power intent, four-state runs, memory test, scan flush), and each on a bad input, where it must fail |
+| `make check-spares`, `check-spares-bad` | the spares record of a layout: spare groups per region, the farthest cell from a group of its own domain against 200 um, the ties, open outputs, mix and domain of every group, the free loads of the `scan_en` and `test_mode` leaf nets, and the spares' count, area and leakage; a copy with a spare output joined to logic and one without a solver group must fail (part of `make checks`) |
+| `make timing-record`, `power-record` | the worst paths, insertion delays, port register skew, the hub port registers against 0.1 ns from the `clk` mean at each corner, clock gate enable slacks and `scan_en` to every `SCE` pin in shift with `scan_en` free, and the power by supply net, clock gate and unit with the solver on, off and off with the ring forwarding, of the signing run at each grade (`GRADE=130` for 130 MHz; the solver-off power is held to 4.0 mW at 115 MHz and 4.5 mW at 130 MHz) |
+| `make base-record`, `base-record-check`, `base-record-bad` | every instance's name, master, location and orientation of the final layout, fill included, written to build/records/base/, compared with the committed record (`BASE_RECORD`, views/1.4/mullein_hil.base), and a copy with one moved cell that must fail |
+| `make signoff` | everything from a clean checkout to the ECO'd GDS and the views, then the whole sign-off run at 115 MHz and at 130 MHz, the own checks, the records of both grades and the base record of the final layout |
 | `make release` | the release bars of both configurations on the build of `make signoff` |
 | `make unreached`, `unreached-bad` | the second testbench with one bank's and one trace buffer's test commands held off, on the RTL, and on a copy without the compared bits, where each must fail (part of `make ci`) |
 | `make sim-power`, `sim-power-bad` | the testbench's power-down and power-up run in four states on the final netlist, and on a copy with one gate enable cut (part of `make checks`) |
