@@ -241,6 +241,7 @@ proc farthest_reach {cells places} {
   return [list $worst $worst_cell]
 }
 
+puts "reach: Manhattan distance from each cell's centre to the farthest cell of the nearest group of its domain"
 report_target "cells in no region" [llength $strays] 0 [expr {[llength $strays] == 0}]
 foreach name [lrange $strays 0 4] {
   report_note "no region: $name"
