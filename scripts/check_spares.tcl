@@ -289,6 +289,7 @@ set tie_loads 0
 set scanned {}
 set clocked {}
 set supply_misses {}
+set clashes [dict create]
 dict for {key group} $groups {
   set domain [dict get $group domain]
   set power  [expr {$domain eq "solver" ? "VDD_SW" : "VDD_AON"}]
@@ -316,6 +317,9 @@ dict for {key group} $groups {
       if {$net eq "NULL"} {
         lappend untied "$pin (open)"
         continue
+      }
+      if {[$block findInst [$net getName]] ne "NULL"} {
+        dict set clashes [plain_name $net] 1
       }
       set drivers [drivers_of $net]
       set tie_ok [expr {[llength $drivers] == 1 && [llength [$net getBTerms]] == 0}]
@@ -372,8 +376,13 @@ report_target "largest spare tie net" "$tie_loads loads" "<= $load_limit loads" 
 report_target "spare scan pins or scan nets" [llength $scanned] 0 [expr {[llength $scanned] == 0}]
 report_target "spare flop clocks not tied" [llength $clocked] 0 [expr {[llength $clocked] == 0}]
 report_target "spare supply pins on wrong rail" [llength $supply_misses] 0 [expr {[llength $supply_misses] == 0}]
+
+# A SPEF node of a net that shares its name with an instance is read as a
+# pin of that instance, so the net's parasitics are lost.
+set clashes [dict keys $clashes]
+report_target "spare nets named as an instance" [llength $clashes] 0 [expr {[llength $clashes] == 0}]
 foreach {label names} [list "untied" $untied "loaded" $loaded "tie" $tie_strays "scan" $scanned \
-                         "clock" $clocked "supply" $supply_misses] {
+                         "clock" $clocked "supply" $supply_misses "name" $clashes] {
   foreach name [lrange $names 0 4] {
     report_note "$label: $name"
   }
