@@ -644,8 +644,9 @@ if {$mode eq "scan_en"} {
       }
     }
   }
-  if {[dict size $counts] == 0} {
-    fail "no SCE pin found"
+  set matched [tcl::mathop::+ 0 {*}[dict values $counts]]
+  if {$matched == 0 || $matched != [dict size $sources]} {
+    fail "the timer finds $matched of the layout's [dict size $sources] cells with an SCE pin"
   }
   emit_section "SCE pins by the port behind them, $corner" [format "%-6s %-12s %6s" kind source pins] \
     [lmap key [lsort [dict keys $counts]] {format "%-6s %-12s %6d" {*}$key [dict get $counts $key]}]
@@ -658,7 +659,7 @@ if {$mode eq "scan_en"} {
       if {$kind eq "flop"} {
         fail "no scan flop SCE pin is driven from scan_en"
       }
-      lappend rows [format "%-13s %-6s %6d %6s %9s %8s  %s" $label - 0 - - - \
+      lappend rows [format "%-13s %-6s %6d %6s %9s %8s %6s %-7s %s" $label - 0 - - - - - \
         "no register gate takes scan_en (their test enable is test_mode), so only SE pins are timed"]
       continue
     }
@@ -673,25 +674,30 @@ if {$mode eq "scan_en"} {
           incr negative
         }
       }
+      set verdict meets
       if {[dict size $timed] < [llength $targets]} {
+        set verdict UNTIMED
         lappend failures "[expr {[llength $targets] - [dict size $timed]}] $label pins on scan_en have no $check path from it"
       }
       if {[llength $ends] == 0} {
-        lappend rows [format "%-13s %-6s %6d %6d %9s %8s  %s" $label $check [llength $targets] 0 - - -]
+        lappend rows [format "%-13s %-6s %6d %6d %9s %8s %6s %-7s %s" $label $check [llength $targets] 0 - - ">= 0" \
+          $verdict -]
         continue
       }
       set worst [lindex $ends 0]
       set slack [get_property $worst slack]
       if {$slack < 0} {
+        set verdict MISSES
         lappend failures [format "scan_en %s to %s pins misses by %.3f ns at %s (%d pins)" $check $label \
           [expr {-$slack}] [get_full_name [get_property $worst endpoint]] $negative]
       }
-      lappend rows [format "%-13s %-6s %6d %6d %9.3f %8d  %s" $label $check [llength $targets] [dict size $timed] \
-        $slack $negative [get_full_name [get_property $worst endpoint]]]
+      lappend rows [format "%-13s %-6s %6d %6d %9.3f %8d %6s %-7s %s" $label $check [llength $targets] \
+        [dict size $timed] $slack $negative ">= 0" $verdict [get_full_name [get_property $worst endpoint]]]
     }
   }
   emit_section "scan_en to SCE pins, shift at [format %.0f [expr {1000.0 / $shift_period}]] MHz, $corner" \
-    [format "%-13s %-6s %6s %6s %9s %8s  %s" pins check count timed "worst" negative "worst endpoint"] $rows
+    [format "%-13s %-6s %6s %6s %9s %8s %6s %-7s %s" pins check count timed "worst" negative limit verdict \
+      "worst endpoint"] $rows
 }
 
 # ------------------------------------------------------------------ report
