@@ -3,16 +3,17 @@
 # ------------------------------------------------------------------------------
 
 # GRADE=130 takes the 130 MHz constraints and that configuration's sign-off
-# run; scan shift has one constraint file for both grades.
+# run; scan shift has one constraint file for both grades, which the scan_en
+# session reads as well.
 GRADE             ?= 115
 GRADE_TAG          = $(if $(filter 130,$(GRADE)),_130,)
 RECORD_DIR        ?= build/records$(GRADE_TAG)
 RECORD_LAYOUT     ?= $(ECO_RESULTS)
 RECORD_PARASITICS ?= build/signoff/$(TOP)$(GRADE_TAG)/parasitics
 RECORD_POWER      ?= build/signoff/$(TOP)$(GRADE_TAG)/power
-record_sdc         = constraints/$(TOP)$(if $(filter shift,$(1)),,$(GRADE_TAG))_$(1).sdc
+record_sdc         = constraints/$(TOP)$(if $(filter shift scan_en,$(1)),_shift,$(GRADE_TAG)_$(1)).sdc
 RECORD_OPENROAD    = openroad -exit -no_init -threads 1
-RECORD_MODES      := func solver_off shift
+RECORD_MODES      := func solver_off shift scan_en
 RECORD_CORNERS    := slow fast
 
 # ------------------------------------------------------------------ corners
@@ -33,7 +34,9 @@ RECORD_SPEF_fast = $(RECORD_PARASITICS)/fast_1p32V_m40C.spef
 
 # ------------------------------------------------------------------ sessions
 # One session for each corner and mode: setup paths at the slow corner, hold
-# paths at the fast one, and the clock figures in the functional mode.
+# paths at the fast one, and the clock figures and the hub port registers in
+# the functional mode. The scan_en session times scan_en in shift with the
+# port free, setup and hold at each corner.
 
 RECORD_SESSIONS := $(foreach corner,$(RECORD_CORNERS),$(RECORD_MODES:%=$(RECORD_DIR)/timing/$(corner)_%.txt))
 
@@ -55,7 +58,9 @@ $(RECORD_DIR)/timing/%.txt: FORCE
 
 # ------------------------------------------------------------------ bad input
 # A session whose SPEF is missing must fail, and so must the trace buffers'
-# test clock check when it asks for 100 ns of slack beyond the offset.
+# test clock check when it asks for 100 ns of slack beyond the offset, the
+# hub port registers against a limit of 1 ps, and the scan_en session with
+# scan_en arriving a whole shift period after the clk mean.
 
 timing-record-bad:
 	@mkdir -p $(RECORD_DIR)/bad
@@ -67,6 +72,14 @@ timing-record-bad:
 	  RECORD_SPEF=$(RECORD_SPEF_slow) RECORD_LIBS="$(RECORD_LIBS_slow)" RECORD_TEST_CLOCK_MARGIN=100 \
 	  RECORD_SDC=$(call record_sdc,func) RECORD_OUT=$(RECORD_DIR)/bad/slow_func_margin.txt \
 	  scripts/expect_fail.sh "test clock offset" $(RECORD_OPENROAD) scripts/timing_record.tcl
+	RECORD_CORNER=fast RECORD_MODE=func RECORD_DEF=$(RECORD_LAYOUT)/6_final.def \
+	  RECORD_SPEF=$(RECORD_SPEF_fast) RECORD_LIBS="$(RECORD_LIBS_fast)" RECORD_HUB_CLOCK_LIMIT=0.001 \
+	  RECORD_SDC=$(call record_sdc,func) RECORD_OUT=$(RECORD_DIR)/bad/fast_func_hub.txt \
+	  scripts/expect_fail.sh "hub port register" $(RECORD_OPENROAD) scripts/timing_record.tcl
+	RECORD_CORNER=slow RECORD_MODE=scan_en RECORD_DEF=$(RECORD_LAYOUT)/6_final.def \
+	  RECORD_SPEF=$(RECORD_SPEF_slow) RECORD_LIBS="$(RECORD_LIBS_slow)" RECORD_SCAN_EN_SHARE=1.0 \
+	  RECORD_SDC=$(call record_sdc,scan_en) RECORD_OUT=$(RECORD_DIR)/bad/slow_scan_en.txt \
+	  scripts/expect_fail.sh "scan_en setup" $(RECORD_OPENROAD) scripts/timing_record.tcl
 
 # ------------------------------------------------------------------ power
 # The workload split of sign-off's instance power table in mode func, the
@@ -142,3 +155,32 @@ pins-record-bad:
 	sed '/^  PIN VDD_SW$$/,/^  END VDD_SW$$/d' $(PINS_REFERENCE) > $(RECORD_DIR)/bad/no_switched_supply.lef
 	PINS_LEF=$(RECORD_DIR)/bad/no_switched_supply.lef PINS_REFERENCE=$(PINS_REFERENCE) \
 	  scripts/expect_fail.sh "supply pins" tclsh scripts/compare_lef.tcl
+
+# ------------------------------------------------------------------ base record
+# Every instance's name, master, location and orientation on the final
+# layout, fill included. The record of release 1.4 is committed as written
+# by base-record; a metal-only change starts only from a layout that equals
+# it, and base-record-check stops on any difference.
+
+BASE_LAYOUT ?= $(RECORD_LAYOUT)/6_final.def
+BASE_RECORD ?= views/1.4/$(TOP).base
+BASE_OUT    ?= $(RECORD_DIR)/base/$(TOP).base
+
+.PHONY: base-record base-record-check base-record-bad
+
+base-record:
+	@mkdir -p $(RECORD_DIR)
+	BASE_MODE=write BASE_DEF=$(BASE_LAYOUT) BASE_RECORD=$(BASE_OUT) $(RECORD_OPENROAD) scripts/base_record.tcl \
+	  > $(RECORD_DIR)/base_record.log 2>&1 || { tail -3 $(RECORD_DIR)/base_record.log; exit 1; }
+	@tail -1 $(RECORD_DIR)/base_record.log
+
+base-record-check:
+	BASE_DEF=$(BASE_LAYOUT) BASE_RECORD=$(BASE_RECORD) $(RECORD_OPENROAD) scripts/base_record.tcl
+
+# One hub register moved by a site.
+base-record-bad:
+	@mkdir -p $(RECORD_DIR)/bad
+	BAD_KIND=cell_moved CHECK_DEF=$(BASE_LAYOUT) BAD_DEF=$(RECORD_DIR)/bad/cell_moved.def \
+	  $(RECORD_OPENROAD) scripts/derive_bad.tcl
+	BASE_DEF=$(RECORD_DIR)/bad/cell_moved.def BASE_RECORD=$(BASE_RECORD) \
+	  scripts/expect_fail.sh "instances moved" $(RECORD_OPENROAD) scripts/base_record.tcl
