@@ -19,7 +19,7 @@ SDC_SOURCES := $(SDC) $(filter-out $(SDC),$(wildcard constraints/*.sdc))
 FLOW_SDC    := $(if $(wildcard constraints/$(TOP)_flow.sdc),constraints/$(TOP)_flow.sdc,$(SDC))
 FLOORPLAN_SOURCES := flow/config.mk $(addprefix flow/,outline.tcl floorplan.tcl scan_swap.tcl pins.tcl \
                      tracks.tcl fastroute.tcl pdn.tcl domains.tcl bank_straps.tcl floorplan_def.tcl)
-PLACE_SOURCES     := flow/config.mk $(addprefix flow/,scan_stitch.tcl port_registers.tcl domains.tcl place_repair.tcl clock_gates.tcl test_enable.tcl fastroute.tcl \
+PLACE_SOURCES     := flow/config.mk $(addprefix flow/,global_place_hook.tcl scan_stitch.tcl distributions.tcl spares.tcl port_registers.tcl domains.tcl place_repair.tcl clock_gates.tcl test_enable.tcl fastroute.tcl \
                      place_report.tcl picture.tcl)
 CTS_SOURCES       := flow/config.mk $(addprefix flow/,clock_tree.tcl fence_legalize.tcl domains.tcl cts_repair.tcl \
                      test_enable.tcl gate_balance.tcl fastroute.tcl)

@@ -74,7 +74,7 @@ export REMOVE_ABC_BUFFERS = 1
 export PLACE_DENSITY            = 0.60
 export GPL_TIMING_DRIVEN        = 1
 export GPL_ROUTABILITY_DRIVEN   = 1
-export POST_GLOBAL_PLACE_TCL    = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL    = $(FLOW_DIR)/global_place_hook.tcl
 export PRE_DETAIL_PLACE_TCL     = $(FLOW_DIR)/place_repair.tcl
 export DONT_BUFFER_PORTS        = 0
 

@@ -198,6 +198,13 @@ proc fence_new_cells {} {
 # fence, because a rule limited to a region is not applied reliably.
 proc connect_supplies {} {
   set block [ord::get_db_block]
+
+  # Spare cells are held by dont_touch, which also refuses their supply
+  # pins, so the hold is lifted while the supplies are joined.
+  set held [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
   add_global_connection -net VDD_SW -inst_pattern {u_solver\..*} -pin_pattern {^VDD$} -power
   add_global_connection -net VDD_SW -inst_pattern {u_solver\..*} -pin_pattern {^VDD!$} -power
   add_global_connection -net VDD_SW -inst_pattern {u_solver\..*} -pin_pattern {^VDDARRAY!$} -power
@@ -233,6 +240,9 @@ proc connect_supplies {} {
   foreach name {VDD_AON VDD_SW VSS} {
     set net [$block findNet $name]
     lappend counts $name [llength [$net getITerms]]
+  }
+  foreach inst $held {
+    $inst setDoNotTouch 1
   }
   utl::info FLW 932 "supplies: $solver_cells cells on VDD_SW, $outside_cells on VDD_AON; pins per net: $counts"
 

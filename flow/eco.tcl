@@ -195,11 +195,12 @@ for {set round 1} {$round <= 3} {incr round} {
   # cells without loads
   # Repair can leave a buffer or inverter whose output drives nothing (run
   # g9: one inverter of a rebuffered chain), which no extraction annotates.
-  # It goes, and the nets at its inputs are routed again.
+  # It goes, and the nets at its inputs are routed again. Spare cells,
+  # which are held by dont_touch, stay.
   set dead_nets {}
   set dead 0
   foreach inst [$block getInsts] {
-    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
       continue
     }
     set used 0
