@@ -159,6 +159,148 @@ proc is_flop {inst} {
   return [expr {[$master findMTerm CLK] ne "NULL" && ([$master findMTerm Q] ne "NULL" || [$master findMTerm Q_N] ne "NULL")}]
 }
 
+# ------------------------------------------------------------------ clock gates
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The input port behind a pin, through buffers and inverters, with an
+# inverted port written as ~name.
+proc enable_source {iterm} {
+  set net [$iterm getNet]
+  set parity 0
+  for {set steps 0} {$net ne "NULL" && $steps < 64} {incr steps} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [expr {$parity ? "~" : ""}][plain_name $bterm]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return undriven
+    }
+    set cell [$driver getInst]
+    if {![is_buffer_cell $cell] && ![is_inverter_cell $cell]} {
+      return "cell [plain_name $cell]"
+    }
+    set parity [expr {$parity ^ [is_inverter_cell $cell]}]
+    set net [[lindex [signal_pins $cell input] 0] getNet]
+  }
+  return undriven
+}
+
+# Clock pins behind a gate output, through the buffers and inverters of
+# its subtree: {flops gates others}.
+proc clock_loads {net} {
+  set flops {}
+  set gates {}
+  set others {}
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$current eq "NULL" || [dict exists $seen $current]} {
+      continue
+    }
+    dict set seen $current 1
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set cell [$iterm getInst]
+      set pin  [[$iterm getMTerm] getName]
+      if {[is_clock_gate_cell $cell] && $pin eq "CLK"} {
+        lappend gates $cell
+      } elseif {[is_flop $cell] && $pin eq "CLK"} {
+        lappend flops $cell
+      } elseif {[is_buffer_cell $cell] || [is_inverter_cell $cell]} {
+        foreach output [signal_pins $cell output] {
+          lappend pending [$output getNet]
+        }
+      } else {
+        lappend others "[plain_name $cell]/$pin"
+      }
+    }
+    foreach bterm [$current getBTerms] {
+      lappend others "port [plain_name $bterm]"
+    }
+  }
+  return [list $flops $gates $others]
+}
+
+# Every sg13g2_slgcp_1 but the solver clock gate u_clk_sw, sorted by name,
+# so that a gate keeps its index in every run on one netlist.
+proc register_gates {block} {
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[master_name $inst] eq "sg13g2_slgcp_1" && ![regexp {^u_clk_sw\.} [plain_name $inst]]} {
+      lappend gates [list [plain_name $inst] $inst]
+    }
+  }
+  return [lmap entry [lsort -dictionary -index 0 $gates] {lindex $entry 1}]
+}
+
+# ------------------------------------------------------------------ netlist text
+# Netlist copies are edited in their text, so that everything but the
+# edited pins stays as the layout tool wrote it.
+
+proc read_text {path} {
+  set fd [open [need_file $path]]
+  set text [read $fd]
+  close $fd
+  return $text
+}
+
+# Where each cell instance's pin list starts, by plain name
+proc instance_starts {text} {
+  set starts [dict create]
+  foreach {whole instance} [regexp -all -indices -inline {\n\s*sg13g2_\w+\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(} $text] {
+    dict set starts [string trimleft [string range $text {*}$instance] \\] [lindex $whole 1]
+  }
+  return $starts
+}
+
+# First and last index of the net on one pin of an instance
+proc pin_span {text starts name pin} {
+  if {![dict exists $starts $name]} {
+    error "no instance $name in the netlist"
+  }
+  set start [dict get $starts $name]
+  set end [string first ");" $text $start]
+  if {![regexp -indices "\\.$pin\\((\[^)\]*)\\)" [string range $text $start $end] -> net]} {
+    error "no $pin connection on $name"
+  }
+  set first [expr {$start + [lindex $net 0]}]
+  set last  [expr {$start + [lindex $net 1]}]
+  while {$first <= $last && [string is space [string index $text $first]]} {
+    incr first
+  }
+  while {$last >= $first && [string is space [string index $text $last]]} {
+    incr last -1
+  }
+  if {$first > $last} {
+    error "$pin of $name is open"
+  }
+  return [list $first $last]
+}
+
+# Each edit is {first last replacement}, none overlapping another. An
+# edit with last = first - 1 inserts.
+proc apply_edits {text edits} {
+  foreach edit [lsort -integer -decreasing -index 0 $edits] {
+    lassign $edit first last replacement
+    set text [string range $text 0 [expr {$first - 1}]]$replacement[string range $text [expr {$last + 1}] end]
+  }
+  return $text
+}
+
 # ------------------------------------------------------------------ tracing
 
 # The port or clock gate behind a pin, through buffers and inverters. A
