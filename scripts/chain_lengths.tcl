@@ -29,10 +29,19 @@ for {set index 0} {$index < $count} {incr index} {
   incr chained $length
 }
 
-# Every flop must be shifted, or the flush says nothing about it
+# Every flop must be shifted, or the flush says nothing about it. Spare
+# flops (spare_*) are placed after the chains are stitched and never shifted.
 set flops 0
+set spares 0
 foreach inst [$block getInsts] {
-  incr flops [is_flop $inst]
+  if {[is_flop $inst] && [regexp {^spare_} [plain_name $inst]]} {
+    incr spares
+  } else {
+    incr flops [is_flop $inst]
+  }
+}
+if {$spares > 0} {
+  report_note "spare flops, not on a chain: $spares"
 }
 report_target "flops on no chain" [expr {$flops - $chained}] 0 [expr {$flops == $chained}]
 
