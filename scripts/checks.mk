@@ -230,6 +230,58 @@ sim-scan-bad:
 	CHECK_NETLIST=$(CHECK_DIR)/bad/chain_skip.v CHAIN_INCLUDE=$(CHECK_DIR)/bad/chains.svh \
 	  scripts/expect_fail.sh "flops on no chain" $(CHECK_OPENROAD) scripts/chain_lengths.tcl
 
+# ------------------------------------------------------------------ scan capture
+# Random scan loads of a final netlist in test mode, one capture edge with
+# scan_en low and the unload, with the enable pin of one register gate
+# stuck at a time, and each undetected fault proved redundant or not. Every
+# register gate takes test_mode as its test enable in release 1.4, where no
+# fault may be detected, and scan_en in release 1.4.1.
+
+CAPTURE_NETLIST     ?=
+CAPTURE_TEST_ENABLE ?= scan_en
+CAPTURE_PATTERNS    ?= 1024
+CAPTURE_SEED        ?= 1
+CAPTURE_JOBS        ?= $(CHECK_THREADS)
+CAPTURE_BAD_GATE    ?= u_solver.u_tree.u_gate_level_1.u_icg
+
+capture_run = env CAPTURE_TEST_ENABLE=$(2) CAPTURE_PATTERNS=$(CAPTURE_PATTERNS) CAPTURE_SEED=$(CAPTURE_SEED) \
+  CAPTURE_JOBS=$(CAPTURE_JOBS) CAPTURE_ALONE=4 CAPTURE_ALONE_PATTERNS=64 CHECK_OPENROAD="$(CHECK_OPENROAD)" \
+  PROOF_RUN=tools/pin_equivalence.sh scripts/scan_capture.sh $(1) $(CHECK_DIR)/$(3)
+
+.PHONY: sim-capture sim-capture-bad sim-capture-case
+
+sim-capture:
+	$(call capture_run,$(CAPTURE_NETLIST),$(CAPTURE_TEST_ENABLE),capture)
+
+# The bad input moves one gate's test enable to the other test port: a
+# scan_en netlist keeps one gate on test_mode, whose two faults must show
+# as undetected, and a test_mode netlist gets one gate on scan_en. The
+# gate's enable net also feeds other logic, which a forced net would reach.
+capture_bad_port  = $(if $(filter scan_en,$(CAPTURE_TEST_ENABLE)),test_mode,scan_en)
+capture_bad_gate  = $(subst [,\[,$(subst ],\],$(subst .,\.,$(CAPTURE_BAD_GATE))))
+capture_bad_miss  = $(if $(filter scan_en,$(CAPTURE_TEST_ENABLE)),stuck-at-0 undetected .*stuck-at-1 undetected .*test_mode,detected)
+
+sim-capture-bad:
+	BAD_KIND=gate_$(capture_bad_port) BAD_GATE='^$(capture_bad_gate)$$' CHECK_NETLIST=$(CAPTURE_NETLIST) \
+	  BAD_NETLIST=$(CHECK_DIR)/bad/gate_$(capture_bad_port).v $(CHECK_OPENROAD) scripts/derive_bad.tcl
+	scripts/expect_fail.sh "FAIL $(capture_bad_gate) $(capture_bad_miss)" \
+	  $(call capture_run,$(CHECK_DIR)/bad/gate_$(capture_bad_port).v,$(CAPTURE_TEST_ENABLE),capture_bad)
+
+# Until the layouts of releases 1.4 and 1.4.1 exist, release 1.3's final
+# netlist stands in for 1.4, and the same netlist with every register
+# gate's test enable moved to a scan_en net of its domain for 1.4.1.
+CAPTURE_CASE_NETLIST ?= $(ECO_RESULTS)/6_final.v
+CAPTURE_CASE_DEF     ?= $(ECO_RESULTS)/6_final.def
+
+sim-capture-case:
+	CHECK_NETLIST=$(CAPTURE_CASE_NETLIST) CHECK_DEF=$(CAPTURE_CASE_DEF) \
+	  EDIT_NETLIST=$(CHECK_DIR)/capture_case/gate_scan_enable.v $(CHECK_OPENROAD) tests/cases/scan_capture/gate_scan_enable.tcl
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-capture sim-capture-bad \
+	  CAPTURE_NETLIST=$(CAPTURE_CASE_NETLIST) CAPTURE_TEST_ENABLE=test_mode CHECK_DIR=$(CHECK_DIR)/capture_case/test_mode
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-capture sim-capture-bad \
+	  CAPTURE_NETLIST=$(CHECK_DIR)/capture_case/gate_scan_enable.v CAPTURE_TEST_ENABLE=scan_en \
+	  CHECK_DIR=$(CHECK_DIR)/capture_case/scan_en
+
 # ------------------------------------------------------------------ small case
 # The checks and their faults on the small scan netlist, which needs no
 # layout run.

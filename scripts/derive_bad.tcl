@@ -270,6 +270,32 @@ switch $kind {
     set target [plain_name $inst]
     [$inst findITerm GATE] disconnect
   }
+  gate_test_mode -
+  gate_scan_en {
+    # A register gate whose test enable is on the other test port, at a
+    # gate whose enable net feeds other logic too, so that a fault forced
+    # on the net instead of the pin would be seen there
+    set port [expr {$kind eq "gate_test_mode" ? "test_mode" : "scan_en"}]
+    set gate [first_inst [need_env BAD_GATE]]
+    set target [plain_name $gate]
+    if {[lsearch -exact [register_gates $block] $gate] < 0} {
+      error "$target is no register gate"
+    }
+    set others 0
+    foreach iterm [[[$gate findITerm GATE] getNet] getITerms] {
+      if {[$iterm isInputSignal] && !([is_clock_gate_cell [$iterm getInst]] && [[$iterm getMTerm] getName] eq "GATE")} {
+        incr others
+      }
+    }
+    if {$others == 0} {
+      error "the enable net of $target has no load but gate pins"
+    }
+    if {[enable_source [$gate findITerm SCE]] eq $port} {
+      error "$target already takes $port"
+    }
+    [$gate findITerm SCE] disconnect
+    [$gate findITerm SCE] connect [[find_port $block $port] getNet]
+  }
   default {
     error "unknown fault $kind"
   }
