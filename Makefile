@@ -180,3 +180,4 @@ clean:
 include mk/checks.mk
 include scripts/checks.mk
 include mk/analysis.mk
+include mk/eco.mk
