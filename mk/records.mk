@@ -131,12 +131,12 @@ power-record-bad:
 	  scripts/expect_fail.sh "over the limit of 0.100 mW" $(RECORD_OPENROAD) scripts/power_record.tcl
 
 # ------------------------------------------------------------------ pins
-# The abstract against that of release 1.2: outline, and the name, direction,
+# The abstract against that of release 1.3: outline, and the name, direction,
 # use, layers and rectangles of every pin. The supply pins are compared too,
 # because their TopMetal1 rectangles hold the feed points.
 
 PINS_LEF       ?= $(VIEWS)/$(TOP).lef
-PINS_REFERENCE ?= views/1.2/$(TOP).lef
+PINS_REFERENCE ?= views/1.3/$(TOP).lef
 
 .PHONY: pins-record pins-record-bad
 

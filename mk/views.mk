@@ -138,7 +138,7 @@ views-compare-bad: $(VIEWS)/$(TOP)_func_slow.lib $(VIEWS)/$(TOP)_fast.spef $(VIE
 # as they stand and are not rebuilt here, so that the views of another
 # build can be compared. A missing model fails the compare.
 
-VIEW_REFERENCE   ?= views/1.2
+VIEW_REFERENCE   ?= views/1.3
 VIEW_DIFF_REPORT ?= $(VIEWS)/diff_$(notdir $(VIEW_REFERENCE)).txt
 VIEW_DIFF_BAD    := $(VIEWS)/bad/lib_cut
 

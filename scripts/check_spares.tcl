@@ -15,6 +15,13 @@ set liberty  [need_env FLOW_HOME]/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p
 set spare_reach  200.0
 set fanout_limit 8
 set load_limit   [expr {$fanout_limit - 1}]
+
+# Release 1.4 builds its test distributions with six loads a leaf, two
+# free; a metal-only change may use one, so its layout is read with 7.
+set leaf_limit 6
+if {[info exists ::env(SPARES_LEAF_LOADS)]} {
+  set leaf_limit $::env(SPARES_LEAF_LOADS)
+}
 set test_ports   {scan_en test_mode}
 
 set spare_mix {
@@ -429,11 +436,11 @@ foreach port $test_ports {
     incr leaves
     set loads [loads_of $net]
     set largest [expr {max($largest, $loads)}]
-    if {$loads > $load_limit} {
+    if {$loads > $leaf_limit} {
       lappend full "[plain_name $net] ($loads)"
     }
   }
-  report_target "$port leaf nets over $load_limit loads" "[llength $full] of $leaves, largest $largest" 0 \
+  report_target "$port leaf nets over $leaf_limit loads" "[llength $full] of $leaves, largest $largest" 0 \
     [expr {$leaves > 0 && [llength $full] == 0}]
   foreach entry [lrange $full 0 4] {
     report_note "full: $entry"

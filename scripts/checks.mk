@@ -144,6 +144,10 @@ check-spares-bad:
 	  $(CHECK_OPENROAD) scripts/derive_bad.tcl
 	CHECK_DEF=$(CHECK_DIR)/bad/spare_group_removed.def \
 	  scripts/expect_fail.sh "reach in the solver fence" $(CHECK_OPENROAD) scripts/check_spares.tcl
+	BAD_KIND=leaf_load_added CHECK_DEF=$(PLACED_DEF) BAD_DEF=$(CHECK_DIR)/bad/leaf_load_added.def \
+	  $(CHECK_OPENROAD) scripts/derive_bad.tcl
+	CHECK_DEF=$(CHECK_DIR)/bad/leaf_load_added.def \
+	  scripts/expect_fail.sh "scan_en leaf nets over 6 loads" $(CHECK_OPENROAD) scripts/check_spares.tcl
 
 check-upf-bad:
 	@mkdir -p $(CHECK_DIR)/bad

@@ -279,6 +279,42 @@ switch $kind {
     lassign [$inst getLocation] x y
     $inst setLocation [expr {$x + [$site getWidth]}] $y
   }
+  leaf_load_added {
+    # One scan_en leaf net takes a seventh load from a neighbouring leaf,
+    # as a change would that used the leaf's spare load in release 1.4
+    set leaves {}
+    foreach net [$block getNets] {
+      set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      if {$driver eq "" || ![string match dist_scan_en_solver_0_* [plain_name [$driver getInst]]]} {
+        continue
+      }
+      set repeaters 0
+      foreach iterm [$net getITerms] {
+        incr repeaters [expr {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv|dlygate)} [[[$iterm getInst] getMaster] getName]]}]
+      }
+      if {$repeaters == 0} {
+        lappend leaves $net
+      }
+    }
+    if {[llength $leaves] < 2} {
+      error "fewer than two scan_en leaf nets in the solver"
+    }
+    set full [lindex $leaves 0]
+    set pins [lmap iterm [$full getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    foreach net [lrange $leaves 1 end] {
+      if {[llength $pins] >= 7} {
+        break
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [llength $pins] < 7} {
+          $iterm disconnect
+          $iterm connect $full
+          lappend pins $iterm
+        }
+      }
+    }
+    set target "[plain_name $full] at [llength $pins] loads"
+  }
   spare_joined {
     # A spare gate's output joins the net of the nearest logic input, as a
     # change would that used the spare and left it in the base record
