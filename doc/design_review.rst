@@ -375,7 +375,7 @@ cycle, and found H3 to H10. Each finding is given below with its covering test o
 ============================================================
 
 The plan for releases 1.4 and 1.4.1 was reviewed before the specification was written, by working the spare cells, the
-metal-only rewiring of the 222 gates' test enables, shift and capture, the solver-off mode, the frozen check and the
+metal-only rewiring of the register gates' test enables, shift and capture, the solver-off mode, the frozen check and the
 fault measurement through it. It found E1 to E5, which section 20 of the specification fixes. Release 1.4.1 is also the
 fix of finding G3 (section 3). Each finding is given below with its covering test or run.
 
@@ -413,17 +413,20 @@ fix of finding G3 (section 3). Each finding is given below with its covering tes
      - Repair splits the scan enable loads into leaf nets of eight, the kit's fanout limit, so one more test enable or
        buffer input makes nine, and a metal-only change can add or resize no cell to repair that.
      - medium
-     - Designed ``scan_en`` and ``test_mode`` trees with leaves of at most six loads, kept from repair, and no net of
-       the change above eight loads (sections 20.1.5 and 20.2.1).
+     - Designed ``scan_en`` and ``test_mode`` trees with leaves of at most six loads, and no net of the change above
+       eight loads (sections 20.1.5 and 20.2.1). Repair may size the trees' buffers, so the spares record checks the
+       final counts (finding F5).
      - sign-off's fanout check on the changed layout at both grades; the spares record with its bad input
-     - open: release 1.4 not yet built
+     - open: the spares record reads a largest leaf of 6 loads on layout p14b; its leaf bad input and release 1.4.1
+       not yet built
    * - E4
      - The frozen check compared the change with a release 1.4 rebuilt by make. A tool update or a rebuild that differs
        moves a cell, the check still passes against that rebuild, and the new masks no longer fit the wafers built on
        the released base.
      - medium
-     - A base record of every instance and of each mask is committed at release with its generator. A change starts only
-       from a rebuild that equals it and stops otherwise (section 20.1.8).
+     - A base record of every instance is committed at release with its generator. A change starts only from a rebuild
+       that equals it and stops otherwise, and the other masks are held by sign-off's frozen check (section 20.1.8,
+       finding F6).
      - the change flow's comparison of the rebuilt start with the base record, with a moved cell as its bad input
      - open: release 1.4 not yet built
    * - E5
@@ -436,3 +439,74 @@ fix of finding G3 (section 3). Each finding is given below with its covering tes
      - scan capture simulation on release 1.4's netlist (no detection) and on the bad input (its enable faults
        undetected)
      - open: release 1.4 not yet built
+
+A second review read only the requirements and section 20 of the specification and found F1 to F6, which the revised
+section 20 fixes, together with what the first layouts of release 1.4 (runs p14a and p14b) build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 28 18 13
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - State
+   * - F1
+     - The spacing D rested on 0.33 ns at the spare's input. At 0.6 ns and 220 um of Metal3 the NOR gate's output rises
+       in 0.64 to 0.66 ns. At 0.6 ns input it reaches 0.6 ns at 40.6 fF, which is 35.0 fF of wire, 191 um routed and
+       174 um Manhattan, under D.
+     - medium
+     - The input slew is taken at the bound, 0.6 ns. The NOR gate and any cell weaker than the NAND gate drive only
+       inside their group. D is derived again from the NAND gate (0.6 ns at 56.0 fF), which gives 250 um Manhattan, so
+       D = 200 um keeps margin. The load that a change adds to a driver of the base is judged by the change's own
+       sign-off (section 20.1.2).
+     - sign-off's slew, capacitance and fanout checks on the changed layout; the spares record's distances on the final
+       layout
+     - fixed in the text; the spares record reads at most 197.3 um on layout p14b; release 1.4.1 not yet built
+   * - F2
+     - The hold margin of a gate latch over its flops was given as 0.28 ns. At the fast corner with 23 fF and 0.1 ns the
+       buffers take 0.074 ns (``sg13g2_buf_16``) to 0.098 ns, and the smallest scan enable hold of
+       ``sg13g2_sdfrbpq_1`` for slews to 0.52 ns is -0.19 ns against the latch's largest +0.024 ns. Three buffer stages
+       leave about 0.13 ns, 0.11 ns after derates.
+     - medium
+     - Section 20.2.2 corrected. The timing record's ``scan_en`` session times every ``SCE`` pin of the changed layout
+       at both corners, on a layout of release 1.4.1 made from the release candidate before release 1.4 is frozen.
+     - timing record ``scan_en`` session on the layout of release 1.4.1, with its bad input
+     - open: release 1.4.1 not yet built
+   * - F3
+     - With redundancy proved at ``test_mode`` 1 and ``scan_en`` 0, a gate left on ``test_mode`` is always open, both
+       its faults come out redundant and leave the count, and the bad input could pass. Every fault of release 1.4 would
+       be redundant.
+     - high
+     - Proofs in the functional mode, where the test enable of every gate is 0 in both releases, so a tied ``GATE`` pin
+       matters. The check fails on any gate open in capture, which catches the bad input. The figure of 95% alone would
+       not (section 20.3).
+     - scan capture check with its bad inputs
+     - passes on stand-ins (run fault14): the bad input fails on the gate rule at 98.9%; release netlists not yet run
+   * - F4
+     - The planned redundant set named the history and source slot gates, whose flops lost their load multiplexers
+       (section 18.5.1), so their stuck-at-1 faults are detected and the planned "at least 24" redundant faults did not
+       hold.
+     - low
+     - The measured redundant faults are given with their gates, each of which keeps every multiplexer (section 20.3).
+     - scan capture check, fault table and redundancy proofs
+     - fixed: 8 stuck-at-1 faults proven redundant on the stand-in of run fault14
+   * - F5
+     - The spares record failed a leaf net only at 8 loads while the trees are designed to 6, so a leaf at 7 loads on
+       release 1.4 passed, and after the change it would leave no load free for a later change.
+     - low
+     - The record's leaf limit is a setting, 6 loads on release 1.4 and 7 on release 1.4.1, where only the two nets
+       that the change joins gain a load (section 20.1.5).
+     - spares record on the final layout, with a bad input of one leaf at 7 loads on release 1.4
+     - open: the limit setting and the bad input not yet built
+   * - F6
+     - The base record assumed that make rebuilds release 1.4 exactly, and nothing showed before release that two clean
+       builds agree.
+     - medium
+     - The flow runs at a fixed thread count (8) and seed, and before release the record written from the development
+       build is compared with the signing run's clean build. The masks outside those of a change are held by sign-off's
+       frozen check against release 1.4's final DEF, and the record holds no mask (section 20.1.8).
+     - base record comparison of the signing run's clean build, with a moved cell as its bad input
+     - open: release 1.4 not yet released
