@@ -87,6 +87,9 @@ report_worst_slack -min -digits 3
 repair_design_helper
 repair_timing_helper
 
+source [file join [file dirname [info script]] reset_path.tcl]
+repair_reset_path 0.45 {estimate_parasitics -placement}
+
 # ------------------------------------------------------------------ port buffers
 # Every port that switches needs a buffer of its own. Scan inputs are
 # stitched after the stock port buffering and repair takes buffers out at

@@ -6,9 +6,11 @@
 # location into leaves of six loads at most, one buffer at each leaf's
 # centre, and the same again one level up until one root is left. Six
 # leaves two loads free under the fanout limit of 8, which a metal-only
-# change may use.
+# change may use. Each buffer is sized by the half perimeter of its loads
+# and its own place, since the leaves of gates spread along the strip
+# span hundreds of microns (buf_2 there gave 1.45 ns of slew).
 set ::dist_fanout 6
-set ::dist_cells  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set ::dist_cells  {60 sg13g2_buf_2 250 sg13g2_buf_4 1200 sg13g2_buf_8 inf sg13g2_buf_16}
 
 proc dist_block {} {
   return [ord::get_db_block]
@@ -90,12 +92,28 @@ proc dist_buffer {iterms cell name location solver} {
 
 # A tree for one domain's loads of one net, with a single root. Returns the
 # root's input pin, or the load itself where there is only one.
+proc dist_cell {iterms location} {
+  set xs [list [lindex $location 0]]
+  set ys [list [lindex $location 1]]
+  foreach iterm $iterms {
+    lassign [dist_centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / [[dist_block] getDbUnitsPerMicron]}]
+  foreach {reach cell} $::dist_cells {
+    if {$span < $reach} {
+      return $cell
+    }
+  }
+}
+
 proc dist_tree {iterms prefix solver {root_location {}}} {
-  global dist_fanout dist_cells
+  global dist_fanout
   set level 0
   while {[llength $iterms] > 1} {
     set clusters [dist_split $iterms $dist_fanout]
-    set cell [lindex $dist_cells [expr {min($level, [llength $dist_cells] - 1)}]]
     set inputs {}
     set index 0
     foreach cluster $clusters {
@@ -103,7 +121,8 @@ proc dist_tree {iterms prefix solver {root_location {}}} {
       if {[llength $clusters] == 1 && $root_location ne {}} {
         set location $root_location
       }
-      lappend inputs [dist_buffer $cluster $cell [format "%s_%d_%d" $prefix $level $index] $location $solver]
+      lappend inputs [dist_buffer $cluster [dist_cell $cluster $location] [format "%s_%d_%d" $prefix $level $index] \
+        $location $solver]
       incr index
     }
     set iterms $inputs
@@ -243,8 +262,8 @@ utl::info FLW 962 "scan_en: $always_on_count always-on and $solver_count solver 
 
 # ------------------------------------------------------------------ test_mode
 # The register gates' test enables form a subtree of their own in each
-# domain, whose root hangs on a short always-on test_mode net, so that a
-# metal-only change can move each subtree to scan_en by one input pin. Each
+# domain, so that a metal-only change can move each subtree to scan_en by
+# one input pin. Each
 # root stands at one of its gates, beside that gate's flops and their
 # scan_en leaf nets: the solver's at the gate nearest the middle of the
 # fence's north edge, close to the always-on tree, the always-on one at the
@@ -285,18 +304,36 @@ proc dist_nearest {iterms point} {
   return $nearest
 }
 
+# Each root takes test_mode from a tap buffer of its own beside it, so
+# that the metal-only change only cuts a short local net, and the tap is
+# left with an open output, as a spare.
+proc dist_gate_subtree {loads domain place} {
+  set root [dist_tree $loads dist_test_mode_gate_$domain [expr {$domain eq "solver"}] $place]
+  set box [[$root getInst] getBBox]
+  return [dist_buffer [list $root] sg13g2_buf_2 dist_test_mode_gate_${domain}_tap \
+    [list [$box xMax] [$box yMin]] [expr {$domain eq "solver"}]]
+}
+
 set gate_roots {}
 if {[llength $gate_loads(solver)] > 0} {
-  lappend gate_roots [dist_tree $gate_loads(solver) dist_test_mode_gate_solver 1 \
-    [dist_nearest $gate_loads(solver) $fence_top]]
+  lappend gate_roots [dist_gate_subtree $gate_loads(solver) solver [dist_nearest $gate_loads(solver) $fence_top]]
 }
 if {[llength $gate_loads(aon)] > 0} {
-  lappend gate_roots [dist_tree $gate_loads(aon) dist_test_mode_gate_aon 0 \
-    [dist_nearest $gate_loads(aon) [dist_mean $gate_loads(aon)]]]
+  lappend gate_roots [dist_gate_subtree $gate_loads(aon) aon [dist_nearest $gate_loads(aon) [dist_mean $gate_loads(aon)]]]
 }
 dist_tree [concat $other_loads(aon) $gate_roots] dist_test_mode_aon 0
 dist_tree $other_loads(solver) dist_test_mode_solver 1
 dist_inverted test_mode
+# Repair rebuilds buffer trees as it sees fit (a gate enable leaf of the
+# first layout left placement with eight loads), so the two test trees,
+# whose free loads a metal-only change relies on, are held from here on.
+foreach inst [[dist_block] getInsts] {
+  if {[regexp {^dist_(scan_en|test_mode)_} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    [[$inst findITerm [expr {[dist_is_inverter $inst] ? "Y" : "X"}]] getNet] setDoNotTouch 1
+  }
+}
+
 utl::info FLW 964 "test_mode: [llength $gate_loads(aon)] always-on and [llength $gate_loads(solver)] solver gate test \
 enables, [llength $other_loads(aon)] and [llength $other_loads(solver)] other loads, \
 [dist_leaf_count dist_test_mode] buffers"
@@ -331,5 +368,16 @@ foreach domain {aon solver} {
     dist_tree $reset_pins($domain) dist_rst_core_$domain [expr {$domain eq "solver"}]
   }
 }
+# Repair would move data pins back onto the reset's tree, where they are
+# equal logically (layout p14e timed the read data from there), so both
+# trees are held as well.
+foreach inst [[dist_block] getInsts] {
+  if {[string match "dist_rst_core_*" [$inst getName]]} {
+    $inst setDoNotTouch 1
+    [[$inst findITerm [expr {[dist_is_inverter $inst] ? "Y" : "X"}]] getNet] setDoNotTouch 1
+  }
+}
+$core_reset setDoNotTouch 1
+
 utl::info FLW 966 "core reset: [llength $reset_pins(aon)] always-on and [llength $reset_pins(solver)] solver reset pins, \
 [llength $data_pins] data pins, [dist_leaf_count dist_rst_core] buffers"

@@ -6,6 +6,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco.odb 6_0_eco.sdc
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] fence_legalize.tcl]
+source [file join [file dirname [info script]] reset_path.tcl]
 
 set block [ord::get_db_block]
 set hold_margin 0.08
@@ -57,13 +58,15 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Round 1 repairs hold and then slew, load and fanout. Hold repair can
 # weaken a driver whose net the routed extraction then reads too slow, so a
 # later round repairs what the extraction after the round before still
-# shows, and only when it shows something. The routing of round 2 can
-# itself take hold under the margin (run g18: 0.054 ns on the extraction,
-# 0.029 ns at sign-off, at a trace macro's B_ADDR[6]), so a third round
-# may follow.
+# shows. Round 2 always runs, because the load of a net that round 1
+# buffered is only known once routed, and sign-off read 327 fF against
+# 300 on two such nets that this extraction passed (layout p14f); its
+# repair keeps the margin below. The routing of round 2 can itself take
+# hold under the margin (run g18: 0.054 ns on the extraction, 0.029 ns at
+# sign-off, at a trace macro's B_ADDR[6]), so a third round may follow.
 
 for {set round 1} {$round <= 3} {incr round} {
-  if {$round > 1 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
+  if {$round > 2 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
       && [llength [hold_misses $hold_margin]] == 0} {
     break
   }
@@ -191,6 +194,9 @@ for {set round 1} {$round <= 3} {incr round} {
     incr delayed
   }
   utl::info FLW 986 "ECO round $round: $delayed hold endpoints got a delay cell"
+
+  # core reset paths on the extraction
+  repair_reset_path 0.55 {}
 
   # cells without loads
   # Repair can leave a buffer or inverter whose output drives nothing (run
