@@ -76,6 +76,10 @@ timing-record-bad:
 	  RECORD_SPEF=$(RECORD_SPEF_fast) RECORD_LIBS="$(RECORD_LIBS_fast)" RECORD_HUB_CLOCK_LIMIT=0.001 \
 	  RECORD_SDC=$(call record_sdc,func) RECORD_OUT=$(RECORD_DIR)/bad/fast_func_hub.txt \
 	  scripts/expect_fail.sh "hub port register" $(RECORD_OPENROAD) scripts/timing_record.tcl
+	RECORD_CORNER=slow RECORD_MODE=func RECORD_DEF=$(RECORD_LAYOUT)/6_final.def \
+	  RECORD_SPEF=$(RECORD_SPEF_slow) RECORD_LIBS="$(RECORD_LIBS_slow)" RECORD_RESET_SLEW_LIMIT=0.01 \
+	  RECORD_SDC=$(call record_sdc,func) RECORD_OUT=$(RECORD_DIR)/bad/slow_func_reset.txt \
+	  scripts/expect_fail.sh "core reset data path" $(RECORD_OPENROAD) scripts/timing_record.tcl
 	RECORD_CORNER=slow RECORD_MODE=scan_en RECORD_DEF=$(RECORD_LAYOUT)/6_final.def \
 	  RECORD_SPEF=$(RECORD_SPEF_slow) RECORD_LIBS="$(RECORD_LIBS_slow)" RECORD_SCAN_EN_SHARE=1.0 \
 	  RECORD_SDC=$(call record_sdc,scan_en) RECORD_OUT=$(RECORD_DIR)/bad/slow_scan_en.txt \

@@ -533,6 +533,49 @@ if {$mode eq "func"} {
   emit_section [format "hub port registers, clock arrival from the clk mean of %.3f ns, %s" $clk_mean $corner] \
     [format "%-8s %6s %8s %8s %10s %7s  %-7s %s" side regs min max "from mean" limit verdict farthest] $rows
 
+  # ---------------------------------------------------------------- core reset data path
+  # The data pins of u_rst_core's output have their own driver beside the
+  # synchronizer, so every pin on the paths from it to the read data
+  # register u_regs.s_axi_rdata must keep its transition under the limit at
+  # the slow corner.
+  if {$corner eq "slow"} {
+    set reset_limit [expr {[info exists ::env(RECORD_RESET_SLEW_LIMIT)] ? $::env(RECORD_RESET_SLEW_LIMIT) : 0.6}]
+    set reset_clock_pins [get_pins u_rst_core.*/CLK]
+    set rdata [get_pins u_regs.s_axi_rdata*/D]
+    if {[llength $reset_clock_pins] == 0 || [llength $rdata] == 0} {
+      fail "no u_rst_core register or no u_regs.s_axi_rdata register"
+    }
+    set worst_slew 0.0
+    set worst_pin ""
+    set reset_paths 0
+    set reset_pins [dict create]
+    foreach end [find_timing_paths -from $reset_clock_pins -to $rdata -path_delay max -group_path_count 10000 \
+                   -endpoint_path_count 100 -unique_paths_to_endpoint] {
+      incr reset_paths
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        set slew [get_property $pin slew_max]
+        dict set reset_pins [get_full_name $pin] 1
+        if {$slew > $worst_slew} {
+          set worst_slew $slew
+          set worst_pin [get_full_name $pin]
+        }
+      }
+    }
+    if {$reset_paths == 0} {
+      fail "no path from u_rst_core to u_regs.s_axi_rdata"
+    }
+    set verdict [expr {$worst_slew <= $reset_limit ? "within" : "MISSES"}]
+    if {$worst_slew > $reset_limit} {
+      lappend failures [format "core reset data path: %.3f ns of slew at %s, beyond %.3f ns" \
+        $worst_slew $worst_pin $reset_limit]
+    }
+    emit_section "core reset data path, u_rst_core to u_regs.s_axi_rdata, slew (ns), $corner" \
+      [format "%6s %6s %9s %7s  %-7s %s" paths pins "max slew" limit verdict pin] \
+      [list [format "%6d %6d %9.3f %7.3f  %-7s %s" $reset_paths [dict size $reset_pins] $worst_slew $reset_limit \
+        $verdict $worst_pin]]
+  }
+
   # ---------------------------------------------------------------- clock crossings
   # Worst slack of the paths between the two clocks, which bounds how far
   # the chip may move one clock pin against the other.
