@@ -21,7 +21,7 @@ FLOORPLAN_SOURCES := flow/config.mk $(addprefix flow/,outline.tcl floorplan.tcl 
                      tracks.tcl fastroute.tcl pdn.tcl domains.tcl bank_straps.tcl floorplan_def.tcl)
 PLACE_SOURCES     := flow/config.mk $(addprefix flow/,global_place_hook.tcl scan_stitch.tcl distributions.tcl spares.tcl port_registers.tcl domains.tcl place_repair.tcl clock_gates.tcl test_enable.tcl fastroute.tcl \
                      place_report.tcl picture.tcl)
-CTS_SOURCES       := flow/config.mk $(addprefix flow/,clock_tree.tcl fence_legalize.tcl domains.tcl cts_repair.tcl reset_path.tcl \
+CTS_SOURCES       := flow/config.mk $(addprefix flow/,clock_tree.tcl fence_legalize.tcl domains.tcl cts_repair.tcl reset_path.tcl hub_clock.tcl \
                      test_enable.tcl gate_balance.tcl fastroute.tcl)
 ROUTE_SOURCES     := flow/config.mk $(addprefix flow/,route_repair.tcl reset_path.tcl route_antennas.tcl fence_legalize.tcl \
                      domains.tcl fastroute.tcl)

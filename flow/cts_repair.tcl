@@ -74,6 +74,9 @@ while {$lead > 0.03 && $added < 4} {
 set gates [register_gates]
 align_gates $gates 0.04
 report_gate_offsets $gates
+
+source [file join [file dirname [info script]] hub_clock.tcl]
+delay_early_hub_registers 0.06
 detailed_placement
 estimate_parasitics -placement
 

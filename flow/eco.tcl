@@ -196,7 +196,7 @@ for {set round 1} {$round <= 3} {incr round} {
   utl::info FLW 986 "ECO round $round: $delayed hold endpoints got a delay cell"
 
   # core reset paths on the extraction
-  repair_reset_path 0.55 {}
+  repair_reset_path 0.45 {}
 
   # cells without loads
   # Repair can leave a buffer or inverter whose output drives nothing (run

@@ -15,7 +15,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 repair_design_helper
 
 source [file join [file dirname [info script]] reset_path.tcl]
-repair_reset_path 0.5 {estimate_parasitics -global_routing}
+repair_reset_path 0.45 {estimate_parasitics -global_routing}
 
 global_route -start_incremental
 detailed_placement
