@@ -50,7 +50,7 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts route final layout eco eco-picture views clean FORCE
+.PHONY: all synth floorplan place cts route final layout eco eco-picture scan-enable views clean FORCE
 all: place
 
 # ------------------------------------------------------------------ constraints
@@ -168,6 +168,33 @@ $(FLOW_BUILD)/eco_layout.png: $(ECO_GDS) flow/picture.tcl
 	  $(PICTURE) flow/picture.tcl > $(FLOW_BUILD)/eco_picture.log 2>&1
 
 eco-picture: $(FLOW_BUILD)/eco_layout.png
+
+# ------------------------------------------------------------------ release 1.4.1: metal-only change
+# The gate test enables move to scan_en on release 1.4's routed tile, in a
+# variant of its own. The start must equal the committed base record of
+# release 1.4, or the stage stops before it changes anything.
+
+SCAN_ENABLE_MAKE    = $(FLOW_MAKE) FLOW_VARIANT=scan_enable
+SCAN_ENABLE_RESULTS := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/$(TOP)/scan_enable
+SCAN_ENABLE_GDS     := $(SCAN_ENABLE_RESULTS)/6_final.gds
+SCAN_ENABLE_SOURCES := flow/config.mk flow/scan_enable.tcl flow/final_report.tcl
+
+$(FLOW_BUILD)/scan_enable.sha256: $(ECO_GDS) FORCE
+	$(call checksum,$(ECO_GDS) $(SCAN_ENABLE_SOURCES) $(BASE_RECORD) tools/tools.mk,)
+
+$(SCAN_ENABLE_GDS): $(FLOW_BUILD)/scan_enable.sha256
+	rm -rf $(SCAN_ENABLE_RESULTS)
+	$(MAKE) --no-print-directory base-record-check BASE_LAYOUT=$(ECO_RESULTS)/6_final.def
+	mkdir -p $(SCAN_ENABLE_RESULTS)
+	cp $(ECO_RESULTS)/6_final.odb $(SCAN_ENABLE_RESULTS)/6_0_scan_enable.odb
+	cp $(ECO_RESULTS)/6_final.sdc $(SCAN_ENABLE_RESULTS)/6_0_scan_enable.sdc
+	cp $(ECO_RESULTS)/1_2_yosys.v $(SCAN_ENABLE_RESULTS)/1_2_yosys.v
+	/usr/bin/time -f 'scan enable: %e s' $(SCAN_ENABLE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scan_enable.tcl \
+	  RUN_LOG_NAME_STEM=6_0_scan_enable
+	$(SCAN_ENABLE_MAKE) do-6_report do-gds
+	$(SCAN_ENABLE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/final_report.tcl RUN_LOG_NAME_STEM=6_final_report
+
+scan-enable: $(SCAN_ENABLE_GDS)
 
 # ------------------------------------------------------------------ hand-off views
 

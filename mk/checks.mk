@@ -6,6 +6,8 @@
 # grade of release 1.3.
 SIGNOFF_CONFIG     := signoff/$(TOP).toml
 SIGNOFF_CONFIG_130 := signoff/$(TOP)_130.toml
+SIGNOFF_CONFIG_SE     := signoff/$(TOP)-scan_enable.toml
+SIGNOFF_CONFIG_SE_130 := signoff/$(TOP)_130-scan_enable.toml
 CI_BUILD       := build/ci
 CI_PLACED_DEF  := $(FLOW_BUILD)/3_place.def
 
@@ -37,8 +39,8 @@ equiv-fails: place
 
 placed-checks: place
 	$(MAKE) --no-print-directory check-floorplan-start
-	$(MAKE) --no-print-directory check-floorplan check-isolation PLACED_DEF=$(CI_PLACED_DEF)
-	$(MAKE) --no-print-directory check-floorplan-bad check-isolation-bad PLACED_DEF=$(CI_PLACED_DEF)
+	$(MAKE) --no-print-directory check-floorplan check-isolation check-spares PLACED_DEF=$(CI_PLACED_DEF)
+	$(MAKE) --no-print-directory check-floorplan-bad check-isolation-bad check-spares-bad PLACED_DEF=$(CI_PLACED_DEF)
 	$(MAKE) --no-print-directory check-upf check-upf-bad
 
 # ------------------------------------------------------------------ unreached macro runs
@@ -76,30 +78,55 @@ unreached-bad: $(UNREACHED_DIR)/without_compared/rtl
 ci: bench place early equiv equiv-fails placed-checks unreached unreached-bad
 
 # ------------------------------------------------------------------ sign-off
-# Everything from the checkout to the ECO'd GDS and the views, then the whole
-# sign-off run on that layout at each grade, the project's own checks on its
-# netlist and views, the unreached macro runs, the timing and power records
-# of both signing runs, the pins and feed points against release 1.2's, and
-# the base record of the final layout, read back and once with a moved cell.
+# Everything from the checkout to the ECO'd GDS of release 1.4, the base
+# record's compare and the metal-only change of release 1.4.1 on it, with
+# the views of 1.4.1; then the whole sign-off run of both releases at each
+# grade, the project's own checks on each release's netlist and layout,
+# the scan capture runs of both, the unreached macro runs, the timing and
+# power records of all four signing runs, the pins and feed points against
+# release 1.3's, and the base record of the final layout, read back and
+# once with a moved cell.
 
-FINAL_LAYOUT := $(ECO_RESULTS)
+FINAL_LAYOUT    := $(ECO_RESULTS)
+CHANGED_LAYOUT  := $(SCAN_ENABLE_RESULTS)
 
-signoff: eco views
+BASE_VIEWS := build/views14
+
+signoff: eco scan-enable scan-enable-reference views
+	$(MAKE) --no-print-directory views VIEW_VARIANT=eco VIEW_SOURCE=$(ECO_RESULTS) VIEW_GDS=$(ECO_GDS) VIEWS=$(BASE_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) --out build/signoff/$(TOP)
 	signoff run $(SIGNOFF_CONFIG_130) -D layout=$(FINAL_LAYOUT) --out build/signoff/$(TOP)_130
+	signoff run $(SIGNOFF_CONFIG_SE) --out build/signoff/$(TOP)-scan_enable
+	signoff run $(SIGNOFF_CONFIG_SE_130) --out build/signoff/$(TOP)_130-scan_enable
 	$(MAKE) --no-print-directory checks checks-bad PLACED_DEF=$(FINAL_LAYOUT)/6_final.def \
-	  SIM_NETLIST=$(FINAL_LAYOUT)/6_final.v SCAN_NETLIST=$(FINAL_LAYOUT)/6_final.v
+	  SIM_NETLIST=$(FINAL_LAYOUT)/6_final.v SCAN_NETLIST=$(FINAL_LAYOUT)/6_final.v CHECK_DIR=build/checks
+	$(MAKE) --no-print-directory checks checks-bad PLACED_DEF=$(CHANGED_LAYOUT)/6_final.def \
+	  SIM_NETLIST=$(CHANGED_LAYOUT)/6_final.v SCAN_NETLIST=$(CHANGED_LAYOUT)/6_final.v CHECK_DIR=build/checks_scan_enable \
+	  SPARES_LEAF_LOADS=7
+	$(MAKE) --no-print-directory sim-capture sim-capture-bad CAPTURE_NETLIST=$(FINAL_LAYOUT)/6_final.v \
+	  CAPTURE_TEST_ENABLE=test_mode CHECK_DIR=build/checks
+	$(MAKE) --no-print-directory sim-capture sim-capture-bad CAPTURE_NETLIST=$(CHANGED_LAYOUT)/6_final.v \
+	  CAPTURE_TEST_ENABLE=scan_en CHECK_DIR=build/checks_scan_enable
 	$(MAKE) --no-print-directory views-checks
 	$(MAKE) --no-print-directory unreached unreached-bad
 	$(MAKE) --no-print-directory timing-record timing-record-bad power-record power-record-bad
 	$(MAKE) --no-print-directory timing-record timing-record-bad power-record power-record-bad GRADE=130
+	$(MAKE) --no-print-directory timing-record power-record RECORD_LAYOUT=$(CHANGED_LAYOUT) \
+	  RECORD_DIR=build/records_scan_enable RECORD_PARASITICS=build/signoff/$(TOP)-scan_enable/parasitics \
+	  RECORD_POWER=build/signoff/$(TOP)-scan_enable/power
+	$(MAKE) --no-print-directory timing-record power-record GRADE=130 RECORD_LAYOUT=$(CHANGED_LAYOUT) \
+	  RECORD_DIR=build/records_scan_enable_130 RECORD_PARASITICS=build/signoff/$(TOP)_130-scan_enable/parasitics \
+	  RECORD_POWER=build/signoff/$(TOP)_130-scan_enable/power
 	$(MAKE) --no-print-directory pins-record pins-record-bad
-	$(MAKE) --no-print-directory base-record base-record-check base-record-bad BASE_RECORD=$(BASE_OUT)
+	$(MAKE) --no-print-directory base-record-check base-record-bad BASE_LAYOUT=$(FINAL_LAYOUT)/6_final.def
 
-# The release bars of both configurations on the same build, after make signoff.
+# The release bars of all four configurations on the same build, after
+# make signoff.
 
 release:
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) --release --out build/signoff/$(TOP)_release
 	signoff run $(SIGNOFF_CONFIG_130) -D layout=$(FINAL_LAYOUT) --release --out build/signoff/$(TOP)_130_release
+	signoff run $(SIGNOFF_CONFIG_SE) --release --out build/signoff/$(TOP)-scan_enable_release
+	signoff run $(SIGNOFF_CONFIG_SE_130) --release --out build/signoff/$(TOP)_130-scan_enable_release
 
 include mk/records.mk

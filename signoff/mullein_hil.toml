@@ -34,15 +34,16 @@ gds   = "$layout/6_final.gds"
 [power]
 workload = "test=workload"
 
-# ---------------------------------------------------------------- hand-off views
-# The abstract and the timing models are committed; make views rebuilds them.
+# ---------------------------------------------------------------- views of release 1.4
+# The abstract and the timing models of release 1.4 are kept in views/1.4;
+# make signoff builds them again from this layout.
 [[rebuilt]]
-committed = "views/mullein_hil.lef"
-built     = "build/views/mullein_hil.lef"
+committed = "views/1.4/mullein_hil.lef"
+built     = "build/views14/mullein_hil.lef"
 
 [[rebuilt]]
-committed = "views/mullein_hil_*.lib"
-built     = "build/views/mullein_hil_*.lib"
+committed = "views/1.4/mullein_hil_*.lib"
+built     = "build/views14/mullein_hil_*.lib"
 
 # ---------------------------------------------------------------- second testbench
 # Memory faults and a pin check bound into the macro models, which the main testbench cannot reach

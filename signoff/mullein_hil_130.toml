@@ -40,15 +40,16 @@ gds   = "$layout/6_final.gds"
 [power]
 workload = "test=workload +period_ns=7.692"
 
-# ---------------------------------------------------------------- hand-off views
-# The abstract and the timing models are built at this grade.
+# ---------------------------------------------------------------- views of release 1.4
+# The abstract and the timing models of release 1.4 are kept in views/1.4;
+# make signoff builds them again from this layout.
 [[rebuilt]]
-committed = "views/mullein_hil.lef"
-built     = "build/views/mullein_hil.lef"
+committed = "views/1.4/mullein_hil.lef"
+built     = "build/views14/mullein_hil.lef"
 
 [[rebuilt]]
-committed = "views/mullein_hil_*.lib"
-built     = "build/views/mullein_hil_*.lib"
+committed = "views/1.4/mullein_hil_*.lib"
+built     = "build/views14/mullein_hil_*.lib"
 
 # ---------------------------------------------------------------- goals of release 1.3
 # Release 1.2 at 130 MHz: clock latency about 4.0 ns at the slow corner,

@@ -1,0 +1,78 @@
+# ==============================================================================
+# mullein_hil-scan_enable.toml
+# Sign-off of release 1.4.1, the metal-only change, at 115 MHz
+# ==============================================================================
+# The gate test enables move to scan_en on release 1.4's routed tile. The
+# RTL reference is the copy with eco/scan_enable.patch applied, synthesized
+# again; the layout is the change's own variant.
+
+include = ["signoff/mullein_hil.limits.toml", "signoff/mullein_hil_common.toml"]
+design  = "design.json"
+
+# ---------------------------------------------------------------- modes at 115 MHz
+[[mode]]
+name = "func"
+sdc  = ["constraints/mullein_hil_func.sdc"]
+
+[[mode]]
+name = "solver_off"
+sdc  = ["constraints/mullein_hil_solver_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mullein_hil_shift.sdc"]
+
+# ---------------------------------------------------------------- files
+[vars]
+layout = "build/flow/orfs/results/ihp-sg13g2/mullein_hil/scan_enable"
+base   = "build/flow/orfs/results/ihp-sg13g2/mullein_hil/eco"
+
+[files]
+synth = "build/scan_enable/synth/mullein_hil.v"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
+
+# ---------------------------------------------------------------- power
+[power]
+workload = "test=workload"
+
+# ---------------------------------------------------------------- hand-off views
+# The abstract and the timing models handed off are release 1.4.1's.
+[[rebuilt]]
+committed = "views/mullein_hil.lef"
+built     = "build/views/mullein_hil.lef"
+
+[[rebuilt]]
+committed = "views/mullein_hil_*.lib"
+built     = "build/views/mullein_hil_*.lib"
+
+# ---------------------------------------------------------------- frozen base
+# Every cell of release 1.4 stays where it is; only the masks that the
+# specification names for a change may differ.
+[frozen]
+start  = "$base/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "base_layers"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3"]
+reason = "a metal-only change on the base layers of release 1.4, which the chip's wafers carry"
+
+# ---------------------------------------------------------------- goals of release 1.4.1
+# Release 1.4 at 115 MHz (run so14): see runs/so14.rst.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 4
