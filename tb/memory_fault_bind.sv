@@ -19,6 +19,11 @@ package memory_fault_pkg;
   // Wrappers whose test commands are held off
   int held_wrappers = 0;
 
+  // Memory tests started by the testbench, and trace test accesses whose
+  // port was checked
+  int test_starts = 0;
+  int port_checks = 0;
+
   function automatic bit name_holds(string name, string part);
     for (int i = 0; i + part.len() <= name.len(); i++)
       if (name.substr(i, i + part.len() - 1) == part)
@@ -190,6 +195,71 @@ module bist_quiet_check (
 endmodule
 
 // ----------------------------------------------------------------------------
+// Port order of a trace buffer test
+// ----------------------------------------------------------------------------
+
+// The first phase of a trace test runs March C- on port A and the second on
+// port B. In each phase the final element (up r0) reads even addresses
+// through the phase's own port and odd addresses through the other. Its
+// reads follow the 2,560 writes of elements 0 to 4. The phases are counted
+// from the testbench's last start of a test.
+module trace_port_check (
+  input logic       clock,
+  input logic       bist_enable,
+  input logic       a_enable,
+  input logic       a_write,
+  input logic       b_enable,
+  input logic       b_write,
+  input logic [8:0] a_address,
+  input logic [8:0] b_address
+);
+
+  localparam int PHASE_WRITES = 5 * 512;
+
+  int         starts_seen = 0;
+  int         phase = 0;
+  int         writes = 0;
+  int         errors = 0;
+  logic       bist_enable_seen = 1'b0;
+  bit         own_b;
+  bit         expect_b;
+  bit         port_b;
+  bit         write;
+  logic [8:0] address;
+
+  always @(posedge clock) begin
+    if (memory_fault_pkg::test_starts != starts_seen) begin
+      starts_seen = memory_fault_pkg::test_starts;
+      phase = 0;
+    end
+    if (starts_seen > 0 && bist_enable === 1'b1 && bist_enable_seen !== 1'b1) begin
+      phase++;
+      writes = 0;
+    end
+    if (starts_seen > 0 && bist_enable === 1'b1 && (a_enable || b_enable)) begin
+      own_b = (phase == 2);
+      port_b = b_enable;
+      write = port_b ? b_write : a_write;
+      address = port_b ? b_address : a_address;
+      expect_b = (!write && writes >= PHASE_WRITES) ? own_b ^ address[0] : own_b;
+      memory_fault_pkg::port_checks++;
+      if (phase < 1 || phase > 2 || (a_enable && b_enable) || port_b != expect_b) begin
+        memory_fault_pkg::pin_errors++;
+        errors++;
+        if (errors <= 4)
+          $display("ERROR %t: test %s of address %0d on port %s in trace phase %0d after %0d writes, expected port %s in %m",
+                   $realtime, write ? "write" : "read", address, port_b ? "B" : "A", phase, writes,
+                   expect_b ? "B" : "A");
+      end
+      if (write)
+        writes++;
+    end
+    bist_enable_seen <= bist_enable;
+  end
+
+endmodule
+
+// ----------------------------------------------------------------------------
 // Binds
 // ----------------------------------------------------------------------------
 
@@ -213,6 +283,17 @@ bind SRAM_2P_behavioral_bm_bist bist_quiet_check u_quiet (
   .clock             (A_CLK),
   .bist_enable       (A_BIST_EN),
   .functional_enable (A_MEN | B_MEN)
+);
+
+bind SRAM_2P_behavioral_bm_bist trace_port_check u_port (
+  .clock       (A_BIST_CLK),
+  .bist_enable (A_BIST_EN),
+  .a_enable    (A_BIST_MEN),
+  .a_write     (A_BIST_WEN),
+  .b_enable    (B_BIST_MEN),
+  .b_write     (B_BIST_WEN),
+  .a_address   (A_BIST_ADDR),
+  .b_address   (B_BIST_ADDR)
 );
 
 bind SRAM_1P_behavioral_bm_bist bist_quiet_check u_quiet (

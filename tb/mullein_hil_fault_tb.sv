@@ -283,6 +283,7 @@ module mullein_hil_fault_tb;
     logic [31:0] status = '0;
     int reads = 0;
 
+    memory_fault_pkg::test_starts++;
     write_register(REG_MBIST_CONTROL, {30'h0, request});
     repeat (offset)
       next_aclk();
@@ -320,6 +321,9 @@ module mullein_hil_fault_tb;
     power_up();
     memory_test(2'b11, 0, BANK_TEST_CYCLES + TRACE_TEST_CYCLES, expected,
                 $sformatf("memory test, buffer %0d faulty", buffer));
+    $display("NOTE port order checked at %0d trace test accesses", memory_fault_pkg::port_checks);
+    if (memory_fault_pkg::port_checks == 0)
+      report_error("no trace test access reached the port order check");
   endtask
 
   // Bank test alone. The fault shows only at the last compare, so the

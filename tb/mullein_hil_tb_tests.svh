@@ -33,6 +33,19 @@ localparam int LOAD_CYCLES   = 2 * CONFIG_WORDS * ACCESS_CYCLES;
 localparam int BANK_TEST_CYCLES  = 10 * 256;
 localparam int TRACE_TEST_CYCLES = 10 * 512 * 2;
 
+// Each phase adds three lead, one settle, four drain and two trail cycles
+// to its march, so a test of both kinds ends 12,830 clk cycles after it starts.
+localparam int BANK_TEST_LENGTH  = BANK_TEST_CYCLES + 10;
+localparam int TRACE_TEST_LENGTH = TRACE_TEST_CYCLES + 2 * 10;
+
+// Last MBIST_CONTROL write, as the clk edge of its handshake
+longint mbist_write_edge = -1;
+
+always @(posedge aclk)
+  if (sampled.s_axi_awvalid && sampled.s_axi_wvalid && sampled.s_axi_awready
+      && sampled.s_axi_awaddr == REG_MBIST_CONTROL)
+    mbist_write_edge = clk_cycle;
+
 logic [15:0]  network_coefficient[24 * 24 + 1];
 logic [7:0]   network_row_scale[24 + 1];
 logic [15:0]  network_element[18 * 8 + 1];
@@ -1478,6 +1491,55 @@ class bench_runs;
                   "trace read during the trace test");
   endtask
 
+  // One MBIST_STATUS read with its AR handshake at a given clk edge, which
+  // must be an aclk edge. The register takes the status at that edge.
+  task status_read_at(longint handshake_edge, output logic [31:0] data);
+    data = '0;
+    if (read_tickets != reads_finished || clk_cycle >= handshake_edge - 1) begin
+      report_error($sformatf("status read for clk edge %0d not placed: clk %0d, %0d reads queued",
+                             handshake_edge, clk_cycle, read_tickets - reads_finished));
+      return;
+    end
+    while (clk_cycle < handshake_edge - 1)
+      @(posedge clk);
+    s_axi_araddr <= REG_MBIST_STATUS;
+    s_axi_arvalid <= 1'b1;
+    @(posedge clk);
+    s_axi_arvalid <= 1'b0;
+    s_axi_rready <= 1'b1;
+    if (!aclk || !sampled.s_axi_arready)
+      report_error($sformatf("status read not taken at clk edge %0d", handshake_edge));
+    do
+      @(posedge aclk);
+    while (!(sampled.s_axi_rvalid && sampled.s_axi_rready));
+    data = sampled.s_axi_rdata;
+    s_axi_rready <= 1'b0;
+    axi_reads++;
+    if (sampled.s_axi_rresp != RESP_OKAY)
+      report_error($sformatf("status read at clk edge %0d answered %0d", handshake_edge, sampled.s_axi_rresp));
+  endtask
+
+  // The test sets done exactly its length after the first clk edge that
+  // follows the aclk edge of the MBIST_CONTROL write. That end lies between
+  // two aclk edges, and the status reads busy at the edge before it and
+  // done at the edge after it. Reads back to back are two aclk cycles apart,
+  // so one of the two edges next to the end is read, as end_after selects,
+  // and the read on the other side is one aclk cycle further out.
+  task check_test_length(int length, bit end_after, string what);
+    logic [31:0] status;
+    longint done_edge = mbist_write_edge + 1 + length;
+    longint busy_edge = end_after ? done_edge - 3 : done_edge - 1;
+
+    status_read_at(busy_edge, status);
+    if (status[1:0] != 2'b01)
+      report_error($sformatf("memory test %s: MBIST_STATUS 0x%08h %0d clk cycles before its end, expected busy",
+                             what, status, done_edge - busy_edge));
+    status_read_at(busy_edge + 4, status);
+    if (status[1:0] != 2'b10)
+      report_error($sformatf("memory test %s: MBIST_STATUS 0x%08h %0d clk cycles after its end, expected done",
+                             what, status, busy_edge + 4 - done_edge));
+  endtask
+
   task check_banks_cleared(int count);
     for (int i = 0; i < count; i++)
       cfg_check(matrix_address($urandom_range(0, LANES - 1), $urandom_range(0, 23), $urandom_range(0, K - 1)));
@@ -1597,6 +1659,7 @@ class bench_runs;
     stop_steps("trace test");
     write_register(REG_MBIST_CONTROL, 32'h2);
     check_trace_refused(6);
+    check_test_length(TRACE_TEST_LENGTH, 1'b0, "trace");
     wait_mbist_done(80, "trace", status);
     if (status[21:16] != 6'h3F)
       report_error($sformatf("trace test result 0x%08h, expected every buffer passed", status));
@@ -1614,6 +1677,7 @@ class bench_runs;
     // Trace test with the solver off, banks read as not passed
     power_down();
     write_register(REG_MBIST_CONTROL, 32'h2);
+    check_test_length(TRACE_TEST_LENGTH, 1'b1, "trace, solver off");
     wait_mbist_done(80, "trace, solver off", status);
     if (status[21:16] != 6'h3F || status[15:8] != 8'h00)
       report_error($sformatf("trace test with the solver off gave 0x%08h", status));
@@ -1628,6 +1692,7 @@ class bench_runs;
     power_up();
     write_register(REG_MBIST_CONTROL, 32'h3);
     model_banks_cleared();
+    check_test_length(BANK_TEST_LENGTH + TRACE_TEST_LENGTH, 1'b1, "banks and trace");
     wait_mbist_done(120, "banks and trace", status);
     if (status[15:8] != BANK_PASS_ALL || status[21:16] != 6'h3F)
       report_error($sformatf("both tests gave 0x%08h", status));
