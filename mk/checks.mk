@@ -71,6 +71,18 @@ unreached-bad: $(UNREACHED_DIR)/without_compared/rtl
 	$(foreach run,$(UNREACHED_RUNS),scripts/expect_fail.sh "BENCH FAIL test=$(run)" \
 	  $(call unreached_sim,$(run),_without_compared,$(RTL:rtl/%=$(UNREACHED_DIR)/without_compared/rtl/%)) && ) true
 
+# ------------------------------------------------------------------ mutant proofs
+# Proofs that the surviving mutants of sign-off's draw change no result. Each
+# file has a task on a bad input that is expected to fail, and sby passes
+# only when every task ends as expected. They run outside CI.
+
+MUTANT_PROOFS := mbist_element solver_idle history_valid
+
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	$(foreach proof,$(MUTANT_PROOFS),sby --sequential -f --prefix build/formal/$(proof) tb/formal/$(proof)_proof.sby && ) true
+
 # ------------------------------------------------------------------ landing
 
 ci: bench place early equiv equiv-fails placed-checks unreached unreached-bad
