@@ -217,10 +217,10 @@ Other targets are listed below.
 | `make signoff` | everything from a clean checkout to the ECO'd GDS and the views, then the whole sign-off run at 115 MHz and at 130 MHz, the own checks and the records of both grades |
 | `make release` | the release bars of both configurations on the build of `make signoff` |
 | `make unreached`, `unreached-bad` | the second testbench with one bank's and one trace buffer's test commands held off, on the RTL, and on a copy without the compared bits, where each must fail (part of `make ci`) |
+| `make mutant-proofs` | the proofs that mutants 100 and 109 of the release 1.3 draw change no result, each with a bad input that must fail (specification, section 17.4) |
 | `make sim-power`, `sim-power-bad` | the testbench's power-down and power-up run in four states on the final netlist, and on a copy with one gate enable cut (part of `make checks`) |
 | `make pins-record`, `pins-record-bad` | the abstract's outline, pins and supply pins against release 1.2's (views/1.2), and two bad copies |
 | `make views-diff`, `views-diff-bad` | every timing model arc against release 1.2's, and a cut model that must fail |
-| `make mutant-proofs` | the proofs that mutants 100 and 109 of the release 1.3 draw change no result, each with a bad input that must fail (specification, section 17.4) |
 | `make register-activity`, `register-activity-bad` | register power from sign-off's instance table against change counts of the testbench's workload and power runs (run g1) |
 
 ## Documents
