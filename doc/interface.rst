@@ -149,9 +149,11 @@ Field                 Meaning
 ====================  ========================================================================================
 
 A memory test takes 2,570 ``clk`` cycles for the banks and 5,130 for each port of the trace buffers, 12,830 for both
-tests, counted from the first ``clk`` edge after the ``aclk`` edge that takes the MBIST_CONTROL write to the edge that sets
-``done``. Release 1.3 made each of the three phases one cycle longer. While the trace buffers are tested, the last March
-element of each phase reads odd entries through the other port, so both ports are read in each phase.
+tests, counted from the first ``clk`` edge after the ``aclk`` edge that takes the MBIST_CONTROL write to the edge that
+sets ``done``. Release 1.3 made each of the three phases one cycle longer. While the trace buffers are tested, the last
+March element of each phase reads odd entries through the other port, so both ports are read in each phase. A read of a
+status register returns the fields as they stand just before the ``aclk`` edge of its AR handshake, so ``done`` reads 1
+from the first such edge after the edge that sets it.
 
 EVENTS bits are set in the ``clk`` domain and cleared by ``rst_n``, or by a write of 1 to the bit. A bit set in the same
 cycle as its clearing write stays set.
