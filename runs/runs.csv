@@ -70,3 +70,4 @@ l4f,2026-12-25,d049603,sign-off 130,4,0.274,,0.039,,0,827011,34197,whole sign-of
 so11,2026-12-25,4bdd670,sign-off,4,1.217,,0.067,,,,,make signoff from a clean clone on layout tn2: stopped during the 115 MHz run once the power record read tn2's solver-off always-on power at 4.685 mW (130 MHz) over the goal; run tn1
 so12,2026-12-25,373f03d,sign-off,4,0.428,,0.039,,0,831919,34197,make signoff from a clean clone in 95 min: SIGNOFF PASS at 115 MHz (32 pass) and at 130 MHz (31 pass); DEF equal to tp1; own checks pass; 41 bad inputs caught; 19.59 mW at 130 MHz and 17.33 at 115; solver-off 4.30 and 3.80 mW; run so12
 rel7,2026-12-25,373f03d,release,4,0.428,,0.039,,0,831919,34197,make release on the so12 build: SIGNOFF PASS at the release bars at 115 MHz (32 pass) and 130 MHz (31 pass); 23 min (first attempt: faults check failed on a full disk); run so12
+tb14,2026-12-25,15601e2,bench,4,,,,,,,,mutants 30/30 and 18/20 (16 caught by the port order check of the memory fault testbench and 90 by the test length reads of run mbist); 100 and 109 proved to change no result (make mutant-proofs at 383c50b); coverage 99.5% 98.7%; 28 faults caught; run tb14
