@@ -63,9 +63,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # 300 on two such nets that this extraction passed (layout p14f); its
 # repair keeps the margin below. The routing of round 2 can itself take
 # hold under the margin (run g18: 0.054 ns on the extraction, 0.029 ns at
-# sign-off, at a trace macro's B_ADDR[6]), so a third round may follow.
+# sign-off, at a trace macro's B_ADDR[6]), so further rounds may follow, up
+# to five (layout p14h ended its third round with a load of 310 fF against
+# 300 and hold at 0.043 ns, which sign-off read as 332 fF and 0.016 ns).
 
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
   if {$round > 2 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
       && [llength [hold_misses $hold_margin]] == 0} {
     break
@@ -196,7 +198,9 @@ for {set round 1} {$round <= 3} {incr round} {
   utl::info FLW 986 "ECO round $round: $delayed hold endpoints got a delay cell"
 
   # core reset paths on the extraction
-  repair_reset_path 0.45 {}
+  # Sign-off's extraction read 0.610 ns at a pin that this one held under
+  # 0.45 ns (layout p14j), so the bound here keeps a third in hand.
+  repair_reset_path 0.35 {}
 
   # cells without loads
   # Repair can leave a buffer or inverter whose output drives nothing (run
