@@ -50,7 +50,7 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts route final layout eco eco-picture scan-enable views clean FORCE
+.PHONY: all synth floorplan place cts route final layout eco eco-picture spares-picture scan-enable views clean FORCE
 all: place
 
 # ------------------------------------------------------------------ constraints
@@ -168,6 +168,15 @@ $(FLOW_BUILD)/eco_layout.png: $(ECO_GDS) flow/picture.tcl
 	  $(PICTURE) flow/picture.tcl > $(FLOW_BUILD)/eco_picture.log 2>&1
 
 eco-picture: $(FLOW_BUILD)/eco_layout.png
+
+# The spare groups over the macros and the solver region, as committed in
+# the run record of release 1.4.
+SRAM_LEFS := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*_bist.lef)
+
+$(FLOW_BUILD)/spares.png: $(ECO_GDS) scripts/spares_picture.py
+	python3 scripts/spares_picture.py $(ECO_RESULTS)/6_final.def $@ $(SRAM_LEFS)
+
+spares-picture: $(FLOW_BUILD)/spares.png
 
 # ------------------------------------------------------------------ release 1.4.1: metal-only change
 # The gate test enables move to scan_en on release 1.4's routed tile, in a
