@@ -26,7 +26,7 @@ CTS_SOURCES       := flow/config.mk $(addprefix flow/,clock_tree.tcl fence_legal
 ROUTE_SOURCES     := flow/config.mk $(addprefix flow/,route_repair.tcl reset_path.tcl route_antennas.tcl fence_legalize.tcl \
                      domains.tcl fastroute.tcl)
 FINAL_SOURCES     := flow/config.mk $(addprefix flow/,final_supplies.tcl domains.tcl final_report.tcl picture.tcl)
-ECO_SOURCES       := flow/config.mk $(addprefix flow/,eco.tcl reset_path.tcl fence_legalize.tcl \
+ECO_SOURCES       := flow/config.mk $(addprefix flow/,eco.tcl reset_path.tcl route_violations.tcl fence_legalize.tcl \
                      domains.tcl final_supplies.tcl final_report.tcl)
 
 NETLIST := $(FLOW_BUILD)/synth/$(TOP).v
@@ -186,7 +186,7 @@ spares-picture: $(FLOW_BUILD)/spares.png
 SCAN_ENABLE_MAKE    = $(FLOW_MAKE) FLOW_VARIANT=scan_enable
 SCAN_ENABLE_RESULTS := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/$(TOP)/scan_enable
 SCAN_ENABLE_GDS     := $(SCAN_ENABLE_RESULTS)/6_final.gds
-SCAN_ENABLE_SOURCES := flow/config.mk flow/scan_enable.tcl flow/final_report.tcl
+SCAN_ENABLE_SOURCES := flow/config.mk flow/scan_enable.tcl flow/route_violations.tcl flow/final_report.tcl
 
 $(FLOW_BUILD)/scan_enable.sha256: $(ECO_GDS) FORCE
 	$(call checksum,$(ECO_GDS) $(SCAN_ENABLE_SOURCES) $(BASE_RECORD) tools/tools.mk,)

@@ -7,6 +7,7 @@ load_design 6_0_eco.odb 6_0_eco.sdc
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] fence_legalize.tcl]
 source [file join [file dirname [info script]] reset_path.tcl]
+source [file join [file dirname [info script]] route_violations.tcl]
 
 set block [ord::get_db_block]
 set hold_margin 0.08
@@ -297,10 +298,22 @@ for {set round 1} {$round <= 5} {incr round} {
 
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
 
-  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt -or_seed $::env(OR_SEED) -verbose 1]
+  set drc_report $::env(REPORTS_DIR)/eco_route_drc_$round.rpt
+  file delete -force $drc_report
+  set route_args [list -output_drc $drc_report -or_seed $::env(OR_SEED) -verbose 1]
   detailed_route {*}$route_args
   if {[repair_antennas]} {
     detailed_route {*}$route_args
+  }
+
+  # The router can end a round with a violation left (layout p14k: one), so
+  # it runs again on what is left while its report holds one, twice at most.
+  for {set retry 1} {$retry <= 2 && [route_violations $drc_report] > 0} {incr retry} {
+    utl::info FLW 989 "ECO round $round: [route_violations $drc_report] routing violations left, routing again"
+    detailed_route {*}$route_args
+  }
+  if {[route_violations $drc_report] > 0} {
+    utl::error FLW 990 "ECO round $round ends with [route_violations $drc_report] routing violations"
   }
   check_antennas
 

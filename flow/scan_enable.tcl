@@ -5,6 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_scan_enable.odb 6_0_scan_enable.sdc
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] route_violations.tcl]
 
 set block [ord::get_db_block]
 set fanout_limit 8
@@ -71,7 +72,7 @@ proc subtree_root {prefix} {
     }
   }
   if {$root eq "NULL"} {
-    utl::error FLW 990 "no buffer of $prefix"
+    utl::error FLW 1020 "no buffer of $prefix"
   }
   return $root
 }
@@ -97,7 +98,7 @@ proc scan_enable_source {root domain} {
     }
   }
   if {[llength $gates] == 0} {
-    utl::error FLW 991 "[$root getName] reaches no register gate"
+    utl::error FLW 1021 "[$root getName] reaches no register gate"
   }
   foreach item [lsort -real -index 0 $gates] {
     set gate [lindex $item 1]
@@ -122,7 +123,7 @@ proc scan_enable_source {root domain} {
       return [list $gate [lindex [lsort -real -index 0 $candidates] 0 1]]
     }
   }
-  utl::error FLW 992 "no scan_en leaf net of the $domain domain with a free load behind the gates of [$root getName]"
+  utl::error FLW 1022 "no scan_en leaf net of the $domain domain with a free load behind the gates of [$root getName]"
 }
 
 proc output_of_net {net} {
@@ -146,14 +147,14 @@ set rerouted {}
 foreach domain {aon solver} {
   set root [subtree_root dist_test_mode_gate_$domain]
   if {[is_solver $root] != ($domain eq "solver")} {
-    utl::error FLW 993 "[$root getName] is not in the $domain domain"
+    utl::error FLW 1023 "[$root getName] is not in the $domain domain"
   }
   lassign [scan_enable_source $root $domain] gate source
   set input [$root findITerm A]
   set old [$input getNet]
   set tap [[output_of_net $old] getInst]
   if {[$tap getName] ne "dist_test_mode_gate_${domain}_tap" || [llength [loads_of $old]] != 1} {
-    utl::error FLW 994 "[$root getName] is not fed by its own tap alone"
+    utl::error FLW 1024 "[$root getName] is not fed by its own tap alone"
   }
 
   # The test trees are held by dont_touch, which also refuses a new
@@ -170,16 +171,21 @@ foreach domain {aon solver} {
   foreach object [list $root $tap $source] {
     $object setDoNotTouch 1
   }
-  utl::info FLW 995 "[$root getName] ($domain): input from [$tap getName] to [$source getName], \
+  utl::info FLW 1025 "[$root getName] ($domain): input from [$tap getName] to [$source getName], \
 behind [$gate getName]; [llength [loads_of $source]] loads on it now"
   if {[$source getWire] ne "NULL"} {
     odb::dbWire_destroy [$source getWire]
   }
 }
-utl::info FLW 996 "nets to route again: [lsort -unique $rerouted]"
+utl::info FLW 1026 "nets to route again: [lsort -unique $rerouted]"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_scan_enable.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/scan_enable_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+set drc_report $::env(REPORTS_DIR)/scan_enable_route_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -or_seed $::env(OR_SEED) -verbose 1
+if {[route_violations $drc_report] > 0} {
+  utl::error FLW 1027 "the change ends with [route_violations $drc_report] routing violations"
+}
 check_antennas
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
