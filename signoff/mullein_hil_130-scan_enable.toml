@@ -56,7 +56,6 @@ layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3"]
 reason = "a metal-only change on the base layers of release 1.4, which the chip's wafers carry"
 
 # ---------------------------------------------------------------- goals of release 1.4.1
-# Release 1.4 at 130 MHz (run so14): see runs/so14.rst.
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -76,3 +75,32 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 4
+
+# Release 1.4 at this grade (layout p14l, sign-off's subset run): setup
+# +0.325 ns, hold +0.064 ns, largest mean clock arrival 2.548 ns, clock skew
+# 0.262 ns, port register skew 0.125 ns, workload power 19.81 mW. Setup and
+# hold may fall 10 ps; the clock, skew and power figures may not rise,
+# rounded up at their last digit.
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.315
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.054
+
+[[goal]]
+figure = "clock_latency_ns"
+max    = 2.549
+
+[[goal]]
+figure = "clock_skew_ns"
+max    = 0.262
+
+[[goal]]
+figure = "port_skew_ns"
+max    = 0.125
+
+[[goal]]
+figure = "power_mw"
+max    = 19.81
