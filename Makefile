@@ -50,7 +50,7 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts route final layout eco eco-picture spares-picture scan-enable views clean FORCE
+.PHONY: all synth floorplan place cts route final layout eco eco-picture spares-picture scan-enable scan-enable-picture views clean FORCE
 all: place
 
 # ------------------------------------------------------------------ constraints
@@ -204,6 +204,13 @@ $(SCAN_ENABLE_GDS): $(FLOW_BUILD)/scan_enable.sha256
 	$(SCAN_ENABLE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/final_report.tcl RUN_LOG_NAME_STEM=6_final_report
 
 scan-enable: $(SCAN_ENABLE_GDS)
+
+# The picture of release 1.4.1's final layout, as committed in doc/.
+$(FLOW_BUILD)/scan_enable_layout.png: $(SCAN_ENABLE_GDS) flow/picture.tcl
+	PICTURE_DEF=$(CURDIR)/$(SCAN_ENABLE_RESULTS)/6_final.def PICTURE_FILE=$(CURDIR)/$@ \
+	  $(PICTURE) flow/picture.tcl > $(FLOW_BUILD)/scan_enable_picture.log 2>&1
+
+scan-enable-picture: $(FLOW_BUILD)/scan_enable_layout.png
 
 # ------------------------------------------------------------------ hand-off views
 
