@@ -498,9 +498,9 @@ proc clamp_data_net {clamp} {
 
 # Sign-off writes its SPEF with a slash divider, and the flat names of the
 # layout hold dots, so the divider is set for the read only. Inputs that
-# reach no cell and the open outputs of spare cells have no wire to
-# annotate, and only they may be missing. Returns an empty string, or what
-# went wrong.
+# reach no cell and open outputs (of spare cells, and of the taps that
+# release 1.4.1's change leaves) have no wire to annotate, and only they
+# may be missing. Returns an empty string, or what went wrong.
 proc read_signoff_spef {block spef} {
   if {[catch {
     sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
@@ -520,8 +520,8 @@ proc read_signoff_spef {block spef} {
     if {$name eq "" || [string match "Found *" $name]} {
       continue
     }
-    if {[regexp {^(spare_[^/]+)/([^/]+)$} $name -> instance pin]} {
-      set inst [$block findInst $instance]
+    if {[regexp {^(.+)/([^/]+)$} $name -> instance pin]} {
+      set inst [$block findInst [string map {\\ {}} $instance]]
       if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL" && [[$inst findITerm $pin] getNet] eq "NULL"} {
         continue
       }

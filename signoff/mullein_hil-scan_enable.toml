@@ -9,6 +9,12 @@
 include = ["signoff/mullein_hil.limits.toml", "signoff/mullein_hil_common.toml"]
 design  = "design.json"
 
+# The reference is the patched RTL synthesized again, whose multiplier cones
+# differ in structure from the layout's, so the equivalence proof needs more
+# than the default time: at 1, 45 of 6,791 registers' next states were left
+# undecided (u_solver.g_lane[1].u_lane.u_mult.partial_high, run se1).
+patience = 4
+
 # ---------------------------------------------------------------- modes at 115 MHz
 [[mode]]
 name = "func"
@@ -47,12 +53,15 @@ committed = "views/mullein_hil_*.lib"
 built     = "build/views/mullein_hil_*.lib"
 
 # ---------------------------------------------------------------- frozen base
-# Every cell of release 1.4 stays where it is; only the masks that the
-# specification names for a change may differ.
+# Every cell of release 1.4 stays where it is, and only the masks that the
+# specification names for a change (Metal1, Via1, Metal2, Via2, Metal3) may
+# differ. The check compares the wires, vias and fill of the layers listed
+# here, so these are the layers above the named masks, which stay those of
+# release 1.4.
 [frozen]
 start  = "$base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
 reason = "a metal-only change on the base layers of release 1.4, which the chip's wafers carry"
 
 # ---------------------------------------------------------------- goals of release 1.4.1
