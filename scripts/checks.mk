@@ -53,8 +53,12 @@ check-floorplan:
 check-isolation:
 	CHECK_DEF=$(PLACED_DEF) $(CHECK_OPENROAD) scripts/check_isolation.tcl
 
+# Release 1.4 builds six loads a leaf; the layout of a metal-only change is
+# read with 7 (SPARES_LEAF_LOADS=7).
+SPARES_LEAF_LOADS ?= 6
+
 check-spares:
-	CHECK_DEF=$(PLACED_DEF) $(CHECK_OPENROAD) scripts/check_spares.tcl
+	SPARES_LEAF_LOADS=$(SPARES_LEAF_LOADS) CHECK_DEF=$(PLACED_DEF) $(CHECK_OPENROAD) scripts/check_spares.tcl
 
 # The power intent is read by the layout tool on the netlist.
 check-upf:
@@ -144,10 +148,10 @@ check-spares-bad:
 	  $(CHECK_OPENROAD) scripts/derive_bad.tcl
 	CHECK_DEF=$(CHECK_DIR)/bad/spare_group_removed.def \
 	  scripts/expect_fail.sh "reach in the solver fence" $(CHECK_OPENROAD) scripts/check_spares.tcl
-	BAD_KIND=leaf_load_added CHECK_DEF=$(PLACED_DEF) BAD_DEF=$(CHECK_DIR)/bad/leaf_load_added.def \
-	  $(CHECK_OPENROAD) scripts/derive_bad.tcl
-	CHECK_DEF=$(CHECK_DIR)/bad/leaf_load_added.def \
-	  scripts/expect_fail.sh "scan_en leaf nets over 6 loads" $(CHECK_OPENROAD) scripts/check_spares.tcl
+	BAD_KIND=leaf_load_added BAD_LOADS=$$(($(SPARES_LEAF_LOADS) + 1)) CHECK_DEF=$(PLACED_DEF) \
+	  BAD_DEF=$(CHECK_DIR)/bad/leaf_load_added.def $(CHECK_OPENROAD) scripts/derive_bad.tcl
+	SPARES_LEAF_LOADS=$(SPARES_LEAF_LOADS) CHECK_DEF=$(CHECK_DIR)/bad/leaf_load_added.def \
+	  scripts/expect_fail.sh "scan_en leaf nets over $(SPARES_LEAF_LOADS) loads" $(CHECK_OPENROAD) scripts/check_spares.tcl
 
 check-upf-bad:
 	@mkdir -p $(CHECK_DIR)/bad

@@ -280,8 +280,9 @@ switch $kind {
     $inst setLocation [expr {$x + [$site getWidth]}] $y
   }
   leaf_load_added {
-    # One scan_en leaf net takes a seventh load from a neighbouring leaf,
-    # as a change would that used the leaf's spare load in release 1.4
+    # One scan_en leaf net takes loads from its neighbours up to BAD_LOADS
+    # (7 on release 1.4, one over the design's six; 8 on release 1.4.1)
+    set wanted [need_env BAD_LOADS]
     set leaves {}
     foreach net [$block getNets] {
       set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
@@ -302,11 +303,11 @@ switch $kind {
     set full [lindex $leaves 0]
     set pins [lmap iterm [$full getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     foreach net [lrange $leaves 1 end] {
-      if {[llength $pins] >= 7} {
+      if {[llength $pins] >= $wanted} {
         break
       }
       foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [llength $pins] < 7} {
+        if {[$iterm isInputSignal] && [llength $pins] < $wanted} {
           $iterm disconnect
           $iterm connect $full
           lappend pins $iterm
