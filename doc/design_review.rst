@@ -399,7 +399,8 @@ fix of finding G3 (section 3). Each finding is given below with its covering tes
        feeds flops behind one of its gates, and no other pin moves (section 20.2.1).
      - isolation check on the changed layout with its bad input; four-state run with every solver output unknown on the
        changed netlist
-     - open: release 1.4.1 not yet built
+     - closed: isolation check and the solver-off four-state run pass on release 1.4.1's layout and netlist, each with
+       its bad inputs caught (run so14)
    * - E2
      - Behind a gate whose flops keep their load multiplexers (each history and source slot, and the shared gates), a
        stuck-at-1 on the enable only adds edges at which every flop reloads its own value, so no pattern detects it. The
@@ -408,7 +409,7 @@ fix of finding G3 (section 3). Each finding is given below with its covering tes
      - The goal counts only the faults not proven redundant, and the equivalence tool proves each redundant fault on a
        netlist copy with that pin tied (section 20.3).
      - scan capture simulation with its fault table and redundancy proofs, and its bad input
-     - open: release 1.4.1 not yet built
+     - closed: 8 faults proven redundant, 441 of 444 others detected (99.3%), the bad input caught (run so14)
    * - E3
      - Repair splits the scan enable loads into leaf nets of eight, the kit's fanout limit, so one more test enable or
        buffer input makes nine, and a metal-only change can add or resize no cell to repair that.
@@ -417,8 +418,8 @@ fix of finding G3 (section 3). Each finding is given below with its covering tes
        eight loads (sections 20.1.5 and 20.2.1). Repair may size the trees' buffers, so the spares record checks the
        final counts (finding F5).
      - sign-off's fanout check on the changed layout at both grades; the spares record with its bad input
-     - open: the spares record reads a largest leaf of 6 loads on layout p14b; its leaf bad input and release 1.4.1
-       not yet built
+     - closed: largest leaf 6 loads on release 1.4 and 7 on the two joined nets of release 1.4.1, each with its bad
+       input caught; sign-off's fanout check passes on release 1.4.1 at 130 MHz (run so14)
    * - E4
      - The frozen check compared the change with a release 1.4 rebuilt by make. A tool update or a rebuild that differs
        moves a cell, the check still passes against that rebuild, and the new masks no longer fit the wafers built on
@@ -428,7 +429,8 @@ fix of finding G3 (section 3). Each finding is given below with its covering tes
        that equals it and stops otherwise, and the other masks are held by sign-off's frozen check (section 20.1.8,
        finding F6).
      - the change flow's comparison of the rebuilt start with the base record, with a moved cell as its bad input
-     - open: release 1.4 not yet built
+     - closed: make scan-enable compares release 1.4 with the base record before the change, and the moved cell
+       fails (run so14); a clean rebuild against the record is open (finding F6)
    * - E5
      - A stuck-at forced on an enable net also reaches the valid chain that the net belongs to, so release 1.4 shows
        detections with the test enables on ``test_mode``, and the bad input (one test enable left on ``test_mode``) can
@@ -438,7 +440,7 @@ fix of finding G3 (section 3). Each finding is given below with its covering tes
        other loads (section 20.3).
      - scan capture simulation on release 1.4's netlist (no detection) and on the bad input (its enable faults
        undetected)
-     - open: release 1.4 not yet built
+     - closed: no fault detected on release 1.4's netlist, and the bad input's two faults undetected (run so14)
 
 A second review read only the requirements and section 20 of the specification and found F1 to F6, which the revised
 section 20 fixes, together with what the first layouts of release 1.4 (runs p14a and p14b) build.
@@ -464,7 +466,8 @@ section 20 fixes, together with what the first layouts of release 1.4 (runs p14a
        sign-off (section 20.1.2).
      - sign-off's slew, capacitance and fanout checks on the changed layout; the spares record's distances on the final
        layout
-     - fixed in the text; the spares record reads at most 197.3 um on layout p14b; release 1.4.1 not yet built
+     - closed: the spares record reads at most 193.8 um on layout p14l, and the slew, capacitance and fanout checks
+       pass on release 1.4.1 at 130 MHz (run so14)
    * - F2
      - The hold margin of a gate latch over its flops was given as 0.28 ns. At the fast corner with 23 fF and 0.1 ns the
        buffers take 0.074 ns (``sg13g2_buf_16``) to 0.098 ns, and the smallest scan enable hold of
@@ -474,7 +477,8 @@ section 20 fixes, together with what the first layouts of release 1.4 (runs p14a
      - Section 20.2.2 corrected. The timing record's ``scan_en`` session times every ``SCE`` pin of the changed layout
        at both corners, on a layout of release 1.4.1 made from the release candidate before release 1.4 is frozen.
      - timing record ``scan_en`` session on the layout of release 1.4.1, with its bad input
-     - open: release 1.4.1 not yet built
+     - closed: every register gate's test enable timed on release 1.4.1's layout, hold +0.957 ns at the fast corner
+       (run so14)
    * - F3
      - With redundancy proved at ``test_mode`` 1 and ``scan_en`` 0, a gate left on ``test_mode`` is always open, both
        its faults come out redundant and leave the count, and the bad input could pass. Every fault of release 1.4 would
@@ -484,7 +488,7 @@ section 20 fixes, together with what the first layouts of release 1.4 (runs p14a
        matters. The check fails on any gate open in capture, which catches the bad input. The figure of 95% alone would
        not (section 20.3).
      - scan capture check with its bad inputs
-     - passes on stand-ins (run fault14): the bad input fails on the gate rule at 98.9%; release netlists not yet run
+     - closed: release 1.4 none detected, release 1.4.1 99.3%, both bad inputs caught on the gate rule (run so14)
    * - F4
      - The planned redundant set named the history and source slot gates, whose flops lost their load multiplexers
        (section 18.5.1), so their stuck-at-1 faults are detected and the planned "at least 24" redundant faults did not
@@ -492,7 +496,7 @@ section 20 fixes, together with what the first layouts of release 1.4 (runs p14a
      - low
      - The measured redundant faults are given with their gates, each of which keeps every multiplexer (section 20.3).
      - scan capture check, fault table and redundancy proofs
-     - fixed: 8 stuck-at-1 faults proven redundant on the stand-in of run fault14
+     - closed: 8 stuck-at-1 faults proven redundant on release 1.4.1's netlist, the gates named in run record so14
    * - F5
      - The spares record failed a leaf net only at 8 loads while the trees are designed to 6, so a leaf at 7 loads on
        release 1.4 passed, and after the change it would leave no load free for a later change.
@@ -500,7 +504,7 @@ section 20 fixes, together with what the first layouts of release 1.4 (runs p14a
      - The record's leaf limit is a setting, 6 loads on release 1.4 and 7 on release 1.4.1, where only the two nets
        that the change joins gain a load (section 20.1.5).
      - spares record on the final layout, with a bad input of one leaf at 7 loads on release 1.4
-     - open: the limit setting and the bad input not yet built
+     - closed: SPARES_LEAF_LOADS 6 and 7, bad input one load over the limit, caught on both releases (run so14)
    * - F6
      - The base record assumed that make rebuilds release 1.4 exactly, and nothing showed before release that two clean
        builds agree.
@@ -509,4 +513,4 @@ section 20 fixes, together with what the first layouts of release 1.4 (runs p14a
        build is compared with the signing run's clean build. The masks outside those of a change are held by sign-off's
        frozen check against release 1.4's final DEF, and the record holds no mask (section 20.1.8).
      - base record comparison of the signing run's clean build, with a moved cell as its bad input
-     - open: release 1.4 not yet released
+     - open: the development build's record is committed; a clean rebuild compared with it is not yet run

@@ -71,3 +71,11 @@ so11,2026-12-25,4bdd670,sign-off,4,1.217,,0.067,,,,,make signoff from a clean cl
 so12,2026-12-25,373f03d,sign-off,4,0.428,,0.039,,0,831919,34197,make signoff from a clean clone in 95 min: SIGNOFF PASS at 115 MHz (32 pass) and at 130 MHz (31 pass); DEF equal to tp1; own checks pass; 41 bad inputs caught; 19.59 mW at 130 MHz and 17.33 at 115; solver-off 4.30 and 3.80 mW; run so12
 rel7,2026-12-25,373f03d,release,4,0.428,,0.039,,0,831919,34197,make release on the so12 build: SIGNOFF PASS at the release bars at 115 MHz (32 pass) and 130 MHz (31 pass); 23 min (first attempt: faults check failed on a full disk); run so12
 tb14,2026-12-25,15601e2,bench,4,,,,,,,,mutants 30/30 and 18/20 (16 caught by the port order check of the memory fault testbench and 90 by the test length reads of run mbist); 100 and 109 proved to change no result (make mutant-proofs at 383c50b); coverage 99.5% 98.7%; 28 faults caught; run tb14
+p14d,2026-12-25,8c253b0,ECO,4,0.265,,0.065,,,,,release 1.4 layout with 90 spare groups and designed test trees: sign-off subset at 130 MHz meets every goal; the metal-only change on it moved both gate-enable roots off one long test_mode net and routed two neighbours again; run p14
+p14e,2026-12-25,8c253b0,ECO,4,-0.002,,0.050,,,,,taps for the gate-enable roots; the change touched two scan_en nets only; setup missed at 130 MHz from u_rst_core to u_regs.s_axi_rdata (data pins moved back onto the reset tree by repair; 1.29 ns of slew); run p14
+p14g,2026-12-25,2396ca8,ECO,4,0.493,,0.044,,,,,held test and reset trees, sized tree buffers, reset path repair; electrical clean after a second ECO round; timing record: hub_out_valid 0.117 ns from the clk mean and 0.670 ns on the reset path; run p14
+p14h,2026-12-25,a498147,ECO,4,0.323,,0.016,,,,,hub register clock buffer; the ECO stopped after three rounds with 310 fF and 0.043 ns hold on its own extraction (sign-off: 332 fF and 0.016 ns); run p14
+p14i,2026-12-25,a498147,ECO,4,0.316,,0.041,,,,,up to five ECO rounds: slack and electrical clean; reset path 1.087 ns on a wire-bound net; run p14
+p14l,2026-12-25,b03ed56,ECO,4,0.325,,0.064,,0,849547,,release 1.4 final layout: midpoint repeaters on the reset path (0.393 ns) and the ECO routed until clean; sign-off subsets meet every goal at both grades; spares record 193.8 um; run p14
+se1,2026-12-25,782443a,sign-off subset 130,4,0.325,,0.064,,,849547,,release 1.4.1 at 130 MHz: slack clocks electrical power structure routing pass; frozen failed on the layers list (it names the layers held); equivalence left 45 multiplier registers undecided; run so14
+se2,2026-12-25,ad35834,sign-off subset 130,4,,,,,,,,release 1.4.1 at 130 MHz: frozen passes with the held layers listed (cells added removed moved resized 0; 4 nets rerouted); run so14

@@ -9,12 +9,6 @@
 include = ["signoff/mullein_hil.limits.toml", "signoff/mullein_hil_common.toml"]
 design  = "design.json"
 
-# The reference is the patched RTL synthesized again, whose multiplier cones
-# differ in structure from the layout's, so the equivalence proof needs more
-# than the default time: at 1, 45 of 6,791 registers' next states were left
-# undecided (u_solver.g_lane[1].u_lane.u_mult.partial_high, run se1).
-patience = 4
-
 # ---------------------------------------------------------------- modes at 115 MHz
 [[mode]]
 name = "func"
