@@ -44,7 +44,7 @@ Port                Dir    Width  Clock      Function
 ``ring_out_valid``  out    1      clk        east
 ``ring_out_data``   out    64     clk        east
 ``test_mode``       in     1                 0 in functional use
-``scan_en``         in     1                 unread in the RTL
+``scan_en``         in     1                 0 in functional use; release 1.4.1: register gates' test enable
 ``scan_in``         in     12                unread in the RTL
 ``scan_out``        out    12                tied low in the RTL, bits 0 to 8 pass the clamps
 ==================  =====  =====  =========  ===================================================================
