@@ -138,7 +138,7 @@ proc dist_loads {net} {
   return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }
 
-proc dist_leaf_count {prefix} {
+proc dist_buffer_count {prefix} {
   set count 0
   foreach inst [[dist_block] getInsts] {
     if {[string match "${prefix}_*" [$inst getName]]} {
@@ -258,7 +258,7 @@ set scan_enable [port_net_of scan_en]
 lassign [dist_domains $scan_enable dist_scan_en] always_on_count solver_count
 dist_inverted scan_en
 utl::info FLW 962 "scan_en: $always_on_count always-on and $solver_count solver loads, \
-[dist_leaf_count dist_scan_en] buffers"
+[dist_buffer_count dist_scan_en] buffers"
 
 # ------------------------------------------------------------------ test_mode
 # The register gates' test enables form a subtree of their own in each
@@ -336,7 +336,7 @@ foreach inst [[dist_block] getInsts] {
 
 utl::info FLW 964 "test_mode: [llength $gate_loads(aon)] always-on and [llength $gate_loads(solver)] solver gate test \
 enables, [llength $other_loads(aon)] and [llength $other_loads(solver)] other loads, \
-[dist_leaf_count dist_test_mode] buffers"
+[dist_buffer_count dist_test_mode] buffers"
 
 # ------------------------------------------------------------------ core reset
 # The reset bypass of u_rst_core drives the reset pins of the core's
@@ -380,4 +380,4 @@ foreach inst [[dist_block] getInsts] {
 $core_reset setDoNotTouch 1
 
 utl::info FLW 966 "core reset: [llength $reset_pins(aon)] always-on and [llength $reset_pins(solver)] solver reset pins, \
-[llength $data_pins] data pins, [dist_leaf_count dist_rst_core] buffers"
+[llength $data_pins] data pins, [dist_buffer_count dist_rst_core] buffers"
