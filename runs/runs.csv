@@ -79,3 +79,4 @@ p14i,2026-12-25,a498147,ECO,4,0.316,,0.041,,,,,up to five ECO rounds: slack and 
 p14l,2026-12-25,b03ed56,ECO,4,0.325,,0.064,,0,849547,,release 1.4 final layout: midpoint repeaters on the reset path (0.393 ns) and the ECO routed until clean; sign-off subsets meet every goal at both grades; spares record 193.8 um; run p14
 se1,2026-12-25,782443a,sign-off subset 130,4,0.325,,0.064,,,849547,,release 1.4.1 at 130 MHz: slack clocks electrical power structure routing pass; frozen failed on the layers list (it names the layers held); equivalence left 45 multiplier registers undecided; run so14
 se2,2026-12-25,ad35834,sign-off subset 130,4,,,,,,,,release 1.4.1 at 130 MHz: frozen passes with the held layers listed (cells added removed moved resized 0; 4 nets rerouted); run so14
+so14,2026-12-25,bc2f0ac,sign-off,4,0.325,,0.064,,0,849547,34197,whole sign-off of release 1.4 on layout p14l: 30 passed at 130 MHz and at 115 MHz; record failed on release 1.3's rows (renewed then passed) and faults errored on a second pending list (then passed 28/28); DRC 0; LVS 11/11; IR 0.178%; release 1.4.1 at 130 MHz: 30 passed with frozen and goals; equivalence open; always-on power solver off 4.544 and 4.020 mW missed; run so14
