@@ -29,3 +29,18 @@ mullein_hil_130,setup_slack_ns,0.325477
 mullein_hil_130,synth_cells,35626
 mullein_hil_130,timed_endpoints,45145
 mullein_hil_130,wire_length_um,2.98772e+06
+mullein_hil_130-scan_enable,bench_step_cycles,156
+mullein_hil_130-scan_enable,cell_area_um2,849547
+mullein_hil_130-scan_enable,core_area_um2,3.33833e+06
+mullein_hil_130-scan_enable,die_area_um2,3.4196e+06
+mullein_hil_130-scan_enable,excepted_endpoints,9782
+mullein_hil_130-scan_enable,exceptions,12
+mullein_hil_130-scan_enable,hold_slack_ns,0.064115
+mullein_hil_130-scan_enable,max_delays_ns,47.692
+mullein_hil_130-scan_enable,multicycles,3
+mullein_hil_130-scan_enable,period_ns,7.692
+mullein_hil_130-scan_enable,power_mw,19.8065
+mullein_hil_130-scan_enable,setup_slack_ns,0.325477
+mullein_hil_130-scan_enable,synth_cells,35596
+mullein_hil_130-scan_enable,timed_endpoints,45145
+mullein_hil_130-scan_enable,wire_length_um,2.98798e+06
