@@ -16,8 +16,9 @@ proc loads_of {net} {
   return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }
 
-proc output_of {inst} {
-  foreach iterm [$inst getITerms] {
+# The output pin of a cell, or the driving pin of a net.
+proc output_of {object} {
+  foreach iterm [$object getITerms] {
     if {[$iterm isOutputSignal]} {
       return $iterm
     }
@@ -110,7 +111,7 @@ proc scan_enable_source {root domain} {
         continue
       }
       set net [$enable getNet]
-      set driver [output_of_net $net]
+      set driver [output_of $net]
       if {$driver eq "NULL" || ![string match "dist_scan_en_${domain}_0_*" [[$driver getInst] getName]]} {
         continue
       }
@@ -124,15 +125,6 @@ proc scan_enable_source {root domain} {
     }
   }
   utl::error FLW 1022 "no scan_en leaf net of the $domain domain with a free load behind the gates of [$root getName]"
-}
-
-proc output_of_net {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
 }
 
 # ------------------------------------------------------------------ change
@@ -152,7 +144,7 @@ foreach domain {aon solver} {
   lassign [scan_enable_source $root $domain] gate source
   set input [$root findITerm A]
   set old [$input getNet]
-  set tap [[output_of_net $old] getInst]
+  set tap [[output_of $old] getInst]
   if {[$tap getName] ne "dist_test_mode_gate_${domain}_tap" || [llength [loads_of $old]] != 1} {
     utl::error FLW 1024 "[$root getName] is not fed by its own tap alone"
   }
