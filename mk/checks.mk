@@ -46,12 +46,17 @@ placed-checks: place
 # ------------------------------------------------------------------ unreached macro runs
 # Each run holds one wrapper's test commands off inside the wrapper, which
 # sign-off's mutant netlist does not keep, so they run here on the RTL. The
-# unreached macro must read as failed. The bad input is a copy of the RTL
-# without the sticky compared bits, which reads it as passed.
+# unreached macro must read as failed. The bad inputs are copies of the RTL
+# without the sticky compared bits, and one whose test start sets the trace
+# wrappers' compared bit in place of clearing it (mutant 8 of sign-off's
+# draw, which no run at the ports can tell apart); both read the unreached
+# macro as passed.
 
 UNREACHED_DIR  := build/unreached
 UNREACHED_RUNS := bank trace
-UNREACHED_BAD  := tests/cases/unreached/without_compared.patch
+UNREACHED_BAD  := without_compared start_sets_compared
+unreached_bad_runs_without_compared    := bank trace
+unreached_bad_runs_start_sets_compared := trace
 unreached_args_bank  := +test=bank +lane=2 +unreached_lane=2
 unreached_args_trace := +test=trace +buffer=3 +unreached_buffer=3
 unreached_tb  = tb/memory_fault_bind.sv tb/mullein_hil_fault_tb.sv +period_ns=8.695
@@ -63,15 +68,15 @@ unreached_sim = env SIM_RESULT=BENCH tools/run_sim.sh $(UNREACHED_DIR)/$(1)$(2).
 unreached:
 	$(foreach run,$(UNREACHED_RUNS),$(call unreached_sim,$(run),,$(RTL)) | grep -E "NOTE|BENCH" && ) true
 
-$(UNREACHED_DIR)/without_compared/rtl: $(RTL) $(UNREACHED_BAD)
+$(UNREACHED_DIR)/%/rtl: $(RTL) tests/cases/unreached/%.patch
 	rm -rf $(dir $@)
 	mkdir -p $(dir $@)
 	cp -r rtl $(dir $@)
-	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(dir $@) < $(UNREACHED_BAD)
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(dir $@) < tests/cases/unreached/$*.patch
 
-unreached-bad: $(UNREACHED_DIR)/without_compared/rtl
-	$(foreach run,$(UNREACHED_RUNS),scripts/expect_fail.sh "BENCH FAIL test=$(run)" \
-	  $(call unreached_sim,$(run),_without_compared,$(RTL:rtl/%=$(UNREACHED_DIR)/without_compared/rtl/%)) && ) true
+unreached-bad: $(UNREACHED_BAD:%=$(UNREACHED_DIR)/%/rtl)
+	$(foreach bad,$(UNREACHED_BAD),$(foreach run,$(unreached_bad_runs_$(bad)),scripts/expect_fail.sh "BENCH FAIL test=$(run)" \
+	  $(call unreached_sim,$(run),_$(bad),$(RTL:rtl/%=$(UNREACHED_DIR)/$(bad)/rtl/%)) && )) true
 
 # ------------------------------------------------------------------ mutant proofs
 # Proofs that the surviving mutants of sign-off's draw change no result. Each
