@@ -3,6 +3,8 @@
 # equivalence.sh : eqcheck of a layout netlist against the RTL
 # ------------------------------------------------------------------------------
 # usage: tools/equivalence.sh DATABASE SYNTH_DIR WORK_DIR [break]
+# REFERENCE_RTL, when set, lists the RTL files of the reference in place of
+# design.json's list, in the same order.
 # With "break" one gate of the netlist copy is swapped, and the run must then
 # find a difference (exit 1); this is how the check is seen to fail.
 set -euo pipefail
@@ -48,11 +50,22 @@ open(sys.argv[2], 'w').write(text)
 PY
 
 # reference from the RTL
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+if [ -n "${REFERENCE_RTL:-}" ]; then
+  read -r -a rtl <<< "$REFERENCE_RTL"
+else
+  mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+fi
+for index in "${!rtl[@]}"; do
+  case ${rtl[$index]} in
+    /*) ;;
+    *) rtl[$index]=$root/${rtl[$index]} ;;
+  esac
+  [ -f "${rtl[$index]}" ] || { echo "equivalence: no RTL file ${rtl[$index]}"; exit 2; }
+done
 lib_args=()
 for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
 gatesyn ref --top mullein_hil "${lib_args[@]}" --remove-port scan_out \
-  --findings "$work/in/findings.txt" -o "$work/in/ref.v" "${rtl[@]/#/$root/}" > "$work/ref.log" 2>&1
+  --findings "$work/in/findings.txt" -o "$work/in/ref.v" "${rtl[@]}" > "$work/ref.log" 2>&1
 cp -r "$synth_dir/stages" "$work/in/stages"
 
 # job
