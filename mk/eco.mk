@@ -13,7 +13,7 @@ SCAN_ENABLE_RTL     := $(RTL:rtl/%=$(SCAN_ENABLE_BUILD)/rtl/%)
 SCAN_ENABLE_NETLIST := $(SCAN_ENABLE_BUILD)/synth/$(TOP).v
 PATCH_ARGS          := -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch
 
-.PHONY: scan-enable-patch scan-enable-patch-bad scan-enable-reference
+.PHONY: scan-enable-patch scan-enable-patch-bad scan-enable-reference scan-enable-equiv scan-enable-equiv-bad
 
 # ------------------------------------------------------------------ patch
 
@@ -49,3 +49,23 @@ $(SCAN_ENABLE_NETLIST): $(SCAN_ENABLE_BUILD)/synth.sha256
 	  $(SYNTHESIZE) 2>&1 | tee $(dir $@)synth.log
 
 scan-enable-reference: $(SCAN_ENABLE_NETLIST)
+
+# ------------------------------------------------------------------ equivalence
+# Release 1.4.1's final netlist against the patched RTL copy, with scan_en
+# and test_mode held at 0 and the scan outputs removed, and once with a
+# swapped gate, which must fail. Held at 0, both test enables leave every
+# gate to its functional enable, so this proof cannot see the change
+# itself, which the scan capture simulation tests. The hints are the
+# stages of release 1.4's synthesis, because the metal-only change keeps
+# its cells and structure, and with them the proof takes about 10 s
+# against 829 s of the 1200 s budget with the patched synthesis's stages.
+
+SCAN_ENABLE_EQUIV := $(SCAN_ENABLE_BUILD)/equiv
+
+scan-enable-equiv: $(SCAN_ENABLE_GDS) $(NETLIST) $(SCAN_ENABLE_NETLIST)
+	REFERENCE_RTL="$(SCAN_ENABLE_RTL)" $(EQUIVALENCE_RUN) $(CHANGED_LAYOUT)/6_final.odb $(dir $(NETLIST)) \
+	  $(SCAN_ENABLE_EQUIV)
+
+scan-enable-equiv-bad: $(SCAN_ENABLE_GDS) $(NETLIST) $(SCAN_ENABLE_NETLIST)
+	REFERENCE_RTL="$(SCAN_ENABLE_RTL)" $(EQUIVALENCE_RUN) $(CHANGED_LAYOUT)/6_final.odb $(dir $(NETLIST)) \
+	  $(SCAN_ENABLE_EQUIV)_bad break
