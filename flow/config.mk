@@ -88,14 +88,18 @@ export MAX_ROUTING_LAYER = TopMetal1
 # builder grows the rest below them. Leaves drive 8 sinks at most, the
 # fanout limit of the library. The tree is built of the three strongest
 # buffers, since chains of weak cells on long wires read later once
-# routed than on placement estimates. The skew bound keeps port
-# registers near the mean arrival. The setup margin makes up for
+# routed than on placement estimates. The skew bound is 0.2 ns. At 0.15
+# ns the builder padded the always-on taps' trees against the deeper
+# solver branches, and with the solver off the always-on clock network
+# took 3.17 mW (layout p14l, over the always-on goal); at 0.2 ns it
+# builds 190 fewer clock buffers and takes 2.85 mW (layout p15b). Hub port
+# registers left early are brought to the mean by hub_clock.tcl. The setup margin makes up for
 # sign-off's extraction, which read setup 0.35 ns worse than the flow's
 # on the routed tile (run r3). Hold is repaired again on extracted
 # parasitics in the ECO stage, so its margin stays at 0.1 ns, since 0.2
 # ns took the hold buffers from 638 to 3,629 (run r4).
 
-export CTS_ARGS               = -sink_clustering_size 8 -distance_between_buffers 400 -max_skew 0.15 \
+export CTS_ARGS               = -sink_clustering_size 8 -distance_between_buffers 400 -max_skew 0.20 \
                                 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl

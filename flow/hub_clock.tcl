@@ -7,8 +7,10 @@
 # A register on a short branch of the north band can read earlier than
 # that (u_hub.hub_out_valid 0.117 ns before the mean on sign-off's slow
 # extraction of layout p14g), so each hub port register more than the
-# given lead before the mean on the global route gets a buffer at its
-# clock pin, about 0.1 ns at the slow corner.
+# given lead before the mean on the global route gets buffers at its
+# clock pin, about 0.1 ns each at the slow corner, as many as bring it
+# nearest the mean (layout p15a: one buffer left u_hub.hub_out_valid
+# 0.121 ns early, from 0.220 ns on the global route).
 
 proc hub_port_registers {} {
   set names {}
@@ -35,11 +37,15 @@ proc delay_early_hub_registers {lead} {
     if {$pin eq "" || ![dict exists $arrivals $pin]} {
       continue
     }
-    if {[dict get $arrivals $pin] < $mean - $lead} {
-      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -buffer_name hub_clock_delay -net_name hub_clock_delay
-      lappend delayed [format "%s %.3f" $name [expr {[dict get $arrivals $pin] - $mean}]]
+    set offset [expr {[dict get $arrivals $pin] - $mean}]
+    if {$offset < -$lead} {
+      set count [expr {max(1, round(-$offset / 0.1))}]
+      for {set stage 0} {$stage < $count} {incr stage} {
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -buffer_name hub_clock_delay -net_name hub_clock_delay
+      }
+      lappend delayed [format "%s %.3f (%d)" $name $offset $count]
     }
   }
   utl::info FLW 979 "hub port registers more than $lead ns before the clk mean of [format %.3f $mean] ns: \
-[llength $delayed] got a clock buffer ([join $delayed {, }])"
+[llength $delayed] got clock buffers ([join $delayed {, }])"
 }
