@@ -125,6 +125,7 @@ signoff: eco scan-enable scan-enable-reference views
 	$(MAKE) --no-print-directory sim-capture sim-capture-bad CAPTURE_NETLIST=$(CHANGED_LAYOUT)/6_final.v \
 	  CAPTURE_TEST_ENABLE=scan_en CHECK_DIR=build/checks_scan_enable
 	$(MAKE) --no-print-directory views-checks
+	$(MAKE) --no-print-directory scan-enable-equiv scan-enable-equiv-bad
 	$(MAKE) --no-print-directory unreached unreached-bad
 	$(MAKE) --no-print-directory timing-record timing-record-bad power-record power-record-bad
 	$(MAKE) --no-print-directory timing-record timing-record-bad power-record power-record-bad GRADE=130

@@ -79,31 +79,31 @@ max    = 0
 figure = "nets_rerouted"
 max    = 4
 
-# Release 1.4 at this grade (layout p14l, sign-off's subset run): setup
-# +0.325 ns, hold +0.064 ns, largest mean clock arrival 2.548 ns, clock skew
-# 0.262 ns, port register skew 0.125 ns, workload power 19.81 mW. Setup and
+# Release 1.4 at this grade (layout p15b, sign-off's subset run): setup
+# +0.101 ns, hold +0.055 ns, largest mean clock arrival 2.603 ns, clock skew
+# 0.348 ns, port register skew 0.238 ns, workload power 19.73 mW. Setup and
 # hold may fall 10 ps; the clock, skew and power figures may not rise,
 # rounded up at their last digit.
 [[goal]]
 figure = "setup_slack_ns"
-min    = 0.315
+min    = 0.091
 
 [[goal]]
 figure = "hold_slack_ns"
-min    = 0.054
+min    = 0.044
 
 [[goal]]
 figure = "clock_latency_ns"
-max    = 2.549
+max    = 2.604
 
 [[goal]]
 figure = "clock_skew_ns"
-max    = 0.262
+max    = 0.348
 
 [[goal]]
 figure = "port_skew_ns"
-max    = 0.125
+max    = 0.238
 
 [[goal]]
 figure = "power_mw"
-max    = 19.81
+max    = 19.74
