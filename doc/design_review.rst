@@ -400,7 +400,7 @@ fix of finding G3 (section 3). Each finding is given below with its covering tes
      - isolation check on the changed layout with its bad input; four-state run with every solver output unknown on the
        changed netlist
      - closed: isolation check and the solver-off four-state run pass on release 1.4.1's layout and netlist, each with
-       its bad inputs caught (run so14)
+       its bad inputs caught (runs so14 and so15)
    * - E2
      - Behind a gate whose flops keep their load multiplexers (each history and source slot, and the shared gates), a
        stuck-at-1 on the enable only adds edges at which every flop reloads its own value, so no pattern detects it. The
@@ -409,7 +409,8 @@ fix of finding G3 (section 3). Each finding is given below with its covering tes
      - The goal counts only the faults not proven redundant, and the equivalence tool proves each redundant fault on a
        netlist copy with that pin tied (section 20.3).
      - scan capture simulation with its fault table and redundancy proofs, and its bad input
-     - closed: 8 faults proven redundant, 441 of 444 others detected (99.3%), the bad input caught (run so14)
+     - closed: 8 faults proven redundant, 441 of 444 others detected (99.3%), the bad input caught (runs so14 and
+       so15)
    * - E3
      - Repair splits the scan enable loads into leaf nets of eight, the kit's fanout limit, so one more test enable or
        buffer input makes nine, and a metal-only change can add or resize no cell to repair that.
@@ -419,7 +420,8 @@ fix of finding G3 (section 3). Each finding is given below with its covering tes
        final counts (finding F5).
      - sign-off's fanout check on the changed layout at both grades; the spares record with its bad input
      - closed: largest leaf 6 loads on release 1.4 and 7 on the two joined nets of release 1.4.1, each with its bad
-       input caught; sign-off's fanout check passes on release 1.4.1 at 130 MHz (run so14)
+       input caught; sign-off's fanout check passes on release 1.4.1 at 130 MHz (run so14) and at both grades (run
+       so15)
    * - E4
      - The frozen check compared the change with a release 1.4 rebuilt by make. A tool update or a rebuild that differs
        moves a cell, the check still passes against that rebuild, and the new masks no longer fit the wafers built on
@@ -430,7 +432,7 @@ fix of finding G3 (section 3). Each finding is given below with its covering tes
        finding F6).
      - the change flow's comparison of the rebuilt start with the base record, with a moved cell as its bad input
      - closed: make scan-enable compares release 1.4 with the base record before the change, and the moved cell
-       fails (run so14); a clean rebuild against the record is open (finding F6)
+       fails (run so14); the clean build of run so15 equals the record (finding F6)
    * - E5
      - A stuck-at forced on an enable net also reaches the valid chain that the net belongs to, so release 1.4 shows
        detections with the test enables on ``test_mode``, and the bad input (one test enable left on ``test_mode``) can
@@ -466,8 +468,8 @@ section 20 fixes, together with what the first layouts of release 1.4 (runs p14a
        sign-off (section 20.1.2).
      - sign-off's slew, capacitance and fanout checks on the changed layout; the spares record's distances on the final
        layout
-     - closed: the spares record reads at most 193.8 um on layout p14l, and the slew, capacitance and fanout checks
-       pass on release 1.4.1 at 130 MHz (run so14)
+     - closed: the spares record reads at most 193.8 um on layout p14l (run so14) and 193.2 um on p15b, and the slew,
+       capacitance and fanout checks pass on release 1.4.1 at both grades (run so15)
    * - F2
      - The hold margin of a gate latch over its flops was given as 0.28 ns. At the fast corner with 23 fF and 0.1 ns the
        buffers take 0.074 ns (``sg13g2_buf_16``) to 0.098 ns, and the smallest scan enable hold of
@@ -478,7 +480,7 @@ section 20 fixes, together with what the first layouts of release 1.4 (runs p14a
        at both corners, on a layout of release 1.4.1 made from the release candidate before release 1.4 is frozen.
      - timing record ``scan_en`` session on the layout of release 1.4.1, with its bad input
      - closed: every register gate's test enable timed on release 1.4.1's layout, hold +0.957 ns at the fast corner
-       (run so14)
+       (run so14) and +0.932 ns on layout p15b (run so15)
    * - F3
      - With redundancy proved at ``test_mode`` 1 and ``scan_en`` 0, a gate left on ``test_mode`` is always open, both
        its faults come out redundant and leave the count, and the bad input could pass. Every fault of release 1.4 would
@@ -513,4 +515,6 @@ section 20 fixes, together with what the first layouts of release 1.4 (runs p14a
        build is compared with the signing run's clean build. The masks outside those of a change are held by sign-off's
        frozen check against release 1.4's final DEF, and the record holds no mask (section 20.1.8).
      - base record comparison of the signing run's clean build, with a moved cell as its bad input
-     - open: the development build's record is committed; a clean rebuild compared with it is not yet run
+     - closed: the record written from the development build of layout p15b equals the clean build of run so15
+       (166,462 instances), whose final DEFs of both releases are byte for byte the development build's; the moved cell
+       fails (run so15)

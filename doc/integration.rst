@@ -488,7 +488,7 @@ the tile can later be changed in metal alone (specification, section 20). Releas
 Function, register map, ports, outline, pins, supply taps and clocks are those of release 1.3 in both releases, and so
 are the constraints of the modes ``func``, ``solver_off`` and ``shift``. Release 1.3 is rebuilt from commit 65261b2. The
 hand-off views in ``views/`` are release 1.4.1's, and release 1.4's stay in ``views/1.4``. The figures below come from
-release 1.4's layout p14l and release 1.4.1's change on it, read in run so14.
+release 1.4's layout p15b and release 1.4.1's change on it, read in run so15.
 
 19.1 Spare cells
 ----------------
@@ -497,7 +497,7 @@ The tile holds 90 groups of spare cells. Sixty stand in the solver fence on ``VD
 strip on ``VDD_AON``, twelve in the north band, twelve in the south band above the clamp rows and three in each of the
 two channels between the trace columns. Each area carries a regular grid of tiles at most 200 um a side with a group at
 the centre of each tile, so every standard cell lies within 200 um (Manhattan) of a group of its own domain. The largest
-distance on layout p14l is 193.8 um, in the fence. Each group holds the ten cells given in the following table.
+distance on layout p15b is 193.2 um, in the fence. Each group holds the ten cells given in the following table.
 
 ======================  ========================  ========================================
 Suffix                  Cell                      Inputs tied low by
@@ -521,7 +521,7 @@ solver spare may join only solver logic and an always-on spare only always-on lo
 that bypasses the clamps. The NOR gate drives only cells of its own group, because its rising output would exceed the
 0.6 ns slew bound at the end of a 200 um wire. A wire out of a group is driven by the NAND gate or a stronger cell. The
 90 groups add 900 cells, 14,043.5 um2 (0.42% of the core) and 224 nW of leakage at the typical corner (spares record,
-layout p14l).
+layout p15b).
 
 19.2 Masks of a metal-only change
 ---------------------------------
@@ -547,8 +547,9 @@ hold both pins at 0, so function, functional timing and power do not change.
 
 Sign-off's shift mode holds ``scan_en`` at 1, so the project's timing record times ``scan_en`` at 25 MHz, with the input
 delay of a scan port (section 5), for setup and hold at the slow and fast corners. On release 1.4.1 the flops' scan enable
-pins meet setup by +17.011 ns and hold by +1.159 ns at the slow corner and hold by +0.483 ns at the fast corner, and the
-226 gates' test enables meet setup by +14.519 ns and hold by +0.957 ns at the fast corner (run so14).
+pins meet setup by +17.053 ns and hold by +1.127 ns at the slow corner and hold by +0.477 ns at the fast corner, and the
+226 gates' test enables meet setup by +14.489 ns at the slow corner and hold by +0.932 ns at the fast corner (run
+so15).
 
 The metal-only change moves two buffer inputs. In each domain the root of the gates' test-enable subtree leaves its own
 tap buffer for a ``scan_en`` leaf net of the same domain, and the tap keeps its input with an open output, like a spare.
