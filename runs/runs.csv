@@ -47,7 +47,7 @@ g10,2026-12-24,,eco,4,-0.138,,0.024,,,,,stale hold cells removed in the ECO: 17.
 g13,2026-12-24,,eco,4,-0.008,,-0.008,,,,,gates aligned at the tree; ECO hold margin 0.08: 17.46 mW; port skew 0.327; clock skew 0.491; solver-off 3.20 mW; run g2
 g16,2026-12-24,bb9713f,eco,4,-0.078,,0.055,,,832811,34635,frozen outline of release 1.0: 18.11 mW; solver-off 3.52 mW; port skew 0.388; clock skew 0.683; run g2
 so9,2026-12-25,1eeec36,sign-off,4,-0.078,,0.055,,0,832811,34635,make signoff from a clean clone in 50 min: SIGNOFF OPEN (30 pass; slack and goals open in tb/pending); DEF equal to g16; own checks pass; 36 bad inputs caught; 18.11 mW; solver-off 3.52 mW; run so9
-rel5,2026-12-25,3bd4f9f,release,4,-0.078,,0.055,,0,832811,34635,make release on the so9 build: SIGNOFF FAIL (30 pass; slack and goals fail, the release bars admit nothing open); 9 min; run so9
+rel5,2026-12-25,3bd4f9f,release,4,-0.078,,0.055,,0,832811,34635,"make release on the so9 build: SIGNOFF FAIL (30 pass; slack and goals fail, the release bars admit nothing open); 9 min; run so9"
 g17,2026-12-25,,eco,4,0.239,,0.062,,,,,ECO on g16's route (uncommitted trial of 90687ed): solver branch 4 buffers at u_clk_sw; trace holding buffers trimmed; hold repair without the largest delay cells: 18.06 mW; port skew 0.165; clock skew 0.605; electrical fails (trace buffer 4 A_DIN[20] and B_REN slew); run g17
 g18,2026-12-25,,eco,4,0.248,,0.029,,,,,g17 with early gates buffered (uncommitted trial of 90687ed) and stale hold cells before the trace rows: 18.06 mW; port skew 0.146; clock skew 0.436; electrical pass; hold 0.0007 ns short; run g17
 g19,2026-12-25,90687ed,eco,4,0.245,,0.072,,,,,g18 with a third ECO round: 18.06 mW; port skew 0.149; clock skew 0.448; every goal met on the subset; run g17
@@ -73,7 +73,7 @@ rel7,2026-12-25,373f03d,release,4,0.428,,0.039,,0,831919,34197,make release on t
 tb14,2026-12-25,15601e2,bench,4,,,,,,,,mutants 30/30 and 18/20 (16 caught by the port order check of the memory fault testbench and 90 by the test length reads of run mbist); 100 and 109 proved to change no result (make mutant-proofs at 383c50b); coverage 99.5% 98.7%; 28 faults caught; run tb14
 p14d,2026-12-25,8c253b0,ECO,4,0.265,,0.065,,,,,release 1.4 layout with 90 spare groups and designed test trees: sign-off subset at 130 MHz meets every goal; the metal-only change on it moved both gate-enable roots off one long test_mode net and routed two neighbours again; run p14
 p14e,2026-12-25,8c253b0,ECO,4,-0.002,,0.050,,,,,taps for the gate-enable roots; the change touched two scan_en nets only; setup missed at 130 MHz from u_rst_core to u_regs.s_axi_rdata (data pins moved back onto the reset tree by repair; 1.29 ns of slew); run p14
-p14g,2026-12-25,2396ca8,ECO,4,0.493,,0.044,,,,,held test and reset trees, sized tree buffers, reset path repair; electrical clean after a second ECO round; timing record: hub_out_valid 0.117 ns from the clk mean and 0.670 ns on the reset path; run p14
+p14g,2026-12-25,2396ca8,ECO,4,0.493,,0.044,,,,,"held test and reset trees, sized tree buffers, reset path repair; electrical clean after a second ECO round; timing record: hub_out_valid 0.117 ns from the clk mean and 0.670 ns on the reset path; run p14"
 p14h,2026-12-25,a498147,ECO,4,0.323,,0.016,,,,,hub register clock buffer; the ECO stopped after three rounds with 310 fF and 0.043 ns hold on its own extraction (sign-off: 332 fF and 0.016 ns); run p14
 p14i,2026-12-25,a498147,ECO,4,0.316,,0.041,,,,,up to five ECO rounds: slack and electrical clean; reset path 1.087 ns on a wire-bound net; run p14
 p14l,2026-12-25,b03ed56,ECO,4,0.325,,0.064,,0,849547,,release 1.4 final layout: midpoint repeaters on the reset path (0.393 ns) and the ECO routed until clean; sign-off subsets meet every goal at both grades; spares record 193.8 um; run p14
@@ -82,3 +82,4 @@ se2,2026-12-25,ad35834,sign-off subset 130,4,,,,,,,,release 1.4.1 at 130 MHz: fr
 so14,2026-12-25,bc2f0ac,sign-off,4,0.325,,0.064,,0,849547,34197,whole sign-off of release 1.4 on layout p14l: 30 passed at 130 MHz and at 115 MHz; record failed on release 1.3's rows (renewed then passed) and faults errored on a second pending list (then passed 28/28); DRC 0; LVS 11/11; IR 0.178%; release 1.4.1 at 130 MHz: 30 passed with frozen and goals; equivalence open; always-on power solver off 4.544 and 4.020 mW missed; run so14
 p15a,2026-12-25,3493160,ECO,4,0.437,,0.048,,0,847292,,release 1.4 layout with the tree builder's skew bound at 0.2 ns (the setting committed in ec50bf7): always-on power with the solver off 4.235 mW at 130 MHz and 3.747 at 115; timing record failed on u_hub.hub_out_valid 0.121 ns from the clk mean; run p15
 p15b,2026-12-25,ec50bf7,ECO,4,0.101,,0.055,,0,847245,,release 1.4 final layout: early hub port registers get as many clock buffers as bring them to the mean (0.066 ns worst); always-on power 4.224 and 3.737 mW; setup at 130 MHz +0.101 ns; run p15
+so15,2026-12-25,cd682d2,sign-off,4,0.101,,0.055,,0,847245,34197,make signoff on a clean clone (build steps on e1e49ac; DEFs equal the development build's; base record passes): release 1.4 SIGNOFF PASS at 115 MHz (32) and 130 MHz (31); release 1.4.1 SIGNOFF OPEN at both grades (31 passed; equiv undecided on 45 multiplier registers; eqcheck stand-in passes); always-on power solver off 4.224 and 3.737 mW; make release passes release 1.4 and fails release 1.4.1 on the open equiv; run so15

@@ -13,30 +13,33 @@ gates' test enable on `scan_en`.
 
 ![Layout of release 1.4.1](doc/layout.png)
 
-The picture is release 1.4.1's final layout (make scan-enable-picture on the build of commit 09ce247, the metal-only
-change on layout p14l): the hub port registers along the north edge, two rows of trace buffers under the north band, the
+The picture is release 1.4.1's final layout (make scan-enable-picture on the build of commit cd682d2, the metal-only
+change on layout p15b): the hub port registers along the north edge, two rows of trace buffers under the north band, the
 clamp rows on the fence, and the fenced solver region with the four banks at the south edge. The spare groups are drawn
-in runs/so14_spares.png.
+in runs/so15_spares.png.
 
 ## Status
 
-Release 1.4 is **not signed off**: the whole sign-off of layout p14l on the development build of commit bc2f0ac (run
-so14) ended SIGNOFF FAIL at 130 MHz (30 checks passed; failed only `record`, whose rows still held release 1.3's cell area
-and excepted endpoints) and at 115 MHz (30 passed; failed `record` for the same reason, and `faults`, which errored while
-a second open-items file stood beside tb/pending; the faults check alone then passed all 28 faults on the same build).
-The record rows were renewed from p14l (runs/signoff.csv) and the record check then passed at both grades (run so14).
-Every goal of release 1.3 holds at both grades but one: the always-on power with the solver off, a project record,
-reads 4.544 mW at 130 MHz against 4.5 mW and 4.020 mW at 115 MHz against 4.0 (tb/pending). DRC 0, LVS 11 of 11, IR
-0.178% worst. The project's own checks pass on both releases with every bad input caught, and the scan capture run
-meets its goals on both.
+Run so15 is `make signoff` on a clean clone at 8 threads: the build steps ran on commit e1e49ac, and the clone was
+brought to commit cd682d2, which adds only record rows and a run record, before the sign-off runs. Its layout, p15b,
+came out equal to the development build's (final DEF sha256 08c84a4e... for release 1.4 and 05e21eea... for release 1.4.1), and the rebuilt
+release 1.4 passed the comparison with the committed base record.
 
-Release 1.4.1 is **not signed off**: its whole sign-off at 130 MHz (run so14) passed 30 checks, frozen (no cell added,
-removed, moved or resized; 4 nets routed again; the layers above Metal3 unchanged), goals (13 of 13), DRC and LVS
-among them; its equivalence with the resynthesized patched RTL stays open, with 45 multiplier registers undecided
-(tb/pending), and its record failed until its rows were written (runs/signoff.csv), after which it passed. The always-on
-power with the solver off is release 1.4's, 4.544 mW. The 115 MHz configuration of release 1.4.1 was not run, and
-`make signoff` has not yet been run from a clean checkout with all four configurations, so the base record (written
-from the development build) is not yet compared with a clean rebuild.
+Release 1.4 is **signed off** at both grades: SIGNOFF PASS for `mullein_hil` (115 MHz, 32 checks) and
+`mullein_hil_130` (130 MHz, 31 checks) in run so15, with DRC 0, LVS 11 of 11 and IR 0.194% worst. Every goal of
+release 1.3 holds at both grades, the always-on power with the solver off among them (4.224 mW at 130 MHz against 4.5 mW, 3.737 mW at 115 MHz against 4.0),
+and the project's own checks pass with every bad input caught.
+
+Release 1.4.1 is **not signed off**: both of its configurations end SIGNOFF OPEN in run so15, with 31 checks passed
+and `equiv` open. Frozen (no cell added, removed, moved or resized, 4 nets routed again, the layers above Metal3
+unchanged), goals (13 of 13), record, DRC and LVS are among the passed checks. Sign-off's equivalence check cannot
+decide 45 multiplier registers against the patched RTL synthesized again, which is a limit of the check (tb/pending,
+`tool:` row). The project's own proof of release 1.4.1's final netlist against the patched RTL
+(`make scan-enable-equiv`) passes in the functional mode and stands in.
+
+`make release` on the same build passed the release bars of both configurations of release 1.4 and failed at
+release 1.4.1's 115 MHz configuration, because nothing may be open at a release and `equiv` is. Make stopped there, and
+the 130 MHz configuration of release 1.4.1, run on its own, failed the same way (run so15).
 
 Release 1.3 is signed off at both grades and is rebuilt from commit 65261b2 (run so12; its abstract and timing models
 stay in `views/1.3`). Release 1.2 is rebuilt from commit 0ed2fe3 (runs so10, rel6; views/1.2), releases 1.0 and 1.1
@@ -46,25 +49,25 @@ The targets of the requirements are compared with the measured results of releas
 MHz unless a row says otherwise. Each figure names its run; runs/ holds the run table and a record of each run that
 decided something.
 
-| target | requirement | measured (release 1.4, layout p14l) | run |
+| target | requirement | measured (release 1.4, layout p15b) | run |
 |---|---|---|---|
-| core clock, all modes, slow and fast corners, 5% OCV | 115 MHz, 0.26 ns setup and 0.05 ns hold uncertainty | setup +1.328 ns (every mode), hold +0.064 ns | so14 |
-| speed grade | 130 MHz with the chip's outside delays in ns | setup +0.325 ns (every mode), hold +0.064 ns | so14 |
+| core clock, all modes, slow and fast corners, 5% OCV | 115 MHz, 0.26 ns setup and 0.05 ns hold uncertainty | setup +1.104 ns (every mode), hold +0.055 ns | so15 |
+| speed grade | 130 MHz with the chip's outside delays in ns | setup +0.101 ns (every mode), hold +0.055 ns | so15 |
 | step length | 24 ceil(24/L) + 17 = 161 cycles at L = 4 | 156 cycles back to back; turnaround held at 17 cycles by assertion | bench |
 | die area goal | at most 3,420,000 um2 | 3,419,600 um2, outline of release 1.0 | placement |
 | lanes and macros | 4 to 8 lanes, LANES + 6 macros | 4 lanes, 10 macros | |
-| cells | about 31,000 planned, ceiling 62,000 | 35,626 synthesized; 48,751 placed with 900 spares, without fill | p14l |
+| cells | about 31,000 planned, ceiling 62,000 | 35,626 synthesized; 48,864 placed with 900 spares, without fill | so15 |
 | outline | 3:2, long side north | die 2256.0 x 1515.8 um, equal to release 1.3's abstract | pins record |
-| hub, ring, register port budgets | 65%, 45%, 50% of the period outside (115 MHz); 5.65, 3.9, 8.7 ns (130 MHz) | SDC budgets from the mean clock arrival, met in every mode; port register skew 0.125 ns | so14 |
+| hub, ring, register port budgets | 65%, 45%, 50% of the period outside (115 MHz); 5.65, 3.9, 8.7 ns (130 MHz) | SDC budgets from the mean clock arrival, met in every mode; port register skew 0.238 ns | so15 |
 | pins | hub and register port north, ring in west and out east in the always-on strip | equal to release 1.3's abstract | pins record |
-| layers | Metal1 to TopMetal1 | no wire, via or pin on TopMetal2 | so14 (routing) |
+| layers | Metal1 to TopMetal1 | no wire, via or pin on TopMetal2 | so15 (routing) |
 | supply taps | four a rail, six for VSS | feed points of release 1.3, supply pins equal to its abstract | pins record |
-| static IR drop | 1.6% at the workload power (2% at 1.25 times) | 0.157% at 115 MHz, 0.178% at 130 MHz | so14 |
-| power, heaviest workload | | 17.52 mW at 115 MHz, 19.81 mW at 130 MHz | so14 |
-| DRC, LVS | no violation | 0 DRC violations, LVS 11 of 11, at both grades | so14 |
+| static IR drop | 1.6% at the workload power (2% at 1.25 times) | 0.172% at 115 MHz, 0.194% at 130 MHz | so15 |
+| power, heaviest workload | | 17.45 mW at 115 MHz, 19.73 mW at 130 MHz | so15 |
+| DRC, LVS | no violation | 0 DRC violations, LVS 11 of 11, at both grades | so15 |
 | scan | twelve chains, at most 800 flops, one domain and clock each | always-on `clk` chains at 796 and 795 flops; spares in no chain | own checks |
 | isolation | every solver output through an always-on clamp | 60 clamps, no direct read, on both releases | own checks |
-| testbench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.5% lines, 98.7% branches; 30 of 30 and 18 of 20 mutants, 100 and 109 proved to change no result | so14, tb14 |
+| testbench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.5% lines, 98.7% branches; 30 of 30 and 18 of 20 mutants at 115 MHz, 29 of 30 and 18 of 20 at 130 MHz; 100 and 109 proved to change no result | so15 |
 
 ## Releases 1.4 and 1.4.1
 
@@ -77,67 +80,76 @@ cycle (review finding G3, open since release 1.2); `u_clk_sw` keeps `test_mode`.
 F6 of the specification). The integration notes (section 19) say where the spares are, which masks a change uses, the
 base record, and what `scan_en` does in capture.
 
-Release 1.4's layout (runs p14a to p14l, run record p14):
+Release 1.4's layout (runs p14a to p14l, run record p14; runs p15a and p15b, run record p15):
 
 - Spares. 90 groups of ten cells (reset flop, NAND, NOR, multiplexer, inverter, two buffers, delay cell, two tie cells)
   on a regular grid of tiles at most 200 um a side: 60 in the solver fence on `VDD_SW`, 30 in the always-on north band,
   south band and channels on `VDD_AON`. Inputs tied low, outputs open, gates dont_touch, the flop's clock tied. Cost:
-  900 cells, 14,043.5 um2 (0.42% of the core) and 224 nW of leakage at the typical corner (spares record, p14l). The
-  farthest standard cell lies 193.8 um from a group of its own domain in the solver fence, 176 um or less elsewhere.
+  900 cells, 14,043.5 um2 (0.42% of the core) and 224 nW of leakage at the typical corner (spares record). The farthest
+  standard cell lies 193.2 um from a group of its own domain in the solver fence (layout p15b).
 - Test trees. `scan_en`, `test_mode` and the core reset reach their loads through trees designed per domain with six
   loads a leaf, two free under the fanout limit (review finding E3), held by dont_touch; the register gates' test
   enables hang on a subtree of their own in each domain, fed by a tap buffer.
 - Core reset. Its data pins have their own driver beside the synchronizer, and every net on the paths from `u_rst_core`
   to `u_regs.s_axi_rdata` is repaired to a slew bound (flow/reset_path.tcl): the slowest pin reads 0.393 ns at the slow
   corner against 0.6 ns (release 1.3: 1.370 ns).
-- Hub port registers. The timing record now fails on any hub port register more than 0.1 ns from the `clk` mean; on
-  p14l they lie within 0.048 ns (slow) and 0.040 ns (fast), after flow/hub_clock.tcl gave `u_hub.hub_out_valid` a
-  clock buffer.
-- Base record. views/1.4/mullein_hil.base holds every instance of the final layout (165,988 with fill), written by
-  scripts/base_record.tcl; `make scan-enable` stops before any change when a rebuilt release 1.4 differs from it.
+- Clock tree. The tree builder's skew bound is 0.2 ns. At 0.15 ns it padded the always-on taps' trees against the
+  solver's deeper branches, and the always-on power with the solver off missed its goal by 1% at both grades (layout
+  p14l: 4.544 and 4.020 mW); at 0.2 ns the always-on clock network takes 2.850 mW where it took 3.168 (run record p15).
+- Hub port registers. The timing record fails on any hub port register more than 0.1 ns from the `clk` mean; on p15b
+  they lie within 0.066 ns at the slow corner, after flow/hub_clock.tcl gave the three early ones one or two clock
+  buffers each.
+- Base record. views/1.4/mullein_hil.base holds every instance of the final layout (166,462 with fill), written by
+  scripts/base_record.tcl; `make scan-enable` stops before any change when a rebuilt release 1.4 differs from it. The
+  clean build of run so15 equals it.
 
 Release 1.4.1 (`make scan-enable`, flow/scan_enable.tcl) moves each domain's gate test-enable root from its tap to a
 `scan_en` leaf net of its own domain behind one of its gates, removes the two tap nets and routes the two `scan_en` nets
-again on Metal2 and Metal3. On p14l it touched exactly those four nets, on Metal1 to Metal3 and Via1 and Via2, and every
-other net kept its wiring. The RTL change is eco/scan_enable.patch, applied to a copy and synthesized again as the
-reference for equivalence.
+again on Metal2 and Metal3. On p15b it touched exactly those four nets, on Metal1 to Metal3 and Via1 and Via2, and every other net kept its wiring (sign-off's frozen check at both grades, run so15). The RTL change is eco/scan_enable.patch, applied to a copy and synthesized
+again as the reference for equivalence.
 
-The goals of both releases are compared in the following table. Release 1.4's figures come from the whole sign-off at
-each grade (run so14) and release 1.4.1's from its sign-off at 130 MHz and subset runs se1 and se2 (run record so14).
+The goals of both releases are compared in the following table. The figures come from the whole sign-off of each
+configuration in run so15, and the always-on power with the solver off from the power record on its parasitics.
 
-| figure | release 1.3 | goal | 1.4 at 130 MHz | 1.4 at 115 MHz (1.2 goal) | 1.4.1 at 130 MHz (goal: 1.4's) |
-|---|---|---|---|---|---|
-| worst setup, every mode, slow | +0.428 ns | at least +0.10 ns | +0.325 ns | +1.328 ns (+0.15) | +0.325 ns |
-| worst hold, every mode | +0.039 ns | at least +0.03 ns | +0.064 ns | +0.064 ns (+0.03) | +0.064 ns |
-| largest mean clock arrival, slow | 2.447 ns | at most 3.0 ns | 2.548 ns | 2.548 ns | 2.548 ns |
-| clock skew | 0.308 ns | at most 0.45 ns | 0.262 ns | 0.262 ns (0.5) | 0.262 ns |
-| port register skew | 0.170 ns | at most 0.25 ns | 0.125 ns | 0.125 ns (0.25) | 0.125 ns |
-| workload power | 19.59 mW | at most 22.0 mW | 19.81 mW | 17.52 mW (38.0) | 19.81 mW |
-| always-on power, solver off (power record) | 4.30 mW | at most 4.5 mW | **4.544 mW, missed** | **4.020 mW, missed (4.0)** | 4.544 mW (1.4's) |
-| outline, pins, supply feed points | | equal to release 1.3 | equal (pins record) | equal | equal (frozen) |
-| cells added, removed, moved, resized | | 0 | | | 0, 0, 0, 0 |
-| nets routed again | | at most 4 (planned 4) | | | 4 |
-| spares: cells, area, leakage | | stated | 900, 14,043.5 um2, 224 nW | | unchanged |
+| figure | release 1.3 | goal | 1.4 at 130 MHz | 1.4 at 115 MHz (1.2 goal) | 1.4.1 at 130 MHz | 1.4.1 at 115 MHz |
+|---|---|---|---|---|---|---|
+| worst setup, every mode, slow | +0.428 ns | at least +0.10 ns | +0.101 ns | +1.104 ns (+0.15) | +0.101 ns (+0.091) | +1.104 ns (+1.094) |
+| worst hold, every mode | +0.039 ns | at least +0.03 ns | +0.055 ns | +0.055 ns (+0.03) | +0.055 ns (+0.044) | +0.055 ns (+0.044) |
+| largest mean clock arrival, slow | 2.447 ns | at most 3.0 ns | 2.603 ns | 2.603 ns | 2.603 ns (2.604) | 2.603 ns (2.604) |
+| clock skew | 0.308 ns | at most 0.45 ns | 0.348 ns | 0.348 ns (0.5) | 0.348 ns (0.348) | 0.348 ns (0.348) |
+| port register skew | 0.170 ns | at most 0.25 ns | 0.238 ns | 0.238 ns (0.25) | 0.238 ns (0.238) | 0.238 ns (0.238) |
+| workload power | 19.59 mW | at most 22.0 mW | 19.73 mW | 17.45 mW (38.0) | 19.73 mW (19.74) | 17.45 mW (17.46) |
+| always-on power, solver off (power record) | 4.30 mW | at most 4.5 mW | 4.224 mW | 3.737 mW (4.0) | 4.224 mW (1.4's) | 3.737 mW (1.4's) |
+| outline, pins, supply feed points | | equal to release 1.3 | equal (pins record) | equal | equal (frozen) | equal (frozen) |
+| cells added, removed, moved, resized | | 0 | | | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| nets routed again | | at most 4 (planned 4) | | | 4 | 4 |
+| spares: cells, area, leakage | | stated | 900, 14,043.5 um2, 224 nW | | unchanged | unchanged |
+
+Release 1.4.1's goals are release 1.4's own figures at each grade (in parentheses: setup and hold 10 ps below, the
+others not above, rounded at the last digit).
 
 Open and listed plainly for releases 1.4 and 1.4.1:
 
-- The always-on power with the solver off misses its goal by 1%, 4.544 mW at 130 MHz and 4.020 mW at 115 MHz, in the
-  clock network on `VDD_AON` (3.168 against 2.925 mW in release 1.3, registers equal); which branch carries it is not
-  yet found (tb/pending). Release 1.4.1 leaves it as release 1.4 has it.
-- Release 1.4.1's equivalence with the patched RTL synthesized again: 45 of 6,791 registers undecided, all in lane 1's
-  multiplier, at patience 1 and 4 (runs se1, se2); the patched synthesis was proved equal to release 1.4's synthesis
-  register by register in the functional mode (run fault14), which stands in.
-- Release 1.4.1's 115 MHz configuration was not run, and no clean-checkout `make signoff` or `make release` of the four
-  configurations was run. The base record was written from
-  the development build; a clean rebuild compared with it (finding F6) is open.
-- Mutant 8 (the trace compare flag's reset value) survives since the testbench of run tb14, where release 1.3 caught
-  it; mutant 16 is caught only by the memory fault testbench, which runs in the 115 MHz configuration. Mutants 100 and
-  109 are proved to change no result (make mutant-proofs, outside CI).
+- Release 1.4.1's equivalence in sign-off: 45 of 6,791 registers stay undecided, all in lane 1's multiplier (runs se1
+  and se2, at patience 1 and 4). The check takes the patched RTL synthesized again as its only reference, and that
+  synthesis differs in structure from release 1.4's, which a metal-only change must keep; building it with release 1.4's
+  recorded operator choices gave the same netlist. `make scan-enable-equiv` proves the final netlist of release 1.4.1
+  equal to the patched RTL with release 1.4's synthesis stages as hints (about 10 s, its swapped-gate copy found), in the
+  functional mode only, where both test enables are 0; the change itself is tested by the scan capture run.
+- The worst setup path at 130 MHz meets its goal by 1 ps (+0.101 ns against +0.10), from `u_regs.iso_en` through the
+  isolation clamp of bit 0 to the hub's head register (run record p15). The port register skew, 0.238 ns, is 12 ps under
+  its goal.
+- Mutant 8 of sign-off's draw (a test start setting the trace wrappers' compared bit) changes nothing that the ports
+  show, because every trace test reaches every buffer. The project's unreached run catches it on the RTL (`make
+  unreached-bad`); sign-off set it aside in run so15. Mutant 16 is caught only by the memory fault testbench, which runs
+  in the 115 MHz configuration. Mutants 100 and 109 are proved to change no result (make mutant-proofs, outside CI).
+- Run `mbist` of the testbench does not check that `trace_pass` reads 0 after a test of the banks alone or after a
+  refused request, which the interface states (section 2).
 - The scan capture run leaves three stuck-at-0 faults of gate enables undetected (two register-port gates that need a
   16-bit address match, the sequencer's configuration gate); no aimed pattern is generated.
-- The spares record measures 193.8 um against the 200 um spacing in the solver fence, a margin of 6 um.
+- The spares record measures 193.2 um against the 200 um spacing in the solver fence, a margin of 7 um.
 - The base record covers instances only; that a rebuild routes Via3 and above as release 1.4 did rests on the fixed
-  thread count and seed.
+  thread count and seed, which run so15 showed once.
 - Release 1.3's other open items (the trace memory test's reliance on the kit model, the turnaround assertions in the
   RTL only, `ring_out_data`'s idle value, the estimates of SPEF, power and IR) stand.
 
@@ -284,7 +296,7 @@ The test command, which `.ci/run` calls on every landing, is
 It runs the lock, design, testbench, coverage and mutant checks of sign-off, the flow from synthesis through global
 placement at 130 MHz, an early sign-off of the placed design in every mode at both grades, the equivalence of the placed netlist with the RTL (and
 once with a swapped gate, which must fail), and the floorplan, scan, isolation and spares checks of the placed design
-with their bad inputs, and the unreached-macro runs on the RTL with their bad input. It takes about ten minutes at 8 threads.
+with their bad inputs, and the unreached-macro runs on the RTL with their bad inputs. It takes about nine minutes at 8 threads.
 
 Other targets are listed below.
 
@@ -292,7 +304,7 @@ Other targets are listed below.
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the layout stages, each restarting from the saved database of the stage before; a stage runs again only when the checksum of its inputs changes |
 | `make eco` | the scripted ECO on the routed database (hold, trace-row buffers, slew and load on extracted parasitics) |
-| `make eco-picture`, `scan-enable-picture`, `spares-picture` | the pictures of release 1.4's layout after its ECO, of release 1.4.1's final layout (doc/layout.png) and of the spare groups (runs/so14_spares.png) |
+| `make eco-picture`, `scan-enable-picture`, `spares-picture` | the pictures of release 1.4's layout after its ECO, of release 1.4.1's final layout (doc/layout.png) and of the spare groups (runs/so15_spares.png) |
 | `make scan-enable` | release 1.4.1: release 1.4's final DEF compared with the base record, then the metal-only change of the gate test enables on a copy of its routed database |
 | `make views` | hand-off views of release 1.4.1 in build/views/ (`VIEW_VARIANT=eco VIEW_SOURCE=... VIEWS=build/views14` for release 1.4's) |
 | `make views-checks`, `views-update` | the abstract against the final DEF and the timing models against flat timing, each with a bad input; copying the rebuilt LEF and Liberty into views/ |
@@ -300,9 +312,9 @@ Other targets are listed below.
 | `make check-spares`, `check-spares-bad` | the spares record of a layout: spare groups per region, the farthest cell from a group of its own domain against 200 um, the ties, open outputs, mix and domain of every group, the free loads of the `scan_en` and `test_mode` leaf nets, and the spares' count, area and leakage; a copy with a spare output joined to logic and one without a solver group must fail (part of `make checks`) |
 | `make timing-record`, `power-record` | the worst paths, insertion delays, port register skew, the hub port registers against 0.1 ns from the `clk` mean at each corner, clock gate enable slacks and `scan_en` to every `SCE` pin in shift with `scan_en` free, and the power by supply net, clock gate and unit with the solver on, off and off with the ring forwarding, of the signing run at each grade (`GRADE=130` for 130 MHz; the solver-off power is held to 4.0 mW at 115 MHz and 4.5 mW at 130 MHz) |
 | `make base-record`, `base-record-check`, `base-record-bad` | every instance's name, master, location and orientation of the final layout, fill included, written to build/records/base/, compared with the committed record (`BASE_RECORD`, views/1.4/mullein_hil.base), and a copy with one moved cell that must fail |
-| `make signoff` | everything from a clean checkout to release 1.4's ECO'd GDS, its base record compared, release 1.4.1's metal-only change on it and the views of both, then the whole sign-off run of both releases at 115 MHz and at 130 MHz (four configurations), the own checks and scan capture runs of both releases, the records of all four and the base record with its bad input |
+| `make signoff` | everything from a clean checkout to release 1.4's ECO'd GDS, its base record compared, release 1.4.1's metal-only change on it and the views of both, then the whole sign-off run of both releases at 115 MHz and at 130 MHz (four configurations), the own checks and scan capture runs of both releases, the proof of release 1.4.1 against the patched RTL, the records of all four and the base record with its bad input |
 | `make release` | the release bars of all four configurations on the build of `make signoff` |
-| `make unreached`, `unreached-bad` | the second testbench with one bank's and one trace buffer's test commands held off, on the RTL, and on a copy without the compared bits, where each must fail (part of `make ci`) |
+| `make unreached`, `unreached-bad` | the second testbench with one bank's and one trace buffer's test commands held off, on the RTL, and on two copies where each must fail: one without the compared bits, and one whose test start sets the trace wrappers' compared bit (mutant 8 of sign-off's draw) (part of `make ci`) |
 | `make mutant-proofs` | the proofs that mutants 100 and 109 of the release 1.3 draw change no result, each with a bad input that must fail (specification, section 17.4) |
 | `make sim-power`, `sim-power-bad` | the testbench's power-down and power-up run in four states on the final netlist, and on a copy with one gate enable cut (part of `make checks`) |
 | `make pins-record`, `pins-record-bad` | the abstract's outline, pins and supply pins against release 1.3's (views/1.3), and two bad copies |
@@ -310,6 +322,7 @@ Other targets are listed below.
 | `make sim-capture`, `sim-capture-bad` | the scan capture run of a final netlist (`CAPTURE_NETLIST`) with a stuck enable pin on each register gate, redundancy proofs of the undetected faults and the fault table, expecting every gate's test enable on `scan_en` (release 1.4.1, at least 95% detected) or on `test_mode` (`CAPTURE_TEST_ENABLE=test_mode`, release 1.4, none detected); and a copy with one gate on the other port, where it must fail |
 | `make sim-capture-case` | both runs on stand-ins made from release 1.3's final netlist and DEF (`CAPTURE_CASE_NETLIST`, `CAPTURE_CASE_DEF`; run record fault14) |
 | `make scan-enable-patch`, `scan-enable-patch-bad`, `scan-enable-reference` | release 1.4.1's RTL change (eco/scan_enable.patch) checked to apply to rtl/, a changed copy that must refuse it, and the patched copy synthesized into build/scan_enable/synth/ as the reference for equivalence |
+| `make scan-enable-equiv`, `scan-enable-equiv-bad` | release 1.4.1's final netlist proved equal to the patched RTL copy in the functional mode (`scan_en` and `test_mode` at 0), with release 1.4's synthesis stages as hints, and the same with one gate of the netlist swapped, which must fail (part of `make signoff`) |
 | `make register-activity`, `register-activity-bad` | register power from sign-off's instance table against change counts of the testbench's workload and power runs (run g1) |
 
 ## Documents
