@@ -82,4 +82,4 @@ se2,2026-12-25,ad35834,sign-off subset 130,4,,,,,,,,release 1.4.1 at 130 MHz: fr
 so14,2026-12-25,bc2f0ac,sign-off,4,0.325,,0.064,,0,849547,34197,whole sign-off of release 1.4 on layout p14l: 30 passed at 130 MHz and at 115 MHz; record failed on release 1.3's rows (renewed then passed) and faults errored on a second pending list (then passed 28/28); DRC 0; LVS 11/11; IR 0.178%; release 1.4.1 at 130 MHz: 30 passed with frozen and goals; equivalence open; always-on power solver off 4.544 and 4.020 mW missed; run so14
 p15a,2026-12-25,3493160,ECO,4,0.437,,0.048,,0,847292,,release 1.4 layout with the tree builder's skew bound at 0.2 ns (the setting committed in ec50bf7): always-on power with the solver off 4.235 mW at 130 MHz and 3.747 at 115; timing record failed on u_hub.hub_out_valid 0.121 ns from the clk mean; run p15
 p15b,2026-12-25,ec50bf7,ECO,4,0.101,,0.055,,0,847245,,release 1.4 final layout: early hub port registers get as many clock buffers as bring them to the mean (0.066 ns worst); always-on power 4.224 and 3.737 mW; setup at 130 MHz +0.101 ns; run p15
-so15,2026-12-25,cd682d2,sign-off,4,0.101,,0.055,,0,847245,34197,make signoff on a clean clone (build steps on e1e49ac; DEFs equal the development build's; base record passes): release 1.4 SIGNOFF PASS at 115 MHz (32) and 130 MHz (31); release 1.4.1 SIGNOFF OPEN at both grades (31 passed; equiv undecided on 45 multiplier registers; eqcheck stand-in passes); always-on power solver off 4.224 and 3.737 mW; make release passes release 1.4 and fails release 1.4.1 on the open equiv; run so15
+so15,2026-12-25,cd682d2,sign-off,4,0.101,,0.055,,0,847245,34197,make signoff on a clean clone (build steps on e1e49ac; DEFs equal the development build's; base record passes): release 1.4 SIGNOFF PASS at 115 MHz (32) and 130 MHz (31); release 1.4.1 SIGNOFF OPEN at both grades (31 passed; equiv undecided on 45 multiplier registers; the project's own proof against the patched RTL passes); always-on power solver off 4.224 and 3.737 mW; make release passes release 1.4 and fails release 1.4.1 on the open equiv; run so15
