@@ -31,10 +31,16 @@ total                                  608, 2.956      659, 3.202      606, 2.88
 
 The loads of every tap were the same in both layouts (tap 3: 45 sinks), yet the tap trees of p14l were deeper (tap 3:
 five levels and 23 buffers against three levels and 15). The tree builder had padded the short always-on branches
-against the solver's deeper ones. Its log shows the difference::
+against the solver's deeper ones. The tree stage's log gives the figures in the following table (log excerpts in
+tools/README.rst, section 4).
 
-    so12  Created 1627 clock buffers.  Latency 2089.7 - 2292.5 ps, skew 202.8 ps
-    p14l  Created 1672 clock buffers.  Latency 2129.6 - 2296.4 ps, skew 166.8 ps
+=======  ==============  ===================  =========
+Layout   clock buffers   clk latency (ps)     skew (ps)
+=======  ==============  ===================  =========
+so12     1,627           2,089.7 to 2,292.5   202.8
+p14l     1,672           2,129.6 to 2,296.4   166.8
+p15b     1,481           2,086.9 to 2,361.8   274.9
+=======  ==============  ===================  =========
 
 The skew bound given to the builder was 0.15 ns. Release 1.3's tree stopped short of it at 0.203 ns, and p14l's came
 closer by 40 ps of extra delay on the shortest branches, most of them always-on. That delay is the 0.25 mW.

@@ -44,11 +44,8 @@ reads::
     OPEN  equiv        5 of 6 items passed, 715 s
             error registers: 45 of 6791 registers' next states are undecided: u_solver.g_lane[1].u_lane.u_mult.partial_high[10], ...
 
-The project's stand-in proof of the same netlist against the patched RTL passed in the same run::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
-
-and its copy with one swapped gate failed as it must.
+The project's stand-in proof of the same netlist against the patched RTL (``make scan-enable-equiv``) ended as proved
+(exit 0) in the same run, and its copy with one swapped gate failed as it must.
 
 DRC found no violation and LVS matched 11 of 11 nets and pins in all four runs. The static IR drop is 0.172% at 115 MHz
 and 0.194% at 130 MHz. Coverage is 99.5% of lines and 98.7% of branches (99.1% and 98.3% by the design's own bench).
