@@ -2,11 +2,15 @@
 # ------------------------------------------------------------------------------
 # equivalence.sh : eqcheck of a layout netlist against the RTL
 # ------------------------------------------------------------------------------
-# usage: tools/equivalence.sh DATABASE SYNTH_DIR WORK_DIR [break]
+# usage: tools/equivalence.sh DATABASE SYNTH_DIR WORK_DIR [break | differs]
 # REFERENCE_RTL, when set, lists the RTL files of the reference in place of
 # design.json's list, in the same order.
+# PROOF_MODE=capture holds test_mode at 1 and scan_en at 0, the scan capture
+# cycle, in place of the functional mode with both at 0.
 # With "break" one gate of the netlist copy is swapped, and the run must then
-# find a difference (exit 1); this is how the check is seen to fail.
+# find a difference (exit 1); this is how the check is seen to fail. With
+# "differs" the netlist is taken as it is and must differ from the
+# reference (exit 1), for a netlist that does not hold the change.
 set -euo pipefail
 
 database=$(readlink -f "$1")
@@ -14,6 +18,15 @@ synth_dir=$(readlink -f "$2")
 work=$3
 mode=${4:-}
 root=$(pwd)
+case ${PROOF_MODE:-functional} in
+  functional) test_mode=0 ;;
+  capture)    test_mode=1 ;;
+  *) echo "equivalence: unknown PROOF_MODE $PROOF_MODE"; exit 2 ;;
+esac
+case $mode in
+  ""|break|differs) ;;
+  *) echo "equivalence: unknown argument $mode"; exit 2 ;;
+esac
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 libs=(
   "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
@@ -81,7 +94,7 @@ cp -r "$synth_dir/stages" "$work/in/stages"
   echo "coarse_cells: true"
   echo "clock: ['clk', 'aclk']"
   echo "control_rule: off"
-  echo "constants: {scan_en: 0, test_mode: 0}"
+  echo "constants: {scan_en: 0, test_mode: $test_mode}"
   echo "hints: ['in/stages']"
   echo "threads: 4"
   # The swapped gate of the bad input is searched from a reset: from any
@@ -106,5 +119,14 @@ grep -h "Verdict" result.txt || tail -5 result.txt
 if [ "$mode" = "break" ]; then
   [ $status -eq 1 ] && { echo "equivalence: the swapped gate was found, as expected"; exit 0; }
   echo "equivalence: the swapped gate was NOT found (exit $status)"; exit 1
+fi
+# DIFFERS_AT, when set, is a pattern that the points found to differ must
+# match, so that a difference elsewhere does not stand in for the expected one.
+if [ "$mode" = "differs" ]; then
+  [ $status -eq 1 ] || { echo "equivalence: no difference was found (exit $status)"; exit 1; }
+  if [ -n "${DIFFERS_AT:-}" ] && ! grep "points that differ" result.txt | grep -q -- "$DIFFERS_AT"; then
+    echo "equivalence: the points that differ do not match $DIFFERS_AT"; exit 1
+  fi
+  echo "equivalence: the netlist differs from the reference, as expected"; exit 0
 fi
 exit $status
