@@ -99,7 +99,8 @@ ci: bench place early equiv equiv-fails placed-checks unreached unreached-bad
 # record's compare and the metal-only change of release 1.4.1 on it, with
 # the views of 1.4.1; then the whole sign-off run of both releases at each
 # grade, the project's own checks on each release's netlist and layout,
-# the scan capture runs of both, the unreached macro runs, the timing and
+# the scan capture runs of both, the proofs of release 1.4.1 in the
+# functional and the capture mode, the unreached macro runs, the timing and
 # power records of all four signing runs, the pins and feed points against
 # release 1.3's, and the base record of the final layout, read back and
 # once with a moved cell.
@@ -109,7 +110,7 @@ CHANGED_LAYOUT  := $(SCAN_ENABLE_RESULTS)
 
 BASE_VIEWS := build/views14
 
-signoff: eco scan-enable scan-enable-reference views
+signoff: eco scan-enable scan-enable-rtl views
 	$(MAKE) --no-print-directory views VIEW_VARIANT=eco VIEW_SOURCE=$(ECO_RESULTS) VIEW_GDS=$(ECO_GDS) VIEWS=$(BASE_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) --out build/signoff/$(TOP)
 	signoff run $(SIGNOFF_CONFIG_130) -D layout=$(FINAL_LAYOUT) --out build/signoff/$(TOP)_130
@@ -125,7 +126,8 @@ signoff: eco scan-enable scan-enable-reference views
 	$(MAKE) --no-print-directory sim-capture sim-capture-bad CAPTURE_NETLIST=$(CHANGED_LAYOUT)/6_final.v \
 	  CAPTURE_TEST_ENABLE=scan_en CHECK_DIR=build/checks_scan_enable
 	$(MAKE) --no-print-directory views-checks
-	$(MAKE) --no-print-directory scan-enable-equiv scan-enable-equiv-bad
+	$(MAKE) --no-print-directory scan-enable-equiv scan-enable-equiv-bad scan-enable-capture-equiv \
+	  scan-enable-capture-equiv-bad
 	$(MAKE) --no-print-directory unreached unreached-bad
 	$(MAKE) --no-print-directory timing-record timing-record-bad power-record power-record-bad
 	$(MAKE) --no-print-directory timing-record timing-record-bad power-record power-record-bad GRADE=130

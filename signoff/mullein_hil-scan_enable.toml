@@ -3,11 +3,13 @@
 # Sign-off of release 1.4.1, the metal-only change, at 115 MHz
 # ==============================================================================
 # The gate test enables move to scan_en on release 1.4's routed tile. The
-# RTL reference is the copy with eco/scan_enable.patch applied, synthesized
-# again; the layout is the change's own variant.
+# design description is that of the RTL copy with eco/scan_enable.patch
+# applied, which make writes beside the copy, so the testbench, the RTL
+# check and the mutants judge the patched RTL. The layout is the change's
+# own variant.
 
 include = ["signoff/mullein_hil.limits.toml", "signoff/mullein_hil_common.toml"]
-design  = "design.json"
+design  = "build/scan_enable/design.json"
 
 # ---------------------------------------------------------------- modes at 115 MHz
 [[mode]]
@@ -27,8 +29,15 @@ sdc  = ["constraints/mullein_hil_shift.sdc"]
 layout = "build/flow/orfs/results/ihp-sg13g2/mullein_hil/scan_enable"
 base   = "build/flow/orfs/results/ihp-sg13g2/mullein_hil/eco"
 
+# The change is a test-mode change: with scan_en and test_mode held at 0,
+# as [[inserted]] holds them, every register gate keeps its functional
+# enable before and after it. The reference is therefore release 1.4's
+# synthesized netlist, whose structure the metal-only change keeps and
+# which release 1.4's own sign-off proves against rtl/. The patched RTL
+# synthesized again restructures lane 1's multiplier, and the proof then
+# leaves its registers undecided.
 [files]
-synth = "build/scan_enable/synth/mullein_hil.v"
+synth = "$base/1_2_yosys.v"
 def   = "$layout/6_final.def"
 gds   = "$layout/6_final.gds"
 
