@@ -518,3 +518,31 @@ section 20 fixes, together with what the first layouts of release 1.4 (runs p14a
      - closed: the record written from the development build of layout p15b equals the clean build of run so15
        (166,462 instances), whose final DEFs of both releases are byte for byte the development build's; the moved cell
        fails (run so15)
+
+The sign-off runs of release 1.4.1 showed one more case in the plan, E6, in the reference of the change's equivalence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 28 18 13
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - State
+   * - E6
+     - The plan took the patched RTL, synthesized again, as the reference of sign-off's equivalence for release 1.4.1.
+       Synthesis of the patched copy gave lane 1's multiplier another structure than release 1.4's, which the
+       metal-only change keeps, and 45 of 6,791 registers (``partial_high`` and ``partial_low``) stayed undecided at
+       both grades (runs so14 and so15), so release 1.4.1 could not sign off.
+     - medium
+     - The change is a test-mode change, and sign-off compares with ``scan_en`` and ``test_mode`` at 0, where every gate
+       keeps its functional enable. The reference is release 1.4's synthesized netlist, which release 1.4's sign-off
+       proves against rtl/, and the testbench, the RTL check and the mutants judge the patched RTL through its own
+       design description. The change itself is proved in the capture cycle (``test_mode`` 1, ``scan_en`` 0), where
+       release 1.4's netlist must differ (section 20.4).
+     - sign-off's equivalence and RTL checks of release 1.4.1 at both grades; the capture proof with release 1.4's
+       netlist as its bad input
+     - closed: equivalence passes in 15 s on the development build; the capture proof passes and its bad input differs
+       at the gates' enables (run so16)
