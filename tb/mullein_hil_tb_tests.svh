@@ -1674,6 +1674,18 @@ class bench_runs;
     for (int lead = 0; lead < 4; lead++)
       trace_test_race(lead);
 
+    // Bank test alone clears trace_pass
+    write_register(REG_MBIST_CONTROL, 32'h1);
+    model_banks_cleared();
+    read_register(REG_MBIST_STATUS, status);
+    if (!status[0] || status[21:16] != 6'h00)
+      report_error($sformatf("bank test alone after a trace pass read 0x%08h at its start, %s",
+                             status, "expected busy and trace_pass 0"));
+    wait_mbist_done(20, "banks alone", status);
+    if (status[15:8] != BANK_PASS_ALL || status[2] || status[21:16] != 6'h00)
+      report_error($sformatf("bank test alone after a trace pass gave 0x%08h, %s",
+                             status, "expected every bank passed and trace_pass 0"));
+
     // Trace test with the solver off, banks read as not passed
     power_down();
     write_register(REG_MBIST_CONTROL, 32'h2);
@@ -1687,6 +1699,9 @@ class bench_runs;
     read_register(REG_MBIST_STATUS, status);
     if (!status[2] || status[15:8] != 8'h00)
       report_error($sformatf("bank test with the solver off gave 0x%08h", status));
+    if (status[0] || status[21:16] != 6'h00)
+      report_error($sformatf("refused request after a trace pass gave 0x%08h, %s",
+                             status, "expected no test running and trace_pass 0"));
 
     // Both tests, banks first
     power_up();

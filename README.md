@@ -143,8 +143,6 @@ Open and listed plainly for releases 1.4 and 1.4.1:
   show, because every trace test reaches every buffer. The project's unreached run catches it on the RTL (`make
   unreached-bad`); sign-off set it aside in run so15. Mutant 16 is caught only by the memory fault testbench, which runs
   in the 115 MHz configuration. Mutants 100 and 109 are proved to change no result (make mutant-proofs, outside CI).
-- Run `mbist` of the testbench does not check that `trace_pass` reads 0 after a test of the banks alone or after a
-  refused request, which the interface states (section 2).
 - The scan capture run leaves three stuck-at-0 faults of gate enables undetected (two register-port gates that need a
   16-bit address match, the sequencer's configuration gate); no aimed pattern is generated.
 - The spares record measures 193.2 um against the 200 um spacing in the solver fence, a margin of 7 um.
