@@ -140,6 +140,18 @@ fails = "bench"
 patch = "tests/cases/faults/trace_wait_repeated.patch"
 fails = "bench"
 
+# ---------------------------------------------------------------- faults of the memory test status
+# Every start clears the trace pass bits, a refused one included. One patch
+# keeps trace_done at a start, the other clears the trace results only on a
+# trace request, and the testbench must see trace_pass still set.
+[[fault]]
+patch = "tests/cases/faults/mbist_trace_done_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/mbist_trace_clear_requested.patch"
+fails = "bench"
+
 # ---------------------------------------------------------------- faults of the hub port
 # Each breaks one rule of the capture stage, the step buffer or the output
 # register. Some leave the probe words intact and are caught only by the
