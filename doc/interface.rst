@@ -160,7 +160,8 @@ cycle as its clearing write stays set.
 
 The pass bits above are those of release 1.1. In release 1.0 a pass bit is 1 when its test is done and no compare failed,
 so a macro that the test commands never reached reads 1, like a tested good macro. Both releases clear every pass bit when a
-test starts, and a bank reads 0 in both while clamped or unpowered.
+test starts, and a bank reads 0 in both while clamped or unpowered. A refused request clears them as a start does, with
+``done``, and sets ``refused``, so every pass bit reads 0 after it, ``trace_pass`` included, until the next test is done.
 
 A solver reset through ``solver_rst`` clears the bank wrappers' sticky bits but not the memory test controller's done flags,
 which are on the core reset. In release 1.1 ``bank_pass`` therefore reads 0 after such a reset that follows a bank test,
