@@ -26,7 +26,7 @@ mullein_hil-scan_enable,multicycles,3
 mullein_hil-scan_enable,period_ns,8.695
 mullein_hil-scan_enable,power_mw,17.4545
 mullein_hil-scan_enable,setup_slack_ns,1.10403
-mullein_hil-scan_enable,synth_cells,35596
+mullein_hil-scan_enable,synth_cells,35626
 mullein_hil-scan_enable,timed_endpoints,45146
 mullein_hil-scan_enable,wire_length_um,2.98919e+06
 mullein_hil_130,bench_step_cycles,156
@@ -56,6 +56,6 @@ mullein_hil_130-scan_enable,multicycles,3
 mullein_hil_130-scan_enable,period_ns,7.692
 mullein_hil_130-scan_enable,power_mw,19.731
 mullein_hil_130-scan_enable,setup_slack_ns,0.101027
-mullein_hil_130-scan_enable,synth_cells,35596
+mullein_hil_130-scan_enable,synth_cells,35626
 mullein_hil_130-scan_enable,timed_endpoints,45146
 mullein_hil_130-scan_enable,wire_length_um,2.98919e+06
