@@ -82,6 +82,7 @@ foreach item [lrange $stray 0 4] {
 set chain_count [scan_port_count $block]
 set chain_start {}
 set flop_gate {}
+set flop_rows {}
 set chained [dict create]
 for {set index 0} {$index < $chain_count} {incr index} {
   set chain [trace_chain $block $index]
@@ -89,8 +90,9 @@ for {set index 0} {$index < $chain_count} {incr index} {
     error "chain $index: [dict get $chain error]"
   }
   lappend chain_start [llength $flop_gate]
-  foreach flop [dict get $chain flops] {
+  foreach flop [dict get $chain flops] parity [dict get $chain parities] {
     dict set chained $flop 1
+    lappend flop_rows [list [llength $flop_gate] $index [plain_name $flop] $parity]
     lappend flop_gate [expr {[dict exists $owner $flop] ? [dict get $owner $flop] : -1}]
   }
 }
@@ -194,6 +196,36 @@ foreach macro $macros {
   incr port
 }
 puts $fd "endtask"
+close $fd
+
+# Aimed patterns come later in the run. Until then the bench has none.
+set fd [open $folder/capture_aims.svh w]
+puts $fd "// Written by scripts/capture_faults.tcl: no aimed pattern"
+puts $fd "function automatic int aimed_bit(input int pattern, input int place);"
+puts $fd "  return -1;"
+puts $fd "endfunction"
+puts $fd ""
+puts $fd "task automatic aim_inputs(input int pattern);"
+puts $fd "endtask"
+puts $fd ""
+puts $fd "task automatic check_aimed_load(input int pattern);"
+puts $fd "endtask"
+close $fd
+
+# Chain places and input ports, for the aimed patterns
+set fd [open $folder/flops.tsv w]
+puts $fd [join {place chain flop parity} \t]
+foreach row $flop_rows {
+  puts $fd [join $row \t]
+}
+close $fd
+
+set fd [open $folder/inputs.txt w]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT"} {
+    puts $fd [plain_name $bterm]
+  }
+}
 close $fd
 
 set fd [open $folder/gates.tsv w]

@@ -1,13 +1,13 @@
 # ------------------------------------------------------------------------------
 # capture_report.tcl : fault table and verdict of the scan capture runs
 # ------------------------------------------------------------------------------
-# usage: tclsh scripts/capture_report.tcl plan|judge
+# usage: tclsh scripts/capture_report.tcl plan|aim|judge
 
 source [file join [file dirname [info script]] check_lib.tcl]
 
 set stage [lindex $argv 0]
-if {$stage ni {plan judge}} {
-  puts "usage: tclsh [info script] plan|judge"
+if {$stage ni {plan aim judge}} {
+  puts "usage: tclsh [info script] plan|aim|judge"
   exit 2
 }
 
@@ -38,6 +38,29 @@ set gate_count [llength $gates]
 if {$gate_count == 0} {
   error "no gate in $folder/gates.tsv"
 }
+
+# ------------------------------------------------------------------ aimed patterns
+# Numbered after the random set, one for each fault that the random loads
+# missed and the functional proof found not redundant. A fault whose
+# capture proof found no pattern is listed with pattern -1.
+
+set aimed [dict create]
+set unaimed [dict create]
+if {$stage eq "judge"} {
+  set fd [open [need_file $folder/aims.tsv]]
+  gets $fd
+  while {[gets $fd line] >= 0} {
+    lassign [split $line \t] pattern gate value
+    if {$pattern < 0} {
+      dict set unaimed [list $gate $value] 1
+    } else {
+      dict set aimed $pattern [list $gate $value]
+    }
+  }
+  close $fd
+}
+set aimed_count [dict size $aimed]
+set capture_count [expr {$patterns + $aimed_count}]
 
 # ------------------------------------------------------------------ simulation logs
 # A run with gate -1 carries one polarity on every gate, the others one
@@ -136,11 +159,15 @@ for {set gate 0} {$gate < $gate_count} {incr gate} {
     set proof   [expr {[dict exists $proofs $key] ? [dict get $proofs $key] : ""}]
     set high [lindex $enabled $gate]
     set level [expr {$value ? "low" : "high"}]
-    set active [expr {$value ? $patterns - $high : $high}]
-    if {$pattern >= 0} {
+    set active [expr {$value ? $capture_count - $high : $high}]
+    if {$pattern >= $patterns} {
+      set reason "aimed pattern $pattern"
+    } elseif {$pattern >= 0} {
       set reason "pattern $pattern"
     } elseif {$source ne "scan_en"} {
       set reason "open in capture (test enable from $source)"
+    } elseif {[dict exists $unaimed $key]} {
+      set reason "the capture proof finds no pattern"
     } elseif {$active == 0} {
       set reason "enable never $level at a capture"
     } elseif {$value} {
@@ -181,14 +208,34 @@ if {$stage eq "plan"} {
   exit 0
 }
 
+# ------------------------------------------------------------------ aim
+# Every undetected fault of a gate that capture can close and that the
+# proof found not redundant gets a capture proof, whose witness becomes
+# an aimed pattern.
+
+if {$stage eq "aim"} {
+  set fd [open $folder/aims.todo w]
+  set count 0
+  foreach fault $faults {
+    if {[dict get $fault pattern] < 0 && ![dict get $fault open] && [dict get $fault proof] eq "1"} {
+      set gate [dict get $fault gate]
+      puts $fd "$gate [dict get $fault value] [dict get [lindex $gates $gate] name]"
+      incr count
+    }
+  }
+  close $fd
+  puts "capture proofs to run: $count"
+  exit 0
+}
+
 # ------------------------------------------------------------------ targets
 
 puts [format "%-34s %-28s %-26s %s" target measured limit verdict]
 
-set gaps [expr {$patterns - [dict size $covered]}]
+set gaps [expr {$capture_count - [dict size $covered]}]
 set twice [llength [lmap {pattern runs} $covered {expr {$runs > 1 ? $pattern : [continue]}}]]
-set outside [llength [lmap pattern [dict keys $covered] {expr {$pattern >= $patterns ? $pattern : [continue]}}]]
-report_target "patterns captured" "[dict size $covered] (seed $seed)" "$patterns, each once" \
+set outside [llength [lmap pattern [dict keys $covered] {expr {$pattern >= $capture_count ? $pattern : [continue]}}]]
+report_target "patterns captured" "$patterns random, $aimed_count aimed" "$capture_count, each once" \
   [expr {$gaps == 0 && $twice == 0 && $outside == 0}]
 report_target "unknown enables at capture" [dict get $unknown enables] 0 [expr {[dict get $unknown enables] == 0}]
 report_target "unknown bits in fault-free unload" [dict get $unknown bits] 0 [expr {[dict get $unknown bits] == 0}]
@@ -217,6 +264,7 @@ report_target "gate test enables from $expected" "$on_expected of $gate_count" "
   [expr {$on_expected == $gate_count}]
 
 set detected 0
+set detected_random 0
 set redundant 0
 set undecided 0
 set controls_passed 0
@@ -226,6 +274,7 @@ foreach fault $faults {
   set proof [dict get $fault proof]
   if {[dict get $fault pattern] >= 0} {
     incr detected
+    incr detected_random [expr {[dict get $fault pattern] < $patterns}]
     if {$proof ne ""} {
       incr controls
       incr controls_passed [expr {$proof == 1}]
@@ -248,17 +297,31 @@ if {$expected eq "test_mode"} {
   report_target "proof controls found to differ" "$controls_passed of $controls" "all, at least 1" \
     [expr {$controls > 0 && $controls_passed == $controls}]
   set counted [expr {$total - $redundant}]
-  set share [expr {$counted > 0 ? 100.0 * $detected / $counted : 0.0}]
-  report_target "faults detected" [format "%d of %d (%.1f%%)" $detected $counted $share] \
+  set share [expr {$counted > 0 ? 100.0 * $detected_random / $counted : 0.0}]
+  report_target "faults detected, random patterns" [format "%d of %d (%.1f%%)" $detected_random $counted $share] \
     [format "at least %.0f%%" $goal] [expr {$share >= $goal}]
+
+  # Each aimed pattern must detect the fault that it was made for
+  set hits 0
+  dict for {pattern key} $aimed {
+    if {[dict exists $first_seen $key] && [dict get $first_seen $key] >= $patterns} {
+      incr hits
+    } else {
+      report_note "aimed pattern $pattern missed [dict get [lindex $gates [lindex $key 0]] name]\
+        [fault_name [lindex $key 1]]"
+    }
+  }
+  report_target "aimed patterns detecting own fault" "$hits of $aimed_count" "all" [expr {$hits == $aimed_count}]
+  report_target "faults detected, all patterns" "$detected of $counted" "every one not redundant" \
+    [expr {$detected == $counted}]
   set open [llength [lmap fault $faults {expr {[dict get $fault open] && [dict get $fault pattern] < 0 ? 1 : [continue]}}]]
   report_target "undetected at open gates" $open 0 [expr {$open == 0}]
 }
 
 # ------------------------------------------------------------------ undetected faults
 # A gate with an undetected fault gets one line. It fails where the run
-# expects scan_en and the gate is open in capture, or where the run
-# expects test_mode and a fault was detected.
+# expects scan_en and the gate is open in capture or a fault is not proven
+# redundant, or where the run expects test_mode and a fault was detected.
 
 proc proof_text {proof} {
   switch -- $proof {
@@ -292,7 +355,10 @@ foreach {first second} $faults {
   set reasons [lsort -unique [lmap fault [list $first $second] {
     expr {[dict get $fault pattern] < 0 ? [dict get $fault reason] : [continue]}
   }]]
-  set verdict [expr {[dict get $first open] ? "FAIL" : "    "}]
+  set escaped [llength [lmap fault [list $first $second] {
+    expr {[dict get $fault pattern] < 0 && [dict get $fault proof] ne "0" ? 1 : [continue]}
+  }]]
+  set verdict [expr {[dict get $first open] || $escaped > 0 ? "FAIL" : "    "}]
   puts "$verdict [dict get $gate name] [join $parts {, }]: [join $reasons {; }]"
 }
 
@@ -302,7 +368,8 @@ set netlist [need_env CAPTURE_NETLIST]
 set fd [open $folder/fault_table.txt w]
 puts $fd "# Generated by scripts/capture_report.tcl"
 puts $fd "# netlist   $netlist (sha256 [string range [lindex [exec sha256sum $netlist] 0] 0 15])"
-puts $fd "# patterns  $patterns, seed $seed; test enable expected on every gate: $expected"
+puts $fd "# patterns  $patterns random (seed $seed) and $aimed_count aimed from capture proofs (numbered from $patterns)"
+puts $fd "# expected  test enable on every gate: $expected"
 puts $fd [format "%-78s %-11s %-10s %-30s %s" gate fault result redundancy reason]
 foreach fault $faults {
   set gate [lindex $gates [dict get $fault gate]]

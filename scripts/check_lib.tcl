@@ -393,9 +393,10 @@ proc scan_targets {net} {
 }
 
 # Follows scan_in[index] flop by flop to its scan_out. Returns a dict
-# with flops, parity, end and error; error is empty for a whole chain.
+# with flops, the inversions from scan_in to each flop's SCD (parities),
+# parity, end and error; error is empty for a whole chain.
 proc trace_chain {block index} {
-  set result [dict create flops {} parity 0 end none error ""]
+  set result [dict create flops {} parities {} parity 0 end none error ""]
   set bterm [find_port $block "scan_in\[$index\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     dict set result error "scan_in\[$index\] is missing or unconnected"
@@ -429,6 +430,7 @@ proc trace_chain {block index} {
     }
     dict set visited $object 1
     dict lappend result flops $object
+    dict lappend result parities $parity
     set output [$object findITerm Q]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} {
       dict set result error "[plain_name $object] has no connected Q"

@@ -255,9 +255,10 @@ sim-scan-bad:
 # ------------------------------------------------------------------ scan capture
 # Random scan loads of a final netlist in test mode, one capture edge with
 # scan_en low and the unload, with the enable pin of one register gate
-# stuck at a time, and each undetected fault proved redundant or not. Every
-# register gate takes test_mode as its test enable in release 1.4, where no
-# fault may be detected, and scan_en in release 1.4.1.
+# stuck at a time, and each undetected fault proved redundant or not. A
+# fault found not redundant gets an aimed pattern from a proof in the
+# capture cycle. Every register gate takes test_mode as its test enable in
+# release 1.4, where no fault may be detected, and scan_en in release 1.4.1.
 
 CAPTURE_NETLIST     ?=
 CAPTURE_TEST_ENABLE ?= scan_en
@@ -265,10 +266,11 @@ CAPTURE_PATTERNS    ?= 1024
 CAPTURE_SEED        ?= 1
 CAPTURE_JOBS        ?= $(CHECK_THREADS)
 CAPTURE_BAD_GATE    ?= u_solver.u_tree.u_gate_level_1.u_icg
+CAPTURE_BAD_FLOP    ?= spare_aon_00_dfrbp
 
 capture_run = env CAPTURE_TEST_ENABLE=$(2) CAPTURE_PATTERNS=$(CAPTURE_PATTERNS) CAPTURE_SEED=$(CAPTURE_SEED) \
-  CAPTURE_JOBS=$(CAPTURE_JOBS) CAPTURE_ALONE=4 CAPTURE_ALONE_PATTERNS=64 CHECK_OPENROAD="$(CHECK_OPENROAD)" \
-  PROOF_RUN=tools/pin_equivalence.sh scripts/scan_capture.sh $(1) $(CHECK_DIR)/$(3)
+  CAPTURE_JOBS=$(CAPTURE_JOBS) CAPTURE_ALONE=4 CAPTURE_ALONE_PATTERNS=64 CAPTURE_AIMED=$(or $(4),yes) \
+  CHECK_OPENROAD="$(CHECK_OPENROAD)" PROOF_RUN=tools/pin_equivalence.sh scripts/scan_capture.sh $(1) $(CHECK_DIR)/$(3)
 
 .PHONY: sim-capture sim-capture-bad sim-capture-case
 
@@ -288,6 +290,26 @@ sim-capture-bad:
 	  BAD_NETLIST=$(CHECK_DIR)/bad/gate_$(capture_bad_port).v $(CHECK_OPENROAD) scripts/derive_bad.tcl
 	scripts/expect_fail.sh "FAIL $(capture_bad_gate) $(capture_bad_miss)" \
 	  $(call capture_run,$(CHECK_DIR)/bad/gate_$(capture_bad_port).v,$(CAPTURE_TEST_ENABLE),capture_bad)
+ifeq ($(CAPTURE_TEST_ENABLE),scan_en)
+	scripts/expect_fail.sh "FAIL .* stuck-at-0 undetected \(not redundant\)" \
+	  $(call capture_run,$(CAPTURE_NETLIST),scan_en,capture_bad_unaimed,no)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-capture-bad-unchained
+endif
+
+# The aimed patterns of the bad run above, with a spare flop, which is on
+# no chain, added to the first witness
+capture_unchained = $(CHECK_DIR)/capture_bad_unchained
+
+.PHONY: sim-capture-bad-unchained
+sim-capture-bad-unchained:
+	rm -rf $(capture_unchained)
+	mkdir -p $(capture_unchained)
+	cp -r $(addprefix $(CHECK_DIR)/capture_bad/,flops.tsv inputs.txt aims.todo aims) $(capture_unchained)
+	test -s $(capture_unchained)/aims.todo
+	witness=$(capture_unchained)/aims/$$(awk 'NR == 1 {print $$1 "_" $$2}' $(capture_unchained)/aims.todo)/witness.txt \
+	  && test -s $$witness && echo "register $(CAPTURE_BAD_FLOP) 1" >> $$witness
+	CAPTURE_DIR=$(capture_unchained) CAPTURE_PATTERNS=$(CAPTURE_PATTERNS) \
+	  scripts/expect_fail.sh "aimed registers on a chain .*FAIL" tclsh scripts/capture_aims.tcl
 
 # Until the layouts of releases 1.4 and 1.4.1 exist, release 1.3's final
 # netlist stands in for 1.4, and the same netlist with every register

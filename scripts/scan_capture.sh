@@ -17,9 +17,14 @@ cannot_run() {
 }
 
 [ -n "$netlist" ] && [ -f "$netlist" ] || cannot_run "no netlist '$netlist'"
-for name in CAPTURE_TEST_ENABLE CAPTURE_PATTERNS CAPTURE_SEED CAPTURE_ALONE CAPTURE_ALONE_PATTERNS CHECK_OPENROAD PROOF_RUN; do
+for name in CAPTURE_TEST_ENABLE CAPTURE_PATTERNS CAPTURE_SEED CAPTURE_ALONE CAPTURE_ALONE_PATTERNS CAPTURE_AIMED \
+  CHECK_OPENROAD PROOF_RUN; do
   [ -n "${!name:-}" ] || cannot_run "$name is not set"
 done
+case $CAPTURE_AIMED in
+  yes | no) ;;
+  *) cannot_run "CAPTURE_AIMED is $CAPTURE_AIMED, not yes or no" ;;
+esac
 rm -rf "$folder"
 mkdir -p "$folder/runs" "$folder/proofs"
 start=$(date +%s)
@@ -77,6 +82,48 @@ awk '{print $1, $2, $3}' "$folder/proofs.todo" \
   | xargs -r -P "$(( jobs > 1 ? jobs / 2 : 1 ))" -L 1 bash -c 'prove "$@"' _ \
   || cannot_run "a proof could not be run (folders in $folder/proofs)"
 echo "proofs: $(wc -l < "$folder/proofs.todo") in $(($(date +%s) - proof_start)) s"
+
+# ------------------------------------------------------------------ aimed patterns
+# Each fault that the random loads miss and the proof finds not redundant
+# is proved again in the capture cycle, and the witness of that proof is
+# loaded as one more pattern. CAPTURE_AIMED=no leaves them out, which only
+# the bad input does.
+
+aim_start=$(date +%s)
+: > "$folder/aims.todo"
+if [ "$CAPTURE_AIMED" = yes ]; then
+  CAPTURE_DIR=$folder tclsh scripts/capture_report.tcl aim || cannot_run "no list of faults to aim at"
+else
+  echo "aimed patterns left out (CAPTURE_AIMED=no)"
+fi
+aim() {
+  local gate=$1 value=$2 name=$3
+  local work=$folder/aims/${gate}_$value
+  tclsh scripts/tie_gate_pin.tcl "$netlist" "$name" "$value" "$work/tied.v" > /dev/null || return 2
+  PROOF_MODE=capture $PROOF_RUN "$netlist" "$work/tied.v" "$work" > "$work/verdict.txt" 2>&1
+  local status=$?
+  rm -f "$work/tied.v"
+  echo "$gate $value $status" > "$folder/aims/${gate}_$value.status"
+}
+export -f aim
+awk '{print $1, $2, $3}' "$folder/aims.todo" \
+  | xargs -r -P "$(( jobs > 1 ? jobs / 2 : 1 ))" -L 1 bash -c 'aim "$@"' _ \
+  || cannot_run "a capture proof could not be run (folders in $folder/aims)"
+CAPTURE_DIR=$folder tclsh scripts/capture_aims.tcl > "$folder/aims.log" 2>&1
+case $? in
+  0) grep -vE "^target" "$folder/aims.log" ;;
+  1) cat "$folder/aims.log"
+     echo "SCAN CAPTURE FAIL (an aimed pattern cannot be applied)"
+     exit 1 ;;
+  *) cat "$folder/aims.log"
+     cannot_run "the aimed patterns could not be made" ;;
+esac
+aimed=$(awk -F'\t' 'NR > 1 && $1 >= 0' "$folder/aims.tsv" | wc -l)
+if [ "$aimed" -gt 0 ]; then
+  sh -c "$(simulate "$(printf 'aimed_%06d' "$CAPTURE_PATTERNS")" "$CAPTURE_PATTERNS" "$aimed" -1)" \
+    || cannot_run "the aimed simulation failed (log $folder/runs/$(printf 'aimed_%06d' "$CAPTURE_PATTERNS").log)"
+fi
+echo "aimed: $aimed patterns in $(($(date +%s) - aim_start)) s"
 
 # ------------------------------------------------------------------ verdict
 

@@ -131,6 +131,18 @@ module scan_capture_tb;
     end
   end
 
+  // ------------------------------------------------------------------ aimed patterns
+  // Patterns after the random set may come from capture proofs. They set
+  // some registers and inputs, and the hash fills the rest.
+
+  task automatic check_load(input int pattern, input string flop, input logic seen, input logic expected);
+    if (seen !== expected) begin
+      $error("AIMED LOAD pattern %0d: %s holds %b, not %b", pattern, flop, seen, expected);
+    end
+  endtask
+
+  `include "capture_aims.svh"
+
   // ------------------------------------------------------------------ steps
 
   int longest;
@@ -151,10 +163,15 @@ module scan_capture_tb;
   // Shifted in at cycle t, a bit ends at place longest - 1 - t of its chain
   function automatic logic load_bit(input int pattern, input int chain, input int cycle);
     int          place;
+    int          aimed;
     logic [31:0] word;
     place = longest - 1 - cycle;
     if (pattern < 0 || place >= CHAIN_LENGTH[chain]) begin
       return 1'b0;
+    end
+    aimed = aimed_bit(pattern, CHAIN_START[chain] + place);
+    if (aimed >= 0) begin
+      return 1'(aimed);
     end
     word = pattern_word(pattern, CHAIN_START[chain] + place, 1);
     return word[0];
@@ -169,6 +186,7 @@ module scan_capture_tb;
     s_axi_wdata = pattern_word(pattern, 200003, 0);
     {s_axi_awaddr, s_axi_araddr} = pattern_word(pattern, 200004, 0);
     s_axi_wstrb = pattern_word(pattern, 200005, 0);
+    aim_inputs(pattern);
   endtask
 
   // The unload of one pattern is the load of the next. The bits of each
@@ -222,6 +240,7 @@ module scan_capture_tb;
   endtask
 
   task automatic capture(input int pattern);
+    check_aimed_load(pattern);
     set_inputs(pattern);
     g_machine[0].set_read_data(pattern);
     g_machine[1].set_read_data(pattern);
