@@ -410,7 +410,7 @@ fix of finding G3 (section 3). Each finding is given below with its covering tes
        netlist copy with that pin tied (section 20.3).
      - scan capture simulation with its fault table and redundancy proofs, and its bad input
      - closed: 8 faults proven redundant, 441 of 444 others detected (99.3%), the bad input caught (runs so14 and
-       so15)
+       so15); with the aimed patterns 444 of 444 (``make sim-capture`` on the final netlist of layout p15b)
    * - E3
      - Repair splits the scan enable loads into leaf nets of eight, the kit's fanout limit, so one more test enable or
        buffer input makes nine, and a metal-only change can add or resize no cell to repair that.

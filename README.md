@@ -145,8 +145,6 @@ Open and listed plainly for releases 1.4 and 1.4.1:
   in the 115 MHz configuration. Mutants 100 and 109 are proved to change no result (make mutant-proofs, outside CI).
 - Run `mbist` of the testbench does not check that `trace_pass` reads 0 after a test of the banks alone or after a
   refused request, which the interface states (section 2).
-- The scan capture run leaves three stuck-at-0 faults of gate enables undetected (two register-port gates that need a
-  16-bit address match, the sequencer's configuration gate); no aimed pattern is generated.
 - The spares record measures 193.2 um against the 200 um spacing in the solver fence, a margin of 7 um.
 - The base record covers instances only; that a rebuild routes Via3 and above as release 1.4 did rests on the fixed
   thread count and seed, which run so15 showed once.
@@ -319,7 +317,7 @@ Other targets are listed below.
 | `make sim-power`, `sim-power-bad` | the testbench's power-down and power-up run in four states on the final netlist, and on a copy with one gate enable cut (part of `make checks`) |
 | `make pins-record`, `pins-record-bad` | the abstract's outline, pins and supply pins against release 1.3's (views/1.3), and two bad copies |
 | `make views-diff`, `views-diff-bad` | every timing model arc against release 1.3's (`VIEW_REFERENCE=views/1.4` for release 1.4's), and a cut model that must fail |
-| `make sim-capture`, `sim-capture-bad` | the scan capture run of a final netlist (`CAPTURE_NETLIST`) with a stuck enable pin on each register gate, redundancy proofs of the undetected faults and the fault table, expecting every gate's test enable on `scan_en` (release 1.4.1, at least 95% detected) or on `test_mode` (`CAPTURE_TEST_ENABLE=test_mode`, release 1.4, none detected); and a copy with one gate on the other port, where it must fail |
+| `make sim-capture`, `sim-capture-bad` | the scan capture run of a final netlist (`CAPTURE_NETLIST`) with a stuck enable pin on each register gate, redundancy proofs of the undetected faults, an aimed pattern from a capture proof for each fault found not redundant, and the fault table, expecting every gate's test enable on `scan_en` (release 1.4.1, at least 95% detected by the random patterns and every fault not proven redundant by all) or on `test_mode` (`CAPTURE_TEST_ENABLE=test_mode`, release 1.4, none detected); and a copy with one gate on the other port, where it must fail, and for release 1.4.1 the run without aimed patterns and an aimed pattern naming a spare flop, which must fail too |
 | `make sim-capture-case` | both runs on stand-ins made from release 1.3's final netlist and DEF (`CAPTURE_CASE_NETLIST`, `CAPTURE_CASE_DEF`; run record fault14) |
 | `make scan-enable-patch`, `scan-enable-patch-bad`, `scan-enable-reference` | release 1.4.1's RTL change (eco/scan_enable.patch) checked to apply to rtl/, a changed copy that must refuse it, and the patched copy synthesized into build/scan_enable/synth/ as the reference for equivalence |
 | `make scan-enable-equiv`, `scan-enable-equiv-bad` | release 1.4.1's final netlist proved equal to the patched RTL copy in the functional mode (`scan_en` and `test_mode` at 0), with release 1.4's synthesis stages as hints, and the same with one gate of the netlist swapped, which must fail (part of `make signoff`) |
