@@ -215,6 +215,7 @@ scan-enable-picture: $(FLOW_BUILD)/scan_enable_layout.png
 # ------------------------------------------------------------------ hand-off views
 
 include mk/views.mk
+include mk/two_tile.mk
 
 # ------------------------------------------------------------------ housekeeping
 
