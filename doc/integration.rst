@@ -398,8 +398,80 @@ insertion               0.0        0.0       0.0        0.0         0.0        0
 ======================  =========  ========  =========  ==========  =========  ==========
 
 The largest difference is 3.5 ps, at the late clock-to-output of ``scan_out[0]`` in ``func`` at the slow corner. The
-comparison covers 15 of the 550 signal ports at zero input slew, and it reads the models with the timer that wrote them. No
-chip timer has read them yet.
+comparison covers 15 of the 550 signal ports at zero input slew, and it reads the models with the timer that wrote them.
+Section 15.1 gives a chip timer's reading of the ring ports.
+
+15.1 Two tiles on the ring
+--------------------------
+
+``make two-tile`` reads the models as a chip does. Its top (``tests/cases/two_tile``) holds two tiles, ``tile_a`` and
+``tile_b``, with every ring output of ``tile_a`` wired to the same ring input of ``tile_b`` and no wire load between them.
+Both tiles take ``clk`` and ``aclk`` from one top pin each, ``test_mode`` and ``scan_en`` are tied to 0, and the hub,
+register port, scan ports, the ring input of ``tile_a`` and the ring output of ``tile_b`` are left open, because each faces
+a block outside this top. The chip's constraints are 0.26 ns of setup and 0.05 ns of hold uncertainty and 5% derate on
+delays only, because the models' checks already hold the tile's OCV. OpenROAD times the 65 ring paths at each corner in
+a session of its own, with each mode's slow and fast models, at 130 MHz and at 115 MHz.
+
+Each path is split at the boundary. The part of ``tile_a`` is the model's clock-to-output arc, with the chip's derate, at
+the capacitance of the ``tile_b`` pin that it drives. The part of ``tile_b`` is the model's setup or hold time at the slew
+that ``tile_a``'s model gives. Each part is compared with flat timing of the tile (hand-off netlist, SPEF and the mode's
+constraints at the same corner, with ``tile_b``'s slew on the input and the pin capacitance on the output), within the
+views compare's 10 ps. Budgets count from the mean ``clk`` arrival of the flat tile. For setup, the part of ``tile_a``
+less the mean and the part of ``tile_b`` plus the mean must each fit the time left inside (3.79 ns at 130 MHz, 4.78 ns at
+115 MHz). For hold, both must leave the outside minimum delay of 0 ns. The chip's slew and capacitance limits of the
+models are checked on the ring nets.
+
+The results of release 1.4.1's views of layout p15b are given in the following table, for the path of least slack at
+130 MHz (setup slack at 115 MHz in parentheses). Parts are in ns from the ``clk`` pin, and the budget column is the least
+margin over the 65 ports.
+
+==========  ======  =====  =============  ====================  =============  ===============  ======
+Mode        Corner  Check  Slack (ns)     Port                  ``tile_a``     ``tile_b``       Budget
+                                                                model / flat   model / flat     (ns)
+==========  ======  =====  =============  ====================  =============  ===============  ======
+func        slow    setup  3.037 (4.040)  ``ring_in_data[45]``  5.539 / 5.519  -1.144 / -1.145  0.795
+func        slow    hold   1.462          ``ring_in_data[52]``  3.437 / 3.402  1.925 / 1.925    0.558
+func        fast    setup  5.769 (6.771)  ``ring_in_data[45]``  2.129 / 2.120  -0.466 / -0.465  2.770
+func        fast    hold   0.514          ``ring_in_valid``     1.407 / 1.405  0.843 / 0.843    0.255
+solver_off  slow    setup  3.037 (4.040)  ``ring_in_data[45]``  5.539 / 5.519  -1.144 / -1.145  0.780
+solver_off  slow    hold   1.462          ``ring_in_data[52]``  3.437 / 3.402  1.925 / 1.925    0.543
+solver_off  fast    setup  5.769 (6.771)  ``ring_in_data[45]``  2.129 / 2.120  -0.466 / -0.465  2.721
+solver_off  fast    hold   0.514          ``ring_in_valid``     1.407 / 1.405  0.843 / 0.843    0.206
+==========  ======  =====  =============  ====================  =============  ===============  ======
+
+Every path has a positive slack and every part fits its budget, but ``make two-tile`` fails on these views for two
+reasons. The limits missed are given in the following table.
+
+===========================  ==========================================  =========================================
+Miss                         Slow corner                                 Fast corner
+===========================  ==========================================  =========================================
+``tile_a`` part, model       later than flat by up to 203.4 ps (setup,   up to 70.0 ps (setup) and 52.3 ps (hold),
+against flat                 ``ring_in_data[41]``) and 154.8 ps (hold),  15 of 130 parts over 10 ps
+                             92 of 130 parts over 10 ps
+``tile_b`` part, model       within 3.5 ps                               within 1.8 ps
+against flat
+Capacitance at a ``tile_a``  17 outputs over the 0.300 pF limit, up to   3 outputs, up to 0.305 pF
+ring output                  0.387 pF (``ring_out_data[45]``)
+Slew at a ``tile_b`` ring    10 inputs over their limit, up to 2.414 ns  none
+input                        against 2.085 ns (``ring_in_data[45]``)
+===========================  ==========================================  =========================================
+
+The ring inputs carry up to 0.319 pF of wire inside the tile as pin capacitance, far above the 20 fF that the tile's own
+constraints put on each output, so a ring output meets a load that the tile was never closed against. At the views
+compare's load of 20 fF the models and flat timing agree within 3.5 ps. At the neighbour's load the models read later
+than OpenROAD's flat timing, which is pessimistic for setup and optimistic for hold. A single probe outside the make target
+timed ``ring_out_data[0]`` with 0.158 pF on the pin in the timer that wrote the models and read 4.2535 ns against the
+model's 4.2544 ns, where OpenROAD reads 4.1510 ns, so the difference lies between the two timers' delay calculation on
+these heavily loaded outputs. Which of the two is nearer to the layout was not established. The hold slack of 0.514 ns at
+the fast corner covers the largest optimism of 52.3 ps there. Both functional modes give the same ring figures, because
+the ring registers are always-on logic.
+
+The hand-off netlist holds none of the 40 antenna diodes (``ANTENNA_*``) that the SPEF files name, so a chip that reads
+netlist and SPEF gets 124 warnings and leaves those diodes' pin capacitance out.
+
+``make two-tile-bad`` takes a copy of the slow functional model without the two clock-to-output groups of
+``ring_out_valid``. The check then fails with "func slow 130 MHz setup ring_in_valid: no path from tile_a into the ring
+input", and it stops with "no result" when a result file is removed and with "unparsed row" when a row is cut short.
 
 16 Release 1.1
 ==============

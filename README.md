@@ -319,6 +319,7 @@ Other targets are listed below.
 | `make sim-power`, `sim-power-bad` | the testbench's power-down and power-up run in four states on the final netlist, and on a copy with one gate enable cut (part of `make checks`) |
 | `make pins-record`, `pins-record-bad` | the abstract's outline, pins and supply pins against release 1.3's (views/1.3), and two bad copies |
 | `make views-diff`, `views-diff-bad` | every timing model arc against release 1.3's (`VIEW_REFERENCE=views/1.4` for release 1.4's), and a cut model that must fail |
+| `make two-tile`, `two-tile-bad` | two tile models joined ring out to ring in, timed at the slow and fast corners of both functional modes at 130 and 115 MHz, each tile's part of the 65 ring paths against its flat timing and the ring budgets, and the chip's slew and capacitance limits at the hop (`TWO_TILE_VIEWS` for another views folder; fails on release 1.4.1's views, integration notes section 15.1); and a model without the `ring_out_valid` arcs, a missing and an unparsed result, which must fail |
 | `make sim-capture`, `sim-capture-bad` | the scan capture run of a final netlist (`CAPTURE_NETLIST`) with a stuck enable pin on each register gate, redundancy proofs of the undetected faults and the fault table, expecting every gate's test enable on `scan_en` (release 1.4.1, at least 95% detected) or on `test_mode` (`CAPTURE_TEST_ENABLE=test_mode`, release 1.4, none detected); and a copy with one gate on the other port, where it must fail |
 | `make sim-capture-case` | both runs on stand-ins made from release 1.3's final netlist and DEF (`CAPTURE_CASE_NETLIST`, `CAPTURE_CASE_DEF`; run record fault14) |
 | `make scan-enable-patch`, `scan-enable-patch-bad`, `scan-enable-reference` | release 1.4.1's RTL change (eco/scan_enable.patch) checked to apply to rtl/, a changed copy that must refuse it, and the patched copy synthesized into build/scan_enable/synth/ as the reference for equivalence |
