@@ -315,10 +315,12 @@ Other targets are listed below.
 | `make sim-power`, `sim-power-bad` | the testbench's power-down and power-up run in four states on the final netlist, and on a copy with one gate enable cut (part of `make checks`) |
 | `make pins-record`, `pins-record-bad` | the abstract's outline, pins and supply pins against release 1.3's (views/1.3), and two bad copies |
 | `make views-diff`, `views-diff-bad` | every timing model arc against release 1.3's (`VIEW_REFERENCE=views/1.4` for release 1.4's), and a cut model that must fail |
+| `make two-tile`, `two-tile-bad` | two tile models joined ring out to ring in, timed at the slow and fast corners of both functional modes at 130 and 115 MHz, each tile's part of the 65 ring paths against its flat timing and the ring budgets, and the chip's slew and capacitance limits at the hop (`TWO_TILE_VIEWS` for another views folder; fails on release 1.4.1's views, integration notes section 15.1); and a model without the `ring_out_valid` arcs, a missing and an unparsed result, which must fail |
 | `make sim-capture`, `sim-capture-bad` | the scan capture run of a final netlist (`CAPTURE_NETLIST`) with a stuck enable pin on each register gate, redundancy proofs of the undetected faults, an aimed pattern from a capture proof for each fault found not redundant, and the fault table, expecting every gate's test enable on `scan_en` (release 1.4.1, at least 95% detected by the random patterns and every fault not proven redundant by all) or on `test_mode` (`CAPTURE_TEST_ENABLE=test_mode`, release 1.4, none detected); and a copy with one gate on the other port, where it must fail, and for release 1.4.1 the run without aimed patterns and an aimed pattern naming a spare flop, which must fail too |
 | `make sim-capture-case` | both runs on stand-ins made from release 1.3's final netlist and DEF (`CAPTURE_CASE_NETLIST`, `CAPTURE_CASE_DEF`; run record fault14) |
-| `make scan-enable-patch`, `scan-enable-patch-bad`, `scan-enable-reference` | release 1.4.1's RTL change (eco/scan_enable.patch) checked to apply to rtl/, a changed copy that must refuse it, and the patched copy synthesized into build/scan_enable/synth/ as the reference for equivalence |
+| `make scan-enable-patch`, `scan-enable-patch-bad`, `scan-enable-rtl` | release 1.4.1's RTL change (eco/scan_enable.patch) checked to apply to rtl/, a changed copy that must refuse it, and the patched copy in build/scan_enable/rtl/ with its design description (build/scan_enable/design.json), which release 1.4.1's sign-off reads |
 | `make scan-enable-equiv`, `scan-enable-equiv-bad` | release 1.4.1's final netlist proved equal to the patched RTL copy in the functional mode (`scan_en` and `test_mode` at 0), with release 1.4's synthesis stages as hints, and the same with one gate of the netlist swapped, which must fail (part of `make signoff`) |
+| `make scan-enable-capture-equiv`, `scan-enable-capture-equiv-bad` | the same proof in the scan capture cycle (`test_mode` 1, `scan_en` 0), where the change acts, and release 1.4's final netlist against the patched RTL, which must differ at the register gates' enables (part of `make signoff`) |
 | `make register-activity`, `register-activity-bad` | register power from sign-off's instance table against change counts of the testbench's workload and power runs (run g1) |
 
 ## Documents
