@@ -6,10 +6,12 @@ set views $::env(VIEW_DIR)
 read_db $::env(FINAL_DB)
 
 # ------------------------------------------------------------------ logic netlist
+# Antenna diodes stay in, because the SPEF names their pins and a timer
+# that reads both would otherwise drop their capacitance.
 
 set masters [concat {*}[lmap lib [[ord::get_db] getLibs] {$lib getMasters}]]
 set physical [lmap master $masters {
-  expr {[$master isFiller] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP} ? [$master getName] : [continue]}
+  expr {[$master isFiller] || [$master getType] in {CORE_SPACER CORE_WELLTAP} ? [$master getName] : [continue]}
 }]
 write_verilog -remove_cells $physical $views/mullein_hil.v
 
