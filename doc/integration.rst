@@ -456,18 +456,25 @@ Slew at a ``tile_b`` ring    10 inputs over their limit, up to 2.414 ns  none
 input                        against 2.085 ns (``ring_in_data[45]``)
 ===========================  ==========================================  =========================================
 
-The ring inputs carry up to 0.319 pF of wire inside the tile as pin capacitance, far above the 20 fF that the tile's own
-constraints put on each output, so a ring output meets a load that the tile was never closed against. At the views
-compare's load of 20 fF the models and flat timing agree within 3.5 ps. At the neighbour's load the models read later
-than OpenROAD's flat timing, which is pessimistic for setup and optimistic for hold. A single probe outside the make target
-timed ``ring_out_data[0]`` with 0.158 pF on the pin in the timer that wrote the models and read 4.2535 ns against the
-model's 4.2544 ns, where OpenROAD reads 4.1510 ns, so the difference lies between the two timers' delay calculation on
-these heavily loaded outputs. Which of the two is nearer to the layout was not established. The hold slack of 0.514 ns at
-the fast corner covers the largest optimism of 52.3 ps there. Both functional modes give the same ring figures, because
-the ring registers are always-on logic.
+The cause of both misses is the ring inputs' pin capacitance. Bits 0 to 47 of ``ring_in_data`` reach their input
+buffers only after up to 1.49 mm of wire (``ring_in_data[45]``: pin at the west edge, buffer at x = 1490.9 um), so
+the models give these pins 0.13 to 0.38 pF, against 0.02 to 0.04 pF for bits 48 to 63. The tile's own constraints put
+20 fF on each output, so a ring output meets a load that the tile was never closed against, beyond the 0.3 pF of the
+models' tables. The release 1.4 placer took the input buffers towards their loads, and release 1.4's layout is frozen
+for release 1.4.1, so the fix (input buffers held at the west pins) needs a new layout. Until then a chip that joins two
+tiles must buffer ``ring_in_data[0]`` to ``[47]`` next to the receiving tile's pins, inside the chip's share of the ring
+budget. That case has not been timed.
 
-The hand-off netlist holds none of the 40 antenna diodes (``ANTENNA_*``) that the SPEF files name, so a chip that reads
-netlist and SPEF gets 124 warnings and leaves those diodes' pin capacitance out.
+At the views compare's load of 20 fF the models and flat timing agree within 3.5 ps. At the neighbour's load the models
+read later than OpenROAD's flat timing, which is pessimistic for setup and optimistic for hold. A single probe outside
+the make target timed ``ring_out_data[0]`` with 0.158 pF on the pin in the timer that wrote the models and read 4.2535 ns
+against the model's 4.2544 ns, where OpenROAD reads 4.1510 ns, so the difference lies between the two timers' delay
+calculation on these heavily loaded outputs. Which of the two is nearer to the layout was not established. The hold
+slack of 0.514 ns at the fast corner covers the largest optimism of 52.3 ps there. Both functional modes give the same
+ring figures, because the ring registers are always-on logic.
+
+The hand-off netlist holds the 40 antenna diodes (``ANTENNA_*``) that the SPEF files name, so a chip that reads both
+keeps their pin capacitance. Netlists written before commit c3dbde9 left them out.
 
 ``make two-tile-bad`` takes a copy of the slow functional model without the two clock-to-output groups of
 ``ring_out_valid``. The check then fails with "func slow 130 MHz setup ring_in_valid: no path from tile_a into the ring

@@ -102,8 +102,9 @@ ci: bench place early equiv equiv-fails placed-checks unreached unreached-bad
 # the scan capture runs of both, the proofs of release 1.4.1 in the
 # functional and the capture mode, the unreached macro runs, the timing and
 # power records of all four signing runs, the pins and feed points against
-# release 1.3's, and the base record of the final layout, read back and
-# once with a moved cell.
+# release 1.3's, the base record of the final layout, read back and once
+# with a moved cell, and last the two-tile read of release 1.4.1's models,
+# which misses at the ring hop (tb/pending).
 
 FINAL_LAYOUT    := $(ECO_RESULTS)
 CHANGED_LAYOUT  := $(SCAN_ENABLE_RESULTS)
@@ -139,6 +140,8 @@ signoff: eco scan-enable scan-enable-rtl views
 	  RECORD_POWER=build/signoff/$(TOP)_130-scan_enable/power
 	$(MAKE) --no-print-directory pins-record pins-record-bad
 	$(MAKE) --no-print-directory base-record-check base-record-bad BASE_LAYOUT=$(FINAL_LAYOUT)/6_final.def
+	$(MAKE) --no-print-directory two-tile-bad
+	$(MAKE) --no-print-directory two-tile
 
 # The release bars of all four configurations on the same build, after
 # make signoff.
