@@ -624,6 +624,12 @@ pattern must set a gate's enable to capture the registers behind it. The tester 
 at 1 for the whole test and ``scan_en`` at 1 to shift and 0 for the capture edge. The functional and solver-off modes
 hold both pins at 0, so function, functional timing and power do not change.
 
+Random loads raise most gate enables. The enables of three gates rise only on a 16-bit address match or a configuration
+request with its handshake idle: ``u_regs.u_gate_register``, ``u_regs.u_gate_config`` and the sequencer's
+``u_gate_config_command``. The project's capture run derives one pattern for each from a proof in the capture cycle
+(specification, section 20.3). A chip's pattern set needs such patterns too, or those three stuck-at-0 faults stay
+undetected.
+
 Sign-off's shift mode holds ``scan_en`` at 1, so the project's timing record times ``scan_en`` at 25 MHz, with the input
 delay of a scan port (section 5), for setup and hold at the slow and fast corners. On release 1.4.1 the flops' scan enable
 pins meet setup by +17.053 ns and hold by +1.127 ns at the slow corner and hold by +0.477 ns at the fast corner, and the

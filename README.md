@@ -105,8 +105,13 @@ Release 1.4's layout (runs p14a to p14l, run record p14; runs p15a and p15b, run
 
 Release 1.4.1 (`make scan-enable`, flow/scan_enable.tcl) moves each domain's gate test-enable root from its tap to a
 `scan_en` leaf net of its own domain behind one of its gates, removes the two tap nets and routes the two `scan_en` nets
-again on Metal2 and Metal3. On p15b it touched exactly those four nets, on Metal1 to Metal3 and Via1 and Via2, and every other net kept its wiring (sign-off's frozen check at both grades, run so15). The RTL change is eco/scan_enable.patch, applied to a copy and synthesized
-again as the reference for equivalence.
+again on Metal2 and Metal3. On p15b it touched exactly those four nets, on Metal1 to Metal3 and Via1 and Via2, and every other net kept its wiring (sign-off's frozen check at both grades, run so15). The RTL change is eco/scan_enable.patch, applied to a copy
+that has a design description of its own, through which release 1.4.1's sign-off runs the testbench, the RTL check and
+the mutants on the patched RTL. Sign-off's equivalence compares with both test enables at 0, where no gate changes, so
+its reference is release 1.4's synthesized netlist, whose structure the change keeps (specification 20.2.3, review
+finding E6). The change itself is proved in the capture cycle: the final netlist equals the patched RTL with `test_mode`
+at 1 and `scan_en` at 0, and release 1.4's netlist differs from it at the gates' enables (`make
+scan-enable-capture-equiv`).
 
 The goals of both releases are compared in the following table. The figures come from the whole sign-off of each
 configuration in run so15, and the always-on power with the solver off from the power record on its parasitics.
@@ -130,12 +135,12 @@ others not above, rounded at the last digit).
 
 Open and listed plainly for releases 1.4 and 1.4.1:
 
-- Release 1.4.1's equivalence in sign-off: 45 of 6,791 registers stay undecided, all in lane 1's multiplier (runs se1
-  and se2, at patience 1 and 4). The check takes the patched RTL synthesized again as its only reference, and that
-  synthesis differs in structure from release 1.4's, which a metal-only change must keep; building it with release 1.4's
-  recorded operator choices gave the same netlist. `make scan-enable-equiv` proves the final netlist of release 1.4.1
-  equal to the patched RTL with release 1.4's synthesis stages as hints (about 10 s, its swapped-gate copy found), in the
-  functional mode only, where both test enables are 0; the change itself is tested by the scan capture run.
+- The two-tile read of release 1.4.1's models (`make two-tile`, the last step of `make signoff`) fails, listed in
+  tb/pending. `ring_in_data[0]` to `[47]` reach their input buffers after up to 1.49 mm of wire, so the models give
+  those pins 0.13 to 0.38 pF. Joined to a neighbour, 17 ring outputs break the 0.300 pF limit and 10 ring inputs their
+  slew limit at the slow corner, and the driving tile's part reads up to 203.4 ps later in the model than in flat
+  timing at that load. Every ring path has positive slack and fits its budget. The fix needs a new layout (integration
+  notes, section 15.1).
 - The worst setup path at 130 MHz meets its goal by 1 ps (+0.101 ns against +0.10), from `u_regs.iso_en` through the
   isolation clamp of bit 0 to the hub's head register (run record p15). The port register skew, 0.238 ns, is 12 ps under
   its goal.
