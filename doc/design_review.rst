@@ -410,7 +410,7 @@ fix of finding G3 (section 3). Each finding is given below with its covering tes
        netlist copy with that pin tied (section 20.3).
      - scan capture simulation with its fault table and redundancy proofs, and its bad input
      - closed: 8 faults proven redundant, 441 of 444 others detected (99.3%), the bad input caught (runs so14 and
-       so15); with the aimed patterns 444 of 444 (``make sim-capture`` on the final netlist of layout p15b)
+       so15); with the aimed patterns 444 of 444 (run so16)
    * - E3
      - Repair splits the scan enable loads into leaf nets of eight, the kit's fanout limit, so one more test enable or
        buffer input makes nine, and a metal-only change can add or resize no cell to repair that.
@@ -544,5 +544,5 @@ The sign-off runs of release 1.4.1 showed one more case in the plan, E6, in the 
        release 1.4's netlist must differ (section 20.4).
      - sign-off's equivalence and RTL checks of release 1.4.1 at both grades; the capture proof with release 1.4's
        netlist as its bad input
-     - closed: equivalence passes in 15 s on the development build; the capture proof passes and its bad input differs
-       at the gates' enables (run so16)
+     - closed: equivalence passes at both grades, and release 1.4.1 signs off at both; the capture proof passes and
+       its bad input differs at the gates' enables (run so16)

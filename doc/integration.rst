@@ -421,8 +421,8 @@ less the mean and the part of ``tile_b`` plus the mean must each fit the time le
 115 MHz). For hold, both must leave the outside minimum delay of 0 ns. The chip's slew and capacitance limits of the
 models are checked on the ring nets.
 
-The results of release 1.4.1's views of layout p15b are given in the following table, for the path of least slack at
-130 MHz (setup slack at 115 MHz in parentheses). Parts are in ns from the ``clk`` pin, and the budget column is the least
+The results of release 1.4.1's views of layout p15b in run so16 are given in the following table, for the path of least
+slack at 130 MHz (setup slack at 115 MHz in parentheses). Parts are in ns from the ``clk`` pin, and the budget column is the least
 margin over the 65 ports.
 
 ==========  ======  =====  =============  ====================  =============  ===============  ======
