@@ -83,3 +83,4 @@ so14,2026-12-25,bc2f0ac,sign-off,4,0.325,,0.064,,0,849547,34197,whole sign-off o
 p15a,2026-12-25,3493160,ECO,4,0.437,,0.048,,0,847292,,release 1.4 layout with the tree builder's skew bound at 0.2 ns (the setting committed in ec50bf7): always-on power with the solver off 4.235 mW at 130 MHz and 3.747 at 115; timing record failed on u_hub.hub_out_valid 0.121 ns from the clk mean; run p15
 p15b,2026-12-25,ec50bf7,ECO,4,0.101,,0.055,,0,847245,,release 1.4 final layout: early hub port registers get as many clock buffers as bring them to the mean (0.066 ns worst); always-on power 4.224 and 3.737 mW; setup at 130 MHz +0.101 ns; run p15
 so15,2026-12-25,cd682d2,sign-off,4,0.101,,0.055,,0,847245,34197,make signoff on a clean clone (build steps on e1e49ac; DEFs equal the development build's; base record passes): release 1.4 SIGNOFF PASS at 115 MHz (32) and 130 MHz (31); release 1.4.1 SIGNOFF OPEN at both grades (31 passed; equiv undecided on 45 multiplier registers; the project's own proof against the patched RTL passes); always-on power solver off 4.224 and 3.737 mW; make release passes release 1.4 and fails release 1.4.1 on the open equiv; run so15
+so16,2026-12-25,dde2129,sign-off,4,0.101,,0.055,,0,847245,34197,make signoff on a clean clone (build steps on cc9dd9a; DEFs equal run so15's): release 1.4 and release 1.4.1 SIGNOFF PASS at 115 MHz and 130 MHz; release 1.4.1 against release 1.4's synthesized netlist with the patched RTL read through its own design description; capture proof of the change passes and release 1.4's netlist differs; scan capture 444 of 444 with three aimed patterns; make release passes all four (at 020bd41); make two-tile fails at the ring hop (ring input capacitance; listed); run so16

@@ -38,7 +38,7 @@ design description by the testbench, the RTL check and the mutants, and the proj
 equal to it in the functional mode and in the capture cycle, where release 1.4's netlist differs. The scan capture run
 now detects all 444 faults not proven redundant (441 by random patterns and 3 by aimed patterns).
 
-`make release` on the same build passed the release bars of all four configurations (run so16).
+`make release` on the same build, at commit 020bd41, passed the release bars of all four configurations (run so16).
 
 One own check fails and is listed in tb/pending: the two-tile read of the hand-off models (`make two-tile`, the last
 step of `make signoff`), which finds that the ring inputs' pin capacitance breaks the limits at the ring hop (open items
