@@ -1,11 +1,12 @@
-==============================================================
+=================================================================
 Run so16: release 1.4.1 against release 1.4's synthesized netlist
-==============================================================
+=================================================================
 
 Run so16 is ``make signoff`` on a clean clone of the repository at 8 threads. The build steps (``make eco scan-enable
 scan-enable-rtl views``) ran on commit cc9dd9a, and the clone was then brought to commit dde2129 before ``make signoff``
-ran. The commits between them change the testbench, the scan capture scripts, a record row and documents, and no input
-of the layout. Release 1.4's layout is p15b, and release 1.4.1 is its metal-only change.
+ran. The commits between them change the testbench and its fault entries, the scan capture scripts and their proof
+script, a record row and documents, and no input of the layout. Release 1.4's layout is p15b, and release 1.4.1 is its
+metal-only change.
 
 1 Cause and fix
 ===============
@@ -63,7 +64,7 @@ configurations are drawn from the patched RTL and passed. Release 1.4 passed the
 status (30 of 30 faults at 115 MHz).
 
 4 Own checks
-===========
+============
 
 ``make signoff`` ended with exit 0 (23:35 to 02:18). The project's checks passed on both releases with every bad input
 caught, with the figures of run so15 where nothing changed: always-on power with the solver off 4.224 mW at 130 MHz and
