@@ -86,15 +86,7 @@ foreach port [dict keys $conditions] {
 # capture edge less the port's arrival and the slack for setup, arrival
 # less slack for hold, as the views compare takes them.
 
-proc worst_path {args} {
-  set worst ""
-  foreach path [find_timing_paths {*}$args] {
-    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
-      set worst $path
-    }
-  }
-  return $worst
-}
+source [file join [file dirname [info script]] timing_paths.tcl]
 
 set rows {}
 foreach port [dict keys $conditions] {
@@ -117,7 +109,7 @@ foreach port [dict keys $conditions] {
     set tile_b_part none
     set path [worst_path -from [get_ports $port] -path_delay $delay]
     if {$path ne ""} {
-      set start [get_property [lindex [get_property $path points] 0] arrival]
+      set start [start_arrival $path]
       if {$check eq "setup"} {
         set tile_b_part [expr {$period - $start - [get_property $path slack]}]
       } else {

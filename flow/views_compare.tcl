@@ -261,19 +261,7 @@ close $port_constraints
 set point [dict create related_pin_transition 0.0 constrained_pin_transition 0.0 input_net_transition 0.0 \
   total_output_net_capacitance 0.0]
 
-proc worst_path {args} {
-  set worst ""
-  foreach path [find_timing_paths {*}$args] {
-    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
-      set worst $path
-    }
-  }
-  return $worst
-}
-
-proc start_arrival {path} {
-  return [get_property [lindex [get_property $path points] 0] arrival]
-}
+source [file join [file dirname [info script]] timing_paths.tcl]
 
 proc clock_name {clock} {
   return [get_name $clock]

@@ -23,7 +23,7 @@ TWO_TILE_INPUTS = $(TWO_TILE_LIBS) $(addprefix $(TWO_TILE_VIEWS)/$(TOP),.lef .v 
                   $(TWO_TILE_VIEWS)/constraints/$(TOP)_130_func.sdc \
                   $(TWO_TILE_VIEWS)/constraints/$(TOP)_130_solver_off.sdc \
                   $(TWO_TILE_CASE)/two_tile.v $(TWO_TILE_CASE)/two_tile.sdc \
-                  flow/two_tile_top.tcl flow/two_tile_flat.tcl flow/two_tile_check.tcl
+                  flow/two_tile_top.tcl flow/two_tile_flat.tcl flow/two_tile_check.tcl flow/timing_paths.tcl
 
 # The chip's timer reads the models, so both the top and the flat tile
 # are timed in OpenROAD, at most four threads a session.

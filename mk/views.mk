@@ -115,7 +115,8 @@ VIEW_COMPARE_LIMIT_PS := 10
 VIEW_COMPARE_ENV       = VIEW_DIR=$(VIEWS) VIEW_KIND=table VIEW_COMPARE_LIMIT_PS=$(VIEW_COMPARE_LIMIT_PS)
 
 define view_compare
-$(VIEWS)/compare/$(1)_$(2).tsv: $(VIEWS)/$(TOP)_$(1)_$(2).lib flow/views_compare.tcl flow/views_session.tcl
+$(VIEWS)/compare/$(1)_$(2).tsv: $(VIEWS)/$(TOP)_$(1)_$(2).lib flow/views_compare.tcl flow/views_session.tcl \
+                                    flow/timing_paths.tcl
 	$(VIEW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/views_compare.tcl RUN_LOG_NAME_STEM=views_compare_$(1)_$(2) \
 	  VIEW_KIND=measure VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(CURDIR)/$(VIEW_SDC_DIR)/$(TOP)_130_$(1).sdc
 endef
