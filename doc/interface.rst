@@ -105,8 +105,8 @@ and the new word of an entry being written (section 7). Its output gets a whole 
 
 Registers are 32-bit words at aligned byte addresses. Writes to read-only, unmapped or unaligned addresses and writes with a
 strobe bit clear answer SLVERR and change nothing. Reads of unmapped or unaligned addresses answer SLVERR with data 0.
-Unlisted bits read 0 and ignore writes. After reset POWER reads 0x0000_0005, RING reads 0x0010_0000 and every other
-read-write register reads 0. The registers are given in the following table.
+Unlisted bits read 0 and ignore writes. After a register port reset POWER reads 0x0000_0005, RING reads 0x0010_0000 and
+CONTROL and CFG_ADDR read 0. The registers are given in the following table.
 
 ================  ==============  ======  ========================================================================
 Offset            Name            Access  Fields (reset value)
@@ -140,8 +140,9 @@ Field                 Meaning
 ``solver_reset``      the solver domain is in reset
 ``mbist_busy``        a memory test runs
 ``config_ready``      an indirect access would be accepted now (conditions of section 3)
-``bank_pass``         one bit a lane from bit 8, bits above read 0. 1 when the bank test is done and the bank
-                      made at least one compare and no failed compare, 0 while clamped or unpowered
+``bank_pass``         one bit a lane from bit 8, bits above read 0. 1 from the end of the bank test (before
+                      ``done`` in a test of both) when the bank made at least one compare and no failed compare,
+                      0 while clamped or unpowered
 ``trace_pass``        one bit a trace buffer from bit 16. 1 when the trace buffer test is done and the buffer
                       made at least one compare and no failed compare
 ``ring_overflow``     an own ring word was dropped (sticky)
