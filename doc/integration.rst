@@ -268,6 +268,9 @@ clear and chooses ``u4_source`` and ``u5_source`` among the coupled tiles. A til
 register port is to be reset, is first removed from the ``couple_mask`` of its partners, because they would otherwise wait
 for its words. It is put back only after it has set ``ring_enable`` again (specification, section 6.4).
 
+The ring carries only the tiles' coupling words, so ``ring_overflow`` marks a fault. A dropped word is not sent again, and
+the host then clears and sets ``solver_run`` of a partner that waits for it (specification, section 6.2).
+
 10 Test mode and scan
 =====================
 

@@ -55,13 +55,15 @@ carry a defined value, and the chip must ignore it otherwise.
 
 The register port has no protection signals. AW and W are accepted together. ``s_axi_awready`` and ``s_axi_wready`` are
 one register, high for exactly one cycle, in the cycle after both valids are seen while no write response and no indirect
-write is pending, so a master holds both valids until then. ``s_axi_arready`` is high while no read is outstanding. It falls
-after the AR handshake and rises again in the cycle after the R handshake. At most one write and one read are outstanding.
+write is pending, so a master holds both valids until then. A write to CONTROL, POWER, RING or CFG_ADDR takes effect at the
+``aclk`` edge of its AW and W handshake. ``s_axi_arready`` is high while no read is outstanding. It falls after the AR
+handshake and rises again in the cycle after the R handshake. At most one write and one read are outstanding.
 While the ``aclk`` domain is in reset every ready and valid output of the register port is 0. ``hub_in_ready`` is 0 unless
 ``solver_run`` = 1, ``iso_en`` = 0, ``solver_clk_en`` = 1, ``solver_rst`` = 0 and both the core and solver domains are out of
 reset. ``hub_out_valid`` and ``ring_out_valid`` are 0 while the core domain is in reset.
 
-The hub holds at most two step words. Every hub input is registered at its pin, and ``hub_in_ready`` is formed without
+The hub holds at most two step words. ``hub_in_valid`` may fall without a handshake, and a word transfers only in a cycle
+with valid and ready both high. Every hub input is registered at its pin, and ``hub_in_ready`` is formed without
 ``hub_in_valid``, as if every cycle with ready high ended in a handshake. Ready is high in every cycle while the hub holds
 no word and low while it holds two. While it holds one word and no handshake happens, ready alternates between high and low
 from cycle to cycle. With two words held, ready is high again in the cycle after ``step_take`` frees a place.
@@ -86,9 +88,11 @@ last probe row at the clamps               ``hub_out_valid``                    
 both ``s_axi_awvalid``, ``s_axi_wvalid``   ``s_axi_awready`` = ``s_axi_wready``            1 ``aclk``
 AW and W handshake, register               ``s_axi_bvalid``                                1 ``aclk``
 AW and W handshake, CFG_DATA               ``s_axi_bvalid``                                6 ``aclk``, solver idle
+AW and W handshake, CFG_DATA refused       ``s_axi_bvalid``                                1 ``aclk``
 AR handshake, register                     ``s_axi_rvalid``                                1 ``aclk``
 AR handshake, trace window                 ``s_axi_rvalid``                                4 ``aclk``
 AR handshake, CFG_DATA                     ``s_axi_rvalid``                                6 ``aclk``, solver idle
+AR handshake, CFG_DATA refused             ``s_axi_rvalid``                                1 ``aclk``
 =========================================  ==============================================  ============================
 
 A step input waits in the hub while a start condition of the specification, section 3.1, is missing, and an indirect access
@@ -135,7 +139,8 @@ The status fields are defined in the following table.
 ====================  ========================================================================================
 Field                 Meaning
 ====================  ========================================================================================
-``solver_idle``       no step in flight and the last probe row of the last step delivered, 0 while clamped
+``solver_idle``       falls in the cycle after a step starts and rises 24 K + 16 cycles after the start of the last step
+                      (160 at four lanes), 1 in solver reset, 0 while clamped
 ``core_reset``        the core (``clk``) domain is in reset
 ``solver_reset``      the solver domain is in reset
 ``mbist_busy``        a memory test runs
@@ -156,8 +161,8 @@ March element of each phase reads odd entries through the other port, so both po
 status register returns the fields as they stand just before the ``aclk`` edge of its AR handshake, so ``done`` reads 1
 from the first such edge after the edge that sets it.
 
-EVENTS bits are set in the ``clk`` domain and cleared by ``rst_n``, or by a write of 1 to the bit. A bit set in the same
-cycle as its clearing write stays set.
+EVENTS bits are set in the ``clk`` domain and cleared by ``rst_n`` or by a write of 1 to the bit. The write clears it at the
+``clk`` edge one cycle after the ``aclk`` edge of its handshake, and a bit set in that cycle stays set.
 
 The pass bits above are those of release 1.1. In release 1.0 a pass bit is 1 when its test is done and no compare failed,
 so a macro that the test commands never reached reads 1, like a tested good macro. Both releases clear every pass bit when a
@@ -173,9 +178,10 @@ testbench run reads ``bank_pass`` after such a reset. A core reset clears ``done
 3 Configuration address space
 =============================
 
-CFG_DATA reaches the solver configuration through one indirect bus. An access answers SLVERR at once, never waiting on the
-solver, unless all of these hold: ``iso_en`` = 0, ``solver_rst`` = 0, ``solver_clk_en`` = 1, core and solver domains out of
-reset, ``solver_run`` = 0, ``solver_idle`` = 1 and no bank test running. Otherwise it performs one transfer and answers OKAY.
+CFG_DATA reaches the solver configuration through one indirect bus. An access is refused, never waiting on the solver,
+unless all of these hold: ``iso_en`` = 0, ``solver_rst`` = 0, ``solver_clk_en`` = 1, core and solver domains out of
+reset, ``solver_run`` = 0, ``solver_idle`` = 1 and no bank test running. A refused access answers SLVERR as a register does,
+and a refused read returns data 0. Otherwise the access performs one transfer and answers OKAY.
 The address space, with K = ceil(24 / LANES), is given in the following table.
 
 ==================================  ===========================================================================
@@ -244,9 +250,11 @@ meaning only while ``ring_out_valid`` = 1. In the other cycles it holds the last
 6 Trace entry
 =============
 
-Each probe has its own 512-entry buffer. While ``trace_enable`` = 1, every step writes probe k into entry TRACE_POINTER of
-buffer k, and the pointer advances after probe row 5, wrapping at 512. The entry read at 0x4000 + 0x800 k + 4 i is given in
-the following table.
+Each probe has its own 512-entry buffer. Each probe row is written while ``trace_enable`` = 1 as it passes the clamps,
+probe k into entry TRACE_POINTER of buffer k, and the pointer advances with the write of probe 5, wrapping at 512. Probe k
+of a step is written at the ``clk`` edge (k + 1) K + 13 cycles after the step's start (specification, section 3.1), so
+probe 5 at the edge at which ``hub_out_valid`` rises when the output register is free. The entry read at
+0x4000 + 0x800 k + 4 i is given in the following table.
 
 =========  ===============================
 Bits       Contents
@@ -295,7 +303,10 @@ Own word against removal                    a word from ``tile_id`` arriving whi
                                             the injected word takes the freed cycle
 Hub word held across a power cycle          untaken input entries are kept and run after ``solver_run`` is set again,
                                             a complete probe word in the output register is kept, a partial probe
-                                            word is discarded when ``iso_en`` is set or the solver enters reset
+                                            word is discarded when ``iso_en`` is set or the solver enters reset. A
+                                            step cut within two ``clk`` cycles of its start may leave its input in
+                                            the buffer or consume it without a word, and one cut within two cycles
+                                            of its last probe row may keep or discard its word
 EVENTS bit set and cleared in one cycle     the bit stays set
 CFG_ADDR written while CFG_DATA is read     the access uses CFG_ADDR before the write (register rule above)
 ==========================================  =======================================================================
