@@ -96,7 +96,7 @@ AR handshake, CFG_DATA refused             ``s_axi_rvalid``                     
 =========================================  ==============================================  ============================
 
 A step input waits in the hub while a start condition of the specification, section 3.1, is missing, and an indirect access
-waits while the solver drains a step or serves an earlier access, so these two latencies are least values.
+waits while the solver serves an earlier indirect access, so these two latencies are least values.
 
 Release 1.3 keeps the hub input latencies of release 1.2 and made the output handshake to the next word one ``clk`` cycle
 longer (1 before) and the trace window read one ``aclk`` cycle longer (3 before), at both clock grades.
@@ -284,8 +284,8 @@ Indirect configuration access during a      SLVERR at once, nothing performed, t
 step (``solver_idle`` = 0)
 Indirect access or bank test start with     SLVERR or refused, nothing performed
 ``solver_run`` = 1
-Functional access during a memory test      indirect access SLVERR, trace window read SLVERR during a trace test,
-                                            steps held until a bank test ends
+Functional access during a memory test      indirect access SLVERR during a bank test, trace window read SLVERR
+                                            during a trace test, steps held until a bank test ends
 Bank test start while a step runs           refused (MBIST_STATUS.refused = 1), probes unchanged
 Bank test start while an indirect access    refused (MBIST_STATUS.refused = 1), the access completes
 is in flight
