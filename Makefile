@@ -225,3 +225,4 @@ include mk/checks.mk
 include scripts/checks.mk
 include mk/analysis.mk
 include mk/eco.mk
+include mk/reset.mk

@@ -104,7 +104,8 @@ ci: bench place early equiv equiv-fails placed-checks unreached unreached-bad
 # power records of all four signing runs, the pins and feed points against
 # release 1.3's, the base record of the final layout, read back and once
 # with a moved cell, and last the two-tile read of release 1.4.1's models,
-# which misses at the ring hop (tb/pending).
+# which misses at the ring hop, and the reset assertion paths of release
+# 1.4.1 at both grades, which miss setup (both in tb/pending).
 
 FINAL_LAYOUT    := $(ECO_RESULTS)
 CHANGED_LAYOUT  := $(SCAN_ENABLE_RESULTS)
@@ -140,8 +141,8 @@ signoff: eco scan-enable scan-enable-rtl views
 	  RECORD_POWER=build/signoff/$(TOP)_130-scan_enable/power
 	$(MAKE) --no-print-directory pins-record pins-record-bad
 	$(MAKE) --no-print-directory base-record-check base-record-bad BASE_LAYOUT=$(FINAL_LAYOUT)/6_final.def
-	$(MAKE) --no-print-directory two-tile-bad
-	$(MAKE) --no-print-directory two-tile
+	$(MAKE) --no-print-directory two-tile-bad reset-assertion-bad
+	$(MAKE) --no-print-directory -k two-tile reset-assertion
 
 # The release bars of all four configurations on the same build, after
 # make signoff.
