@@ -25,12 +25,20 @@ brought to commit dde2129, which changes no input of the layout, before the sign
 equal to run so15's and the development build's (final DEF sha256 08c84a4e... for release 1.4 and 05e21eea... for
 release 1.4.1).
 
-Release 1.4 is **signed off** at both grades: SIGNOFF PASS for `mullein_hil` (115 MHz, 32 checks) and
+Release 1.4.1 is **not signed off** at either grade, because the project's reset assertion check fails on its layout
+(run rs1, specification section 20.4). Release 1.4's layout has the same cells and reset trees. It was not checked
+separately and stays open on the same item. The assertion of a domain reset reaches registers of another clock or another reset
+through the set and clear arcs after its reset tree's delay, and misses setup by up to 2.868 ns at 115 MHz and 3.871 ns
+at 130 MHz. Sign-off's own verdicts below stand, because its timer leaves those arcs out. Two ECO designs that gave the
+registers concerned direct reset branches did not route, so the repair waits for a new layout.
+
+Release 1.4 passes sign-off at both grades: SIGNOFF PASS for `mullein_hil` (115 MHz, 32 checks) and
 `mullein_hil_130` (130 MHz, 31 checks) in runs so15 and so16, with DRC 0, LVS 11 of 11 and IR 0.194% worst. Every goal
 of release 1.3 holds at both grades, the always-on power with the solver off among them (4.224 mW at 130 MHz against 4.5
-mW, 3.737 mW at 115 MHz against 4.0), and the project's own checks pass with every bad input caught.
+mW, 3.737 mW at 115 MHz against 4.0), and the project's own checks pass with every bad input caught, but for the two
+listed below.
 
-Release 1.4.1 is **signed off** at both grades: SIGNOFF PASS for `mullein_hil-scan_enable` and
+Release 1.4.1 passes sign-off at both grades: SIGNOFF PASS for `mullein_hil-scan_enable` and
 `mullein_hil_130-scan_enable` in run so16. Sign-off's equivalence now takes release 1.4's synthesized netlist as its
 reference, because it compares with both test enables at 0, where the change alters nothing, and the patched RTL,
 synthesized again, had left 45 multiplier registers undecided in run so15. The patched RTL is judged through its own
@@ -40,9 +48,9 @@ now detects all 444 faults not proven redundant (441 by random patterns and 3 by
 
 `make release` on the same build, at commit 020bd41, passed the release bars of all four configurations (run so16).
 
-One own check fails and is listed in tb/pending: the two-tile read of the hand-off models (`make two-tile`, the last
-step of `make signoff`), which finds that the ring inputs' pin capacitance breaks the limits at the ring hop (open items
-below, integration notes section 15.1).
+Two own checks fail and are listed in tb/pending, both at the end of `make signoff`: the reset assertion check (`make
+reset-assertion`) and the two-tile read of the hand-off models (`make two-tile`), which finds that the ring inputs' pin
+capacitance breaks the limits at the ring hop (open items below, integration notes section 15.1).
 
 Release 1.3 is signed off at both grades and is rebuilt from commit 65261b2 (run so12; its abstract and timing models
 stay in `views/1.3`). Release 1.2 is rebuilt from commit 0ed2fe3 (runs so10, rel6; views/1.2), releases 1.0 and 1.1
@@ -56,6 +64,7 @@ decided something.
 |---|---|---|---|
 | core clock, all modes, slow and fast corners, 5% OCV | 115 MHz, 0.26 ns setup and 0.05 ns hold uncertainty | setup +1.104 ns (every mode), hold +0.055 ns | so15 |
 | speed grade | 130 MHz with the chip's outside delays in ns | setup +0.101 ns (every mode), hold +0.055 ns | so15 |
+| reset assertion paths (set and clear arcs) | setup and hold met at both grades, in both functional modes, at the slow and fast corners | **missed**: setup -2.868 ns at 115 MHz and -3.871 ns at 130 MHz (solver reset through `step_take` to the hub's head gate), hold positive | rs1 |
 | step length | 24 ceil(24/L) + 17 = 161 cycles at L = 4 | 156 cycles back to back; turnaround held at 17 cycles by assertion | bench |
 | die area goal | at most 3,420,000 um2 | 3,419,600 um2, outline of release 1.0 | placement |
 | lanes and macros | 4 to 8 lanes, LANES + 6 macros | 4 lanes, 10 macros | |
@@ -139,7 +148,16 @@ others not above, rounded at the last digit).
 
 Open and listed plainly for releases 1.4 and 1.4.1:
 
-- The two-tile read of release 1.4.1's models (`make two-tile`, the last step of `make signoff`) fails, listed in
+- The reset assertion check (`make reset-assertion`, at the end of `make signoff`) fails on release 1.4.1 at both
+  grades, listed in tb/pending, so neither grade is signed off. The solver reset reaches `u_seq.step_take` 4.80 ns
+  after its synchronizer's clock through 25 repair buffers, the core reset reaches the hub's output registers after
+  2.17 ns, and the register port reset reaches `iso_en` after 1.25 ns. Setup misses at 115 MHz at four ends (worst
+  -2.868 ns, the hub's head gate through `step_take`) and at 130 MHz at nine (worst -3.871 ns), every hold slack is
+  positive. Two ECO designs with direct reset branches, for 1,111 and for 167 set and clear pins, did not route (run
+  rs1), and a third was not tried. The repair needs a new layout that places these branches with the clock tree, and at
+  130 MHz more slack on the path from `iso_en` through clamp bit 0 to the hub (specification section 20.4). Release
+  1.4's layout, which has the same cells, was not checked separately.
+- The two-tile read of release 1.4.1's models (`make two-tile`, at the end of `make signoff`) fails, listed in
   tb/pending. `ring_in_data[0]` to `[47]` reach their input buffers after up to 1.49 mm of wire, so the models give
   those pins 0.13 to 0.38 pF. Joined to a neighbour, 17 ring outputs break the 0.300 pF limit and 10 ring inputs their
   slew limit at the slow corner, and the driving tile's part reads up to 203.4 ps later in the model than in flat
@@ -317,13 +335,14 @@ Other targets are listed below.
 | `make check-spares`, `check-spares-bad` | the spares record of a layout: spare groups per region, the farthest cell from a group of its own domain against 200 um, the ties, open outputs, mix and domain of every group, the free loads of the `scan_en` and `test_mode` leaf nets, and the spares' count, area and leakage; a copy with a spare output joined to logic and one without a solver group must fail (part of `make checks`) |
 | `make timing-record`, `power-record` | the worst paths, insertion delays, port register skew, the hub port registers against 0.1 ns from the `clk` mean at each corner, clock gate enable slacks and `scan_en` to every `SCE` pin in shift with `scan_en` free, and the power by supply net, clock gate and unit with the solver on, off and off with the ring forwarding, of the signing run at each grade (`GRADE=130` for 130 MHz; the solver-off power is held to 4.0 mW at 115 MHz and 4.5 mW at 130 MHz) |
 | `make base-record`, `base-record-check`, `base-record-bad` | every instance's name, master, location and orientation of the final layout, fill included, written to build/records/base/, compared with the committed record (`BASE_RECORD`, views/1.4/mullein_hil.base), and a copy with one moved cell that must fail |
-| `make signoff` | everything from a clean checkout to release 1.4's ECO'd GDS, its base record compared, release 1.4.1's metal-only change on it and the views of both, then the whole sign-off run of both releases at 115 MHz and at 130 MHz (four configurations), the own checks and scan capture runs of both releases, the proof of release 1.4.1 against the patched RTL, the records of all four and the base record with its bad input |
+| `make signoff` | everything from a clean checkout to release 1.4's ECO'd GDS, its base record compared, release 1.4.1's metal-only change on it and the views of both, then the whole sign-off run of both releases at 115 MHz and at 130 MHz (four configurations), the own checks and scan capture runs of both releases, the proof of release 1.4.1 against the patched RTL, the records of all four and the base record with its bad input, and last the two-tile read and the reset assertion check, which both fail (tb/pending) |
 | `make release` | the release bars of all four configurations on the build of `make signoff` |
 | `make unreached`, `unreached-bad` | the second testbench with one bank's and one trace buffer's test commands held off, on the RTL, and on two copies where each must fail: one without the compared bits, and one whose test start sets the trace wrappers' compared bit (mutant 8 of sign-off's draw) (part of `make ci`) |
 | `make mutant-proofs` | the proofs that mutants 100 and 109 of the release 1.3 draw change no result, each with a bad input that must fail (specification, section 17.4) |
 | `make sim-power`, `sim-power-bad` | the testbench's power-down and power-up run in four states on the final netlist, and on a copy with one gate enable cut (part of `make checks`) |
 | `make pins-record`, `pins-record-bad` | the abstract's outline, pins and supply pins against release 1.3's (views/1.3), and two bad copies |
 | `make views-diff`, `views-diff-bad` | every timing model arc against release 1.3's (`VIEW_REFERENCE=views/1.4` for release 1.4's), and a cut model that must fail |
+| `make reset-assertion`, `reset-assertion-bad` | paths launched by the assertion of `core_rst_n`, `axi_rst_n` and `solver_rst_n` through the set and clear arcs into the other clock, another reset and the ports, at both grades, both functional modes and both corners, with the parasitics of release 1.4.1's sign-off runs (fails on release 1.4.1, specification section 20.4); and the same without the arcs and with a missing SPEF, which must fail |
 | `make two-tile`, `two-tile-bad` | two tile models joined ring out to ring in, timed at the slow and fast corners of both functional modes at 130 and 115 MHz, each tile's part of the 65 ring paths against its flat timing and the ring budgets, and the chip's slew and capacitance limits at the hop (`TWO_TILE_VIEWS` for another views folder; fails on release 1.4.1's views, integration notes section 15.1); and a model without the `ring_out_valid` arcs, a missing and an unparsed result, which must fail |
 | `make sim-capture`, `sim-capture-bad` | the scan capture run of a final netlist (`CAPTURE_NETLIST`) with a stuck enable pin on each register gate, redundancy proofs of the undetected faults, an aimed pattern from a capture proof for each fault found not redundant, and the fault table, expecting every gate's test enable on `scan_en` (release 1.4.1, at least 95% detected by the random patterns and every fault not proven redundant by all) or on `test_mode` (`CAPTURE_TEST_ENABLE=test_mode`, release 1.4, none detected); and a copy with one gate on the other port, where it must fail, and for release 1.4.1 the run without aimed patterns and an aimed pattern naming a spare flop, which must fail too |
 | `make sim-capture-case` | both runs on stand-ins made from release 1.3's final netlist and DEF (`CAPTURE_CASE_NETLIST`, `CAPTURE_CASE_DEF`; run record fault14) |
