@@ -7,7 +7,7 @@ with the scripts of commit 2471068. The development build's layout steps ran at 
 layout inputs commit 2471068 keeps, and reproduced layout p15b and its metal-only change
 (final DEF sha256 08c84a4e... for release 1.4 and 05e21eea... for release 1.4.1, as in run so16). The parasitics are
 those of sign-off's extraction for each grade (``signoff run ... --only parasitics``), and the constraints the committed
-ones. The check then ran in two ECO designs on the routed tile, which did not route.
+ones. Three ECO designs on the routed tile followed, and none of them routed.
 
 1 Cause
 =======
@@ -73,12 +73,17 @@ reaches another domain            port, 120 solver                     went from
 B: every register on a path with  167 pins: 151 core, 4 register       77 cells, 55 nets; the router went from 40 to 16,
 under 0.3 ns of setup at 130 MHz  port, 12 solver                      then to 2,500 to 7,600; run again to 30 minutes
 (the router's extraction)                                              it ended at 15,677
+C: as B, for the register port    16 pins: 4 register port, 12 solver  34 cells, 14 nets; the router went from 26 to 30,
+and solver registers alone                                             then to 2,500 to 7,400 and was stopped after 15 min
 ================================  ===================================  ===================================================
 
-In both, most violations lay in one area of the north band, x 700 to 900 um and y 1,300 to 1,500 um, on nets of the
-trace read side and the test distributions that the branches did not touch, so the router's rip-up of neighbours there
-did not settle. Neither design reached a routed layout, so neither was timed, and no ECO script was committed. The
-figures of the two designs suggest what a relayout needs: the register branches of the solver and the register port,
+In all three, most violations lay in one area of the north band, x 700 to 900 um and y 1,300 to 1,500 um, on nets of
+the trace read side and the test distributions that the branches did not touch, so the router's rip-up of neighbours
+there did not settle. Design C touched 14 nets and diverged there as well, so the cause lies in incremental routing of
+that area of release 1.4.1's database, and not in the branches' size. Release 1.4's own ECO rounds routed from the
+base layout's database with up to 3,629 nets and converged. No design reached a routed layout, so none was timed, and
+no ECO script was committed. The
+figures of the designs suggest what a relayout needs: the register branches of the solver and the register port,
 where few registers need them, and a core branch for about 150 hub and memory test registers, placed when the clock tree
 is built, and at 130 MHz more setup slack on the path from ``iso_en`` through clamp bit 0 to the hub's head register,
 whose clock-launched twin meets its goal by 1 ps.
@@ -86,5 +91,5 @@ whose clock-launched twin meets its goal by 1 ps.
 4 Not done
 ==========
 
-A third design was not tried. The tile stays on layout p15b, and the check stays in ``make signoff`` as a listed miss
+No design was timed, since none routed. The tile stays on layout p15b, and the check stays in ``make signoff`` as a listed miss
 (tb/pending). Release 1.4's own layout, which has the same cells and reset trees, was not checked separately.
