@@ -7,7 +7,8 @@ with the scripts of commit 2471068. The development build's layout steps ran at 
 layout inputs commit 2471068 keeps, and reproduced layout p15b and its metal-only change
 (final DEF sha256 08c84a4e... for release 1.4 and 05e21eea... for release 1.4.1, as in run so16). The parasitics are
 those of sign-off's extraction for each grade (``signoff run ... --only parasitics``), and the constraints the committed
-ones. Three ECO designs on the routed tile followed, and none of them routed.
+ones. Three ECO designs on the routed tile followed. None routed, for a cause found afterwards, and the second, run again
+with that cause removed, routed but still misses at both grades.
 
 1 Cause
 =======
@@ -60,7 +61,7 @@ missing SPEF.
 3 Repair attempts
 =================
 
-Both designs ran as an ECO stage on release 1.4.1's routed database, in a variant of their own, with the ECO's
+Each design ran as an ECO stage on release 1.4.1's routed database, in a variant of their own, with the ECO's
 legalization and incremental routing. Each took the chosen registers' set and clear pins off their trees and joined
 them to a new branch from the synchronizer's multiplexer: a ``sg13g2_buf_16`` beside it, then buffers at the centres of
 groups of at most eight pins, separate for the solver and the always-on domain.
@@ -77,19 +78,41 @@ C: as B, for the register port    16 pins: 4 register port, 12 solver  34 cells,
 and solver registers alone                                             then to 2,500 to 7,400 and was stopped after 15 min
 ================================  ===================================  ===================================================
 
-In all three, most violations lay in one area of the north band, x 700 to 900 um and y 1,300 to 1,500 um, on nets of
-the trace read side and the test distributions that the branches did not touch, so the router's rip-up of neighbours
-there did not settle. Design C touched 14 nets and diverged there as well, so the cause lies in incremental routing of
-that area of release 1.4.1's database, and not in the branches' size. Release 1.4's own ECO rounds routed from the
-base layout's database with up to 3,629 nets and converged. No design reached a routed layout, so none was timed, and
-no ECO script was committed. The
-figures of the designs suggest what a relayout needs: the register branches of the solver and the register port,
-where few registers need them, and a core branch for about 150 hub and memory test registers, placed when the clock tree
-is built, and at 130 MHz more setup slack on the path from ``iso_en`` through clamp bit 0 to the hub's head register,
-whose clock-launched twin meets its goal by 1 ps.
+In all three, most violations lay in one area of the north band, x 700 to 900 um and y 1,300 to 1,500 um, on Metal2 and
+Metal3, on nets of the trace read side and the test distributions that the branches did not touch. Design C touched 14
+nets and diverged there as well. The cause is in the database: release 1.4.1's metal-only change sets the routing
+layers to Metal2 and Metal3 (``set_routing_layers -signal Metal2-Metal3``), and the block keeps them (``min 2 max 3``
+read back at the start of the ECO), so every later ECO routes on two layers. Design B was run again with the flow's
+layers set first (Metal2 to TopMetal1): 75 cells, 55 nets, and the router ended with 0 violations in 31 s. Sign-off's
+extraction of that layout (``signoff run ... --only parasitics``) and the check gave the following figures, against
+release 1.4.1.
 
-4 Not done
-==========
+=======================================================  ==============  ==============  ==============  ==============
+End, through the register                                115 MHz, 1.4.1  115 MHz, B      130 MHz, 1.4.1  130 MHz, B
+=======================================================  ==============  ==============  ==============  ==============
+``u_hub.u_gate_head``, ``u_seq.step_take``               -2.868          -1.119          -3.871          -2.122
+``s_axi_rdata[11]``, a bank's ``failed`` or ``compared``  -0.652          -0.399          -1.655          -1.402
+``hub_out_data[37]``, then ``hub_in_ready``              -0.339          -0.321          -1.341          -1.322
+``u_seq.next_address[7]``, ``u_hub.head_data[115]``      -0.149          -0.148          -1.152          -1.151
+trace buffer 3 ``A_BIST_DIN[0]``, ``u_mbist.cmd_data``   +0.030          +0.283          -0.973          -0.720
+``s_axi_rdata[20]``, ``u_mbist`` state                   +0.842          +0.835          -0.161          -0.168
+``u_hub.u_gate_head``, ``iso_en``                        +0.122          -0.208          -0.881          -1.211
+``u_ring.u5_value[0][23]``, ``tile_id``                  +0.159          +0.306          -0.844          -0.697
+=======================================================  ==============  ==============  ==============  ==============
 
-No design was timed, since none routed. The tile stays on layout p15b, and the check stays in ``make signoff`` as a listed miss
-(tb/pending). Release 1.4's own layout, which has the same cells and reset trees, was not checked separately.
+The branches gain up to 1.75 ns on the solver paths and move the core port miss from the output registers to
+``hub_in_ready``, but design B still misses at both grades, and the register port branch makes ``iso_en`` later,
+because its root buffer and wire add more than the four repair buffers that it replaces. A branch from the
+synchronizer's output cannot win more than the tree behind it: the synchronizer's clock-to-output and the multiplexer
+alone take about 0.6 ns, against 0.10 ns of twin slack on the ``iso_en`` path at 130 MHz. Design B's layout was not
+signed off and its script was not committed.
+
+4 Open
+======
+
+The tile stays on layout p15b, and the check stays in ``make signoff`` as a listed miss (tb/pending). The repair needs a
+new layout or an RTL change: reset trees built with the clock tree, so that each register that feeds another domain
+sees its reset within its twin slack of its own clock, and more setup slack on the paths behind them, first the one from
+``iso_en`` through clamp bit 0 to the hub's head register, whose clock-launched twin meets its goal by 1 ps at 130 MHz.
+An ECO on release 1.4.1's database must set the routing layers again. Release 1.4's own layout, which has the same cells
+and reset trees, was not checked separately.

@@ -84,4 +84,4 @@ p15a,2026-12-25,3493160,ECO,4,0.437,,0.048,,0,847292,,release 1.4 layout with th
 p15b,2026-12-25,ec50bf7,ECO,4,0.101,,0.055,,0,847245,,release 1.4 final layout: early hub port registers get as many clock buffers as bring them to the mean (0.066 ns worst); always-on power 4.224 and 3.737 mW; setup at 130 MHz +0.101 ns; run p15
 so15,2026-12-25,cd682d2,sign-off,4,0.101,,0.055,,0,847245,34197,make signoff on a clean clone (build steps on e1e49ac; DEFs equal the development build's; base record passes): release 1.4 SIGNOFF PASS at 115 MHz (32) and 130 MHz (31); release 1.4.1 SIGNOFF OPEN at both grades (31 passed; equiv undecided on 45 multiplier registers; the project's own proof against the patched RTL passes); always-on power solver off 4.224 and 3.737 mW; make release passes release 1.4 and fails release 1.4.1 on the open equiv; run so15
 so16,2026-12-25,dde2129,sign-off,4,0.101,,0.055,,0,847245,34197,make signoff on a clean clone (build steps on cc9dd9a; DEFs equal run so15's): release 1.4 and release 1.4.1 SIGNOFF PASS at 115 MHz and 130 MHz; release 1.4.1 against release 1.4's synthesized netlist with the patched RTL read through its own design description; capture proof of the change passes and release 1.4's netlist differs; scan capture 444 of 444 with three aimed patterns; make release passes all four (at 020bd41); make two-tile fails at the ring hop (ring input capacitance; listed); run so16
-rs1,2026-12-26,2471068,check,4,-3.871,,,,,,,reset assertion check on release 1.4.1 (layout p15b) with sign-off parasitics: fails at both grades (worst -2.868 ns at 115 MHz and -3.871 ns at 130 MHz; solver reset through step_take to the hub head gate; hold positive); bad inputs caught; three ECO designs with direct reset branches (1111; 167 and 16 pins) did not route; run rs1
+rs1,2026-12-26,2471068,check,4,-3.871,,,,,,,reset assertion check on release 1.4.1 (layout p15b) with sign-off parasitics: fails at both grades (worst -2.868 ns at 115 MHz and -3.871 ns at 130 MHz; solver reset through step_take to the hub head gate; hold positive); bad inputs caught; ECO designs with direct reset branches did not route on the Metal2-Metal3 layers kept in release 1.4.1's database; with the layers set again the 167-pin design routed and still missed at both grades (-1.119 ns at 115 MHz; -2.122 ns at 130 MHz); run rs1

@@ -29,8 +29,9 @@ Release 1.4.1 is **not signed off** at either grade, because the project's reset
 (run rs1, specification section 20.4). Release 1.4's layout has the same cells and reset trees. It was not checked
 separately and stays open on the same item. The assertion of a domain reset reaches registers of another clock or another reset
 through the set and clear arcs after its reset tree's delay, and misses setup by up to 2.868 ns at 115 MHz and 3.871 ns
-at 130 MHz. Sign-off's own verdicts below stand, because its timer leaves those arcs out. Three ECO designs that gave the
-registers concerned direct reset branches did not route, so the repair waits for a new layout.
+at 130 MHz. Sign-off's own verdicts below stand, because its timer leaves those arcs out. ECO designs that gave the
+registers concerned direct reset branches from the synchronizer gained up to 1.75 ns and still missed at both grades,
+so the repair waits for a new layout.
 
 Release 1.4 passes sign-off at both grades: SIGNOFF PASS for `mullein_hil` (115 MHz, 32 checks) and
 `mullein_hil_130` (130 MHz, 31 checks) in runs so15 and so16, with DRC 0, LVS 11 of 11 and IR 0.194% worst. Every goal
@@ -153,8 +154,9 @@ Open and listed plainly for releases 1.4 and 1.4.1:
   after its synchronizer's clock through 25 repair buffers, the core reset reaches the hub's output registers after
   2.17 ns, and the register port reset reaches `iso_en` after 1.25 ns. Setup misses at 115 MHz at four ends (worst
   -2.868 ns, the hub's head gate through `step_take`) and at 130 MHz at nine (worst -3.871 ns), every hold slack is
-  positive. Three ECO designs with direct reset branches, for 1,111, 167 and 16 set and clear pins, did not route
-  (run rs1), all diverging in one congested area of the north band. The repair needs a new layout that places these branches with the clock tree, and at
+  positive. Three ECO designs with direct reset branches did not route, because release 1.4.1's database keeps the
+  metal-only change's routing layers (Metal2 and Metal3). With the layers set again, the design for 167 pins routed
+  clean and gained up to 1.75 ns, and still missed at both grades (run rs1). The repair needs a new layout that places these branches with the clock tree, and at
   130 MHz more slack on the path from `iso_en` through clamp bit 0 to the hub (specification section 20.4). Release
   1.4's layout, which has the same cells, was not checked separately.
 - The two-tile read of release 1.4.1's models (`make two-tile`, at the end of `make signoff`) fails, listed in
