@@ -91,7 +91,7 @@ release 1.4.1.
 End, through the register                                115 MHz, 1.4.1  115 MHz, B      130 MHz, 1.4.1  130 MHz, B
 =======================================================  ==============  ==============  ==============  ==============
 ``u_hub.u_gate_head``, ``u_seq.step_take``               -2.868          -1.119          -3.871          -2.122
-``s_axi_rdata[11]``, a bank's ``failed`` or ``compared``  -0.652          -0.399          -1.655          -1.402
+``s_axi_rdata[11]``, lane 3's bank flags                 -0.652          -0.399          -1.655          -1.402
 ``hub_out_data[37]``, then ``hub_in_ready``              -0.339          -0.321          -1.341          -1.322
 ``u_seq.next_address[7]``, ``u_hub.head_data[115]``      -0.149          -0.148          -1.152          -1.151
 trace buffer 3 ``A_BIST_DIN[0]``, ``u_mbist.cmd_data``   +0.030          +0.283          -0.973          -0.720
