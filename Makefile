@@ -50,7 +50,7 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts route final layout eco eco-picture spares-picture scan-enable scan-enable-picture views clean FORCE
+.PHONY: all synth floorplan place cts route final layout eco eco-picture spares-picture scan-enable scan-enable-picture reset-tree views clean FORCE
 all: place
 
 # ------------------------------------------------------------------ constraints
@@ -211,6 +211,33 @@ $(FLOW_BUILD)/scan_enable_layout.png: $(SCAN_ENABLE_GDS) flow/picture.tcl
 	  $(PICTURE) flow/picture.tcl > $(FLOW_BUILD)/scan_enable_picture.log 2>&1
 
 scan-enable-picture: $(FLOW_BUILD)/scan_enable_layout.png
+
+# ------------------------------------------------------------------ release 1.4.2: reset assertion paths
+# The reset synchronizers are clocked ahead of their leaves, the solver's
+# moves beside u_clk_sw, and its registers that feed a clamp get a branch
+# of their own, on release 1.4.1's routed tile, in a variant of its own.
+
+RESET_TREE_MAKE    = $(FLOW_MAKE) FLOW_VARIANT=reset_tree
+RESET_TREE_RESULTS := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/$(TOP)/reset_tree
+RESET_TREE_GDS     := $(RESET_TREE_RESULTS)/6_final.gds
+RESET_TREE_SOURCES := flow/config.mk flow/reset_tree.tcl flow/route_violations.tcl flow/fence_legalize.tcl \
+                      flow/domains.tcl flow/final_report.tcl
+
+$(FLOW_BUILD)/reset_tree.sha256: $(SCAN_ENABLE_GDS) FORCE
+	$(call checksum,$(SCAN_ENABLE_GDS) $(RESET_TREE_SOURCES) tools/tools.mk,)
+
+$(RESET_TREE_GDS): $(FLOW_BUILD)/reset_tree.sha256
+	rm -rf $(RESET_TREE_RESULTS)
+	mkdir -p $(RESET_TREE_RESULTS)
+	cp $(SCAN_ENABLE_RESULTS)/6_final.odb $(RESET_TREE_RESULTS)/6_0_reset_tree.odb
+	cp $(SCAN_ENABLE_RESULTS)/6_final.sdc $(RESET_TREE_RESULTS)/6_0_reset_tree.sdc
+	cp $(SCAN_ENABLE_RESULTS)/1_2_yosys.v $(RESET_TREE_RESULTS)/1_2_yosys.v
+	/usr/bin/time -f 'reset tree: %e s' $(RESET_TREE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/reset_tree.tcl \
+	  RUN_LOG_NAME_STEM=6_0_reset_tree
+	$(RESET_TREE_MAKE) do-6_report do-gds
+	$(RESET_TREE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/final_report.tcl RUN_LOG_NAME_STEM=6_final_report
+
+reset-tree: $(RESET_TREE_GDS)
 
 # ------------------------------------------------------------------ hand-off views
 

@@ -5,9 +5,9 @@
 VIEW_MODES      := func solver_off
 VIEW_CORNERS    := slow typ fast
 VIEW_RUNS       := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode)_%))
-VIEW_VARIANT    ?= scan_enable
-VIEW_SOURCE     ?= $(SCAN_ENABLE_RESULTS)
-VIEW_GDS        ?= $(SCAN_ENABLE_GDS)
+VIEW_VARIANT    ?= reset_tree
+VIEW_SOURCE     ?= $(RESET_TREE_RESULTS)
+VIEW_GDS        ?= $(RESET_TREE_GDS)
 VIEW_COMMITTED  ?= views
 VIEW_DEF        := $(VIEW_SOURCE)/6_final.def
 VIEW_DB         := $(VIEW_SOURCE)/6_final.odb
