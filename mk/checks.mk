@@ -8,6 +8,8 @@ SIGNOFF_CONFIG     := signoff/$(TOP).toml
 SIGNOFF_CONFIG_130 := signoff/$(TOP)_130.toml
 SIGNOFF_CONFIG_SE     := signoff/$(TOP)-scan_enable.toml
 SIGNOFF_CONFIG_SE_130 := signoff/$(TOP)_130-scan_enable.toml
+SIGNOFF_CONFIG_RT     := signoff/$(TOP)-reset_tree.toml
+SIGNOFF_CONFIG_RT_130 := signoff/$(TOP)_130-reset_tree.toml
 CI_BUILD       := build/ci
 CI_PLACED_DEF  := $(FLOW_BUILD)/3_place.def
 
@@ -96,61 +98,60 @@ ci: bench place early equiv equiv-fails placed-checks unreached unreached-bad
 
 # ------------------------------------------------------------------ sign-off
 # Everything from the checkout to the ECO'd GDS of release 1.4, the base
-# record's compare and the metal-only change of release 1.4.1 on it, with
-# the views of 1.4.1; then the whole sign-off run of both releases at each
-# grade, the project's own checks on each release's netlist and layout,
-# the scan capture runs of both, the proofs of release 1.4.1 in the
+# record's compare, the metal-only change of release 1.4.1 on it and the
+# reset change of release 1.4.2 on that, with the views of 1.4 and 1.4.2;
+# then the whole sign-off run of release 1.4.2 at each grade, the project's
+# own checks on release 1.4's and release 1.4.2's netlist and layout, the
+# scan capture runs of both, the proofs of release 1.4.2's netlist in the
 # functional and the capture mode, the unreached macro runs, the timing and
-# power records of all four signing runs, the pins and feed points against
-# release 1.3's, the base record of the final layout, read back and once
-# with a moved cell, and last the two-tile read of release 1.4.1's models,
-# which misses at the ring hop, and the reset assertion paths of release
-# 1.4.1 at both grades, which miss setup (both in tb/pending).
+# power records of both signing runs, the pins and feed points against
+# release 1.3's, the base record of release 1.4's layout, read back and
+# once with a moved cell, and last the two-tile read of the models, which
+# misses at the ring hop, and the reset assertion paths at both grades,
+# which miss at 130 MHz (both in tb/pending). Releases 1.4 and 1.4.1 were
+# signed off at commit a9ebb37 (run so16).
 
 FINAL_LAYOUT    := $(ECO_RESULTS)
-CHANGED_LAYOUT  := $(SCAN_ENABLE_RESULTS)
+CHANGED_LAYOUT  := $(RESET_TREE_RESULTS)
 
 BASE_VIEWS := build/views14
 
-signoff: eco scan-enable scan-enable-rtl views
+RT_SIGNOFF     := build/signoff/$(TOP)-reset_tree
+RT_SIGNOFF_130 := build/signoff/$(TOP)_130-reset_tree
+
+signoff: eco scan-enable scan-enable-rtl reset-tree views
 	$(MAKE) --no-print-directory views VIEW_VARIANT=eco VIEW_SOURCE=$(ECO_RESULTS) VIEW_GDS=$(ECO_GDS) VIEWS=$(BASE_VIEWS)
-	signoff run $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) --out build/signoff/$(TOP)
-	signoff run $(SIGNOFF_CONFIG_130) -D layout=$(FINAL_LAYOUT) --out build/signoff/$(TOP)_130
-	signoff run $(SIGNOFF_CONFIG_SE) --out build/signoff/$(TOP)-scan_enable
-	signoff run $(SIGNOFF_CONFIG_SE_130) --out build/signoff/$(TOP)_130-scan_enable
+	signoff run $(SIGNOFF_CONFIG_RT) --out $(RT_SIGNOFF)
+	signoff run $(SIGNOFF_CONFIG_RT_130) --out $(RT_SIGNOFF_130)
 	$(MAKE) --no-print-directory checks checks-bad PLACED_DEF=$(FINAL_LAYOUT)/6_final.def \
 	  SIM_NETLIST=$(FINAL_LAYOUT)/6_final.v SCAN_NETLIST=$(FINAL_LAYOUT)/6_final.v CHECK_DIR=build/checks
 	$(MAKE) --no-print-directory checks checks-bad PLACED_DEF=$(CHANGED_LAYOUT)/6_final.def \
-	  SIM_NETLIST=$(CHANGED_LAYOUT)/6_final.v SCAN_NETLIST=$(CHANGED_LAYOUT)/6_final.v CHECK_DIR=build/checks_scan_enable \
+	  SIM_NETLIST=$(CHANGED_LAYOUT)/6_final.v SCAN_NETLIST=$(CHANGED_LAYOUT)/6_final.v CHECK_DIR=build/checks_reset_tree \
 	  SPARES_LEAF_LOADS=7
 	$(MAKE) --no-print-directory sim-capture sim-capture-bad CAPTURE_NETLIST=$(FINAL_LAYOUT)/6_final.v \
 	  CAPTURE_TEST_ENABLE=test_mode CHECK_DIR=build/checks
 	$(MAKE) --no-print-directory sim-capture sim-capture-bad CAPTURE_NETLIST=$(CHANGED_LAYOUT)/6_final.v \
-	  CAPTURE_TEST_ENABLE=scan_en CHECK_DIR=build/checks_scan_enable
+	  CAPTURE_TEST_ENABLE=scan_en CHECK_DIR=build/checks_reset_tree
 	$(MAKE) --no-print-directory views-checks
 	$(MAKE) --no-print-directory scan-enable-equiv scan-enable-equiv-bad scan-enable-capture-equiv \
 	  scan-enable-capture-equiv-bad
 	$(MAKE) --no-print-directory unreached unreached-bad
-	$(MAKE) --no-print-directory timing-record timing-record-bad power-record power-record-bad
-	$(MAKE) --no-print-directory timing-record timing-record-bad power-record power-record-bad GRADE=130
-	$(MAKE) --no-print-directory timing-record power-record RECORD_LAYOUT=$(CHANGED_LAYOUT) \
-	  RECORD_DIR=build/records_scan_enable RECORD_PARASITICS=build/signoff/$(TOP)-scan_enable/parasitics \
-	  RECORD_POWER=build/signoff/$(TOP)-scan_enable/power
-	$(MAKE) --no-print-directory timing-record power-record GRADE=130 RECORD_LAYOUT=$(CHANGED_LAYOUT) \
-	  RECORD_DIR=build/records_scan_enable_130 RECORD_PARASITICS=build/signoff/$(TOP)_130-scan_enable/parasitics \
-	  RECORD_POWER=build/signoff/$(TOP)_130-scan_enable/power
+	$(MAKE) --no-print-directory timing-record timing-record-bad power-record power-record-bad \
+	  RECORD_LAYOUT=$(CHANGED_LAYOUT) RECORD_DIR=build/records_reset_tree \
+	  RECORD_PARASITICS=$(RT_SIGNOFF)/parasitics RECORD_POWER=$(RT_SIGNOFF)/power
+	$(MAKE) --no-print-directory timing-record timing-record-bad power-record power-record-bad GRADE=130 \
+	  RECORD_LAYOUT=$(CHANGED_LAYOUT) RECORD_DIR=build/records_reset_tree_130 \
+	  RECORD_PARASITICS=$(RT_SIGNOFF_130)/parasitics RECORD_POWER=$(RT_SIGNOFF_130)/power
 	$(MAKE) --no-print-directory pins-record pins-record-bad
 	$(MAKE) --no-print-directory base-record-check base-record-bad BASE_LAYOUT=$(FINAL_LAYOUT)/6_final.def
 	$(MAKE) --no-print-directory two-tile-bad reset-assertion-bad
 	$(MAKE) --no-print-directory -k two-tile reset-assertion
 
-# The release bars of all four configurations on the same build, after
-# make signoff.
+# The release bars of release 1.4.2 at both grades on the build of make
+# signoff.
 
 release:
-	signoff run $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) --release --out build/signoff/$(TOP)_release
-	signoff run $(SIGNOFF_CONFIG_130) -D layout=$(FINAL_LAYOUT) --release --out build/signoff/$(TOP)_130_release
-	signoff run $(SIGNOFF_CONFIG_SE) --release --out build/signoff/$(TOP)-scan_enable_release
-	signoff run $(SIGNOFF_CONFIG_SE_130) --release --out build/signoff/$(TOP)_130-scan_enable_release
+	signoff run $(SIGNOFF_CONFIG_RT) --release --out $(RT_SIGNOFF)_release
+	signoff run $(SIGNOFF_CONFIG_RT_130) --release --out $(RT_SIGNOFF_130)_release
 
 include mk/records.mk

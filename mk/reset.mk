@@ -2,12 +2,12 @@
 # reset.mk : paths launched by the domain resets' assertion
 # ------------------------------------------------------------------------------
 
-# Release 1.4.1's layout with the parasitics of its sign-off run at each
-# grade, in both functional modes, at the slow and fast corners. The set
-# and clear arcs are only in OpenROAD's own timer.
-RESET_LAYOUT     ?= $(SCAN_ENABLE_RESULTS)
-RESET_SIGNOFF_115 = build/signoff/$(TOP)-scan_enable
-RESET_SIGNOFF_130 = build/signoff/$(TOP)_130-scan_enable
+# The final layout with the parasitics of its sign-off run at each grade,
+# in both functional modes, at the slow and fast corners. The set and
+# clear arcs are only in OpenROAD's own timer.
+RESET_LAYOUT      ?= $(RESET_TREE_RESULTS)
+RESET_SIGNOFF_115 ?= build/signoff/$(TOP)-reset_tree
+RESET_SIGNOFF_130 ?= build/signoff/$(TOP)_130-reset_tree
 RESET_DIR        ?= build/reset_assertion
 RESET_OPENROAD    = openroad -exit -no_init -threads 1
 RESET_GRADES     := 115 130
@@ -47,11 +47,18 @@ $(RESET_DIR)/%.txt: FORCE
 	mv $(@:.txt=.table) $@
 
 # ------------------------------------------------------------------ bad inputs
-# With the set and clear arcs left out the timer finds no path to check,
-# which must fail, and so must a session whose SPEF is missing.
+# Release 1.4.1's layout, whose reset trees reach the far registers up to
+# 4.8 ns after the synchronizer, must fail at 115 MHz, with the router's
+# own extraction of that layout. With the set and clear arcs left out the
+# timer finds no path to check, which must fail, and so must a session
+# whose SPEF is missing.
 
 reset-assertion-bad:
 	@mkdir -p $(RESET_DIR)/bad
+	RESET_CORNER=slow RESET_MODE=func RESET_DEF=$(SCAN_ENABLE_RESULTS)/6_final.def \
+	  RESET_SPEF=$(SCAN_ENABLE_RESULTS)/6_final.spef RESET_LIBS="$(RECORD_LIBS_slow)" \
+	  RESET_SDC=$(call reset_sdc,115,func) RESET_OUT=$(RESET_DIR)/bad/release_1.4.1.txt \
+	  scripts/expect_fail.sh "negative slacks" $(RESET_OPENROAD) scripts/reset_assertion.tcl
 	RESET_CORNER=slow RESET_MODE=func RESET_DEF=$(RESET_LAYOUT)/6_final.def RESET_ARCS=0 \
 	  RESET_SPEF=$(call reset_spef,130,slow) RESET_LIBS="$(RECORD_LIBS_slow)" \
 	  RESET_SDC=$(call reset_sdc,130,func) RESET_OUT=$(RESET_DIR)/bad/no_arcs.txt \

@@ -1,0 +1,81 @@
+# ==============================================================================
+# mullein_hil-reset_tree.toml
+# Sign-off of release 1.4.2, the reset change, at 115 MHz
+# ==============================================================================
+# Release 1.4.2 is release 1.4.1's routed tile with the reset change of
+# specification section 20.4. Its RTL is release 1.4.1's, read through the
+# design description that make writes beside the patched copy.
+
+include = ["signoff/mullein_hil.limits.toml", "signoff/mullein_hil_common.toml"]
+design  = "build/scan_enable/design.json"
+
+# ---------------------------------------------------------------- modes at 115 MHz
+[[mode]]
+name = "func"
+sdc  = ["constraints/mullein_hil_func.sdc"]
+
+[[mode]]
+name = "solver_off"
+sdc  = ["constraints/mullein_hil_solver_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mullein_hil_shift.sdc"]
+
+# ---------------------------------------------------------------- files
+[vars]
+layout = "build/flow/orfs/results/ihp-sg13g2/mullein_hil/reset_tree"
+base   = "build/flow/orfs/results/ihp-sg13g2/mullein_hil/eco"
+
+# The reference is release 1.4's synthesized netlist, as for release 1.4.1.
+# With scan_en and test_mode held at 0, as [[inserted]] holds them, release
+# 1.4.1's change alters no register gate's enable, and the reset change
+# adds, moves and resizes buffers and delay cells only.
+[files]
+synth = "$base/1_2_yosys.v"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
+
+# ---------------------------------------------------------------- power
+[power]
+workload = "test=workload"
+
+# ---------------------------------------------------------------- hand-off views
+# The abstract and the timing models handed off are release 1.4.2's.
+[[rebuilt]]
+committed = "views/mullein_hil.lef"
+built     = "build/views/mullein_hil.lef"
+
+[[rebuilt]]
+committed = "views/mullein_hil_*.lib"
+built     = "build/views/mullein_hil_*.lib"
+
+# ---------------------------------------------------------------- frozen outline
+# The reset change moves, adds and resizes cells and reroutes their nets,
+# so only the abstract that the chip sees is held to release 1.4.1's.
+[frozen]
+start  = "build/flow/orfs/results/ihp-sg13g2/mullein_hil/scan_enable/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "an ECO on release 1.4.1's routed tile, whose abstract the chip's floorplan uses"
+
+# ---------------------------------------------------------------- goals of release 1.2
+# The goals of release 1.2 at 115 MHz (specification section 18).
+[[goal]]
+figure = "power_mw"
+max    = 38.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.15
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.03
+
+[[goal]]
+figure = "port_skew_ns"
+max    = 0.25
+
+[[goal]]
+figure = "clock_skew_ns"
+max    = 0.5
