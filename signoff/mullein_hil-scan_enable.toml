@@ -46,14 +46,16 @@ gds   = "$layout/6_final.gds"
 workload = "test=workload"
 
 # ---------------------------------------------------------------- hand-off views
-# The abstract and the timing models handed off are release 1.4.1's.
+# Release 1.4.1's abstract and timing models stay in views/1.4.1, built by
+# make views VIEW_VARIANT=scan_enable VIEW_SOURCE=$(SCAN_ENABLE_RESULTS)
+# VIEW_GDS=$(SCAN_ENABLE_GDS) VIEWS=build/views141.
 [[rebuilt]]
-committed = "views/mullein_hil.lef"
-built     = "build/views/mullein_hil.lef"
+committed = "views/1.4.1/mullein_hil.lef"
+built     = "build/views141/mullein_hil.lef"
 
 [[rebuilt]]
-committed = "views/mullein_hil_*.lib"
-built     = "build/views/mullein_hil_*.lib"
+committed = "views/1.4.1/mullein_hil_*.lib"
+built     = "build/views141/mullein_hil_*.lib"
 
 # ---------------------------------------------------------------- frozen base
 # Every cell of release 1.4 stays where it is, and only the masks that the
