@@ -50,7 +50,7 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts route final layout eco eco-picture spares-picture scan-enable scan-enable-picture reset-tree views clean FORCE
+.PHONY: all synth floorplan place cts route final layout eco eco-picture spares-picture scan-enable scan-enable-picture reset-tree reset-tree-picture views clean FORCE
 all: place
 
 # ------------------------------------------------------------------ constraints
@@ -238,6 +238,13 @@ $(RESET_TREE_GDS): $(FLOW_BUILD)/reset_tree.sha256
 	$(RESET_TREE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/final_report.tcl RUN_LOG_NAME_STEM=6_final_report
 
 reset-tree: $(RESET_TREE_GDS)
+
+# The picture of release 1.4.2's final layout, as committed in doc/.
+$(FLOW_BUILD)/reset_tree_layout.png: $(RESET_TREE_GDS) flow/picture.tcl
+	PICTURE_DEF=$(CURDIR)/$(RESET_TREE_RESULTS)/6_final.def PICTURE_FILE=$(CURDIR)/$@ \
+	  $(PICTURE) flow/picture.tcl > $(FLOW_BUILD)/reset_tree_picture.log 2>&1
+
+reset-tree-picture: $(FLOW_BUILD)/reset_tree_layout.png
 
 # ------------------------------------------------------------------ hand-off views
 

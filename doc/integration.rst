@@ -424,47 +424,50 @@ less the mean and the part of ``tile_b`` plus the mean must each fit the time le
 115 MHz). For hold, both must leave the outside minimum delay of 0 ns. The chip's slew and capacitance limits of the
 models are checked on the ring nets.
 
-The results of release 1.4.1's views of layout p15b in run so16 are given in the following table, for the path of least
-slack at 130 MHz (setup slack at 115 MHz in parentheses). Parts are in ns from the ``clk`` pin, and the budget column is the least
-margin over the 65 ports.
+The results of release 1.4.2's views (make two-tile in run so17) are given in the following table, for the path of
+least slack at 130 MHz (setup slack at 115 MHz in parentheses). Parts are in ns from the ``clk`` pin, and the budget column
+is the least margin over the 65 ports.
 
 ==========  ======  =====  =============  ====================  =============  ===============  ======
 Mode        Corner  Check  Slack (ns)     Port                  ``tile_a``     ``tile_b``       Budget
                                                                 model / flat   model / flat     (ns)
 ==========  ======  =====  =============  ====================  =============  ===============  ======
-func        slow    setup  3.037 (4.040)  ``ring_in_data[45]``  5.539 / 5.519  -1.144 / -1.145  0.795
-func        slow    hold   1.462          ``ring_in_data[52]``  3.437 / 3.402  1.925 / 1.925    0.558
-func        fast    setup  5.769 (6.771)  ``ring_in_data[45]``  2.129 / 2.120  -0.466 / -0.465  2.770
-func        fast    hold   0.514          ``ring_in_valid``     1.407 / 1.405  0.843 / 0.843    0.255
-solver_off  slow    setup  3.037 (4.040)  ``ring_in_data[45]``  5.539 / 5.519  -1.144 / -1.145  0.780
-solver_off  slow    hold   1.462          ``ring_in_data[52]``  3.437 / 3.402  1.925 / 1.925    0.543
-solver_off  fast    setup  5.769 (6.771)  ``ring_in_data[45]``  2.129 / 2.120  -0.466 / -0.465  2.721
-solver_off  fast    hold   0.514          ``ring_in_valid``     1.407 / 1.405  0.843 / 0.843    0.206
+func        slow    setup  3.031 (4.035)  ``ring_in_data[43]``  5.554 / 5.539  -1.153 / -1.153  0.784
+func        slow    hold   1.467          ``ring_in_data[52]``  3.438 / 3.403  1.921 / 1.921    0.561
+func        fast    setup  5.774 (6.777)  ``ring_in_data[45]``  2.126 / 2.117  -0.468 / -0.467  2.768
+func        fast    hold   0.543          ``ring_in_data[52]``  1.419 / 1.413  0.826 / 0.826    0.266
+solver_off  slow    setup  3.031 (4.035)  ``ring_in_data[43]``  5.554 / 5.539  -1.153 / -1.153  0.770
+solver_off  slow    hold   1.467          ``ring_in_data[52]``  3.438 / 3.403  1.921 / 1.921    0.546
+solver_off  fast    setup  5.774 (6.777)  ``ring_in_data[45]``  2.126 / 2.117  -0.468 / -0.467  2.719
+solver_off  fast    hold   0.543          ``ring_in_data[52]``  1.419 / 1.413  0.826 / 0.826    0.217
 ==========  ======  =====  =============  ====================  =============  ===============  ======
 
 Every path has a positive slack and every part fits its budget, but ``make two-tile`` fails on these views for two
-reasons. The limits missed are given in the following table.
+reasons, with 304 misses in 1,040 figures. The limits missed are given in the following table, for each mode.
 
 ===========================  ==========================================  =========================================
 Miss                         Slow corner                                 Fast corner
 ===========================  ==========================================  =========================================
-``tile_a`` part, model       later than flat by up to 203.4 ps (setup,   up to 70.0 ps (setup) and 52.3 ps (hold),
-against flat                 ``ring_in_data[41]``) and 154.8 ps (hold),  15 of 130 parts over 10 ps
-                             92 of 130 parts over 10 ps
-``tile_b`` part, model       within 3.5 ps                               within 1.8 ps
+``tile_a`` part, model       later than flat by up to 182.8 ps (setup)   up to 64.0 ps (setup) and 47.7 ps (hold),
+against flat                 and 137.7 ps (hold), both at                16 of 130 parts over 10 ps
+                             ``ring_in_data[29]``, 107 of 130 parts
+                             over 10 ps
+``tile_b`` part, model       within 4.0 ps                               within 2.1 ps
 against flat
-Capacitance at a ``tile_a``  17 outputs over the 0.300 pF limit, up to   3 outputs, up to 0.305 pF
-ring output                  0.387 pF (``ring_out_data[45]``)
-Slew at a ``tile_b`` ring    10 inputs over their limit, up to 2.414 ns  none
-input                        against 2.085 ns (``ring_in_data[45]``)
+Capacitance at a ``tile_a``  17 outputs over the 0.300 pF limit, up to   2 outputs, up to 0.303 pF
+ring output                  0.385 pF (``ring_out_data[45]``)
+Slew at a ``tile_b`` ring    10 inputs over their limit, up to 2.400 ns  none
+input                        against 2.089 ns (``ring_in_data[45]``)
 ===========================  ==========================================  =========================================
+
+Release 1.4.1's views gave the same picture in run so16 (274 misses, up to 203.4 ps).
 
 The cause of both misses is the ring inputs' pin capacitance. Bits 0 to 47 of ``ring_in_data`` reach their input
 buffers only after up to 1.49 mm of wire (``ring_in_data[45]``: pin at the west edge, buffer at x = 1490.9 um), so
 the models give these pins 0.13 to 0.38 pF, against 0.02 to 0.04 pF for bits 48 to 63. The tile's own constraints put
 20 fF on each output, so a ring output meets a load that the tile was never closed against, beyond the 0.3 pF of the
-models' tables. The release 1.4 placer took the input buffers towards their loads, and release 1.4's layout is frozen
-for release 1.4.1, so the fix (input buffers held at the west pins) needs a new layout. Until then a chip that joins two
+models' tables. The release 1.4 placer took the input buffers towards their loads, and releases 1.4.1 and 1.4.2 keep
+them there, so the fix (input buffers held at the west pins) needs a new layout. Until then a chip that joins two
 tiles must buffer ``ring_in_data[0]`` to ``[47]`` next to the receiving tile's pins, inside the chip's share of the ring
 budget. That case has not been timed.
 
@@ -569,8 +572,9 @@ Release 1.4 is release 1.3 with spare cells, test distributions that keep free l
 the tile can later be changed in metal alone (specification, section 20). Release 1.4.1 is the first such change.
 Function, register map, ports, outline, pins, supply taps and clocks are those of release 1.3 in both releases, and so
 are the constraints of the modes ``func``, ``solver_off`` and ``shift``. Release 1.3 is rebuilt from commit 65261b2. The
-hand-off views in ``views/`` are release 1.4.1's, and release 1.4's stay in ``views/1.4``. The figures below come from
-release 1.4's layout p15b and release 1.4.1's change on it, read in run so15.
+hand-off views in ``views/`` are release 1.4.2's (section 19.4), release 1.4.1's stay in ``views/1.4.1`` and release
+1.4's in ``views/1.4``. The figures below come from release 1.4's layout p15b and release 1.4.1's change on it, read in
+run so15.
 
 19.1 Spare cells
 ----------------
@@ -643,3 +647,21 @@ The metal-only change moves two buffer inputs. In each domain the root of the ga
 tap buffer for a ``scan_en`` leaf net of the same domain, and the tap keeps its input with an open output, like a spare.
 No cell is added, removed, moved or resized. A chip sees no change of port, pin or timing model in the functional modes,
 where ``scan_en`` is held at 0.
+
+19.4 Release 1.4.2 and the reset of one domain
+----------------------------------------------
+
+Release 1.4.2 is an ECO on release 1.4.1's routed tile that times the assertion of each domain reset into the other
+domains (specification, section 20.4). Ports, outline, pins, supply taps and the constraints of every mode are release
+1.4.1's, so the tile drops into the same floorplan. The abstract and timing models are rebuilt from the changed layout.
+Three synchronizer flops are clocked ahead of their leaves on purpose, so the tile's clock skew over all registers
+reads 1.79 ns, while the hub, ring and register port registers keep their skew (0.242 ns).
+
+At 115 MHz every path launched by a reset's assertion meets setup and hold, so ``rst_n`` or ``aresetn`` may be asserted
+alone at any time (specification, section 7.3). At 130 MHz the assertion of ``aresetn`` alone can reach the hub's head
+register and the ring node's capture registers too late for the next ``clk`` edge, and that of ``rst_n`` alone can
+reach ``hub_out_data``, the solver's sequencer and the trace buffers' test inputs too late. At that grade a chip that
+resets one domain alone should first stop the tile's traffic (``solver_run`` and ``ring_enable`` clear, ``solver_idle``
+set, no hub output word held). That this avoids every failing path is reasoned from the paths' ends and was neither
+timed nor simulated.
+

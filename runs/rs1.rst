@@ -2,13 +2,14 @@
 Run rs1: paths launched by a reset's assertion
 ===============================================
 
-Run rs1 is the first run of the reset assertion check (``make reset-assertion``, specification 20.4) on release 1.4.1,
-with the scripts of commit 2471068. The development build's layout steps ran at 8 threads on commit a9ebb37, whose
-layout inputs commit 2471068 keeps, and reproduced layout p15b and its metal-only change
-(final DEF sha256 08c84a4e... for release 1.4 and 05e21eea... for release 1.4.1, as in run so16). The parasitics are
-those of sign-off's extraction for each grade (``signoff run ... --only parasitics``), and the constraints the committed
-ones. Three ECO designs on the routed tile followed. None routed, for a cause found afterwards, and the second, run again
-with that cause removed, routed but still misses at both grades.
+Run rs1 is the reset assertion check (``make reset-assertion``, specification 20.4) on release 1.4.1 and then on the
+ECO designs that led to release 1.4.2. The development build's layout steps ran at 8 threads on commit a9ebb37 and
+reproduced layout p15b and its metal-only change (final DEF sha256 08c84a4e... for release 1.4 and 05e21eea... for
+release 1.4.1, as in run so16). The check ran with the scripts of commit 2471068, with the parasitics of sign-off's
+extraction (``signoff run ... --only parasitics``) and the committed constraints. Three designs that gave the crossing
+registers direct reset branches did not route, for a cause found afterwards, and the second, run again without it,
+routed and still missed at both grades. A fourth design, which clocks the synchronizers ahead of their leaves, became
+release 1.4.2 in seven runs (commit 327bc0d, final DEF sha256 4454ff7a...): it passes at 115 MHz and misses at 130 MHz.
 
 1 Cause
 =======
@@ -107,12 +108,59 @@ synchronizer's output cannot win more than the tree behind it: the synchronizer'
 alone take about 0.6 ns, against 0.10 ns of twin slack on the ``iso_en`` path at 130 MHz. Design B's layout was not
 signed off and its script was not committed.
 
+Design E spends the trees' delay ahead of the registers' clock edge instead: the synchronizers' flops take their clock
+from taps ahead of their leaves, and the solver's synchronizer moves beside ``u_clk_sw``, 130 um from ``step_take``.
+It took seven runs, each routed clean, whose changes and results are given in the following table.
+
+====  ====================================================  ========================================================
+Run   Change                                                Result
+====  ====================================================  ========================================================
+E1    the three synchronizers' second stages 1.0 ns early,  stopped: on ``u_clk_sw``'s clock net the solver's flops
+      the solver's synchronizer beside ``u_clk_sw``         have no ancestor net that leads further
+E2    the solver's flops straight on ``u_clk_sw``'s clock   check at 115 MHz -0.021 ns at the hub's head gate, on
+      net (1.7 ns early), its 32 clamp-feeding registers    chains of the smallest repeaters
+      on a branch
+E3    stronger repeaters, and a delay cell at each scan     check passes at 115 MHz; sign-off hold -0.82 ns at a
+      input straight behind an early flop                   scan input behind a buffer
+E4    delay cells at scan inputs found through buffers,     115 MHz slack passes; 130 MHz setup -0.157 ns from
+      one for each 0.8 ns of lead                           ``iso_en``, whose rerouted ``aclk`` trunk delays the
+                                                            tree
+E5    the solver tree fed inside the fence, and tap         130 MHz setup -0.077 ns (the trunk still rerouted);
+      buffers at the clock nets' drivers                    check at 115 MHz -0.218 ns, the solver's tap 1 mm from
+                                                            its flops
+E6    no tap on the ``aclk`` trunk, the core's lead 0.6     130 MHz slack passes; check at 115 MHz -0.098 ns on 20
+      ns, the solver's tap beside its flops                 repeaters of the branch to ``step_take``
+E7    the four branch pins within 300 um of the             check passes at 115 MHz and misses at six ends at 130
+      multiplexer on one buffer beside it                   MHz
+====  ====================================================  ========================================================
+
+Design E7 is release 1.4.2 (``flow/reset_tree.tcl``, specification 20.4). It adds 54 repeaters, 7 scan delay cells and 278 hold
+cells for removal, moves 5 cells and routes 91 nets again. Its figures, with the parasitics of its 115 MHz sign-off run, are given
+in the following table with release 1.4.1's.
+
+=======================================================  ==============  ==============  ==============  ==============
+End, through the register                                115 MHz, 1.4.1  115 MHz, 1.4.2  130 MHz, 1.4.1  130 MHz, 1.4.2
+=======================================================  ==============  ==============  ==============  ==============
+``u_hub.u_gate_head``, ``u_seq.step_take``               -2.868          +1.546 (2)      -3.871          +0.543 (2)
+``s_axi_rdata[11]``, lane 3's bank flags                 -0.652          +1.591 (3)      -1.655          +0.588 (3)
+``hub_out_data[37]`` (``[38]`` in 1.4.2)                 -0.339          +0.116          -1.341          -0.885
+``u_seq.next_address[7]``, ``u_hub.head_data[115]``      -0.149          +0.332          -1.152          -0.671
+trace buffer 3 ``A_BIST_DIN[0]``, ``u_mbist.cmd_data``   +0.030          +0.522          -0.973          -0.481
+``s_axi_rdata[20]``, ``u_mbist`` state                   +0.842          +1.362          -0.161          +0.359
+``u_hub.u_gate_head``, ``iso_en``                        +0.122          +0.076          -0.881          -0.927
+``u_ring.u5_value[0][23]``, ``tile_id``                  +0.159          +0.140          -0.844          -0.863
+=======================================================  ==============  ==============  ==============  ==============
+
+(2) and (3): in release 1.4.2 these ends pass, and the figure is the solver reset's worst end of that class,
+``u_ring.collect1[20]`` through ``u_tree.probe_row[2]`` and ``s_axi_rdata[20]`` through ``u_seq.busy``. Every hold
+slack is positive, at least 0.375 ns at the fast corner.
+
 4 Open
 ======
 
-The tile stays on layout p15b, and the check stays in ``make signoff`` as a listed miss (tb/pending). The repair needs a
-new layout or an RTL change: reset trees built with the clock tree, so that each register that feeds another domain
-sees its reset within its twin slack of its own clock, and more setup slack on the paths behind them, first the one from
-``iso_en`` through clamp bit 0 to the hub's head register, whose clock-launched twin meets its goal by 1 ps at 130 MHz.
-An ECO on release 1.4.1's database must set the routing layers again. Release 1.4's own layout, which has the same cells
-and reset trees, was not checked separately.
+At 130 MHz release 1.4.2 misses at six ends of the register port and core resets, so the tile is not signed off at
+that grade for these paths, and the check stays in ``make signoff`` as a listed miss (tb/pending). The register port
+reset's lead would need a tap on the ``aclk`` trunk, which delayed the ``aclk`` tree, and a larger core lead than 0.63 ns
+was not tried. The repair there needs a new layout that builds the reset trees with the clock tree, or more setup slack
+on the path from ``iso_en`` through clamp bit 0 to the hub's head register. Releases 1.4 and 1.4.1 were not repaired,
+and release 1.4's own layout, which has the same cells and reset trees as release 1.4.1, was not checked separately.
