@@ -85,4 +85,4 @@ p15b,2026-12-25,ec50bf7,ECO,4,0.101,,0.055,,0,847245,,release 1.4 final layout: 
 so15,2026-12-25,cd682d2,sign-off,4,0.101,,0.055,,0,847245,34197,make signoff on a clean clone (build steps on e1e49ac; DEFs equal the development build's; base record passes): release 1.4 SIGNOFF PASS at 115 MHz (32) and 130 MHz (31); release 1.4.1 SIGNOFF OPEN at both grades (31 passed; equiv undecided on 45 multiplier registers; the project's own proof against the patched RTL passes); always-on power solver off 4.224 and 3.737 mW; make release passes release 1.4 and fails release 1.4.1 on the open equiv; run so15
 so16,2026-12-25,dde2129,sign-off,4,0.101,,0.055,,0,847245,34197,make signoff on a clean clone (build steps on cc9dd9a; DEFs equal run so15's): release 1.4 and release 1.4.1 SIGNOFF PASS at 115 MHz and 130 MHz; release 1.4.1 against release 1.4's synthesized netlist with the patched RTL read through its own design description; capture proof of the change passes and release 1.4's netlist differs; scan capture 444 of 444 with three aimed patterns; make release passes all four (at 020bd41); make two-tile fails at the ring hop (ring input capacitance; listed); run so16
 rs1,2026-12-26,327bc0d,check,4,-0.927,,0.375,,,,,reset assertion check: release 1.4.1 fails at both grades (-2.868 ns at 115 MHz; -3.871 ns at 130 MHz); three branch-only ECO designs did not route on the Metal2-Metal3 layers kept in release 1.4.1's database and one rerun missed at both grades; release 1.4.2 (early synchronizers; solver synchronizer beside u_clk_sw; solver clamp branch) passes at 115 MHz (least +0.076 ns) and misses at 130 MHz at six ends (worst -0.927 ns); run rs1
-so17,2026-12-26,ac0d4b5,sign-off,4,0.154,,0.031,,0,850340,34197,sign-off of release 1.4.2 on the development build (layout at 327bc0d; DEF 4454ff7a...): SIGNOFF PASS at 115 MHz (31) and 130 MHz (31) with --record; setup +1.157 and +0.154 ns; hold +0.031 ns; clock skew 1.788 ns by the early synchronizers; power 17.48 and 19.76 mW; always-on power solver off 3.757 and 4.246 mW; own checks pass but the two-tile read (304 misses) and the reset assertion check at 130 MHz; run so17
+so17,2026-12-26,ac0d4b5,sign-off,4,0.154,,0.031,,0,850340,34197,sign-off of release 1.4.2 on the development build (layout at 327bc0d; DEF 4454ff7a...): SIGNOFF PASS at 115 MHz (31) and 130 MHz (31) with --record; setup +1.157 and +0.154 ns; hold +0.031 ns; clock skew 1.788 ns by the early synchronizers; power 17.48 and 19.76 mW; always-on power solver off 3.757 and 4.246 mW; own checks pass but the two-tile read (304 misses) and the reset assertion check at 130 MHz; make release passes both (at 9607ffb); run so17

@@ -73,7 +73,17 @@ tb/pending::
     misses: path 0, slack 0, model 246, budget 0, limit 58
     TWO TILE FAIL (304 misses in 1040 paths)
 
-4 Not run
+4 Release bars
+==============
+
+``make release`` on the same build at commit 9607ffb ran both configurations with ``--release``. Each ended with
+SIGNOFF PASS, 32 passed, with the record check comparing the figures of the runs above::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mullein_hil-reset_tree: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS mullein_hil_130-reset_tree: 32 passed; not applicable: levels, faults
+
+5 Not run
 =========
 
 ``make signoff`` on a clean clone was not run for release 1.4.2, so its chain from the checkout (release 1.4, the

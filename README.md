@@ -43,6 +43,9 @@ second stage 0.63 ns ahead of its leaf. Sign-off's clock skew counts every regis
 ns in release 1.4.1, and release 1.4.2's goal holds that figure. Function, RTL, ports, outline, pins and supply taps are
 release 1.4.1's.
 
+`make release` on the same build, at commit 9607ffb, passed the release bars of both configurations of release 1.4.2
+(SIGNOFF PASS, 32 checks each, the record of run so17 compared).
+
 Releases 1.4 and 1.4.1 passed sign-off at both grades at commit a9ebb37 (run so16), but the reset assertion check fails
 on release 1.4.1's layout at both grades (worst -2.868 ns at 115 MHz and -3.871 ns at 130 MHz), so neither is signed
 off. Release 1.4's layout has the same cells and reset trees and was not checked separately. Both are rebuilt as steps
