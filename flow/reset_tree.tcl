@@ -18,17 +18,9 @@ set sync_lead {u_rst_core 0.6}
 
 # ------------------------------------------------------------------ queries
 
-proc output_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
+# The output pin of a cell, or the driving pin of a net.
+proc output_of {object} {
+  foreach iterm [$object getITerms] {
     if {[$iterm isOutputSignal]} {
       return $iterm
     }
@@ -112,7 +104,7 @@ proc clock_chain {iterm} {
   set net [$iterm getNet]
   set inverted 0
   while {$net ne "NULL"} {
-    set driver [driver_of $net]
+    set driver [output_of $net]
     if {$driver eq "NULL"} {
       break
     }
@@ -133,25 +125,42 @@ proc clock_chain {iterm} {
   return $chain
 }
 
-# A tap buffer beside the driver of a clock net feeds the given clock pins,
-# so that the tree's net takes one buffer input and no new wire.
-proc tap_clock {net pins name location} {
+# A placed buffer whose output drives a net of its own, and whose input,
+# when one is given, is joined to that net.
+proc new_buffer {master name net_name location type {input NULL}} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_buf_4]
-  set tap [odb::dbInst_create $block $master $name]
-  set tap_net [odb::dbNet_create $block ${name}_net]
-  $tap_net setSigType CLOCK
-  $tap setLocation {*}$location
-  $tap setPlacementStatus PLACED
-  lift_hold $net
-  [$tap findITerm A] connect $net
-  [$tap findITerm X] connect $tap_net
-  foreach iterm $pins {
-    lift_hold [$iterm getNet]
-    dict set ::touched [[$iterm getNet] getName] 1
-    $iterm disconnect
-    $iterm connect $tap_net
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType $type
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  if {$input ne "NULL"} {
+    lift_hold $input
+    [$inst findITerm A] connect $input
   }
+  [$inst findITerm X] connect $net
+  return $inst
+}
+
+# Pins leave their nets, which are routed again, for the given net.
+proc move_loads {pins net} {
+  foreach iterm $pins {
+    set old [$iterm getNet]
+    lift_hold $old
+    if {$old ne "NULL"} {
+      dict set ::touched [$old getName] 1
+    }
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# A tap buffer on a clock net, at the given place, feeds the given clock
+# pins, so that the tree's net takes one buffer input and no new wire.
+proc tap_clock {net pins name location} {
+  set tap [new_buffer sg13g2_buf_4 $name ${name}_net $location CLOCK $net]
+  set tap_net [[$tap findITerm X] getNet]
+  move_loads $pins $tap_net
   dict set ::touched [$net getName] 1
   return $tap_net
 }
@@ -190,7 +199,6 @@ proc cluster {items limit} {
 # One buffer at the centre of each group, level by level, until one drives
 # the branch. Items are {x y iterm}.
 proc build_levels {items prefix} {
-  set block [ord::get_db_block]
   set level 0
   while {1} {
     set groups [cluster $items $::branch_fanout]
@@ -206,18 +214,9 @@ proc build_levels {items prefix} {
       }
       set x [expr {$x / [llength $group]}]
       set y [expr {$y / [llength $group]}]
-      set inst [odb::dbInst_create $block $master ${prefix}_${level}_$index]
-      set net [odb::dbNet_create $block ${prefix}_net_${level}_$index]
-      $net setSigType SIGNAL
-      $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-      $inst setPlacementStatus PLACED
-      [$inst findITerm X] connect $net
-      foreach item $group {
-        set iterm [lindex $item 2]
-        lift_hold [$iterm getNet]
-        $iterm disconnect
-        $iterm connect $net
-      }
+      set inst [new_buffer [$master getName] ${prefix}_${level}_$index ${prefix}_net_${level}_$index \
+        [list [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]] SIGNAL]
+      move_loads [lmap item $group {lindex $item 2}] [[$inst findITerm X] getNet]
       lappend next [list $x $y [$inst findITerm A]]
       incr index
     }
@@ -273,7 +272,7 @@ set bypass [$block findInst u_rst_solver.u_bypass]
 set moved [list $first $second $bypass]
 set net [[$bypass findITerm A0] getNet]
 while {$net ne "NULL"} {
-  set driver [driver_of $net]
+  set driver [output_of $net]
   if {$driver eq "NULL" || [$driver getInst] eq $second || ![regexp {^sg13g2_buf} [[[$driver getInst] getMaster] getName]]} {
     break
   }
@@ -293,14 +292,14 @@ foreach inst $moved {
 }
 set gate_clock [[$gate findITerm CLK] getNet]
 set solver_lead [expr {[get_property [pin_of [$second findITerm CLK]] arrival_max_rise]
-                        - [get_property [pin_of [driver_of $gate_clock]] arrival_max_rise]}]
+                        - [get_property [pin_of [output_of $gate_clock]] arrival_max_rise]}]
 foreach flop [list $first $second] {
   lappend clocked_early $flop $solver_lead
 }
 tap_clock $gate_clock [list [$first findITerm CLK] [$second findITerm CLK]] reset_sync_tap_solver \
   [list [expr {$gate_x - round(10 * $dbu)}] $gate_y]
 utl::info FLW 1042 [format "u_rst_solver: %d cells moved beside %s, clocked from %s (%.3f ns, its leaf %.3f ns)" \
-  [llength $moved] [$gate getName] [$gate_clock getName] [get_property [pin_of [driver_of $gate_clock]] arrival_max_rise] \
+  [llength $moved] [$gate getName] [$gate_clock getName] [get_property [pin_of [output_of $gate_clock]] arrival_max_rise] \
   [get_property [pin_of [$second findITerm CLK]] arrival_max_rise]]
 
 # The solver reset's tree entered the fence from the north band, so the
@@ -325,22 +324,9 @@ while {[llength $pending] > 0} {
   }
 }
 if {[llength $entries] > 0} {
-  set master [[ord::get_db] findMaster sg13g2_buf_16]
-  set feed [odb::dbInst_create $block $master reset_solver_feed]
-  set feed_net [odb::dbNet_create $block reset_solver_feed_net]
-  $feed_net setSigType SIGNAL
-  $feed setLocation [expr {$x + round(5 * $dbu)}] $gate_y
-  $feed setPlacementStatus PLACED
-  set bypass_net [[$bypass findITerm X] getNet]
-  lift_hold $bypass_net
-  [$feed findITerm A] connect $bypass_net
-  [$feed findITerm X] connect $feed_net
-  foreach iterm $entries {
-    lift_hold [$iterm getNet]
-    dict set ::touched [[$iterm getNet] getName] 1
-    $iterm disconnect
-    $iterm connect $feed_net
-  }
+  set feed [new_buffer sg13g2_buf_16 reset_solver_feed reset_solver_feed_net \
+    [list [expr {$x + round(5 * $dbu)}] $gate_y] SIGNAL [[$bypass findITerm X] getNet]]
+  move_loads $entries [[$feed findITerm X] getNet]
 }
 utl::info FLW 1051 "u_rst_solver: [llength $entries] buffers inside the fence fed from the moved multiplexer"
 
@@ -369,10 +355,10 @@ foreach {sync lead} $sync_lead {
     utl::error FLW 1043 "$sync: no clock net leads its leaf by $lead ns"
   }
   set old [$clock getNet]
-  lappend clocked_early $flop [expr {$leaf_arrival - [get_property [pin_of [driver_of $chosen]] arrival_max_rise]}]
-  tap_clock $chosen [list $clock] reset_sync_tap_$sync [[[driver_of $chosen] getInst] getLocation]
+  lappend clocked_early $flop [expr {$leaf_arrival - [get_property [pin_of [output_of $chosen]] arrival_max_rise]}]
+  tap_clock $chosen [list $clock] reset_sync_tap_$sync [[[output_of $chosen] getInst] getLocation]
   utl::info FLW 1044 [format "%s: second stage from %s (%.3f ns) to %s (%.3f ns)" $sync \
-    [$old getName] $leaf_arrival [$chosen getName] [get_property [pin_of [driver_of $chosen]] arrival_max_rise]]
+    [$old getName] $leaf_arrival [$chosen getName] [get_property [pin_of [output_of $chosen]] arrival_max_rise]]
 }
 
 # ------------------------------------------------------------------ solver branch
@@ -407,20 +393,9 @@ foreach item [lsort -integer -index 3 [lmap item $items {
 utl::info FLW 1045 "u_rst_solver: [llength $items] set and clear pins of registers that feed a clamp, [llength $near] of them near"
 lift_hold $root_net
 if {[llength $near] > 0} {
-  set master [[ord::get_db] findMaster sg13g2_buf_8]
-  set inst [odb::dbInst_create $block $master reset_branch_solver_near]
-  set net [odb::dbNet_create $block reset_branch_solver_near_net]
-  $net setSigType SIGNAL
-  $inst setLocation [expr {$bypass_x - round(8 * $dbu)}] $bypass_y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $root_net
-  [$inst findITerm X] connect $net
-  foreach item $near {
-    set iterm [lindex $item 2]
-    lift_hold [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $net
-  }
+  set inst [new_buffer sg13g2_buf_8 reset_branch_solver_near reset_branch_solver_near_net \
+    [list [expr {$bypass_x - round(8 * $dbu)}] $bypass_y] SIGNAL $root_net]
+  move_loads [lmap item $near {lindex $item 2}] [[$inst findITerm X] getNet]
 }
 if {[llength $far] > 0} {
   set head [build_levels $far reset_branch_solver]
