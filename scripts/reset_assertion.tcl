@@ -118,21 +118,12 @@ proc clock_sinks {port} {
   set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
   while {[llength $pending] > 0} {
     set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_buffer_cell $inst] || [is_inverter_cell $inst]
-          || ([is_clock_gate_cell $inst] && [[$iterm getMTerm] getName] eq "CLK")} {
-        foreach output [signal_pins $inst output] {
-          if {[$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
-          }
-        }
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-        dict set found [plain_name $inst] 1
-      }
+    lassign [clock_loads $net] flops gates
+    foreach flop $flops {
+      dict set found [plain_name $flop] 1
+    }
+    foreach gate $gates {
+      lappend pending [[$gate findITerm GCLK] getNet]
     }
   }
   return $found
