@@ -5,7 +5,9 @@ Run so17: release 1.4.2 signed off at 115 MHz
 Run so17 is the sign-off of release 1.4.2, the reset change of specification section 20.4 on release 1.4.1's routed
 tile, on the development build at 8 threads. The layout steps ran on commit 327bc0d (``make reset-tree``, final DEF
 sha256 4454ff7a...), the views on the same build, and both sign-off runs on commit ac0d4b5 with ``--record``, which
-wrote their figures to runs/signoff.csv. The project's own checks of release 1.4.2 ran on the same build. It is not a
+wrote their figures to runs/signoff.csv. The project's own checks of release 1.4.2 ran on the same build. The stage
+rerun at commit 61955f2, whose script change only shares code, gave the same final DEF and netlist, and a GDS equal
+but for its date stamps. It is not a
 ``make signoff`` on a clean clone.
 
 1 Verdicts

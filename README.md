@@ -23,7 +23,8 @@ are drawn in runs/so15_spares.png.
 
 Run so17 is the sign-off of release 1.4.2 on the development build at 8 threads: the layout steps of commit 327bc0d
 (final DEF sha256 4454ff7a...), the sign-off runs of commit ac0d4b5 with `--record`, and the project's own checks of
-release 1.4.2. It is not a `make signoff` on a clean clone, which was not run for release 1.4.2.
+release 1.4.2. The stage rerun at commit 61955f2, whose script change only shares code, gave the same final DEF and
+netlist, and a GDS equal but for its date stamps. It is not a `make signoff` on a clean clone, which was not run for release 1.4.2.
 
 Release 1.4.2 is **signed off at 115 MHz**: SIGNOFF PASS for `mullein_hil-reset_tree` (31 checks, DRC 0, LVS 11 of 11,
 IR 0.171%), and the project's reset assertion check passes there in both functional modes at both corners (run rs1,
