@@ -375,6 +375,7 @@ module mullein_hil_tb;
       "reset_core":   runs.test_reset_core();
       "reset_axi":    runs.test_reset_axi();
       "reset_both":   runs.test_reset_both();
+      "reset_edge":   runs.test_reset_edge();
       "trace":        runs.test_trace();
       "network":      runs.test_network();
       default:        report_error($sformatf("unknown test %s", test_name));

@@ -2041,6 +2041,102 @@ class bench_runs;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Run: reset_edge
+  // ----------------------------------------------------------------------------
+
+  // Edge k is the first clk edge that samples rst_n low, and the core reset
+  // reaches the domain after edge k + 1. hub_in_ready and hub_out_valid
+  // clear with it, while hub_out_data takes it at edge k + 2 and so holds its
+  // word one cycle longer. A sample read at edge e shows the ports after e - 1.
+  task test_reset_edge();
+    logic         ready_before;
+    logic         valid_before;
+    logic [143:0] data_before;
+    longint       start;
+    int           settled;
+
+    watchdog_cycles = run_budget(1, 4, 4000);
+    power_up();
+    load_random_config(1'b0);
+    set_control(1'b1, 1'b0);
+    hub_out_mode = 2;
+    hub_out_forced = 1'b0;
+    offer_steps(1, 0, 0);
+
+    // One probe word held with the input buffer empty
+    start = clk_cycle;
+    settled = 0;
+    while (settled < 4 && clk_cycle - start < steps_of(2)) begin
+      @(posedge clk);
+      if (sampled.hub_in_ready && !sampled.hub_in_valid && sampled.hub_out_valid
+          && !sampled.hub_out_ready && hub_words_left == 0)
+        settled++;
+      else
+        settled = 0;
+    end
+
+    // The pin follows at the falling edge, between edges k - 1 and k
+    rst_n <= 1'b0;
+
+    // Edge k
+    @(posedge clk);
+    ready_before = sampled.hub_in_ready;
+    valid_before = sampled.hub_out_valid;
+    data_before = sampled.hub_out_data;
+    if (settled < 4 || sampled.rst_n !== 1'b0 || ready_before !== 1'b1 || valid_before !== 1'b1
+        || sampled.hub_out_ready !== 1'b0 || sampled.hub_in_valid !== 1'b0)
+      report_error($sformatf("no held probe word with hub_in_ready high before rst_n fell (ready %b valid %b hub_out_ready %b hub_in_valid %b, %0d settled cycles)",
+                             ready_before, valid_before, sampled.hub_out_ready, sampled.hub_in_valid, settled));
+    if (rst_samples[1:0] !== 2'b10)
+      report_error($sformatf("rst_n at edges k - 1 and k was %b, expected 10", rst_samples[1:0]));
+    if (data_before === '0 || $isunknown(data_before))
+      report_error($sformatf("held probe word 0x%036h cannot show its clear", data_before));
+    note($sformatf("rst_n first sampled low with hub_in_ready %b and probe word 0x%036h held",
+                   ready_before, data_before));
+
+    // Everything kept after edge k
+    @(posedge clk);
+    if (sampled.hub_out_ready !== 1'b0 || sampled.hub_in_valid !== 1'b0)
+      report_error("hub handshake inputs moved after edge k");
+    if (sampled.hub_in_ready !== ready_before || sampled.hub_out_valid !== valid_before
+        || sampled.hub_out_data !== data_before)
+      report_error($sformatf("after edge k hub_in_ready %b hub_out_valid %b hub_out_data 0x%036h, expected %b %b 0x%036h as before the reset",
+                             sampled.hub_in_ready, sampled.hub_out_valid, sampled.hub_out_data,
+                             ready_before, valid_before, data_before));
+
+    // Flags clear after edge k + 1, the word still held
+    @(posedge clk);
+    if (sampled.hub_out_ready !== 1'b0 || sampled.hub_in_valid !== 1'b0)
+      report_error("hub handshake inputs moved after edge k + 1");
+    if (sampled.hub_in_ready !== 1'b0 || sampled.hub_out_valid !== 1'b0)
+      report_error($sformatf("after edge k + 1 hub_in_ready %b hub_out_valid %b, expected 0 0",
+                             sampled.hub_in_ready, sampled.hub_out_valid));
+    if (sampled.hub_out_data !== data_before)
+      report_error($sformatf("after edge k + 1 hub_out_data 0x%036h, expected the held word 0x%036h",
+                             sampled.hub_out_data, data_before));
+
+    // Word cleared from edge k + 2 to the end of the pulse
+    for (int edge_index = 2; edge_index < 8; edge_index++) begin
+      @(posedge clk);
+      if (sampled.hub_in_ready !== 1'b0 || sampled.hub_out_valid !== 1'b0 || sampled.hub_out_data !== '0)
+        report_error($sformatf("after edge k + %0d hub_in_ready %b hub_out_valid %b hub_out_data 0x%036h, expected 0",
+                               edge_index, sampled.hub_in_ready, sampled.hub_out_valid, sampled.hub_out_data));
+    end
+    rst_n <= 1'b1;
+
+    // Ready again once both domains leave reset, the held word lost
+    start = clk_cycle;
+    while (sampled.hub_in_ready !== 1'b1 && clk_cycle - start < 16) begin
+      @(posedge clk);
+      if (sampled.hub_out_valid !== 1'b0)
+        report_error("hub_out_valid high after the core reset with no step taken");
+    end
+    if (sampled.hub_in_ready !== 1'b1)
+      report_error("hub_in_ready still low 16 clk cycles after rst_n rose");
+    hub_out_mode = 0;
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Run: trace
   // ----------------------------------------------------------------------------
 
