@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# reset_tree.tcl : early reset synchronizers and the solver's output branch
+# reset_tree.tcl : reset branches to the registers that leave a domain
 # ------------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -13,8 +13,31 @@ set dbu [$block getDbUnitsPerMicron]
 set hold_margin 0.08
 set ::branch_fanout 8
 
-# How far ahead of its own leaf the core reset's second stage is clocked
-set sync_lead {u_rst_core 0.6}
+# Release 1.4.2's RTL takes the core reset at the next clk edge in the
+# hub's output word and the memory test's command registers, and drops the
+# reset of the hub's head word.
+set synchronous_reset {
+  {u_hub.hub_out_data\[*}
+  u_mbist.bank_cmd_write$* {u_mbist.bank_cmd_addr\[*} u_mbist.bank_cmd_data$*
+  u_mbist.cmd_write$* {u_mbist.cmd_addr\[*} u_mbist.cmd_data$* u_mbist.cmd_port$*
+}
+set without_reset {{u_hub.head_data\[*}}
+
+# Core registers that drive a port and keep their reset, each on a buffer
+# of its own beside the core reset's multiplexer
+set core_direct {u_hub.hub_in_ready$* u_hub.hub_out_valid$*}
+
+# Registers whose reset assertion reaches another domain's inputs later
+# than their clock edge, with the crossing paths that are sped up: through
+# the clamps for the register port's iso_en and the solver's clamp-feeding
+# registers, into the ring node for tile_id and into the solver for the
+# memory test's busy.
+set crossing_paths {
+  u_regs.iso_en$* {-through pins u_iso.*/X}
+  u_regs.tile_id* {-to cells u_ring.*}
+  u_mbist.busy$*  {-to cells u_solver.*}
+}
+set solver_paths {-through pins u_iso.*/X}
 
 # ------------------------------------------------------------------ queries
 
@@ -251,16 +274,14 @@ remove_fillers
 global_route -start_incremental
 set ::touched [dict create]
 set ::held_nets {}
-set clocked_early {}
 
 # ------------------------------------------------------------------ solver synchronizer
 # The solver reset's registers that feed a clamp lie south of the trace
 # rows, 1 mm from the synchronizer in the north band. The synchronizer's
-# flops and multiplexer, with the buffers between them, move to the south
-# always-on band beside u_clk_sw, and take their clock through a tap on
-# u_clk_sw's own clock net, about 1.7 ns ahead of the solver's registers,
-# so that the reset's tree is spent ahead of their clock edge. Removal at
-# the set and clear pins keeps the reset from arriving before that edge.
+# flops and multiplexer move to the south always-on band beside u_clk_sw.
+# There they take their clock from the free clk net nearby whose arrival
+# is closest to that of their old leaf, so the synchronizer is clocked with
+# the registers it resets and the clock skew stays that of release 1.4.1.
 
 set gate [$block findInst u_clk_sw.u_icg]
 if {$gate eq "NULL"} {
@@ -279,6 +300,27 @@ while {$net ne "NULL"} {
   lappend moved [$driver getInst]
   set net [[[$driver getInst] findITerm A] getNet]
 }
+# Beside each other the flops and the multiplexer need none of the
+# buffers that joined them across the north band.
+set kept [lrange $moved 0 2]
+set feed_net [[$bypass findITerm A0] getNet]
+foreach inst [lrange $moved 3 end] {
+  set output [[output_of $inst] getNet]
+  if {[llength [loads_of $output]] > 1} {
+    set kept [concat $kept [lrange $moved [lsearch $moved $inst] end]]
+    break
+  }
+  set feed_net [[$inst findITerm A] getNet]
+  lift_hold $output
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+set moved $kept
+lift_hold $feed_net
+[$bypass findITerm A0] connect $feed_net
+dict set ::touched [$feed_net getName] 1
+
 lassign [$gate getLocation] gate_x gate_y
 set x [expr {$gate_x + round(15 * $dbu)}]
 foreach inst $moved {
@@ -290,17 +332,58 @@ foreach inst $moved {
     }
   }
 }
-set gate_clock [[$gate findITerm CLK] getNet]
-set solver_lead [expr {[get_property [pin_of [$second findITerm CLK]] arrival_max_rise]
-                        - [get_property [pin_of [output_of $gate_clock]] arrival_max_rise]}]
-foreach flop [list $first $second] {
-  lappend clocked_early $flop $solver_lead
+
+# A free clk net carries clk alone and its chain to the port passes no
+# clock gate. The tap buffer adds about 0.13 ns, which the target allows
+# for.
+set leaf_arrival [get_property [pin_of [$second findITerm CLK]] arrival_max_rise]
+set target [expr {$leaf_arrival - 0.13}]
+set chosen ""
+set best 1e9
+foreach clock_net [$block getNets] {
+  if {[$clock_net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [output_of $clock_net]
+  if {$driver eq "NULL" || ![regexp {^sg13g2_buf} [[[$driver getInst] getMaster] getName]]
+      || [llength [loads_of $clock_net]] >= 7} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] net_x net_y
+  if {abs($net_x - $gate_x) + abs($net_y - $gate_y) > 150 * $dbu} {
+    continue
+  }
+  set clocks [lmap clock [get_property [pin_of $driver] clocks] {get_name $clock}]
+  if {$clocks ne {clk}} {
+    continue
+  }
+  set chain [clock_chain [lindex [loads_of $clock_net] 0]]
+  set gated 0
+  foreach link $chain {
+    set link_driver [output_of [lindex $link 0]]
+    if {[regexp {lgcp} [[[$link_driver getInst] getMaster] getName]] || [lindex $link 2]} {
+      set gated 1
+    }
+  }
+  if {$gated} {
+    continue
+  }
+  set distance [expr {abs([get_property [pin_of $driver] arrival_max_rise] - $target)}]
+  if {$distance < $best} {
+    set best $distance
+    set chosen $clock_net
+  }
 }
-tap_clock $gate_clock [list [$first findITerm CLK] [$second findITerm CLK]] reset_sync_tap_solver \
+if {$chosen eq ""} {
+  utl::error FLW 1043 "u_rst_solver: no free clk net within 150 um of [$gate getName]"
+}
+set old_clock [[$second findITerm CLK] getNet]
+tap_clock $chosen [list [$first findITerm CLK] [$second findITerm CLK]] reset_sync_tap_solver \
   [list [expr {$gate_x - round(10 * $dbu)}] $gate_y]
+dict set ::touched [$old_clock getName] 1
 utl::info FLW 1042 [format "u_rst_solver: %d cells moved beside %s, clocked from %s (%.3f ns, its leaf %.3f ns)" \
-  [llength $moved] [$gate getName] [$gate_clock getName] [get_property [pin_of [output_of $gate_clock]] arrival_max_rise] \
-  [get_property [pin_of [$second findITerm CLK]] arrival_max_rise]]
+  [llength $moved] [$gate getName] [$chosen getName] [get_property [pin_of [output_of $chosen]] arrival_max_rise] \
+  $leaf_arrival]
 
 # The solver reset's tree entered the fence from the north band, so the
 # tree's buffers inside the fence whose input comes from outside it are
@@ -329,37 +412,6 @@ if {[llength $entries] > 0} {
   move_loads $entries [[$feed findITerm X] getNet]
 }
 utl::info FLW 1051 "u_rst_solver: [llength $entries] buffers inside the fence fed from the moved multiplexer"
-
-# ------------------------------------------------------------------ early core synchronizer
-# The core reset's designed tree reaches the hub's output registers 2.2 ns
-# after its synchronizer's clock edge. Its second stage takes its clock
-# through a tap on the clock tree's net that leads its leaf by the given
-# time. The register port reset keeps its synchronizer, since a tap on the
-# aclk trunk, rerouted, delayed the whole aclk tree by 0.17 ns and took the
-# path from iso_en to the hub under zero at 130 MHz.
-
-foreach {sync lead} $sync_lead {
-  set flop [flop_named $sync.stage_second]
-  set clock [$flop findITerm CLK]
-  set chain [clock_chain $clock]
-  set leaf_arrival [lindex $chain 0 1]
-  set chosen ""
-  foreach link [lrange $chain 1 end] {
-    lassign $link net arrival inverted
-    if {!$inverted && $arrival <= $leaf_arrival - $lead && [llength [loads_of $net]] < 7} {
-      set chosen $net
-      break
-    }
-  }
-  if {$chosen eq ""} {
-    utl::error FLW 1043 "$sync: no clock net leads its leaf by $lead ns"
-  }
-  set old [$clock getNet]
-  lappend clocked_early $flop [expr {$leaf_arrival - [get_property [pin_of [output_of $chosen]] arrival_max_rise]}]
-  tap_clock $chosen [list $clock] reset_sync_tap_$sync [[[output_of $chosen] getInst] getLocation]
-  utl::info FLW 1044 [format "%s: second stage from %s (%.3f ns) to %s (%.3f ns)" $sync \
-    [$old getName] $leaf_arrival [$chosen getName] [get_property [pin_of [output_of $chosen]] arrival_max_rise]]
-}
 
 # ------------------------------------------------------------------ solver branch
 # The solver registers that feed a clamp get a branch of their own from
@@ -402,6 +454,165 @@ if {[llength $far] > 0} {
   $head connect $root_net
 }
 
+# ------------------------------------------------------------------ synchronous core reset
+# Each register with a synchronous reset keeps its clear pin's tree net on
+# an AND gate before D, and its clear pin, like those of the registers
+# without a reset, goes to a tie cell shared by up to eight neighbours.
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set and_master [[ord::get_db] findMaster sg13g2_and2_1]
+set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
+set tied {}
+set gated 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  set synchronous [matches_any $name $synchronous_reset]
+  if {!$synchronous && ![matches_any $name $without_reset]} {
+    continue
+  }
+  set clear [$inst findITerm RESET_B]
+  if {$clear eq "NULL" || [$clear getNet] eq "NULL"} {
+    utl::error FLW 1053 "$name has no reset net"
+  }
+  set reset_net [$clear getNet]
+  lift_hold $reset_net
+  dict set ::touched [$reset_net getName] 1
+  if {$synchronous} {
+    set data [$inst findITerm D]
+    set data_net [$data getNet]
+    lift_hold $data_net
+    dict set ::touched [$data_net getName] 1
+    lassign [$inst getLocation] flop_x flop_y
+    set gate [new_buffer [$and_master getName] reset_sync_and_$gated reset_sync_data_$gated \
+      [list [expr {$flop_x - [$and_master getWidth]}] $flop_y] SIGNAL]
+    [$gate findITerm A] connect $data_net
+    [$gate findITerm B] connect $reset_net
+    $data disconnect
+    $data connect [[$gate findITerm X] getNet]
+    incr gated
+  }
+  $clear disconnect
+  lappend tied [concat [location_of $clear] [list $clear]]
+}
+set index 0
+foreach group [cluster $tied $::branch_fanout] {
+  set x 0
+  set y 0
+  foreach item $group {
+    set x [expr {$x + [lindex $item 0]}]
+    set y [expr {$y + [lindex $item 1]}]
+  }
+  set tie [odb::dbInst_create $block $tie_master reset_tie_$index]
+  set tie_net [odb::dbNet_create $block reset_tie_net_$index]
+  $tie setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+  $tie setPlacementStatus PLACED
+  [$tie findITerm L_HI] connect $tie_net
+  foreach item $group {
+    [lindex $item 2] connect $tie_net
+  }
+  incr index
+}
+utl::info FLW 1052 "core reset: $gated registers reset at the clock edge, [llength $tied] clear pins on $index tie cells"
+
+# ------------------------------------------------------------------ direct core branches
+# The designed tree reaches the hub's port registers up to 2.2 ns after
+# the synchronizer's clock edge, against the port budget.
+
+set core_bypass [$block findInst u_rst_core.u_bypass]
+set core_root [[$core_bypass findITerm X] getNet]
+lassign [$core_bypass getLocation] core_x core_y
+lift_hold $core_root
+set index 0
+foreach iterm [reset_sinks $core_root] {
+  if {![matches_any [string map {\\ {}} [[$iterm getInst] getName]] $core_direct]} {
+    continue
+  }
+  set inst [new_buffer sg13g2_buf_8 reset_core_direct_$index reset_core_direct_net_$index \
+    [list [expr {$core_x + round((8 + 6 * $index) * $dbu)}] $core_y] SIGNAL $core_root]
+  move_loads [list $iterm] [[$inst findITerm X] getNet]
+  incr index
+}
+utl::info FLW 1054 "u_rst_core: $index port registers on buffers of their own"
+
+# ------------------------------------------------------------------ crossing paths
+# The timer here has no set and clear arcs, so the worst clock-launched
+# path of each crossing, which the reset's assertion follows about 1.3 to
+# 2 ns later, is sped up instead: a stage over 0.35 ns that is not a
+# register or a clamp gets the next drive of its cell, for up to three
+# passes.
+
+proc stronger {master} {
+  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family drive]} {
+    return ""
+  }
+  foreach size {2 4 8 16} {
+    if {$size > $drive && [[ord::get_db] findMaster ${family}_$size] ne "NULL"} {
+      return ${family}_$size
+    }
+  }
+  return ""
+}
+
+set crossings {}
+foreach item $items {
+  lappend crossings [[lindex $item 2] getInst] $solver_paths
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm Q] eq "NULL"} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  foreach {pattern paths} $crossing_paths {
+    if {[string match $pattern $name]} {
+      lappend crossings $inst $paths
+      break
+    }
+  }
+}
+set resized 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set changed_here 0
+  foreach {inst paths} $crossings {
+    lassign $paths option kind pattern
+    set path [lindex [find_timing_paths -from [pin_of [$inst findITerm CLK]] $option [get_$kind $pattern] \
+      -path_delay max] 0]
+    if {$path eq ""} {
+      continue
+    }
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && ![$pin is_top_level_port] && [get_property $pin direction] eq "output"
+          && $arrival - $previous > 0.35} {
+        set cell [$block findInst [get_full_name [$pin instance]]]
+        if {$cell ne "NULL" && [[$cell getMaster] findMTerm Q] eq "NULL"
+            && ![string match u_iso.* [$cell getName]]} {
+          set master [stronger [[$cell getMaster] getName]]
+          if {$master ne ""} {
+            $cell swapMaster [[ord::get_db] findMaster $master]
+            incr changed_here
+          }
+        }
+      }
+      set previous $arrival
+    }
+  }
+  incr resized $changed_here
+  if {$changed_here == 0} {
+    break
+  }
+}
+utl::info FLW 1055 "[expr {[llength $crossings] / 2}] crossing registers, $resized stages on their paths sized up"
+
 # ------------------------------------------------------------------ cells without loads
 
 set dead_nets {}
@@ -443,38 +654,6 @@ set_dont_use $weak_buffers
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 30 -verbose
 unset_dont_use $weak_buffers
 
-# The early flops launch their scan outputs ahead of the next flop of the
-# chain, so each scan input behind them, through buffers, gets a delay cell
-# for each 0.8 ns of their lead.
-proc scan_loads {net} {
-  set found {}
-  set pending [list $net]
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending current]
-    foreach iterm [loads_of $current] {
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        lappend found $iterm
-      } elseif {[regexp {^sg13g2_buf} [[$inst getMaster] getName]]} {
-        lappend pending [[output_of $inst] getNet]
-      }
-    }
-  }
-  return $found
-}
-
-set delayed 0
-foreach {flop lead} $clocked_early {
-  foreach iterm [scan_loads [[$flop findITerm Q] getNet]] {
-    set inst_name [[$iterm getInst] getName]
-    for {set cell 0} {$cell < int(ceil($lead / 0.8))} {incr cell} {
-      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins "$inst_name/SCD"] \
-        -buffer_name reset_scan_delay -net_name reset_scan_delay
-      incr delayed
-    }
-  }
-}
-utl::info FLW 1050 "$delayed delay cells at scan inputs behind the early flops"
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.3 -verbose
 
 foreach name [lsort -unique $::held_nets] {
@@ -499,6 +678,11 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 1047 "[llength $changed] cells added, moved or resized"
+
+# A repeater of the solver's branch that lies just inside the fence joins
+# the solver's group, and so do the repeaters after it, so the fence is
+# sorted once here and again by the legalizer, which then moves them in.
+fence_new_cells
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -99,17 +99,19 @@ ci: bench place early equiv equiv-fails placed-checks unreached unreached-bad
 # ------------------------------------------------------------------ sign-off
 # Everything from the checkout to the ECO'd GDS of release 1.4, the base
 # record's compare, the metal-only change of release 1.4.1 on it and the
-# reset change of release 1.4.2 on that, with the views of 1.4 and 1.4.2;
-# then the whole sign-off run of release 1.4.2 at each grade, the project's
-# own checks on release 1.4's and release 1.4.2's netlist and layout, the
-# scan capture runs of both, the proofs of release 1.4.2's netlist in the
-# functional and the capture mode, the unreached macro runs, the timing and
-# power records of both signing runs, the pins and feed points against
-# release 1.3's, the base record of release 1.4's layout, read back and
-# once with a moved cell, and last the two-tile read of the models, which
-# misses at the ring hop, and the reset assertion paths at both grades,
-# which miss at 130 MHz (both in tb/pending). Releases 1.4 and 1.4.1 were
-# signed off at commit a9ebb37 (run so16).
+# reset change of release 1.4.2 on that, release 1.4.2's RTL copy and its
+# synthesized netlist, with the views of 1.4 and 1.4.2; then the whole
+# sign-off run of release 1.4.2 at each grade, the project's own checks on
+# release 1.4's and release 1.4.2's netlist and layout, the scan capture
+# runs of both, the core reset patch and its reset edge test with their bad
+# inputs, the proofs of release 1.4.2's netlist in the functional and the
+# capture mode, the unreached macro runs, the timing and power records of
+# both signing runs, the pins and feed points against release 1.3's, the
+# base record of release 1.4's layout, read back and once with a moved
+# cell, and last the two-tile read of the models, which misses at the ring
+# hop, and the reset assertion paths at both grades, which miss at 130 MHz
+# (both in tb/pending). Releases 1.4 and 1.4.1 passed sign-off at commit
+# a9ebb37 (run so16).
 
 FINAL_LAYOUT    := $(ECO_RESULTS)
 CHANGED_LAYOUT  := $(RESET_TREE_RESULTS)
@@ -119,7 +121,7 @@ BASE_VIEWS := build/views14
 RT_SIGNOFF     := build/signoff/$(TOP)-reset_tree
 RT_SIGNOFF_130 := build/signoff/$(TOP)_130-reset_tree
 
-signoff: eco scan-enable scan-enable-rtl reset-tree views
+signoff: eco scan-enable scan-enable-rtl core-reset-rtl core-reset-synth reset-tree views
 	$(MAKE) --no-print-directory views VIEW_VARIANT=eco VIEW_SOURCE=$(ECO_RESULTS) VIEW_GDS=$(ECO_GDS) VIEWS=$(BASE_VIEWS)
 	signoff run $(SIGNOFF_CONFIG_RT) --out $(RT_SIGNOFF)
 	signoff run $(SIGNOFF_CONFIG_RT_130) --out $(RT_SIGNOFF_130)
@@ -133,6 +135,7 @@ signoff: eco scan-enable scan-enable-rtl reset-tree views
 	$(MAKE) --no-print-directory sim-capture sim-capture-bad CAPTURE_NETLIST=$(CHANGED_LAYOUT)/6_final.v \
 	  CAPTURE_TEST_ENABLE=scan_en CHECK_DIR=build/checks_reset_tree
 	$(MAKE) --no-print-directory views-checks
+	$(MAKE) --no-print-directory core-reset-patch core-reset-patch-bad core-reset-test core-reset-test-bad
 	$(MAKE) --no-print-directory scan-enable-equiv scan-enable-equiv-bad scan-enable-capture-equiv \
 	  scan-enable-capture-equiv-bad
 	$(MAKE) --no-print-directory unreached unreached-bad

@@ -3,11 +3,12 @@
 # Sign-off of release 1.4.2, the reset change, at 130 MHz
 # ==============================================================================
 # Release 1.4.2 is release 1.4.1's routed tile with the reset change of
-# specification section 20.4. Its RTL is release 1.4.1's, read through the
-# design description that make writes beside the patched copy.
+# specification section 20.4. Its RTL is release 1.4.1's with the core
+# reset patch, read through the design description that make writes beside
+# the patched copy.
 
 include = ["signoff/mullein_hil_130.limits.toml", "signoff/mullein_hil_common.toml"]
-design  = "build/scan_enable/design.json"
+design  = "build/core_reset/design.json"
 
 # ---------------------------------------------------------------- modes at 130 MHz
 [[mode]]
@@ -25,14 +26,13 @@ sdc  = ["constraints/mullein_hil_shift.sdc"]
 # ---------------------------------------------------------------- files
 [vars]
 layout = "build/flow/orfs/results/ihp-sg13g2/mullein_hil/reset_tree"
-base   = "build/flow/orfs/results/ihp-sg13g2/mullein_hil/eco"
 
-# The reference is release 1.4's synthesized netlist, as for release 1.4.1.
-# With scan_en and test_mode held at 0, as [[inserted]] holds them, release
-# 1.4.1's change alters no register gate's enable, and the reset change
-# adds, moves and resizes buffers and delay cells only.
+# The reference is release 1.4.2's RTL synthesized with release 1.4's
+# script. The layout keeps release 1.4's cells, and the reset change ties
+# the clear pins of the registers that lost their asynchronous reset and
+# puts an AND gate before D where the reset became synchronous.
 [files]
-synth = "$base/1_2_yosys.v"
+synth = "build/core_reset/synth/mullein_hil.v"
 def   = "$layout/6_final.def"
 gds   = "$layout/6_final.gds"
 
@@ -72,13 +72,9 @@ min    = 0.03
 figure = "clock_latency_ns"
 max    = 3.0
 
-# The solver reset's synchronizer is clocked 1.7 ns and the core reset's
-# second stage 0.6 ns ahead of their leaves by design (specification
-# section 20.4), and sign-off's skew counts every register, so the goal
-# holds the figure of the reset change's layout, 1.79 ns, rounded up.
 [[goal]]
 figure = "clock_skew_ns"
-max    = 1.80
+max    = 0.45
 
 [[goal]]
 figure = "port_skew_ns"
