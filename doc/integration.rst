@@ -651,17 +651,21 @@ where ``scan_en`` is held at 0.
 19.4 Release 1.4.2 and the reset of one domain
 ----------------------------------------------
 
-Release 1.4.2 is an ECO on release 1.4.1's routed tile that times the assertion of each domain reset into the other
-domains (specification, section 20.4). Ports, outline, pins, supply taps and the constraints of every mode are release
-1.4.1's, so the tile drops into the same floorplan. The abstract and timing models are rebuilt from the changed layout.
-Three synchronizer flops are clocked ahead of their leaves on purpose, so the tile's clock skew over all registers
-reads 1.79 ns, while the hub, ring and register port registers keep their skew (0.242 ns).
+Release 1.4.2 is an RTL patch and an ECO on release 1.4.1's routed tile that times the assertion of each domain reset
+into the other domains (specification, section 20.4). Ports, outline, pins, supply taps and the constraints of every
+mode are release 1.4.1's, so the tile drops into the same floorplan. The abstract and timing models are rebuilt from the
+changed layout. Every register keeps release 1.4.1's clock tree, so the tile's clock skew stays 0.348 ns and the hub,
+ring and register port registers keep their skew (0.240 ns).
+
+At a core reset ``hub_out_data`` keeps its word for one ``clk`` cycle after ``hub_out_valid`` falls and then reads 0,
+one cycle later than in release 1.4.1 (specification, section 7.2). A hub partner that reads the word only while
+``hub_out_valid`` = 1 sees no difference.
 
 At 115 MHz every path launched by a reset's assertion meets setup and hold, so ``rst_n`` or ``aresetn`` may be asserted
-alone at any time (specification, section 7.3). At 130 MHz the assertion of ``aresetn`` alone can reach the hub's head
-register and the ring node's capture registers too late for the next ``clk`` edge, and that of ``rst_n`` alone can
-reach ``hub_out_data``, the solver's sequencer and the trace buffers' test inputs too late. At that grade a chip that
-resets one domain alone should first stop the tile's traffic (``solver_run`` and ``ring_enable`` clear, ``solver_idle``
-set, no hub output word held). That this avoids every failing path is reasoned from the paths' ends and was neither
-timed nor simulated.
+alone at any time (specification, section 7.3). At 130 MHz the assertion of ``aresetn`` alone can reach the solver's
+sequencer through ``tile_id`` and the hub's head register through ``iso_en`` too late for the next ``clk`` edge, and
+that of ``rst_n`` alone can reach ``hub_out_valid``, ``hub_in_ready``, the solver's sequencer and the register port's
+read data too late. At that grade a chip that resets one domain alone should first stop the tile's traffic
+(``solver_run`` and ``ring_enable`` clear, ``solver_idle`` set, no hub output word held). That this avoids every failing
+path is reasoned from the paths' ends and was neither timed nor simulated.
 

@@ -225,7 +225,8 @@ Word               Bits        Contents
 =================  ==========  ============================================================
 
 Samples and probes are 24-bit two's complement. One probe word leaves per accepted step input, in order. ``hub_out_data``
-is stable while ``hub_out_valid`` is high and ``hub_out_ready`` low.
+is stable while ``hub_out_valid`` is high and ``hub_out_ready`` low. At a core reset it keeps its word for one ``clk`` cycle
+after ``hub_out_valid`` falls and then reads 0 (specification, section 7.2).
 
 5 Ring word
 ===========
