@@ -152,14 +152,15 @@ scan-enable-equiv-bad: $(RESET_TREE_GDS) $(NETLIST) $(CORE_RESET_RTL)
 # ------------------------------------------------------------------ capture proof
 # The same proof in the scan capture cycle, with test_mode at 1 and scan_en
 # at 0, where release 1.4.1's change acts: release 1.4.2's final netlist
-# must equal its RTL copy. Release 1.4's final netlist, whose register gates
-# all stand open in that cycle, must differ from it at the gates' enables,
-# and is the bad input.
+# must equal its RTL copy. The bad input is release 1.4's final netlist,
+# whose register gates all stand open in that cycle, against release
+# 1.4.1's copy, so that it differs at the gates' enables alone; against
+# release 1.4.2's copy the proof reports the core reset's registers first.
 
 scan-enable-capture-equiv: $(RESET_TREE_GDS) $(NETLIST) $(CORE_RESET_RTL)
 	PROOF_MODE=capture REFERENCE_RTL="$(CORE_RESET_RTL)" $(EQUIVALENCE_RUN) $(CHANGED_LAYOUT)/6_final.odb \
 	  $(dir $(NETLIST)) $(SCAN_ENABLE_EQUIV)_capture
 
-scan-enable-capture-equiv-bad: $(ECO_GDS) $(NETLIST) $(CORE_RESET_RTL)
-	PROOF_MODE=capture REFERENCE_RTL="$(CORE_RESET_RTL)" DIFFERS_AT="u_icg" $(EQUIVALENCE_RUN) \
+scan-enable-capture-equiv-bad: $(ECO_GDS) $(NETLIST) $(SCAN_ENABLE_RTL)
+	PROOF_MODE=capture REFERENCE_RTL="$(SCAN_ENABLE_RTL)" DIFFERS_AT="u_icg" $(EQUIVALENCE_RUN) \
 	  $(FINAL_LAYOUT)/6_final.odb $(dir $(NETLIST)) $(SCAN_ENABLE_EQUIV)_capture_bad differs
