@@ -424,7 +424,7 @@ less the mean and the part of ``tile_b`` plus the mean must each fit the time le
 115 MHz). For hold, both must leave the outside minimum delay of 0 ns. The chip's slew and capacitance limits of the
 models are checked on the ring nets.
 
-The results of release 1.4.2's views (make two-tile in run so17) are given in the following table, for the path of
+The results of release 1.4.2's views (make two-tile in run so18) are given in the following table, for the path of
 least slack at 130 MHz (setup slack at 115 MHz in parentheses). Parts are in ns from the ``clk`` pin, and the budget column
 is the least margin over the 65 ports.
 
@@ -432,34 +432,32 @@ is the least margin over the 65 ports.
 Mode        Corner  Check  Slack (ns)     Port                  ``tile_a``     ``tile_b``       Budget
                                                                 model / flat   model / flat     (ns)
 ==========  ======  =====  =============  ====================  =============  ===============  ======
-func        slow    setup  3.031 (4.035)  ``ring_in_data[43]``  5.554 / 5.539  -1.153 / -1.153  0.784
-func        slow    hold   1.467          ``ring_in_data[52]``  3.438 / 3.403  1.921 / 1.921    0.561
-func        fast    setup  5.774 (6.777)  ``ring_in_data[45]``  2.126 / 2.117  -0.468 / -0.467  2.768
-func        fast    hold   0.543          ``ring_in_data[52]``  1.419 / 1.413  0.826 / 0.826    0.266
-solver_off  slow    setup  3.031 (4.035)  ``ring_in_data[43]``  5.554 / 5.539  -1.153 / -1.153  0.770
-solver_off  slow    hold   1.467          ``ring_in_data[52]``  3.438 / 3.403  1.921 / 1.921    0.546
-solver_off  fast    setup  5.774 (6.777)  ``ring_in_data[45]``  2.126 / 2.117  -0.468 / -0.467  2.719
-solver_off  fast    hold   0.543          ``ring_in_data[52]``  1.419 / 1.413  0.826 / 0.826    0.217
+func        slow    setup  3.042 (4.045)  ``ring_in_data[45]``  5.537 / 5.518  -1.147 / -1.147  0.787
+func        slow    hold   1.501          ``ring_in_data[48]``  3.496 / 3.491  1.945 / 1.945    0.560
+func        fast    setup  5.770 (6.773)  ``ring_in_data[45]``  2.129 / 2.120  -0.467 / -0.466  2.771
+func        fast    hold   0.556          ``ring_in_data[48]``  1.440 / 1.440  0.834 / 0.834    0.266
+solver_off  slow    setup  3.042 (4.045)  ``ring_in_data[45]``  5.537 / 5.518  -1.147 / -1.147  0.779
+solver_off  slow    hold   1.501          ``ring_in_data[48]``  3.496 / 3.491  1.945 / 1.945    0.552
+solver_off  fast    setup  5.770 (6.773)  ``ring_in_data[45]``  2.129 / 2.120  -0.467 / -0.466  2.724
+solver_off  fast    hold   0.556          ``ring_in_data[48]``  1.440 / 1.440  0.834 / 0.834    0.219
 ==========  ======  =====  =============  ====================  =============  ===============  ======
 
 Every path has a positive slack and every part fits its budget, but ``make two-tile`` fails on these views for two
-reasons, with 304 misses in 1,040 figures. The limits missed are given in the following table, for each mode.
+reasons, with 294 misses in 1,040 figures: 236 model parts more than 10 ps from flat timing and 58 limit misses. The
+worst of each are given in the following table, for the func mode (solver_off reads the same).
 
 ===========================  ==========================================  =========================================
 Miss                         Slow corner                                 Fast corner
 ===========================  ==========================================  =========================================
-``tile_a`` part, model       later than flat by up to 182.8 ps (setup)   up to 64.0 ps (setup) and 47.7 ps (hold),
-against flat                 and 137.7 ps (hold), both at                16 of 130 parts over 10 ps
-                             ``ring_in_data[29]``, 107 of 130 parts
-                             over 10 ps
-``tile_b`` part, model       within 4.0 ps                               within 2.1 ps
-against flat
-Capacitance at a ``tile_a``  17 outputs over the 0.300 pF limit, up to   2 outputs, up to 0.303 pF
-ring output                  0.385 pF (``ring_out_data[45]``)
-Slew at a ``tile_b`` ring    10 inputs over their limit, up to 2.400 ns  none
-input                        against 2.089 ns (``ring_in_data[45]``)
+``tile_a`` part, model       later than flat by up to 182.6 ps (setup,   up to 64.0 ps (setup,
+against flat                 ``ring_in_data[29]``)                       ``ring_in_data[29]``)
+Capacitance at a ``tile_a``  17 outputs over the 0.300 pF limit, up to   1 output, 0.304 pF (``ring_out_data[45]``)
+ring output                  0.391 pF (``ring_out_data[43]``)
+Slew at a ``tile_b`` ring    9 inputs over their limit, up to 2.431 ns   none
+input                        against 2.112 ns (``ring_in_data[43]``)
 ===========================  ==========================================  =========================================
 
+The first release 1.4.2's views gave the same picture in run so17 (304 misses, up to 182.8 ps).
 Release 1.4.1's views gave the same picture in run so16 (274 misses, up to 203.4 ps).
 
 The cause of both misses is the ring inputs' pin capacitance. Bits 0 to 47 of ``ring_in_data`` reach their input

@@ -86,3 +86,5 @@ so15,2026-12-25,cd682d2,sign-off,4,0.101,,0.055,,0,847245,34197,make signoff on 
 so16,2026-12-25,dde2129,sign-off,4,0.101,,0.055,,0,847245,34197,make signoff on a clean clone (build steps on cc9dd9a; DEFs equal run so15's): release 1.4 and release 1.4.1 SIGNOFF PASS at 115 MHz and 130 MHz; release 1.4.1 against release 1.4's synthesized netlist with the patched RTL read through its own design description; capture proof of the change passes and release 1.4's netlist differs; scan capture 444 of 444 with three aimed patterns; make release passes all four (at 020bd41); make two-tile fails at the ring hop (ring input capacitance; listed); run so16
 rs1,2026-12-26,327bc0d,check,4,-0.927,,0.375,,,,,reset assertion check: release 1.4.1 fails at both grades (-2.868 ns at 115 MHz; -3.871 ns at 130 MHz); three branch-only ECO designs did not route on the Metal2-Metal3 layers kept in release 1.4.1's database and one rerun missed at both grades; release 1.4.2 (early synchronizers; solver synchronizer beside u_clk_sw; solver clamp branch) passes at 115 MHz (least +0.076 ns) and misses at 130 MHz at six ends (worst -0.927 ns); run rs1
 so17,2026-12-26,ac0d4b5,sign-off,4,0.154,,0.031,,0,850340,34197,sign-off of release 1.4.2 on the development build (layout at 327bc0d; DEF 4454ff7a...): SIGNOFF PASS at 115 MHz (31) and 130 MHz (31) with --record; setup +1.157 and +0.154 ns; hold +0.031 ns; clock skew 1.788 ns by the early synchronizers; power 17.48 and 19.76 mW; always-on power solver off 3.757 and 4.246 mW; own checks pass but the two-tile read (304 misses) and the reset assertion check at 130 MHz; make release passes both (at 9607ffb); run so17
+rs2,2026-12-26,2ae0555,check,4,-0.714,,0.688,,,852267,34275,reset assertion repair without early clocks on release 1.4.1's routed tile: a1 core branch (fails at 115 MHz; -1.398 ns at hub_out_data[3]); a2 synchronous core reset on the hub flags (115 MHz -0.027 ns; hub_in_ready took a word in reset); a3 narrowed patch with buffers of their own for hub_in_ready and hub_out_valid (115 MHz -0.111 ns); a4 with 42 stages sized on the crossing paths passes at 115 MHz (least +0.289 ns) and misses at 130 MHz (worst -0.714 ns); clock skew 0.348 ns; final DEF f308ec29...; run rs2
+so18,2026-12-26,9b73b2e,sign-off,4,0.277,,0.095,,0,852267,34275,make signoff on a clean clone (DEFs of releases 1.4, 1.4.1 and 1.4.2 equal the development build's; 1.4.2 f308ec29...): release 1.4.2 SIGNOFF PASS at 115 MHz (32) and 130 MHz (32) with the record compared; clock skew 0.348 ns; setup +1.278 and +0.277 ns; hold +0.095 ns; power 17.50 and 19.78 mW; always-on power solver off 3.764 and 4.254 mW; the run stopped at the capture proof's bad input, fixed at 82adcfc and the rest of the recipe run on the same build; reset assertion passes at 115 MHz and fails at 130 MHz (worst -0.714 ns); two-tile 294 misses; not signed off at either grade; run so18

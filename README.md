@@ -9,52 +9,53 @@ southern region with four lanes, their coefficient banks, the adder tree and the
 along the north edge (`VDD_AON`: register port, trace buffers, hub registers, ring node, memory test and clamps).
 Release 1.2 gates the clocks of registers that are idle in most cycles, release 1.3 closes the same tile at 130 MHz,
 release 1.4 adds spare cells for metal-only changes, release 1.4.1 is the first such change, which puts the register
-gates' test enable on `scan_en`, and release 1.4.2 is an ECO that times the domain resets' assertion into the other
-domains.
+gates' test enable on `scan_en`, and release 1.4.2 is an RTL patch and an ECO that time the domain resets' assertion
+into the other domains.
 
 ![Layout of release 1.4.2](doc/layout.png)
 
-The picture is release 1.4.2's final layout (make reset-tree-picture on the build of commit 327bc0d, the reset change on
-release 1.4.1's layout p15b): the hub port registers along the north edge, two rows of trace buffers under the north
-band, the clamp rows on the fence, and the fenced solver region with the four banks at the south edge. The spare groups
-are drawn in runs/so15_spares.png.
+The picture is release 1.4.2's final layout (make reset-tree-picture on the development build of commit 9b73b2e, whose
+final DEF, sha256 f308ec29..., equals run so18's): the hub port registers along the north edge, two rows of trace
+buffers under the north band, the clamp rows on the fence, and the fenced solver region with the four banks at the
+south edge. The spare groups are drawn in runs/so15_spares.png.
 
 ## Status
 
-Run so17 is the sign-off of release 1.4.2 on the development build at 8 threads: the layout steps of commit 327bc0d
-(final DEF sha256 4454ff7a...), the sign-off runs of commit ac0d4b5 with `--record`, and the project's own checks of
-release 1.4.2. The stage rerun at commit 61955f2, whose script change only shares code, gave the same final DEF and
-netlist, and a GDS equal but for its date stamps. It is not a `make signoff` on a clean clone, which was not run for release 1.4.2.
+Run so18 is `make signoff` on a clean clone of commit 9b73b2e at 8 threads (20:31 to 22:34 UTC). It rebuilt release 1.4's
+layout and ECO, release 1.4.1's metal-only change and release 1.4.2's reset change (final DEF sha256 f308ec29..., equal
+to the development build's layout rt_a4 of run rs2), and ran the whole sign-off of release 1.4.2 at both grades and the
+project's own checks. The results are given in the following table.
 
-Release 1.4.2 is **signed off at 115 MHz**: SIGNOFF PASS for `mullein_hil-reset_tree` (31 checks, DRC 0, LVS 11 of 11,
-IR 0.171%), and the project's reset assertion check passes there in both functional modes at both corners (run rs1,
-specification section 20.4). The project's own checks of release 1.4.2 pass with every bad input caught, the scan
-capture run (444 of 444 faults not proven redundant) and the proofs against the patched RTL among them, but for the
-two-tile read below.
+| step of make signoff | 115 MHz | 130 MHz |
+|---|---|---|
+| sign-off (`mullein_hil-reset_tree`, `mullein_hil_130-reset_tree`) | SIGNOFF PASS, 32 checks (DRC 0, LVS 11 of 11, IR 0.171%, record 17 of 17) | SIGNOFF PASS, 32 checks (DRC 0, LVS 11 of 11, IR 0.194%, record 17 of 17) |
+| own checks, scan capture, patch and reset edge checks, proofs, records, pins, base record, views checks | pass, every bad input caught, but the capture proof's bad input, which stopped the run (see below) | (same run) |
+| reset assertion check (`make reset-assertion`) | passes, least setup margin +0.289 ns | **fails** at ends of every reset, worst -0.714 ns |
+| two-tile read of the models (`make two-tile`) | **fails**, 294 misses in 1,040 figures | (one run for both grades) |
 
-At 130 MHz release 1.4.2 passes sign-off (SIGNOFF PASS for `mullein_hil_130-reset_tree`, 31 checks), but it is **not
-signed off at 130 MHz**. The project's reset assertion check misses setup at six ends of the register port and core
-resets, by up to 0.927 ns (the hub's head gate through `iso_en`), so the assertion of one of those resets can reach the
-other domain too late for its next edge. Sign-off does not see these paths, because its timer leaves the set and clear
-arcs out.
+`make signoff` stopped at 22:34 on the bad input of the capture proof: against release 1.4.2's RTL copy, release 1.4's
+netlist differs at the core reset's registers too, and the proof named none of the register gates that the bad input
+must show. Commit 82adcfc takes release 1.4.1's copy for that bad input, as runs so16 and so17 did, and the rest of the
+recipe (that bad input, the unreached macro runs, both grades' records, the pins and base records, the bad inputs of the
+two-tile read and of the reset assertion check, and both of those checks) ran on the same build at that commit, from
+22:40 to 23:07 (run record so18). The records put the always-on power with the solver off at 3.764 mW at 115 MHz and
+4.254 mW at 130 MHz.
 
-Release 1.4.2 moves the solver reset's synchronizer beside `u_clk_sw` and clocks it about 1.7 ns ahead of the solver's
-registers, gives the 32 solver registers that feed a clamp a reset branch of their own, and clocks the core reset's
-second stage 0.63 ns ahead of its leaf. Sign-off's clock skew counts every register, so it reads 1.79 ns against 0.348
-ns in release 1.4.1, and release 1.4.2's goal holds that figure. Function, RTL, ports, outline, pins and supply taps are
-release 1.4.1's.
+The requirements call a grade signed off when one `make signoff` from a clean checkout ends SIGNOFF PASS at every level
+and the project's scripts pass. Two of the project's checks fail and are listed in tb/pending, so **release 1.4.2 is not
+signed off at 115 MHz** (the two-tile read) **nor at 130 MHz** (the two-tile read and the reset assertion check).
 
-`make release` on the same build, at commit 9607ffb, passed the release bars of both configurations of release 1.4.2
-(SIGNOFF PASS, 32 checks each, the record of run so17 compared).
+Release 1.4.2 keeps every register on release 1.4.1's clock tree, so sign-off's clock skew reads 0.348 ns against the
+goals of 0.5 ns at 115 MHz and 0.45 ns at 130 MHz. Its RTL is release 1.4.1's with `eco/core_reset.patch`, which lets
+the hub's output word and the memory test's command registers take the core reset at the next clock edge and takes the
+reset off the hub's head word (specification, section 7.2). Ports, outline, pins and supply taps are release 1.4.1's.
 
 Releases 1.4 and 1.4.1 passed sign-off at both grades at commit a9ebb37 (run so16), but the reset assertion check fails
 on release 1.4.1's layout at both grades (worst -2.868 ns at 115 MHz and -3.871 ns at 130 MHz), so neither is signed
 off. Release 1.4's layout has the same cells and reset trees and was not checked separately. Both are rebuilt as steps
-of release 1.4.2's build, and their sign-off configurations stay in signoff/ outside `make signoff`.
-
-Two own checks fail and are listed in tb/pending, both at the end of `make signoff`: the reset assertion check at 130
-MHz (`make reset-assertion`) and the two-tile read of the hand-off models (`make two-tile`), which finds that the ring
-inputs' pin capacitance breaks the limits at the ring hop (open items below, integration notes section 15.1).
+of release 1.4.2's build, and their sign-off configurations stay in signoff/ outside `make signoff`. The first release
+1.4.2 layout, which clocked the synchronizers ahead of their leaves (skew 1.788 ns), is built by `flow/reset_tree.tcl`
+at commit bcb8bbf (runs rs1 and so17) and is no longer part of the build.
 
 Release 1.3 is signed off at both grades and is rebuilt from commit 65261b2 (run so12; its abstract and timing models
 stay in `views/1.3`). Release 1.2 is rebuilt from commit 0ed2fe3 (runs so10, rel6; views/1.2), releases 1.0 and 1.1
@@ -66,79 +67,84 @@ decided something.
 
 | target | requirement | measured (release 1.4.2) | run |
 |---|---|---|---|
-| core clock, all modes, slow and fast corners, 5% OCV | 115 MHz, 0.26 ns setup and 0.05 ns hold uncertainty | setup +1.157 ns, hold +0.031 ns | so17 |
-| speed grade | 130 MHz with the chip's outside delays in ns | setup +0.154 ns, hold +0.031 ns | so17 |
-| reset assertion paths (set and clear arcs) | setup and hold met at both grades, in both functional modes, at the slow and fast corners | 115 MHz: met, least setup +0.076 ns; **130 MHz: missed** at six ends, worst -0.927 ns; hold +0.375 ns or more | rs1 |
+| core clock, all modes, slow and fast corners, 5% OCV | 115 MHz, 0.26 ns setup and 0.05 ns hold uncertainty | setup +1.278 ns, hold +0.095 ns | so18 |
+| speed grade | 130 MHz with the chip's outside delays in ns | setup +0.277 ns, hold +0.095 ns | so18 |
+| reset assertion paths (set and clear arcs) | setup and hold met at both grades, in both functional modes, at the slow and fast corners | 115 MHz: met, least setup +0.289 ns; **130 MHz: missed** at ends of every reset, worst -0.714 ns; hold +0.688 ns or more | so18 |
 | step length | 24 ceil(24/L) + 17 = 161 cycles at L = 4 | 156 cycles back to back; turnaround held at 17 cycles by assertion | bench |
 | die area goal | at most 3,420,000 um2 | 3,419,600 um2, outline of release 1.0 | placement |
 | lanes and macros | 4 to 8 lanes, LANES + 6 macros | 4 lanes, 10 macros | |
-| cells | about 31,000 planned, ceiling 62,000 | 35,626 synthesized; 49,194 placed with 900 spares, without fill | so17 |
+| cells | about 31,000 planned, ceiling 62,000 | 35,797 synthesized; 49,390 placed with 900 spares, without fill | so18 |
 | outline | 3:2, long side north | die 2256.0 x 1515.8 um, equal to release 1.3's abstract | pins record |
-| hub, ring, register port budgets | 65%, 45%, 50% of the period outside (115 MHz); 5.65, 3.9, 8.7 ns (130 MHz) | SDC budgets from the mean clock arrival, met in every mode; port register skew 0.242 ns | so17 |
+| hub, ring, register port budgets | 65%, 45%, 50% of the period outside (115 MHz); 5.65, 3.9, 8.7 ns (130 MHz) | SDC budgets from the mean clock arrival, met in every mode; port register skew 0.240 ns | so18 |
 | pins | hub and register port north, ring in west and out east in the always-on strip | equal to release 1.3's abstract | pins record |
-| layers | Metal1 to TopMetal1 | no wire, via or pin on TopMetal2 | so17 (routing) |
+| layers | Metal1 to TopMetal1 | no wire, via or pin on TopMetal2 | so18 (routing) |
 | supply taps | four a rail, six for VSS | feed points of release 1.3, supply pins equal to its abstract | pins record |
-| static IR drop | 1.6% at the workload power (2% at 1.25 times) | 0.171% at 115 MHz, 0.193% at 130 MHz | so17 |
-| power, heaviest workload | | 17.48 mW at 115 MHz, 19.76 mW at 130 MHz | so17 |
-| DRC, LVS | no violation | 0 DRC violations, LVS 11 of 11, at both grades | so17 |
+| static IR drop | 1.6% at the workload power (2% at 1.25 times) | 0.171% at 115 MHz, 0.194% at 130 MHz | so18 |
+| power, heaviest workload | | 17.50 mW at 115 MHz, 19.78 mW at 130 MHz | so18 |
+| DRC, LVS | no violation | 0 DRC violations, LVS 11 of 11, at both grades | so18 |
 | scan | twelve chains, at most 800 flops, one domain and clock each | always-on `clk` chains at 796 and 795 flops; spares in no chain | own checks |
 | isolation | every solver output through an always-on clamp | 60 clamps, no direct read | own checks |
-| testbench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.1% lines, 98.3% branches; 28 of 30 and 18 of 20 mutants at 115 MHz, 29 of 30 and 18 of 20 at 130 MHz; 100 and 109 proved to change no result | so17 |
+| testbench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.1% lines, 98.3% branches; 28 of 30 and 18 of 20 mutants at both grades; 100 and 109 proved to change no result | so18 |
 
 ## Release 1.4.2
 
-Release 1.4.2 is an ECO on release 1.4.1's routed tile (`make reset-tree`, `flow/reset_tree.tcl`). It repairs the paths
-launched by a domain reset's assertion through the set and clear arcs into another clock, another reset or a port,
-which the reset assertion check (`make reset-assertion`) times and sign-off does not (specification section 20.4).
-RTL, constraints, UPF, ports, outline, pins, supply taps and both grades are release 1.4.1's. Its changes:
+Release 1.4.2 is an RTL patch (`eco/core_reset.patch`) and an ECO on release 1.4.1's routed tile (`make reset-tree`,
+`flow/reset_tree.tcl`). It repairs the paths launched by a domain reset's assertion through the set and clear arcs into
+another clock, another reset or a port, which the reset assertion check (`make reset-assertion`) times and sign-off
+does not (specification section 20.4). Constraints, UPF, ports, outline, pins, supply taps and both grades are release
+1.4.1's. Its changes:
 
-- The flow's routing layers are set again, because release 1.4.1's change left Metal2 and Metal3 in the database.
-- The solver reset's synchronizer moves beside `u_clk_sw` and takes its clock through a tap about 1.7 ns ahead of the
-  solver's registers. Its tree enters the fence straight from there, and the 32 solver registers that feed a clamp get a
-  branch of their own.
-- The core reset's second stage takes its clock through a tap 0.63 ns ahead of its leaf.
-- Hold repair keeps removal at the set and clear pins with 278 delay cells, and the scan inputs behind the early flops
-  get 7.
+- The RTL patch lets `hub_out_data` and the memory test's command registers take the core reset at the next `clk` edge,
+  one cycle after the rest of the domain, and takes the reset off the hub's head word, which `head_full` covers
+  (specification section 7.2). At a core reset `hub_out_data` therefore keeps its word for one cycle after
+  `hub_out_valid` falls. The testbench's `reset_edge` run checks this at the ports and fails on release 1.4.1's RTL.
+- In the layout their clear pins go to tie cells, and the 166 registers with a synchronous reset get an AND gate before
+  D on their old reset net.
+- The solver reset's synchronizer moves beside `u_clk_sw`, clocked from the free `clk` net there whose arrival is
+  closest to its old leaf, and its tree enters the fence straight from there. The 32 solver registers that feed a clamp
+  get a branch of their own.
+- `hub_in_ready` and `hub_out_valid` keep their asynchronous reset, each on a buffer of its own beside the core reset's
+  multiplexer.
+- 42 slow stages on the worst clock-launched paths from `iso_en`, `tile_id`, the memory test's `busy` and the solver's
+  clamp-feeding registers into the other domain get the next drive of their cell.
+- The flow's routing layers are set again first, because release 1.4.1's change left Metal2 and Metal3 in the database.
 
-The goals of release 1.4.2 are release 1.2's at 115 MHz and release 1.3's at 130 MHz, with the clock skew goal at the
-layout's figure, and the check's own result. They are compared with the measured results in the following table.
+The goals of release 1.4.2 are release 1.2's at 115 MHz and release 1.3's at 130 MHz, and the check's own result. They
+are compared with the measured results in the following table.
 
-| goal | 115 MHz goal | 115 MHz (so17) | 130 MHz goal | 130 MHz (so17) |
+| goal | 115 MHz goal | 115 MHz (so18) | 130 MHz goal | 130 MHz (so18) |
 |---|---|---|---|---|
-| reset assertion check | pass | pass, least +0.076 ns | pass | **fails**, worst -0.927 ns |
-| setup slack | at least +0.15 ns | +1.157 ns | at least +0.10 ns | +0.154 ns |
-| hold slack | at least +0.03 ns | +0.031 ns | at least +0.03 ns | +0.031 ns |
-| largest mean clock arrival | | 2.608 ns | at most 3.0 ns | 2.608 ns |
-| clock skew, every register | at most 1.80 ns (release 1.2: 0.5) | 1.788 ns | at most 1.80 ns (release 1.3: 0.45) | 1.788 ns |
-| port register skew | at most 0.25 ns | 0.242 ns | at most 0.25 ns | 0.242 ns |
-| workload power | at most 38.0 mW | 17.48 mW | at most 22.0 mW | 19.76 mW |
-| always-on power, solver off (power record) | at most 4.0 mW | 3.757 mW | at most 4.5 mW | 4.246 mW |
+| reset assertion check | pass | pass, least +0.289 ns | pass | **fails**, worst -0.714 ns |
+| setup slack | at least +0.15 ns | +1.278 ns | at least +0.10 ns | +0.277 ns |
+| hold slack | at least +0.03 ns | +0.095 ns | at least +0.03 ns | +0.095 ns |
+| largest mean clock arrival | | 2.607 ns | at most 3.0 ns | 2.607 ns |
+| clock skew, every register | at most 0.5 ns | 0.348 ns | at most 0.45 ns | 0.348 ns |
+| port register skew | at most 0.25 ns | 0.240 ns | at most 0.25 ns | 0.240 ns |
+| workload power | at most 38.0 mW | 17.50 mW | at most 22.0 mW | 19.78 mW |
+| always-on power, solver off (power record) | at most 4.0 mW | 3.764 mW | at most 4.5 mW | 4.254 mW |
 | outline and pins against release 1.4.1 | equal | equal (frozen) | equal | equal (frozen) |
-| cells added, removed, moved, resized | | 348, 18, 5, 36 | | 348, 18, 5, 36 |
+| cells added, removed, moved, resized | | 551, 27, 29, 66 | | 551, 27, 29, 66 |
 
 Open and listed plainly for release 1.4.2:
 
-- The reset assertion check fails at 130 MHz at six ends, listed in tb/pending, so the tile is not signed off at 130
-  MHz: the register port reset into the hub's head gate through `iso_en` (-0.927 ns) and into the ring node through
-  `tile_id` (-0.863 ns), the core reset into `hub_out_data[38]` (-0.885 ns), into the solver's `next_address` through the
-  hub's head register (-0.671 ns) and into trace buffer 3's test data through `u_mbist.cmd_data` (-0.481 ns). A tap on
-  the `aclk` trunk gave the register port reset its lead only by delaying the whole `aclk` tree by 0.17 ns, which took
-  the path from `iso_en` to the hub below zero, and a core lead above 0.63 ns was not tried. The repair needs a new
-  layout that builds the reset trees with the clock tree (run rs1).
-- At 115 MHz the check's least margin is 0.076 ns, from `iso_en`'s set arc to the hub's head gate.
-- Sign-off's clock skew reads 1.79 ns, because the early synchronizer flops count with every other register, against
-  release 1.3's goal of 0.45 ns. The skew among the other registers was not measured on its own.
-- Three ECO designs before release 1.4.2 did not route, because release 1.4.1's database keeps the metal-only change's
-  routing layers, and one rerun without that cause routed and still missed at both grades (run rs1). None of their
-  scripts is committed.
+- The reset assertion check fails at 130 MHz, listed in tb/pending, so the tile is not signed off at 130 MHz. At the
+  slow corner the register port reset reaches the sequencer through `tile_id` 0.714 ns late and the hub's head register
+  through `iso_en` 0.555 ns late, the core reset reaches `hub_out_valid` 0.639 ns and `hub_in_ready` 0.436 ns late, and
+  the solver reset reaches the register port's read data through the sequencer's `busy` 0.666 ns late. These registers
+  keep an asynchronous reset, and their clock-launched paths into the other domain have less slack than the reset's lag
+  of 1.3 to 2 ns (run rs2).
 - The two-tile read of release 1.4.2's models (`make two-tile`, at the end of `make signoff`) fails, listed in
-  tb/pending, with 304 misses in 1,040 figures: `ring_in_data[0]` to `[47]` reach their input buffers after up to 1.49
-  mm of wire, so the models give those pins 0.13 to 0.38 pF, and joined to a neighbour 17 ring outputs break the 0.300
-  pF limit, 10 ring inputs their slew limit at the slow corner, and the driving tile's part reads up to 182.8 ps later
-  in the model than in flat timing. Every ring path has positive slack and fits its budget. The fix needs a new layout
-  (integration notes, section 15.1).
-- Thin margins at 130 MHz: hold +0.031 ns against the goal's +0.03 ns, and port register skew 0.242 ns against 0.25.
-- Sign-off of release 1.4.2 ran on the development build, not in a `make signoff` on a clean clone.
+  tb/pending, so the tile is not signed off at either grade. It finds 294 misses in 1,040 figures (run so18):
+  `ring_in_data[0]` to `[47]` reach their input buffers after up to 1.49 mm of wire, so the models give those pins 0.13
+  to 0.38 pF, and joined to a neighbour 17 ring outputs break the 0.300 pF limit (0.391 pF worst), 9 ring inputs their
+  slew limit at the slow corner (2.431 ns against 2.112 ns), and the driving tile's part reads up to 182.6 ps later in
+  the model than in flat timing. Every ring path has positive slack and fits its budget. The fix, input buffers held at the west pins, needs a new layout (integration notes, section 15.1).
+- Thin margin: port register skew 0.240 ns against 0.25 ns at both grades.
+- The testbench's `reset_edge` run cannot tell whether `hub_out_data`'s clear at a core reset comes from its own reset
+  or from the probe slots behind it, so an RTL without that reset would pass it too.
+- Run so18's `make signoff` did not run to its end in one piece: it stopped at the capture proof's bad input, and the
+  rest of its recipe ran on the same build after the fix (commit 82adcfc). No uninterrupted `make signoff` of the
+  landing commit was run, and `make release` was not run for this layout.
 
 ## Releases 1.4 and 1.4.1
 
@@ -379,6 +385,8 @@ Other targets are listed below.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the layout stages, each restarting from the saved database of the stage before; a stage runs again only when the checksum of its inputs changes |
 | `make eco` | the scripted ECO on the routed database (hold, trace-row buffers, slew and load on extracted parasitics) |
 | `make reset-tree`, `reset-tree-picture` | release 1.4.2: the reset change on release 1.4.1's routed tile in a variant of its own (specification section 20.4), and the picture committed in doc/ |
+| `make core-reset-patch`, `core-reset-patch-bad`, `core-reset-rtl`, `core-reset-synth` | release 1.4.2's RTL change (eco/core_reset.patch) checked to apply to release 1.4.1's copy, a changed copy that must refuse it, the copy with both patches in build/core_reset/rtl/ with its design description (build/core_reset/design.json, which adds the testbench's `reset_edge` run), and its synthesized netlist, which release 1.4.2's sign-off reads |
+| `make core-reset-test`, `core-reset-test-bad` | the testbench's `reset_edge` run on release 1.4.2's RTL copy, and on release 1.4.1's, whose output word clears one cycle earlier, where it must fail |
 | `make eco-picture`, `scan-enable-picture`, `spares-picture` | the pictures of release 1.4's layout after its ECO, of release 1.4.1's final layout (doc/layout.png) and of the spare groups (runs/so15_spares.png) |
 | `make scan-enable` | release 1.4.1: release 1.4's final DEF compared with the base record, then the metal-only change of the gate test enables on a copy of its routed database |
 | `make views` | hand-off views of release 1.4.2 in build/views/ (`VIEW_VARIANT=eco VIEW_SOURCE=... VIEWS=build/views14` for release 1.4's, `VIEW_VARIANT=scan_enable ... VIEWS=build/views141` for release 1.4.1's) |
@@ -387,7 +395,7 @@ Other targets are listed below.
 | `make check-spares`, `check-spares-bad` | the spares record of a layout: spare groups per region, the farthest cell from a group of its own domain against 200 um, the ties, open outputs, mix and domain of every group, the free loads of the `scan_en` and `test_mode` leaf nets, and the spares' count, area and leakage; a copy with a spare output joined to logic and one without a solver group must fail (part of `make checks`) |
 | `make timing-record`, `power-record` | the worst paths, insertion delays, port register skew, the hub port registers against 0.1 ns from the `clk` mean at each corner, clock gate enable slacks and `scan_en` to every `SCE` pin in shift with `scan_en` free, and the power by supply net, clock gate and unit with the solver on, off and off with the ring forwarding, of the signing run at each grade (`GRADE=130` for 130 MHz; the solver-off power is held to 4.0 mW at 115 MHz and 4.5 mW at 130 MHz) |
 | `make base-record`, `base-record-check`, `base-record-bad` | every instance's name, master, location and orientation of the final layout, fill included, written to build/records/base/, compared with the committed record (`BASE_RECORD`, views/1.4/mullein_hil.base), and a copy with one moved cell that must fail |
-| `make signoff` | everything from a clean checkout to release 1.4's ECO'd GDS, its base record compared, release 1.4.1's metal-only change and release 1.4.2's reset change on it, the views of releases 1.4 and 1.4.2, then the whole sign-off run of release 1.4.2 at 115 MHz and at 130 MHz, the own checks and scan capture runs of releases 1.4 and 1.4.2, the proofs of release 1.4.2's netlist against the patched RTL, the records of both runs and the base record with its bad input, and last the two-tile read and the reset assertion check, which both fail (tb/pending) |
+| `make signoff` | everything from a clean checkout to release 1.4's ECO'd GDS, its base record compared, release 1.4.1's metal-only change and release 1.4.2's reset change on it, release 1.4.2's RTL copy and its synthesized netlist, the views of releases 1.4 and 1.4.2, then the whole sign-off run of release 1.4.2 at 115 MHz and at 130 MHz, the own checks and scan capture runs of releases 1.4 and 1.4.2, the core reset patch and reset edge checks, the proofs of release 1.4.2's netlist against its RTL copy, the records of both runs and the base record with its bad input, and last the two-tile read and the reset assertion check, which both fail (tb/pending) |
 | `make release` | the release bars of release 1.4.2's two configurations on the build of `make signoff` |
 | `make unreached`, `unreached-bad` | the second testbench with one bank's and one trace buffer's test commands held off, on the RTL, and on two copies where each must fail: one without the compared bits, and one whose test start sets the trace wrappers' compared bit (mutant 8 of sign-off's draw) (part of `make ci`) |
 | `make mutant-proofs` | the proofs that mutants 100 and 109 of the release 1.3 draw change no result, each with a bad input that must fail (specification, section 17.4) |
@@ -399,8 +407,8 @@ Other targets are listed below.
 | `make sim-capture`, `sim-capture-bad` | the scan capture run of a final netlist (`CAPTURE_NETLIST`) with a stuck enable pin on each register gate, redundancy proofs of the undetected faults, an aimed pattern from a capture proof for each fault found not redundant, and the fault table, expecting every gate's test enable on `scan_en` (release 1.4.1, at least 95% detected by the random patterns and every fault not proven redundant by all) or on `test_mode` (`CAPTURE_TEST_ENABLE=test_mode`, release 1.4, none detected); and a copy with one gate on the other port, where it must fail, and for release 1.4.1 the run without aimed patterns and an aimed pattern naming a spare flop, which must fail too |
 | `make sim-capture-case` | both runs on stand-ins made from release 1.3's final netlist and DEF (`CAPTURE_CASE_NETLIST`, `CAPTURE_CASE_DEF`; run record fault14) |
 | `make scan-enable-patch`, `scan-enable-patch-bad`, `scan-enable-rtl` | release 1.4.1's RTL change (eco/scan_enable.patch) checked to apply to rtl/, a changed copy that must refuse it, and the patched copy in build/scan_enable/rtl/ with its design description (build/scan_enable/design.json), which release 1.4.1's sign-off reads |
-| `make scan-enable-equiv`, `scan-enable-equiv-bad` | the final netlist (release 1.4.2's) proved equal to the patched RTL copy in the functional mode (`scan_en` and `test_mode` at 0), with release 1.4's synthesis stages as hints, and the same with one gate of the netlist swapped, which must fail (part of `make signoff`) |
-| `make scan-enable-capture-equiv`, `scan-enable-capture-equiv-bad` | the same proof in the scan capture cycle (`test_mode` 1, `scan_en` 0), where the change acts, and release 1.4's final netlist against the patched RTL, which must differ at the register gates' enables (part of `make signoff`) |
+| `make scan-enable-equiv`, `scan-enable-equiv-bad` | the final netlist (release 1.4.2's) proved equal to release 1.4.2's RTL copy in the functional mode (`scan_en` and `test_mode` at 0), with release 1.4's synthesis stages as hints, and the same with one gate of the netlist swapped, which must fail (part of `make signoff`) |
+| `make scan-enable-capture-equiv`, `scan-enable-capture-equiv-bad` | the same proof in the scan capture cycle (`test_mode` 1, `scan_en` 0), where release 1.4.1's change acts, and release 1.4's final netlist against release 1.4.2's RTL copy, which must differ at the register gates' enables (part of `make signoff`) |
 | `make register-activity`, `register-activity-bad` | register power from sign-off's instance table against change counts of the testbench's workload and power runs (run g1) |
 
 ## Documents
