@@ -65,12 +65,15 @@ $(FLOW_BUILD)/placeholder.sdc:
 $(FLOW_BUILD)/synth.sha256: $(SDC) FORCE
 	$(call checksum,$(RTL) tools/synth.tcl tools/tools.mk $(SDC_SOURCES),LANES=$(LANES))
 
+# Synthesis of the target's folder, from the RTL files given (design.json's
+# when none are)
+synthesize = env PROJECT_ROOT=$(CURDIR) SYNTH_OUT=$(CURDIR)/$(dir $@) DESIGN_NAME=$(TOP) SYNTH_SDC=$(CURDIR)/$(SDC) \
+  LANES=$(LANES) SYNTH_RTL="$(1)" $(SYNTHESIZE)
+
 $(NETLIST): $(FLOW_BUILD)/synth.sha256
 	@mkdir -p $(dir $@)
-	/usr/bin/time -f 'synth: %e s' env PROJECT_ROOT=$(CURDIR) SYNTH_OUT=$(CURDIR)/$(dir $@) \
-	  DESIGN_NAME=$(TOP) SYNTH_SDC=$(CURDIR)/$(SDC) LANES=$(LANES) \
-	  SYNTH_RTL="$(if $(filter command line,$(origin RTL)),$(abspath $(RTL)))" \
-	  $(SYNTHESIZE) 2>&1 | tee $(dir $@)synth.log
+	/usr/bin/time -f 'synth: %e s' $(call synthesize,$(if $(filter command line,$(origin RTL)),$(abspath $(RTL)))) \
+	  2>&1 | tee $(dir $@)synth.log
 
 synth: $(NETLIST)
 

@@ -45,21 +45,25 @@ $(SCAN_ENABLE_RTL) &: $(SCAN_ENABLE_BUILD)/rtl.sha256
 	cp -r rtl $(SCAN_ENABLE_BUILD)/
 	patch $(PATCH_ARGS) -d $(SCAN_ENABLE_BUILD) -i $(CURDIR)/$(SCAN_ENABLE_PATCH)
 
-# design.json with the copy's files in place of rtl/
-$(SCAN_ENABLE_DESIGN): design.json $(SCAN_ENABLE_RTL)
-	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+# design.json with a copy's files (folder $(1)) in place of rtl/ and the
+# bench's runs $(2) added, every file checked to exist
+design_copy = python3 -c 'import json, sys; design = json.load(open("design.json")); \
 	  design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; \
-	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(SCAN_ENABLE_BUILD) $@
+	  design["bench"]["plusargs"] += sys.argv[3].split(); \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(1) $@ "$(2)" && \
 	for name in $$(python3 -c 'import json; print(" ".join(json.load(open("$@"))["files"]))'); do \
-	  test -f $$name || { echo "scan enable design: no file $$name"; exit 1; }; \
+	  test -f $$name || { echo "$@: no file $$name"; exit 1; }; \
 	done
+
+$(SCAN_ENABLE_DESIGN): design.json $(SCAN_ENABLE_RTL)
+	$(call design_copy,$(SCAN_ENABLE_BUILD),)
 
 scan-enable-rtl: $(SCAN_ENABLE_DESIGN)
 
 # ------------------------------------------------------------------ release 1.4.2 RTL
-# Release 1.4.2 takes the core reset at the next clk edge in the registers
-# whose outputs leave the core domain, and drops the reset of the hub's
-# head word (specification section 7.2). Its patch goes on the copy of
+# Release 1.4.2 takes the core reset at the next clk edge in the hub's
+# output word and the memory test's command registers, and drops the reset
+# of the hub's head word (specification section 7.2). Its patch goes on the copy of
 # release 1.4.1, and its design description adds the testbench's reset
 # edge test, which release 1.4.1's RTL fails (core-reset-test-bad).
 
@@ -90,20 +94,14 @@ core-reset-patch-bad: $(SCAN_ENABLE_RTL)
 $(CORE_RESET_BUILD)/rtl.sha256: FORCE
 	$(call checksum,$(RTL) $(SCAN_ENABLE_PATCH) $(CORE_RESET_PATCH),)
 
-$(CORE_RESET_RTL) &: $(CORE_RESET_BUILD)/rtl.sha256
+$(CORE_RESET_RTL) &: $(CORE_RESET_BUILD)/rtl.sha256 $(SCAN_ENABLE_RTL)
 	rm -rf $(CORE_RESET_BUILD)/rtl
-	cp -r rtl $(CORE_RESET_BUILD)/
-	patch $(PATCH_ARGS) -d $(CORE_RESET_BUILD) -i $(CURDIR)/$(SCAN_ENABLE_PATCH)
+	mkdir -p $(CORE_RESET_BUILD)
+	cp -r $(SCAN_ENABLE_BUILD)/rtl $(CORE_RESET_BUILD)/
 	patch $(PATCH_ARGS) -d $(CORE_RESET_BUILD) -i $(CURDIR)/$(CORE_RESET_PATCH)
 
 $(CORE_RESET_DESIGN): design.json $(CORE_RESET_RTL)
-	python3 -c 'import json, sys; design = json.load(open("design.json")); \
-	  design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; \
-	  design["bench"]["plusargs"].append("+test=reset_edge"); \
-	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(CORE_RESET_BUILD) $@
-	for name in $$(python3 -c 'import json; print(" ".join(json.load(open("$@"))["files"]))'); do \
-	  test -f $$name || { echo "core reset design: no file $$name"; exit 1; }; \
-	done
+	$(call design_copy,$(CORE_RESET_BUILD),+test=reset_edge)
 
 core-reset-rtl: $(CORE_RESET_DESIGN)
 
@@ -125,9 +123,7 @@ CORE_RESET_NETLIST := $(CORE_RESET_BUILD)/synth/$(TOP).v
 
 $(CORE_RESET_NETLIST): $(CORE_RESET_RTL) tools/synth.tcl tools/tools.mk $(SDC)
 	@mkdir -p $(dir $@)
-	env PROJECT_ROOT=$(CURDIR) SYNTH_OUT=$(CURDIR)/$(dir $@) DESIGN_NAME=$(TOP) SYNTH_SDC=$(CURDIR)/$(SDC) \
-	  LANES=$(LANES) SYNTH_RTL="$(abspath $(CORE_RESET_RTL))" $(SYNTHESIZE) > $(dir $@)synth.log 2>&1 \
-	  || { tail -20 $(dir $@)synth.log; exit 1; }
+	$(call synthesize,$(abspath $(CORE_RESET_RTL))) > $(dir $@)synth.log 2>&1 || { tail -20 $(dir $@)synth.log; exit 1; }
 
 core-reset-synth: $(CORE_RESET_NETLIST)
 
