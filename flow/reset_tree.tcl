@@ -219,6 +219,17 @@ proc cluster {items limit} {
                  [cluster [lrange $sorted $half end] $limit]]
 }
 
+# The mean location of items {x y ...}
+proc centre_of {items} {
+  set x 0
+  set y 0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 0]}]
+    set y [expr {$y + [lindex $item 1]}]
+  }
+  return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
 # One buffer at the centre of each group, level by level, until one drives
 # the branch. Items are {x y iterm}.
 proc build_levels {items prefix} {
@@ -229,14 +240,7 @@ proc build_levels {items prefix} {
     set next {}
     set index 0
     foreach group $groups {
-      set x 0
-      set y 0
-      foreach item $group {
-        set x [expr {$x + [lindex $item 0]}]
-        set y [expr {$y + [lindex $item 1]}]
-      }
-      set x [expr {$x / [llength $group]}]
-      set y [expr {$y / [llength $group]}]
+      lassign [centre_of $group] x y
       set inst [new_buffer [$master getName] ${prefix}_${level}_$index ${prefix}_net_${level}_$index \
         [list [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]] SIGNAL]
       move_loads [lmap item $group {lindex $item 2}] [[$inst findITerm X] getNet]
@@ -504,15 +508,9 @@ foreach inst [$block getInsts] {
 }
 set index 0
 foreach group [cluster $tied $::branch_fanout] {
-  set x 0
-  set y 0
-  foreach item $group {
-    set x [expr {$x + [lindex $item 0]}]
-    set y [expr {$y + [lindex $item 1]}]
-  }
   set tie [odb::dbInst_create $block $tie_master reset_tie_$index]
   set tie_net [odb::dbNet_create $block reset_tie_net_$index]
-  $tie setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+  $tie setLocation {*}[centre_of $group]
   $tie setPlacementStatus PLACED
   [$tie findITerm L_HI] connect $tie_net
   foreach item $group {
