@@ -71,12 +71,11 @@ control part. Mutant 8 was caught at 130 MHz in run so17 and is not now.
 
 ``make signoff`` stopped at 22:34 on the bad input of the capture proof, after every earlier step had passed::
 
-    [eqcheck] diagnosis: points that differ, with registers paired by name or behaviour (684): _4506_[0]:data,
-    _4506_[0]:clear, _4506_[1]:data, _4506_[1]:clear and 680 more
     equivalence: the points that differ do not match u_icg
 
 Against release 1.4.2's RTL copy, release 1.4's netlist differs at the core reset's registers as well as at the
-register gates, and the diagnosis names only four points. Commit 82adcfc takes release 1.4.1's copy for that bad input,
+register gates, and the proof's diagnosis names only four of the 684 points that differ, none of them a register gate
+(tools/README.rst, section 5). Commit 82adcfc takes release 1.4.1's copy for that bad input,
 as runs so16 and so17 did. The rest of the recipe then ran on the same build at that commit, from 22:40 to 23:07, with
 the commands that ``make signoff`` gives them.
 
