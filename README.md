@@ -39,7 +39,8 @@ must show. Commit 82adcfc takes release 1.4.1's copy for that bad input, as runs
 recipe (that bad input, the unreached macro runs, both grades' records, the pins and base records, the bad inputs of the
 two-tile read and of the reset assertion check, and both of those checks) ran on the same build at that commit, from
 22:40 to 23:07 (run record so18). The records put the always-on power with the solver off at 3.764 mW at 115 MHz and
-4.254 mW at 130 MHz.
+4.254 mW at 130 MHz. Commits 5f07b65 and 148635a share code in the make files and the reset change's script; on
+the development build they give the same design descriptions, RTL copy, synthesized netlist, final DEF and netlist.
 
 The requirements call a grade signed off when one `make signoff` from a clean checkout ends SIGNOFF PASS at every level
 and the project's scripts pass. Two of the project's checks fail and are listed in tb/pending, so **release 1.4.2 is not
